@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Each finding below has
+the case that fails, its severity, the fix now in the specification (or the
+reason for none), and the test or run that covers it. Runs are named as in
+the verification plan (``verification.rst``). The findings B1 to B3 and O1
+to L5 came from the first round on the plan. C1 to C6 came from a second
+reading of the plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - An echo at word 4,093 of a 4,096-word record needs samples up to
+       word 4,098, which are discarded, and echoes in the first
+       ``cfg_pre_words`` words need samples from before the record.
+     - high
+     - Marker alignment sends flagged padding words at the baseline after
+       the last word, and no candidate starts in them. At release the
+       capture history is filled with padding.
+     - bench run ``edges``
+   * - O2
+     - Banks changed hands only at record ends, so the last windows of a
+       burst were never offered and one saturated lane left the fitter
+       idle.
+     - medium
+     - A non-empty write bank is handed over whenever the read side is free
+       and no window is being written.
+     - bench runs ``burst`` and ``workload``
+   * - O3, L4
+     - Configuration written over APB reached the lanes in mid-record, so a
+       shorter record length could be missed by the end test.
+     - medium
+     - Each lane loads ``cfg_*`` on ``mark_release``. A ``presetn`` reset
+       leaves the shadows, and the register file is sent again when it ends.
+     - bench run ``config``
+   * - O4
+     - A lane 200 ppm slow sees its next marker inside the current record,
+       took it as data, and the other lanes timed out.
+     - medium
+     - A marker inside a record ends it early, is counted as a short record
+       and is held as the next shot's marker.
+     - bench run ``workload`` (slowest lane) and ``edges``
+   * - L1
+     - A shot whose markers never arrive stayed queued and shifted every
+       later record's sequence number and code. A trigger held high across
+       reset queued a shot.
+     - high
+     - A queued shot unanswered ``cfg_marker_wait`` cycles after its
+       trigger is retired and counted. The trigger edge register resets
+       to 1.
+     - bench run ``markers``
+   * - L2
+     - The lane's reset pipeline register, as a scan flip-flop, cleared the
+       lane's core flops during shift.
+     - high
+     - The register sits in ``lrx_reset_sync`` and is bypassed in
+       ``test_mode``.
+     - scan shift simulation (own script, after stitching)
+   * - L3
+     - An rx reset of one lane in mid-record renumbered the following words
+       and ran the record past the next marker.
+     - high
+     - The core copy of the rx reset ends the open record, discards the
+       partial window, counts the abort and returns marker alignment to
+       discarding.
+     - bench run ``resets``
+   * - L5
+     - A core-side APB access during a core reset was never acknowledged,
+       so ``pready`` stayed low.
+     - medium
+     - During a core reset such accesses complete at once with ``pslverr``.
+       The pclk copy of the core reset is taken from the core's released
+       reset.
+     - bench run ``resets``
+   * - B1
+     - The lanes were packed to 72% while the top column was 28% full.
+     - high
+     - Lanes are sized from their contents at about 60% cell density after
+       repairs, and the outline follows.
+     - floorplan check in CI, placement runs
+   * - B2
+     - With two-cycle multiplies an EM iteration took about 175 cycles.
+     - medium
+     - The E-step updates exponents incrementally, carries weight and width
+       in the exponent and uses one exponential table with no multiply
+       before normalization. Reciprocals use a table and one Newton step.
+     - bench run ``workload`` (``em_iteration_cycles``)
+   * - B3
+     - In shift mode a pclk register feeding a core shadow register needed
+       about 2.3 ns of hold across the tree insertion difference.
+     - medium
+     - Every crossing keeps its maximum delay and hold false path in the
+       shift constraints.
+     - ``signoff --early`` in both modes
+   * - C1
+     - Padding words at the baseline entered the threshold's 64-sample sums,
+       so the MAD collapsed at each record start (2.5 instead of 8 with
+       sigma 10) and noise opened windows.
+     - high
+     - Padding words update neither the histories nor the running sums. The
+       mean and MAD hold until the next real word.
+     - bench run ``edges``
+   * - C2
+     - With ``cfg_pre_words`` 2 an echo peaking 6 words after a candidate
+       fell in the blind end of the window being written and was lost
+       without a count.
+     - medium
+     - A candidate beyond the current window's last word opens the next
+       window right after it, with its true start in the header, and the
+       end-of-record padding grows by ``cfg_pre_words`` words.
+     - bench run ``edges``
+   * - C3
+     - After a core reset alone the shadows returned to their defaults while
+       the register file kept the programmed values, and nothing reloaded
+       them.
+     - high
+     - The pclk side sends its whole register file whenever its copy of the
+       core reset releases, and triggers and marker release wait until that
+       transfer completes.
+     - bench run ``resets``
+   * - C4
+     - The asynchronous assertion of a reset copy could disturb registers in
+       the other domain that keep running and sample the cleared bits.
+     - medium
+     - Copies into a running domain are asserted through a two-flop
+       synchronizer and act as a synchronous clear.
+     - bench run ``resets``, crossings check
+   * - C5
+     - Nothing tied the template address to the code that the laser sends,
+       so a core reset alone or an overflowed trigger offset every later
+       code.
+     - high
+     - The template address counts every trigger edge, overflows included.
+       An APB register sets it for the next trigger, and triggers after a
+       core reset are ignored until it is written.
+     - bench run ``markers``
+   * - C6
+     - A legal 8-word skew right after one lane's aborted record was taken
+       as a skew fault, because that lane first sends its padding. The
+       buffer budget left the padding out.
+     - medium
+     - The skew limit and the buffer depth include the padding, as derived
+       in the unit specifications.
+     - bench run ``resets``
