@@ -148,6 +148,9 @@ reading of the plan and the requirements.
        as a skew fault, because that lane first sends its padding. The
        buffer budget left the padding out.
      - medium
-     - The skew limit and the buffer depth include the padding, as derived
-       in the unit specifications.
+     - A lane raises ``mark_ready`` as soon as its marker reaches the buffer
+       head, even while it still sends padding, and starts its record once
+       the padding is out. The 16-cycle skew limit then needs no padding
+       term, and the buffer depth budget includes the padding. Both are
+       derived in the unit specifications.
      - bench run ``resets``

@@ -1,0 +1,287 @@
+// Deskew control: queues each shot trigger with its sequence number and pulse
+// code, and releases all enabled lanes on one cycle once each holds its
+// marker. A shot whose lanes are not all ready within SKEW_LIMIT cycles of the
+// first is a skew fault, a shot that no lane answers within cfg_marker_wait
+// cycles is retired as missing, and a marker with no shot queued is dropped.
+module lrx_deskew (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        shot_trig,
+  input  logic [3:0]  mark_ready,
+  output logic [3:0]  mark_release,
+  output logic [3:0]  mark_drop,
+  output logic [15:0] shot_code,
+  output logic [7:0]  shot_seq,
+
+  input  logic [3:0]  lane_enable,
+  input  logic [15:0] marker_wait,
+  input  logic        cfg_valid,
+  input  logic        code_write,
+  input  logic [7:0]  code_write_addr,
+  output logic [7:0]  code_next,
+  output logic        code_armed,
+
+  output logic        tpl_req,
+  output logic [7:0]  tpl_addr,
+  input  logic        tpl_valid,
+  input  logic [15:0] tpl_code,
+
+  output logic        stat_skew_fault,
+  output logic        stat_queue_overflow,
+  output logic        stat_no_shot,
+  output logic        stat_missing_marker
+);
+
+  // Legal lanes are at most 12 cycles apart: 9 for 8 words of skew, 1 for
+  // drift within a record, 1 for the pointer synchronizer and 1 for the head
+  // register. A lane raises mark_ready while it still sends padding, so the
+  // padding adds nothing.
+  localparam logic [4:0] SKEW_LIMIT = 5'd16;
+
+  // A lane's mark_ready still shows the old marker for 5 cycles after a
+  // release or drop leaves this unit, so it is ignored for 8.
+  localparam logic [3:0] BLANK_CYCLES = 4'd8;
+
+  // trigger edge
+  logic trig_q;
+  logic trig_prev_q;
+  logic trig_edge;
+  logic take_trigger;
+
+  // Both edge registers reset to 1, so a trigger held high through the
+  // release of reset is not taken as a shot.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trig_q      <= 1'b1;
+      trig_prev_q <= 1'b1;
+    end else begin
+      trig_q      <= shot_trig;
+      trig_prev_q <= trig_q;
+    end
+  end
+
+  assign trig_edge    = trig_q && !trig_prev_q;
+  assign take_trigger = trig_edge && cfg_valid && code_armed;
+
+  // code pointer and sequence number
+  logic [7:0] seq_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_next  <= '0;
+      code_armed <= 1'b0;
+      seq_next   <= '0;
+    end else begin
+      if (code_write) begin
+        code_next  <= code_write_addr;
+        code_armed <= 1'b1;
+      end else if (take_trigger) begin
+        code_next <= code_next + 8'd1;
+      end
+      if (take_trigger) begin
+        seq_next <= seq_next + 8'd1;
+      end
+    end
+  end
+
+  // shot queue, entry 0 is the head
+  logic        entry_valid      [2];
+  logic [7:0]  entry_seq        [2];
+  logic [15:0] entry_code       [2];
+  logic        entry_code_valid [2];
+  logic [15:0] entry_age        [2];
+
+  logic        next_valid       [2];
+  logic [7:0]  next_seq         [2];
+  logic [15:0] next_code        [2];
+  logic        next_code_valid  [2];
+  logic [15:0] next_age         [2];
+
+  logic        head_answered;
+  logic [4:0]  skew_count;
+
+  // lane readiness
+  logic [3:0] blanked;
+  logic [3:0] ready_seen;
+  logic [3:0] ready_enabled;
+  logic [3:0] ready_disabled;
+  logic       any_ready;
+  logic       all_ready;
+  logic       head_valid;
+  logic       head_settled;
+
+  assign ready_seen     = mark_ready & ~blanked;
+  assign ready_enabled  = ready_seen & lane_enable;
+  assign ready_disabled = ready_seen & ~lane_enable;
+  assign any_ready      = (ready_enabled != 4'd0);
+  assign all_ready      = (lane_enable != 4'd0) && (ready_enabled == lane_enable);
+  assign head_valid     = entry_valid[0];
+  assign head_settled   = entry_valid[0] && entry_code_valid[0];
+
+  // shot outcome
+  logic release_now;
+  logic fault_now;
+  logic missing_now;
+  logic no_shot_now;
+  logic dequeue;
+  logic enqueue;
+  logic overflow;
+
+  // A head is retired only once its code has arrived, so template reads
+  // always return to the oldest entry still waiting for one.
+  assign release_now = head_settled && all_ready;
+  assign fault_now   = head_settled && !all_ready && head_answered && skew_count == SKEW_LIMIT;
+  assign missing_now = head_settled && !any_ready && !head_answered && entry_age[0] >= marker_wait;
+  assign no_shot_now = !head_valid && any_ready;
+  assign dequeue     = release_now || fault_now || missing_now;
+  assign enqueue     = take_trigger && (!entry_valid[1] || dequeue);
+  assign overflow    = take_trigger && entry_valid[1] && !dequeue;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      next_valid[slot]      = entry_valid[slot];
+      next_seq[slot]        = entry_seq[slot];
+      next_code[slot]       = entry_code[slot];
+      next_code_valid[slot] = entry_code_valid[slot];
+      next_age[slot]        = entry_age[slot];
+    end
+
+    if (dequeue) begin
+      next_valid[0]      = entry_valid[1];
+      next_seq[0]        = entry_seq[1];
+      next_code[0]       = entry_code[1];
+      next_code_valid[0] = entry_code_valid[1];
+      next_age[0]        = entry_age[1];
+      next_valid[1]      = 1'b0;
+      next_code_valid[1] = 1'b0;
+    end
+
+    for (int slot = 0; slot < 2; slot++) begin
+      if (next_valid[slot] && next_age[slot] != 16'hFFFF) begin
+        next_age[slot] = next_age[slot] + 16'd1;
+      end
+    end
+
+    if (tpl_valid && next_valid[0] && !next_code_valid[0]) begin
+      next_code[0]       = tpl_code;
+      next_code_valid[0] = 1'b1;
+    end else if (tpl_valid && next_valid[1] && !next_code_valid[1]) begin
+      next_code[1]       = tpl_code;
+      next_code_valid[1] = 1'b1;
+    end
+
+    if (enqueue && !next_valid[0]) begin
+      next_valid[0]      = 1'b1;
+      next_seq[0]        = seq_next;
+      next_code_valid[0] = 1'b0;
+      next_age[0]        = '0;
+    end else if (enqueue) begin
+      next_valid[1]      = 1'b1;
+      next_seq[1]        = seq_next;
+      next_code_valid[1] = 1'b0;
+      next_age[1]        = '0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        entry_valid[slot]      <= 1'b0;
+        entry_code_valid[slot] <= 1'b0;
+        entry_age[slot]        <= '0;
+      end
+    end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        entry_valid[slot]      <= next_valid[slot];
+        entry_code_valid[slot] <= next_code_valid[slot];
+        entry_age[slot]        <= next_age[slot];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      entry_seq[slot]  <= next_seq[slot];
+      entry_code[slot] <= next_code[slot];
+    end
+  end
+
+  // skew timer of the head
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_answered <= 1'b0;
+      skew_count    <= '0;
+    end else if (dequeue || !head_valid) begin
+      head_answered <= 1'b0;
+      skew_count    <= '0;
+    end else if (head_answered) begin
+      if (skew_count != SKEW_LIMIT) begin
+        skew_count <= skew_count + 5'd1;
+      end
+    end else if (any_ready) begin
+      head_answered <= 1'b1;
+      skew_count    <= 5'd1;
+    end
+  end
+
+  // template read at the trigger
+  assign tpl_req  = enqueue;
+  assign tpl_addr = code_next;
+
+  // lane outputs
+  logic [3:0] release_lanes;
+  logic [3:0] drop_lanes;
+
+  assign release_lanes = release_now ? lane_enable : 4'd0;
+  assign drop_lanes    = ready_disabled | ((fault_now || no_shot_now) ? ready_enabled : 4'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_release <= '0;
+      mark_drop    <= '0;
+    end else begin
+      mark_release <= release_lanes;
+      mark_drop    <= drop_lanes;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_now) begin
+      shot_code <= entry_code[0];
+      shot_seq  <= entry_seq[0];
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_blank
+    logic [3:0] blank_count;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        blank_count   <= '0;
+        blanked[lane] <= 1'b0;
+      end else if (release_lanes[lane] || drop_lanes[lane]) begin
+        blank_count   <= BLANK_CYCLES;
+        blanked[lane] <= 1'b1;
+      end else if (blank_count != 4'd0) begin
+        blank_count   <= blank_count - 4'd1;
+        blanked[lane] <= (blank_count != 4'd1);
+      end
+    end
+  end
+
+  // status pulses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_skew_fault     <= 1'b0;
+      stat_queue_overflow <= 1'b0;
+      stat_no_shot        <= 1'b0;
+      stat_missing_marker <= 1'b0;
+    end else begin
+      stat_skew_fault     <= fault_now;
+      stat_queue_overflow <= overflow;
+      stat_no_shot        <= no_shot_now && cfg_valid;
+      stat_missing_marker <= missing_now;
+    end
+  end
+
+endmodule
