@@ -93,9 +93,14 @@ read from the template SRAM. Meanwhile each lane searches its sample stream
 for the word that carries the marker bit, holds that word at the head of its
 elastic buffer and raises ``mark_ready``. When every enabled lane is ready
 the deskew control pulses ``mark_release`` to all of them on one core cycle,
-together with the shot's code and sequence number. From that cycle on all
-lanes pop one word a cycle, so the four records stay aligned to within one
-word over a record of 4,096 words.
+together with the shot's code and sequence number. A lane raises
+``mark_ready`` as soon as the marker reaches its buffer head, even while it
+still sends the previous record's padding, and starts popping once that
+padding is out. Lanes can therefore start a record up to 14 core cycles
+apart. Each lane numbers its words from its own marker, so nothing
+downstream depends on a common start cycle, and the lanes' clocks differ by
+at most 200 ppm, so the records drift apart by under one word over 4,096
+words.
 
 In a lane the words pass through the threshold, which keeps the baseline and
 the mean absolute deviation (MAD) over the last ``THRESHOLD_WINDOW``
