@@ -151,6 +151,7 @@ module lrx_lane #(
   lrx_threshold #(.THRESHOLD_WINDOW(THRESHOLD_WINDOW)) u_threshold (
     .core_clk     (core_clk),
     .core_rst_n   (core_reset_n),
+    .scan_en      (scan_en),
     .word_valid   (word_valid),
     .word_data    (word_data),
     .word_pad     (word_pad),
@@ -183,6 +184,7 @@ module lrx_lane #(
   lrx_correlator u_correlator (
     .core_clk       (core_clk),
     .core_rst_n     (core_reset_n),
+    .scan_en        (scan_en),
     .thr_valid      (thr_valid),
     .thr_data       (thr_data),
     .thr_pad        (thr_pad),
