@@ -265,7 +265,7 @@ class Capture:
 class Lane:
     """One lane from core reset on: feed words and rx resets, read windows and counts."""
 
-    def __init__(self, threshold_window=64, reader="instant", lane=0):
+    def __init__(self, threshold_window=128, reader="instant", lane=0):
         self.align = MarkerAlign()
         self.dsp = lane_dsp.LaneDsp(threshold_window)
         self.capture = Capture(reader)
@@ -320,7 +320,7 @@ class Lane:
         }
 
 
-def run(words, records, lane=0, threshold_window=64, reader="instant"):
+def run(words, records, lane=0, threshold_window=128, reader="instant"):
     """Windows and counts of one lane.
 
     words: (data40, marker) pairs in the order they reach the lane's core side, with

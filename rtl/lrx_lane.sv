@@ -1,6 +1,6 @@
 // Lane partition: elastic buffer, marker alignment, threshold, correlator, capture and readout
 module lrx_lane #(
-  parameter int THRESHOLD_WINDOW = 64
+  parameter int THRESHOLD_WINDOW = 128
 ) (
   input  logic        rx_clk,
   input  logic        rx_rst_n,

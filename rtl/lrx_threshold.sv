@@ -5,7 +5,7 @@
 // samples and changes no state. Words leave after four cycles, or eight when the window is
 // not a power of two and the divisions take three cycles each.
 module lrx_threshold #(
-  parameter int THRESHOLD_WINDOW = 64
+  parameter int THRESHOLD_WINDOW = 128
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -252,7 +252,7 @@ Resets
      - The elastic buffer is flushed. An open record is aborted: its
        partial window is discarded and ``stat_abort`` pulses once. A held
        marker is discarded and ``mark_ready`` falls. Words are accepted
-       again from the sixth ``rx_clk`` edge after the release.
+       again from the word sampled at the fourth ``rx_clk`` edge after the release.
      - 5 ``core_clk`` periods (36 ns), with ``core_clk`` running
    * - ``core_rst_n``
      - Every core-side register of the lane is cleared: no marker is held,

@@ -353,7 +353,7 @@ bypassed and the pin drives the tree.
        marker (see Aborts). Windows already complete, both banks and the
        read side are kept. Writes resume once the write side has left reset
        and its copy of the core reset shows the core running, from the
-       sixth ``rx_clk`` edge after ``rx_rst_n`` rises.
+       word sampled at the fourth ``rx_clk`` edge after ``rx_rst_n`` rises.
    * - ``core_rst_n``
      - Every core-side register is cleared: marker alignment hunts, both
        banks are empty, no window is open, every output is 0. Its copy on
