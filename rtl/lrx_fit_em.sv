@@ -13,7 +13,6 @@ module lrx_fit_em (
     input  logic [19:0] init_mean,
     input  logic [3:0]  peak_msb,
     output logic [4:0]  sample_index,
-    output logic [3:0]  free_words,
     input  logic [9:0]  sample_level,
     output logic        iteration_start,
     output logic        result_valid,
@@ -102,19 +101,6 @@ module lrx_fit_em (
     end
 
     assign iteration_start = estep && cycle == 8'd0;
-
-    // Words of the store that the running fit no longer reads. Sample m is read
-    // for the last time in cycle 4 (31 - m) + 4 of the last iteration, so word
-    // w is free from cycle 128 - 16 w. A chained start takes the store back.
-    always_comb begin
-        if (!running) begin
-            free_words = 4'd8;
-        end else if (estep && iteration == 3'd5 && !chained) begin
-            free_words = (cycle[7:4] > 4'd8) ? 4'd8 : cycle[7:4];
-        end else begin
-            free_words = 4'd0;
-        end
-    end
 
     function automatic logic in_range(input logic [7:0] value, input logic [7:0] low, input logic [7:0] high);
         return value >= low && value <= high;

@@ -1,9 +1,9 @@
-// Shared EM fitter: window fetch from the four lanes, sample store and reports.
-// Windows are fetched lane by lane, word 7 first, into one 32-sample store,
-// while the starting components are picked from the arriving samples. During
-// the last iteration of a fit each word is refetched as soon as the E-step has
-// read it for the last time, so the next window is ready when the fit ends.
-// Results are written to the report FIFO while the next window is fitted.
+// Shared EM fitter: window fetch from the four lanes, double-buffered store and reports.
+// Windows are fetched lane by lane, word 7 first, into the half of the store
+// that is not being fitted, while the starting components are picked from the
+// arriving samples. A fit takes over the filled half and frees the other one,
+// so the next window is fetched during the current fit. Results are written
+// to the report FIFO while the next window is fitted.
 module lrx_fitter (
     input  logic         core_clk,
     input  logic         core_rst_n,
@@ -58,8 +58,6 @@ module lrx_fitter (
     logic [5:0]   bank_count;
     logic [4:0]   slot;
     logic [3:0]   words_requested;
-    logic [3:0]   free_words;
-    logic         request_now;
     logic [3:0]   words_received;
     logic [1:0]   request_timer;
     logic [2:0]   holdoff [4];
@@ -73,7 +71,6 @@ module lrx_fitter (
     logic [7:0]   address_next;
 
     assign word_arrived = valid_reg[lane] && fetch_state != FETCH_SCAN;
-    assign request_now = request_timer == 2'd0 && words_requested < free_words;
 
     // lane served next cycle
     always_comb begin
@@ -129,7 +126,7 @@ module lrx_fitter (
                     end
                 end
                 FETCH_READ: begin
-                    if (request_now) begin
+                    if (request_timer == 2'd0) begin
                         words_requested <= words_requested + 4'd1;
                         if (words_requested == 4'd7) begin
                             fetch_state <= FETCH_WAIT;
@@ -164,7 +161,7 @@ module lrx_fitter (
     always_comb begin
         request_next = 4'd0;
         free_next = 4'd0;
-        if (fetch_state == FETCH_READ && request_now) begin
+        if (fetch_state == FETCH_READ && request_timer == 2'd0) begin
             request_next[lane] = 1'b1;
         end
         if (fetch_state == FETCH_NEXT && 6'(slot) + 6'd1 >= bank_count) begin
@@ -186,12 +183,13 @@ module lrx_fitter (
         end
     end
 
-    // sample store, word 7 arrives first
-    logic [39:0] store [8];
+    // double-buffered store, the fill half is !fit_select and word 7 arrives first
+    logic [39:0] store [2][8];
     // the peak fields of the header are not used by the fitter
     /* verilator lint_off UNUSEDSIGNAL */
     logic [63:0] fill_header;
     /* verilator lint_on UNUSEDSIGNAL */
+    logic        fit_select;
     logic [2:0]  store_word;
     logic [39:0] unpack;
     logic [2:0]  unpack_count;
@@ -201,7 +199,7 @@ module lrx_fitter (
 
     always_ff @(posedge core_clk) begin
         if (word_arrived) begin
-            store[store_word] <= word[39:0];
+            store[!fit_select][store_word] <= word[39:0];
             fill_header[8 * store_word +: 8] <= word[47:40];
         end
     end
@@ -286,6 +284,9 @@ module lrx_fitter (
 
     assign start_chained = em_start && result_pending_fit && !result_valid;
 
+    // The EM core reads the start positions straight from the search up to
+    // five cycles after a start. The next window's fetch only begins with the
+    // start, and its first maximum cannot replace a position any sooner.
     lrx_fit_em u_em (
         .core_clk         (core_clk),
         .core_rst_n       (core_rst_n),
@@ -295,7 +296,6 @@ module lrx_fitter (
         .init_mean        (init_mean),
         .peak_msb         (fit_peak_msb),
         .sample_index     (sample_index),
-        .free_words       (free_words),
         .sample_level     (sample_level),
         .iteration_start  (iteration_start),
         .result_valid     (result_valid),
@@ -305,6 +305,7 @@ module lrx_fitter (
         .result_width     (result_width)
     );
 
+    // header of the half being fitted, copied from the fill header at the start
     always_ff @(posedge core_clk) begin
         if (em_start) begin
             fit_level <= fill_level;
@@ -314,16 +315,18 @@ module lrx_fitter (
         sample_level <= (11'(sample_raw) > fit_level) ? 10'(11'(sample_raw) - fit_level) : 10'd0;
     end
 
-    assign sample_raw = store[sample_index_reg[4:2]][10 * sample_index_reg[1:0] +: 10];
+    assign sample_raw = store[fit_select][sample_index_reg[4:2]][10 * sample_index_reg[1:0] +: 10];
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
+            fit_select <= 1'b0;
             fit_enable <= 4'd0;
             fit_peak_msb <= 4'd0;
             result_pending_fit <= 1'b0;
             chained <= 1'b0;
         end else begin
             if (em_start) begin
+                fit_select <= !fit_select;
                 fit_enable <= init_enable;
                 fit_peak_msb <= init_peak_msb;
                 result_pending_fit <= 1'b1;

@@ -2,13 +2,13 @@ EM fitter
 =========
 
 ``lrx_fitter`` resolves each captured window into at most four Gaussian
-echoes. It fetches the windows of the four lanes in turn into a 32-sample
-store, picks starting components from the local maxima of the window as the
-samples arrive, runs six expectation-maximization iterations on a fixed
-160-cycle schedule and writes one report per component to the report FIFO.
-While a fit runs its last iteration, the next window is fetched into the
-same store word by word, each word as soon as the E-step has read it for
-the last time, so a busy fitter starts the next fit without a gap.
+echoes. It fetches the windows of the four lanes in turn into a
+double-buffered 32-sample store, picks starting components from the local
+maxima of the window as the samples arrive, runs six
+expectation-maximization iterations on a fixed 160-cycle schedule and
+writes one report per component to the report FIFO. While one half of the
+store is fitted, the next window is fetched into the other half, so a busy
+fitter starts the next fit without a gap.
 
 The model of the signal is a sum of Gaussians on the samples above the
 baseline,
@@ -224,21 +224,36 @@ Fetch and start components
 --------------------------
 
 The fetch looks at the lanes in turn. When a lane holds a read bank and the
-store is free, it reads the bank's windows from slot 0 up. Each window is
-read from word 7 down to word 0, one word every fourth cycle at most, and
-each word goes into the store. Every lane signal passes through a register
-on the fitter side, where the read data and window count of the lane being
-served are selected before the register, so a read returns five cycles
-after its request leaves. After the last word of the bank's last window has
-arrived, ``win_free`` of that lane is pulsed, and its ``win_bank_ready`` is
-ignored for the next four cycles, one more than the lane needs to drop it.
+fill half of the store is free, it reads the bank's windows from slot 0 up.
+Each window is read from word 7 down to word 0, one word every fourth
+cycle, and each word goes into the fill half. Every lane signal passes
+through a register on the fitter side, where the read data and window
+count of the lane being served are selected before the register, so a read
+returns five cycles after its request leaves. After the last word of the
+bank's last window has arrived, ``win_free`` of that lane is pulsed, and
+its ``win_bank_ready`` is ignored for the next four cycles, one more than
+the lane needs to drop it.
 
-A running fit holds the store until its last iteration. There, sample ``m``
-is read for the last time in cycle 4 (31 - m) + 4, so word ``w`` may be
-replaced from cycle 128 - 16 w on, word 7 in cycle 16 and word 0 in cycle
-128. The fetch requests each word no earlier than that, and the data lands
-at least five cycles later. An idle EM core leaves the whole store free,
-and a fit that has just taken the next window holds it again at once.
+The store has two halves of eight words, and each half has its own
+header. The EM core reads one half while the fetch fills the other. A
+filled half waits until its starting components are known and the EM core
+can take it. At that start the halves swap, the header fields that the fit
+needs (baseline, lane, shot sequence number and record word index) are
+copied into the fit's header register, and the fetch of the next window
+begins at once in the half just given up. The previous fit no longer reads
+that half, because a take-over comes in cycle 157 of its last iteration and
+its last sample is read in cycle 128. The next window is complete and its
+starting components are known about 45 cycles after the start, so a bank
+handover or a scan past idle lanes is hidden inside the 960 cycles of the
+fit. Because the store holds two windows, the last window of a bank is
+fetched at the start of the fit before its own, and the bank is freed
+then.
+
+The EM core reads the starting positions straight from the search for up
+to five cycles after a start. The next window's first maximum cannot
+replace one of them in that time. Its first request is made two cycles
+after the start, and even a lane that answered at once could not bring the
+first two samples into the search before the sixth cycle.
 
 Because the words arrive at least four cycles apart, each word is unpacked
 into the start search at one sample a cycle, sample 31 first. A sample is a
@@ -326,7 +341,8 @@ Sub-units
    * - module
      - contents
    * - ``lrx_fitter``
-     - Lane registers, fetch, sample store, report buffer and status.
+     - Lane registers, fetch, double-buffered sample store, report buffer
+       and status.
    * - ``lrx_fit_init``
      - Local-maximum search and pruning.
    * - ``lrx_fit_em``
@@ -358,32 +374,31 @@ included, and the placed timing comes from the top's own flow.
      - note
    * - cells
      - 19,269
-     - 16,759
+     - 17,726
      - estimate was 9,000
    * - flip-flops
      - 3,827
-     - 3,273
+     - 3,595
      -
    * - cell area (um2)
      - 343,408
-     - 299,584
+     - 326,781
      - before repair
    * - worst setup slack (ns)
      - -0.10
-     - +1.57
+     - +1.56
      - aim +1.5
 
-The project's own synthesis script (``flow/lib/synth.tcl``) gives 16,839
-cells and +1.73 ns on the same terms. Most of the gain in slack came from
+The project's own synthesis script (``flow/lib/synth.tcl``) gives 17,603
+cells and +1.56 ns on the same terms. Most of the gain in slack came from
 the carry-save multipliers, the prefix adders, the registered operand
-selects and the split accumulator adds. Most of the cells saved came from
-the single store and the selection of the served lane before the lane
-registers. The slack of the remaining wide adds (29 bits) moves by about
-0.2 ns from one synthesis to the next, because ABC restructures the prefix
-trees differently each time. The remaining size is
-mostly the two 16 by 16 multipliers (about 1,600 cells each), the 32-bit
-accumulator ring, the delay lines between the steps of the M-step and the
-32-sample store.
+selects and the split accumulator adds. The worst paths are the 29-bit
+moment sums at the entry of the M-step, whose slack moves by about 0.2 ns
+from one synthesis to the next, because ABC restructures the prefix trees
+differently each time. The size is mostly the two 16 by 16
+multipliers (about 1,600 cells each), the 32-bit accumulator ring, the
+delay lines between the steps of the M-step and the two halves of the
+store, which hold 320 flip-flops each.
 
 Accuracy
 --------
