@@ -154,3 +154,54 @@ reading of the plan and the requirements.
        term, and the buffer depth budget includes the padding. Both are
        derived in the unit specifications.
      - bench run ``resets``
+
+Later change: single fitter store
+---------------------------------
+
+During the fitter's area work, a single 32-sample store refilled word by
+word during the last EM iteration was proposed in place of the planned
+double-buffered store. The proposal was reviewed the same way before it was
+adopted, and it was not taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A word freed once the E-step has issued its last responsibility is
+       still read at the M-step accumulate about 12 cycles later, so the
+       next window's samples would enter the last iteration's sums.
+     - high
+     - Double-buffered store kept as planned.
+     - fitter unit bench, bench run ``workload``
+   * - R2
+     - One header register would carry the next window's lane, shot and
+       baseline into the current fit's reports.
+     - high
+     - Each half of the store has its own header, and the fit copies the
+       fields it needs when it starts.
+     - bench run ``workload``
+   * - R3, R4
+     - Start-component search and empty-window retries squeezed into the
+       end of the last iteration would push a fit past 965 cycles.
+     - medium
+     - Double buffer kept, so the next window is ready 44 to 47 cycles
+       after the current fit starts.
+     - bench run ``workload`` (``fit_cycles``)
+   * - R5
+     - A fetch in flight when the report FIFO fills would lose words.
+     - medium
+     - Double buffer kept. A fetch always completes into the idle half.
+     - bench run ``backpressure``
+   * - R6, R7
+     - Each lane's read bank would be held about 940 cycles longer, and the
+       saving was about 700 to 970 cells (under 1%) with no change to the
+       outline.
+     - low
+     - Not taken.
+     - none needed
