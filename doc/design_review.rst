@@ -80,7 +80,7 @@ reading of the plan and the requirements.
      - During a core reset such accesses complete at once with ``pslverr``.
        The pclk copy of the core reset is taken from the core's released
        reset.
-     - bench run ``resets``
+     - bench run ``resets_core``
    * - B1
      - The lanes were packed to 72% while the top column was 28% full.
      - high
@@ -126,7 +126,7 @@ reading of the plan and the requirements.
      - The pclk side sends its whole register file whenever its copy of the
        core reset releases, and triggers and marker release wait until that
        transfer completes.
-     - bench run ``resets``
+     - bench run ``resets_core``
    * - C4
      - The asynchronous assertion of a reset copy could disturb registers in
        the other domain that keep running and sample the cleared bits.
@@ -142,7 +142,7 @@ reading of the plan and the requirements.
      - The template address counts every trigger edge, overflows included.
        An APB register sets it for the next trigger, and triggers after a
        core reset are ignored until it is written.
-     - bench run ``markers``
+     - bench runs ``markers`` and ``resets_core``
    * - C6
      - A legal 8-word skew right after one lane's aborted record was taken
        as a skew fault, because that lane first sends its padding. The
