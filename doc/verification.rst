@@ -1,0 +1,304 @@
+Verification
+============
+
+The top-level testbench drives ``lrx_top`` only through its ports, the way
+the lidar processor does, and checks every report and every status counter
+against the reference model. It was written from the interface
+specification and the unit specifications, not from the RTL.
+
+Testbench
+---------
+
+``tb/lrx_tb.sv`` holds the design once as ``dut`` and these helpers, one
+module per file:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - module
+     - function
+   * - ``lrx_tb_clock``
+     - one free-running clock with its own period and start phase, to 1 fs
+   * - ``lrx_tb_phy``
+     - a lane PHY that replays a word stream (samples, marker, valid) on
+       its ``rx_clkN``, and can be stopped and restarted
+   * - ``lrx_tb_apb``
+     - APB3 master with a wait-state limit, which abandons a transfer when
+       ``presetn`` falls and can also drive a transfer while ``presetn`` is
+       low
+   * - ``lrx_tb_monitor``
+     - report sink with random back-pressure and the in-order check of every
+       lane's reports
+
+The PHY words, ``shot_trig`` and ``rpt_ready`` change on the falling edge
+of their clock, the APB signals 1 ns after the rising edge of ``pclk``, and
+every output is sampled on the falling edge. The bench therefore runs
+unchanged on zero-delay netlists.
+
+A run is a program of 96-bit commands in ``tests/cases/NAME.program.hex``,
+chosen by ``+test=NAME``. The commands set the clocks, assert and release
+each reset, make APB accesses with their expected data and ``pslverr``,
+raise ``shot_trig``, start and stop the PHYs, set the back-pressure, wait for
+a PHY word, a number of cycles or the outstanding reports, and print the
+figures. The core clock period comes from ``+period_ns``. Each lane's word
+stream is in ``NAME.laneN.hex`` and its expected reports in
+``NAME.expectN.hex``. A watchdog ends a run at about twice the simulated
+time that it takes when it passes, and every wait has a limit of its own.
+
+The sign-off command builds the bench with Verilator and runs every case
+(``signoff run signoff/lrx_top.toml --only bench``). For one run by hand,
+build ``lrx_tb`` from the RTL, the SRAM models of the PDK (with the define
+``FUNCTIONAL``) and ``tb/*.sv`` with ``verilator --binary --timing``, and
+start it from the project root with ``+test=NAME +period_ns=7.1428``.
+
+Checks
+~~~~~~
+
+Each accepted report must equal the next expected report of one lane. Lanes
+are independent, because the fitter serves them in turn, but within a lane
+the order is fixed. Around a core reset, and where a lane drops candidates,
+some windows may or may not be reported. Those windows are marked optional
+in the expected list, and the monitor may skip a whole optional window,
+never part of one or a required one. At the end the bench waits until no report has come for 2,000 core
+cycles, which is longer than a fit, and nothing required may be left.
+
+The monitor also checks the stream itself. A report that is offered and not
+taken must stay unchanged until it is taken, and ``rpt_valid`` must be 0
+while ``core_rst_n`` is low.
+
+At the end of each run the bench reads every RC counter (slips, short
+records, aborts, drops and windows of each lane, skew faults, queue
+overflows, markers without a shot, missing markers, fits) and
+``REPORT_LEVEL``, and compares them with the model. A counter that the
+hardware may legitimately count differently is checked as nonzero, and one
+that an earlier read has cleared is not checked. The table of runs says
+where.
+
+A run passes when its last line is ``BENCH PASS``. Any failed check prints a
+line starting with ``BENCH FAIL`` and the run ends with ``BENCH FAIL``.
+
+Reference model
+---------------
+
+``model/lrx_model.py`` composes the unit models. It keeps the register file,
+the shot numbering and the code address (``CODE_NEXT``), gives every released
+record the configuration and code that the lanes load at ``mark_release``,
+runs ``model/lane.py`` over the words of each lane and ``model/fitter.py``
+over every window. ``model/gen_cases.py`` builds each run from it: the clock
+periods and phases, the word streams with their markers and echoes, the
+program and the expected reports. The cases are regenerated with::
+
+    python3 model/gen_cases.py
+
+An echo is the shot's pulse code, a Gaussian pulse of 0.6 samples on every
+chip that is +1, on Gaussian noise around a baseline of 90 to 140 codes. The
+marker of a shot reaches each lane 12 words after the trigger plus that
+lane's skew, and the lane word at which it falls follows from that lane's
+own period and phase. A slow lane therefore sees fewer words between shots,
+as it would in the field.
+
+Two things of the hardware can't be fixed to the cycle in a bench that only
+sees the ports, so the cases are built to make them irrelevant. The word at
+which an rx reset stops a record depends on the crossing, so the PHY sends
+no word (``rx_valid`` low) in the 12 cycles before each rx reset, and the
+elastic buffer is empty when it comes. A configuration write needs at least 5
+pclk cycles (12 words) to reach the shadows, and the cases start every
+write either well inside a record or on the marker word, where the release
+comes first, so that it is clear which record gets the new values.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - run
+     - what it checks
+     - review findings
+   * - ``workload``
+     - Lane clocks at 125 MHz less 0, 67, 133 and 200 ppm, random phases,
+       0 to 8 words of skew chosen per shot and lane. Every other shot comes
+       one record length after the previous one, and the slowest lane then
+       meets its next marker one word early, inside the record (three short
+       records in lane 3). About 110 windows keep the fitter busy from the
+       first window to the last without filling a bank. Slips, drops, skew
+       faults and lost markers must all read 0. Prints ``fit_cycles`` and
+       ``em_iteration_cycles``, and checks ``PERF_ITER_MAX`` against 128 to
+       160 cycles and ``PERF_FIT_MAX`` against 768 to 1,000 (six iterations
+       and the fit's reports).
+     - O2, O4, B2
+   * - ``edges``
+     - Echoes in the first 11 words with 7 words before the candidate, and
+       in the last 11 words with none. On lane 2 (``cfg_pre_words`` 2) an
+       echo whose candidate is 6 words after the previous candidate, which
+       the capture must take in a chained window. A noisy lane with a low
+       threshold, where a MAD collapsed by the padding opens windows on
+       noise.
+     - O1, C1, C2
+   * - ``burst``
+     - Two records with 12 echoes each on lane 1 while the others are quiet,
+       then a single window on lane 2 with no record after it. The fitter
+       must take at most 965 core cycles a window with one lane feeding it.
+     - O2
+   * - ``config``
+     - Record length and threshold written between records, at the marker,
+       early, in the middle (lowering the length from 320 to 192 at word
+       250), in the last words and in the padding of a record. ``presetn``
+       alone in each of the first 10 pclk cycles of a core register write,
+       after which the shadows read back their reset values. A write and a
+       read in the first cycle after ``presetn``. Every error response of
+       the register map, and a last shot with ``MIN_AMP`` at 40 codes, which
+       leaves some windows with fewer reports and some with none.
+     - O3, L4
+   * - ``markers``
+     - A shot whose markers never arrive, three triggers that overflow the
+       queue, a trigger held high through a core reset, triggers ignored
+       until ``CODE_NEXT`` is written, the code address after that write,
+       and a shot with lane 2 disabled in ``LANE_ENABLE``.
+       ``MARKERS_NO_SHOT`` is checked as nonzero, because four lanes whose
+       markers arrive a cycle apart may count as one event or more.
+     - L1, C5
+   * - ``skew``
+     - Skews of exactly 8 words with the lanes 200 ppm apart and 2% of the
+       PHY cycles without ``rx_valid``. Then one lane 40 words late: a skew
+       fault, after which its marker has no shot. ``irq`` with the skew
+       fault enabled, and ``IRQ_STATUS`` cleared by writing 1. Last, the
+       core clock is slowed to 100 MHz for a shot on flat samples, and every
+       lane must count slips.
+     - skew limit, slips
+   * - ``backpressure``
+     - The report stream held off until ``REPORT_LEVEL`` reads 256 and the
+       fitter stalls, then ready in 30% of the cycles at random. Lane 0 gets
+       about 80 windows in four records, more than its banks and the
+       fitter's store hold, and must count drops. Its windows are optional,
+       because which of them are dropped depends on when the banks change
+       hands. The other lanes' reports are all required.
+     - report stream, drops
+   * - ``resets``
+     - An rx reset of each lane alone, late in a record and with a window
+       still being written, at its minimum length, followed at once by a
+       legal 8-word skew with that lane first or last. The open window must
+       be discarded and the complete ones reported. An rx reset while a lane holds its marker (a skew fault). An
+       rx reset between records with a marker on the last word that must be
+       discarded and one on the first word that must be accepted.
+       ``presetn`` alone in mid-record, transfers tried while it is low
+       (``pready`` must stay 0 and nothing may change), and a core register
+       read in the first cycle after it.
+     - L3, C6, C4
+   * - ``resets_core``
+     - APB accesses to core registers during a core reset (``pslverr``, no
+       effect, ``TPL_ADDR`` unchanged) and in the first cycle after it. The
+       register file sent again after the reset, the template SRAM kept,
+       and ``CODE_NEXT`` cleared. A core reset alone at its minimum length in
+       mid-record while the fitter is busy, and the shots after it, which
+       must run on the programmed configuration.
+     - L5, C3, C5
+   * - ``resets_random``
+     - From random register and memory contents
+       (``+verilator+rand+reset+2``), every reset asserted together in
+       mid-record and released in a random order. Then the core reset alone
+       in each of the first 26 core cycles of a core register write and of a
+       core register read, which covers the whole handshake.
+     - C4, L5
+
+The reset lengths are the minimum lengths of the interface specification,
+Resets: 5 core cycles (35.7 ns) for an rx reset, 16 core cycles (114.3 ns)
+for the core reset and 4 pclk cycles (80 ns) for ``presetn``. Around a core
+reset the windows of the shots still in flight are optional, and the PHYs
+are stopped while the register file is sent again, so that no marker
+arrives before ``CODE_NEXT`` is written.
+
+The ``edges`` case was checked against two altered models. With padding
+words entering the threshold's sums, lane 3 opens two more windows. With no
+candidate allowed while a window is still being written, lane 2 loses its
+three chained windows and lane 0 three of its windows at the record start.
+Either fault would therefore fail the run. Likewise, without the abort the
+lane of each rx reset in ``resets`` would report one more window.
+
+Results
+-------
+
+Verilator 5.046, ``-O3 --threads 1``, on the RTL in ``rtl/`` with the SRAM
+models of the PDK (``FUNCTIONAL``). Wall times vary by about 30% with the
+load of the machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 14 14 40
+
+   * - run
+     - simulated
+     - wall time
+     - reports
+     - result
+   * - ``workload``
+     - 810 us
+     - 4.5 s
+     - 402
+     - pass, ``fit_cycles`` 960, ``em_iteration_cycles`` 160
+   * - ``edges``
+     - 198 us
+     - 0.9 s
+     - 86
+     - pass
+   * - ``burst``
+     - 198 us
+     - 1.3 s
+     - 98
+     - pass, 960 core cycles a fit from one lane
+   * - ``config``
+     - 379 us
+     - 2.6 s
+     - 135
+     - pass
+   * - ``markers``
+     - 243 us
+     - 1.6 s
+     - 106
+     - pass
+   * - ``skew``
+     - 166 us
+     - 0.8 s
+     - 58
+     - pass
+   * - ``backpressure``
+     - 1.0 ms
+     - 4.8 s
+     - 393
+     - pass
+   * - ``resets``
+     - 
+     - 
+     - 136
+     - fail, see below
+   * - ``resets_core``
+     - 111 us
+     - 0.4 s
+     - 35
+     - pass
+   * - ``resets_random``
+     - 217 us
+     - 0.9 s
+     - 35
+     - pass
+
+With every run passing, the ten runs take about 18 s together on a loaded
+machine.
+
+Open items:
+
+- ``resets`` fails. After an rx reset the lane writes the word taken at the
+  fourth ``rx_clk`` edge after the release, while the interface
+  specification says that words are accepted from the sixth. The marker
+  placed on the fifth edge is taken, the record starts one word early and
+  ends at once on the next marker, so ``LANE2_SHORT_RECORDS`` reads 4
+  instead of 3, ``MARKERS_NO_SHOT`` 1 instead of 0, and one window of lane
+  2 is missing. The document or the RTL must change. With the case built
+  for the fourth edge the run passes.
+
+Not checked by the bench: an rx reset while words are still in the
+elastic buffer (the cases leave it empty), the 3-pclk bound on ``pslverr`` for
+a core reset during a handshake (only that the access ends), ``irq``
+outside the ``skew`` run, and scan, which has its own shift simulation.
