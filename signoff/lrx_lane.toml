@@ -17,3 +17,35 @@ sdc = ["constraints/lrx_lane.shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# PHY inputs: the top's 3.2 ns after rx_clkN at its pin, plus the top's port buffer
+[[timing.port]]
+name = ["rx_data*", "rx_marker", "rx_valid"]
+modes = ["func"]
+input_ns = [-0.2, 3.5]
+against = "pin"
+
+# core side: 4.2 ns of each core period belongs to the top (floorplan, Port budgets)
+[[timing.port]]
+name = ["core_rst_n", "mark_*", "cfg_*", "win_*", "stat_*", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+
+# shift: 8 ns each way against the test clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace every flip-flop after the floorplan, and the chains are stitched after global placement"
