@@ -197,10 +197,16 @@ module lrx_fitter (
 
     assign store_word = ~words_received[2:0];
 
+    // Header bytes are written through a constant-index loop. Yosys turns a variable
+    // part-select write into an out-of-range part-select, which Verilator reads differently.
     always_ff @(posedge core_clk) begin
         if (word_arrived) begin
             store[!fit_select][store_word] <= word[39:0];
-            fill_header[8 * store_word +: 8] <= word[47:40];
+            for (int index = 0; index < 8; index++) begin
+                if (store_word == 3'(index)) begin
+                    fill_header[8 * index +: 8] <= word[47:40];
+                end
+            end
         end
     end
 

@@ -49,3 +49,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops replace every flip-flop after the floorplan, and the chains are stitched after global placement"
+
+# the lane is tested where it stands, so the top's SRAMs are in its bench too
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
