@@ -108,7 +108,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "seconds": 30,
     "timescale": "1ns/1ps",
     "defines": [
       "FUNCTIONAL"

@@ -48,7 +48,7 @@ reading of the plan and the requirements.
      - medium
      - A marker inside a record ends it early, is counted as a short record
        and is held as the next shot's marker.
-     - bench run ``workload`` (slowest lane) and ``edges``
+     - bench run ``workload`` (the slowest lane ends three records early)
    * - L1
      - A shot whose markers never arrive stayed queued and shifted every
        later record's sequence number and code. A trigger held high across

@@ -9,8 +9,8 @@ specification and the unit specifications, not from the RTL.
 Testbench
 ---------
 
-``tb/lrx_tb.sv`` holds the design once as ``dut`` and these helpers, one
-module per file:
+``tb/lrx_tb.sv`` holds the design once as ``dut``, together with these
+bench modules, each in its own file:
 
 .. list-table::
    :header-rows: 1
@@ -235,68 +235,58 @@ load of the machine.
      - result
    * - ``workload``
      - 810 us
-     - 4.5 s
+     - 4.4 s
      - 402
      - pass, ``fit_cycles`` 960, ``em_iteration_cycles`` 160
    * - ``edges``
-     - 198 us
-     - 0.9 s
-     - 86
+     - 232 us
+     - 1.0 s
+     - 107
      - pass
    * - ``burst``
      - 198 us
-     - 1.3 s
+     - 0.9 s
      - 98
      - pass, 960 core cycles a fit from one lane
    * - ``config``
      - 379 us
-     - 2.6 s
+     - 1.6 s
      - 135
      - pass
    * - ``markers``
      - 243 us
-     - 1.6 s
+     - 1.0 s
      - 106
      - pass
    * - ``skew``
      - 166 us
-     - 0.8 s
+     - 1.0 s
      - 58
      - pass
    * - ``backpressure``
-     - 1.0 ms
-     - 4.8 s
-     - 393
+     - 858 us
+     - 6.1 s
+     - 307
      - pass
    * - ``resets``
-     - 
-     - 
-     - 136
-     - fail, see below
+     - 384 us
+     - 1.6 s
+     - 155
+     - pass
    * - ``resets_core``
      - 111 us
-     - 0.4 s
+     - 0.5 s
      - 35
      - pass
    * - ``resets_random``
      - 217 us
-     - 0.9 s
+     - 1.3 s
      - 35
      - pass
 
-With every run passing, the ten runs take about 18 s together on a loaded
-machine.
-
-Open items:
-
-- ``resets`` fails. After an rx reset the lane writes the word taken at the
-  fourth ``rx_clk`` edge after the release, while the interface
-  specification says that words are accepted from the sixth. The marker
-  placed on the fifth edge is taken, the record starts one word early and
-  ends at once on the next marker, so ``LANE2_SHORT_RECORDS`` reads 4
-  instead of 3, ``MARKERS_NO_SHOT`` 1 instead of 0, and one window of lane
-  2 is missing. The document or the RTL must change. With the case built
-  for the fourth edge the run passes.
+The ten runs take about 20 s together. Every run also passes from random
+register and memory contents (``+verilator+rand+reset+2``) and from all
+ones.
 
 Not checked by the bench: an rx reset while words are still in the
 elastic buffer (the cases leave it empty), the 3-pclk bound on ``pslverr`` for
