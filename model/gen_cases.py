@@ -501,16 +501,27 @@ class Case:
 
     def check_counters(self, fits=None):
         self.program.step("status counters")
+        counters = []
         for lane in range(4):
             counts = self.lane_counts[lane]
             for name in ("slips", "short", "aborts", "drops", "windows"):
-                self.counter(top.lane_counter(lane, name), counts[name], f"lane {lane} {name}")
-        self.counter(top.SKEW_FAULTS, self.counts["skew_faults"], "skew faults")
-        self.counter(top.QUEUE_OVERFLOWS, self.counts["overflows"], "queue overflows")
-        self.counter(top.MARKERS_NO_SHOT, self.counts["no_shot"], "markers without shot")
-        self.counter(top.MISSING_MARKERS, self.counts["missing"], "missing markers")
-        self.counter(top.FITS, fits, "fits")
+                counters.append((top.lane_counter(lane, name), counts[name], f"lane {lane} {name}"))
+        counters += [
+            (top.SKEW_FAULTS, self.counts["skew_faults"], "skew faults"),
+            (top.QUEUE_OVERFLOWS, self.counts["overflows"], "queue overflows"),
+            (top.MARKERS_NO_SHOT, self.counts["no_shot"], "markers without shot"),
+            (top.MISSING_MARKERS, self.counts["missing"], "missing markers"),
+            (top.FITS, fits, "fits"),
+        ]
+        for address, value, comment in counters:
+            self.counter(address, value, comment)
         self.program.read(top.REPORT_LEVEL, 0, 0x1FF, comment="report level")
+
+        # the traffic has ended, so every read above has left its counter at 0
+        self.program.step("status counters read again")
+        for address, value, comment in counters:
+            if value is not None:
+                self.counter(address, 0, comment + " after its read")
 
     def finish(self, drain_cycles=400000, measured=False, figures=False, fits=True, tail=None):
         """Drain, check the counters and write the case. tail() adds steps
@@ -703,6 +714,13 @@ def case_config():
     program.step("error responses")
     program.write(0x200, 0x1, flags=ERROR)
     program.read(0xFFC, 0, 0, flags=ERROR)
+    # mapped registers seen through the upper address bits
+    program.read(0x400 | top.STATUS, 0, 0, flags=ERROR)
+    program.read(0x800 | top.TPL_ADDR, 0, 0, flags=ERROR)
+    program.write(0x800 | top.IRQ_ENABLE, 0xFF, flags=ERROR)
+    program.write(0x800 | top.lane_threshold(0), 0x00300030, flags=ERROR)
+    program.read(top.IRQ_ENABLE, 0, 0xFF)
+    program.read(top.lane_threshold(0), config.lanes[0].threshold_value(), 0xFFFFFFFF)
     program.write(top.STATUS, 0, flags=ERROR)
     program.write(top.lane_counter(0, "slips"), 0, flags=ERROR)
     program.write(top.PERF_ITER_MAX, 0, flags=ERROR)
@@ -720,8 +738,9 @@ def case_config():
 
 
 def case_markers():
-    """Lost markers, queue overflow, the template address across a core reset,
-    and a trigger held high through the reset."""
+    """Lost markers, queue overflow, template reads against trigger reads, the
+    template address across a core reset, and a trigger held high through the
+    reset."""
     case = Case("markers", seed=15, words=3600)
     codes = [balanced_code(case.rng) for _ in range(16)]
     record = 256
@@ -750,6 +769,33 @@ def case_markers():
     case.shot(word, echoes=random_echoes(case.rng, range(4), record, 1))
     word += record + 80
     case.sync(word)
+
+    # Every trigger read lands next to an APB read of the template SRAM, so each
+    # read must still return its own address. The shots retire as missing at once.
+    program.step("template reads while trigger edges come every second cycle")
+    assert len(set(codes)) == len(codes)
+    program.write(top.MARKER_WAIT, 1)
+    program.write(top.TPL_ADDR, 0x20)
+    case.arm(0x28)
+    for number in range(4):
+        program.read(top.TPL_DATA, codes[number], 0xFFFF, flags=FORK)
+        for _ in range(24):
+            program.trigger(cycles=1)
+            case.deskew.trigger()
+        program.wait_apb()
+    program.wait(CORE, 20)
+    program.read(top.CODE_NEXT, 0x100 | case.deskew.code_next, 0x1FF)
+    program.read(top.TPL_ADDR, 0x24, 0xFF)
+    program.read(top.QUEUE_OVERFLOWS, comment="(not checked)")
+    program.read(top.MISSING_MARKERS, 0, 0xFFFF, flags=NONZERO)
+    program.write(top.MARKER_WAIT, config.marker_wait)
+
+    program.step("template reads with the core clock at 40 MHz")
+    program.clock(CORE, 25.0)
+    for number in range(4, 8):
+        program.read(top.TPL_DATA, codes[number], 0xFFFF)
+    program.read(top.lane_threshold(1), config.lanes[1].threshold_value(), 0xFFFFFFFF)
+    program.clock(CORE, None)
 
     program.step("trigger held high through a core reset")
     program.trigger(hold=True)
@@ -941,7 +987,8 @@ def case_resets():
 
 def case_resets_core():
     """Core reset alone in mid-traffic at its minimum length, APB accesses to
-    core registers during it and in the first cycle after it."""
+    core registers during it and in the first cycle after it, and drops in
+    lane 3."""
     case = Case("resets_core", seed=20, words=2600)
     codes = [balanced_code(case.rng) for _ in range(16)]
     record = 320
@@ -974,11 +1021,36 @@ def case_resets_core():
     case.arm(3)
     word += 20
 
-    # core reset alone in mid-record and mid-fit
+    # Lane 3 captures more windows than its banks hold while the fitter works
+    # through them, so it drops candidates. Its windows and those of the shots
+    # after it are optional, because the core reset below ends the fits.
+    program.step("lane 3 drops candidates")
+    dense = [(3, offset, 1, 90) for offset in range(8, record - 16, 8)]
+    echoes = random_echoes(case.rng, range(4), record, 2)
+    for number in range(3):
+        case.shot(word, echoes=echoes + dense, optional=True)
+        echoes = []
+        word += record + 60
+    case.pause(word)
+    program.read(top.lane_counter(3, "drops"), 0, 0xFFFF, flags=NONZERO)
+    program.read(top.lane_counter(3, "drops"), 0, 0xFFFF, comment="cleared by the read")
+
+    # core reset alone in mid-record and mid-fit, with markers that arrive
+    # while the register file is sent again and must be dropped uncounted
     case.shot(word, echoes=random_echoes(case.rng, range(4), record, 2), optional=True)
-    word += record + 60
-    case.shot(word, echoes=random_echoes(case.rng, range(4), record, 2), optional=True)
-    case.core_reset(word + 150)
+    reset_word = word + 150
+    program.step(f"core reset at word {reset_word}")
+    program.wait_word(0, reset_word)
+    program.reset(RESET_CORE, 0)
+    program.delay(Case.CORE_RESET_NS)
+    program.reset(RESET_CORE, 1)
+    program.read(top.CODE_NEXT, 0, 0, flags=ERROR, comment="first cycle after the core reset")
+    case.after_core_reset(reset_word)
+    marker_word = reset_word + 60
+    case.shot(marker_word - Case.LEAD_WORDS, trigger=False)
+    program.wait_word(0, marker_word + 10)
+    program.read(top.STATUS, 0x2, 0x3, comment="the register file is still being sent")
+    case.wait_ready()
     case.arm(5)
     word += record + 300
     case.shot(word, echoes=random_echoes(case.rng, range(4), record, 1))
