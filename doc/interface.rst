@@ -469,7 +469,11 @@ Fields
      - ``CORE_RESET``
      - 0
      - The pclk copy of the core reset was asserted (set in the pclk
-       domain, not by a core event).
+       domain, not by a core event). The pclk copy leaves ``presetn`` in
+       the reset state and follows the core within 3 pclk cycles, so a core
+       reset that starts in the first pclk cycle after ``presetn`` rises
+       may leave this bit at 0. ``STATUS.CORE_RESET`` still reads 1 during
+       it.
    * - ``TPL_ADDR``
      - 7:0
      - ``ADDR``
