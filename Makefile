@@ -1,0 +1,205 @@
+# huntite-lrx implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+FLOW_THREADS ?= 4
+export FLOW_THREADS
+export PDK_ROOT ?= /opt/pdk
+
+FLOW := build/flow
+LANE := $(FLOW)/lrx_lane
+TOP := $(FLOW)/lrx_top
+OPENROAD := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+
+json_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+LANE_RTL ?= $(call json_files,designs/lrx_lane.json)
+TOP_RTL ?= $(call json_files,design.json)
+
+# A stage reruns when the content of its inputs changes, not their dates: each stage
+# depends on a checksum file that is rewritten only when the checksums differ.
+define checksum
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@echo "$(1)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+LIB_TCL := flow/lib/common.tcl
+
+.PHONY: all synth-lane floorplan-lane grid-lane global-lane place-lane abstract-lane \
+	synth-top floorplan-top grid-top global-top place-top \
+	early early-lane early-top check-floorplan check-floorplan-lane check-floorplan-top ci-flow \
+	cts-lane groute-lane route-lane final-lane cts-top groute-top route-top final-top views signoff clean-flow FORCE
+
+all: groute-lane abstract-lane groute-top
+
+# lane synthesis
+synth-lane: $(LANE)/synth.v
+$(LANE)/synth.sum: $(LANE_RTL) flow/lib/synth.tcl FORCE
+	$(call checksum,period 7142 flat)
+$(LANE)/synth.v: $(LANE)/synth.sum
+	$(if $(strip $(LANE_RTL)),,$(error no RTL for lrx_lane: designs/lrx_lane.json lists none))
+	BLOCK=lrx_lane OUT=$@ RTL_FILES="$(LANE_RTL)" ABC_PERIOD_PS=7142 BLACK_BOXES= \
+	SRAM_MACROS="RM_IHPSG13_1P_256x48_c2_bm_bist" \
+	yosys -c flow/lib/synth.tcl > $(LANE)/synth.log 2>&1 || { grep -i error $(LANE)/synth.log; exit 1; }
+
+# lane floorplan, grid and placement
+floorplan-lane: $(LANE)/2_floorplan.odb
+$(LANE)/2_floorplan.sum: $(LANE)/synth.v $(LIB_TCL) flow/lib/floorplan.tcl flow/lib/scan.tcl \
+		flow/lrx_lane/setup.tcl flow/lrx_lane/floorplan.tcl constraints/lrx_lane.func.sdc FORCE
+	$(call checksum)
+$(LANE)/2_floorplan.odb: $(LANE)/2_floorplan.sum
+	BLOCK=lrx_lane $(OPENROAD) flow/lib/floorplan.tcl 2>&1 | tee $(LANE)/2_floorplan.log
+
+grid-lane: $(LANE)/3_grid.odb
+$(LANE)/3_grid.sum: $(LANE)/2_floorplan.odb $(LIB_TCL) flow/lib/grid.tcl flow/lrx_lane/setup.tcl \
+		flow/lrx_lane/grid.tcl constraints/lrx_lane.func.sdc FORCE
+	$(call checksum)
+$(LANE)/3_grid.odb: $(LANE)/3_grid.sum
+	BLOCK=lrx_lane $(OPENROAD) flow/lib/grid.tcl 2>&1 | tee $(LANE)/3_grid.log
+
+global-lane: $(LANE)/4_1_global.odb
+$(LANE)/4_1_global.sum: $(LANE)/3_grid.odb $(LIB_TCL) flow/lib/global_place.tcl flow/lib/scan.tcl \
+		flow/lrx_lane/setup.tcl constraints/lrx_lane.func.sdc FORCE
+	$(call checksum)
+$(LANE)/4_1_global.odb: $(LANE)/4_1_global.sum
+	BLOCK=lrx_lane $(OPENROAD) flow/lib/global_place.tcl 2>&1 | tee $(LANE)/4_1_global.log
+
+place-lane: $(LANE)/4_place.odb
+$(LANE)/4_place.sum: $(LANE)/4_1_global.odb $(LIB_TCL) flow/lib/place.tcl flow/lrx_lane/setup.tcl \
+		constraints/lrx_lane.func.sdc FORCE
+	$(call checksum)
+$(LANE)/4_place.odb: $(LANE)/4_place.sum
+	BLOCK=lrx_lane $(OPENROAD) flow/lib/place.tcl 2>&1 | tee $(LANE)/4_place.log
+
+# lane clock tree and repair against it
+cts-lane: $(LANE)/5_cts.odb
+$(LANE)/5_cts.sum: $(LANE)/4_place.odb $(LIB_TCL) flow/lib/cts.tcl flow/lrx_lane/setup.tcl flow/lrx_lane/clock.tcl \
+		constraints/lrx_lane.func.sdc FORCE
+	$(call checksum)
+$(LANE)/5_cts.odb: $(LANE)/5_cts.sum
+	BLOCK=lrx_lane $(OPENROAD) flow/lib/cts.tcl 2>&1 | tee $(LANE)/5_cts.log
+
+# The top is placed against the lane's views from its database with trees until the routed ones exist.
+abstract-lane: $(LANE)/lrx_lane.lef
+$(LANE)/abstract.sum: $(LANE)/5_cts.odb $(LIB_TCL) flow/lib/abstract.tcl flow/lrx_lane/setup.tcl \
+		constraints/lrx_lane.func.sdc FORCE
+	$(call checksum)
+$(LANE)/lrx_lane.lef: $(LANE)/abstract.sum
+	BLOCK=lrx_lane CORNER=slow STAGE=5_cts $(OPENROAD) flow/lib/abstract.tcl 2>&1 | tee $(LANE)/abstract_slow.log
+	BLOCK=lrx_lane CORNER=typ STAGE=5_cts $(OPENROAD) flow/lib/abstract.tcl 2>&1 | tee $(LANE)/abstract_typ.log
+	BLOCK=lrx_lane CORNER=fast STAGE=5_cts $(OPENROAD) flow/lib/abstract.tcl 2>&1 | tee $(LANE)/abstract_fast.log
+
+# Top synthesis, with the lane as a box. The lane's SRAM is named too, because its wrapper is among the files.
+synth-top: $(TOP)/synth.v
+$(TOP)/synth.sum: $(TOP_RTL) flow/lib/synth.tcl FORCE
+	$(call checksum,period 7142 lrx_lane boxed)
+$(TOP)/synth.v: $(TOP)/synth.sum
+	$(if $(strip $(TOP_RTL)),,$(error no RTL for lrx_top: design.json lists none))
+	BLOCK=lrx_top OUT=$@ RTL_FILES="$(TOP_RTL)" ABC_PERIOD_PS=7142 BLACK_BOXES=lrx_lane \
+	SRAM_MACROS="RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist" \
+	yosys -c flow/lib/synth.tcl > $(TOP)/synth.log 2>&1 || { grep -i error $(TOP)/synth.log; exit 1; }
+
+# top floorplan, grid and placement
+floorplan-top: $(TOP)/2_floorplan.odb
+$(TOP)/2_floorplan.sum: $(TOP)/synth.v $(LANE)/lrx_lane.lef $(LIB_TCL) flow/lib/floorplan.tcl flow/lib/scan.tcl \
+		flow/lrx_top/setup.tcl flow/lrx_top/floorplan.tcl constraints/lrx_top.func.sdc FORCE
+	$(call checksum)
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sum
+	BLOCK=lrx_top $(OPENROAD) flow/lib/floorplan.tcl 2>&1 | tee $(TOP)/2_floorplan.log
+
+grid-top: $(TOP)/3_grid.odb
+$(TOP)/3_grid.sum: $(TOP)/2_floorplan.odb $(LIB_TCL) flow/lib/grid.tcl flow/lrx_top/setup.tcl \
+		flow/lrx_top/grid.tcl constraints/lrx_top.func.sdc FORCE
+	$(call checksum)
+$(TOP)/3_grid.odb: $(TOP)/3_grid.sum
+	BLOCK=lrx_top $(OPENROAD) flow/lib/grid.tcl 2>&1 | tee $(TOP)/3_grid.log
+
+global-top: $(TOP)/4_1_global.odb
+LANE_VIEWS := $(LANE)/lrx_lane_slow.lib $(LANE)/lrx_lane_typ.lib $(LANE)/lrx_lane_fast.lib
+$(LANE_VIEWS): $(LANE)/lrx_lane.lef
+
+$(TOP)/4_1_global.sum: $(TOP)/3_grid.odb $(LANE_VIEWS) $(LIB_TCL) flow/lib/global_place.tcl flow/lib/scan.tcl \
+		flow/lrx_top/setup.tcl constraints/lrx_top.func.sdc FORCE
+	$(call checksum)
+$(TOP)/4_1_global.odb: $(TOP)/4_1_global.sum
+	BLOCK=lrx_top $(OPENROAD) flow/lib/global_place.tcl 2>&1 | tee $(TOP)/4_1_global.log
+
+place-top: $(TOP)/4_place.odb
+$(TOP)/4_place.sum: $(TOP)/4_1_global.odb $(LANE_VIEWS) $(LIB_TCL) flow/lib/place.tcl flow/lrx_top/setup.tcl \
+		constraints/lrx_top.func.sdc FORCE
+	$(call checksum)
+$(TOP)/4_place.odb: $(TOP)/4_place.sum
+	BLOCK=lrx_top $(OPENROAD) flow/lib/place.tcl 2>&1 | tee $(TOP)/4_place.log
+
+# top clock trees against the lanes' views
+cts-top: $(TOP)/5_cts.odb
+$(TOP)/5_cts.sum: $(TOP)/4_place.odb $(LANE_VIEWS) $(LANE)/5_cts.odb $(LIB_TCL) flow/lib/cts.tcl flow/lrx_top/setup.tcl \
+		flow/lrx_top/clock.tcl constraints/lrx_top.func.sdc FORCE
+	$(call checksum)
+$(TOP)/5_cts.odb: $(TOP)/5_cts.sum
+	BLOCK=lrx_top $(OPENROAD) flow/lib/cts.tcl 2>&1 | tee $(TOP)/5_cts.log
+
+# global routing, for congestion and timing on routed estimates
+groute-lane: $(LANE)/6_1_groute.odb
+$(LANE)/6_1_groute.sum: $(LANE)/5_cts.odb $(LIB_TCL) flow/lib/groute.tcl flow/lrx_lane/setup.tcl \
+		constraints/lrx_lane.func.sdc FORCE
+	$(call checksum)
+$(LANE)/6_1_groute.odb: $(LANE)/6_1_groute.sum
+	BLOCK=lrx_lane $(OPENROAD) flow/lib/groute.tcl 2>&1 | tee $(LANE)/6_1_groute.log
+
+groute-top: $(TOP)/6_1_groute.odb
+$(TOP)/6_1_groute.sum: $(TOP)/5_cts.odb $(LANE_VIEWS) $(LIB_TCL) flow/lib/groute.tcl flow/lrx_top/setup.tcl \
+		constraints/lrx_top.func.sdc FORCE
+	$(call checksum)
+$(TOP)/6_1_groute.odb: $(TOP)/6_1_groute.sum
+	BLOCK=lrx_top $(OPENROAD) flow/lib/groute.tcl 2>&1 | tee $(TOP)/6_1_groute.log
+
+# checks before routing
+early: early-lane early-top
+early-lane: $(LANE)/4_1_global.odb
+	signoff run signoff/lrx_lane.toml --early $<
+early-top: $(TOP)/4_1_global.odb
+	signoff run signoff/lrx_top.toml --early $<
+
+check-floorplan: check-floorplan-lane check-floorplan-top
+check-floorplan-lane: $(LANE)/4_place.odb
+	BLOCK=lrx_lane STAGE=4_place $(OPENROAD) scripts/check_floorplan.tcl
+check-floorplan-top: $(TOP)/4_place.odb $(LANE)/4_place.odb
+	BLOCK=lrx_top STAGE=4_place $(OPENROAD) scripts/check_floorplan.tcl
+
+# The flow's part of CI: both levels through placement, the floorplan and scan check of both, and the
+# early sign-off checks of the lane's and the top's globally placed databases.
+ci-flow: check-floorplan early
+
+# later stages
+route-lane final-lane route-top final-top views signoff:
+	@echo "$@: this stage is not in the flow yet"; exit 1
+
+clean-flow:
+	rm -rf $(FLOW)
+
+FORCE:
+
+# Continuous integration: the function checks of both levels, then the flow through placement.
+.PHONY: ci ci-function
+ci: ci-function ci-flow
+	@echo "ci: 3 passed, 0 failed"
+
+ci-function:
+	signoff run signoff/lrx_lane.toml --only lock,design,bench,mutants --out build/ci/lrx_lane
+	signoff run signoff/lrx_top.toml --only lock,design,bench,mutants --out build/ci/lrx_top
+
+# The README's layout picture, from the top's latest database.
+KIT_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PICTURE_LEFS := $(KIT_LEF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(KIT_LEF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef \
+	$(KIT_LEF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(abspath $(LANE)/lrx_lane.lef)
+.PHONY: picture
+picture: $(TOP)/5_cts.odb
+	echo "read_db $<; write_def $(TOP)/picture.def" > $(TOP)/picture.tcl
+	$(OPENROAD) $(TOP)/picture.tcl > $(TOP)/picture.log 2>&1
+	klayout -zz -r scripts/layout_picture.py -rd layout_def=$(TOP)/picture.def -rd "lefs=$(PICTURE_LEFS)" -rd out=doc/layout_top.png

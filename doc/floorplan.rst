@@ -1,0 +1,315 @@
+Floorplan and clocking
+======================
+
+The receiver is a tall rectangle. The four lane partitions are stacked along
+the west edge in PHY order, lane 0 northmost, each placed in the same
+orientation. The top's own logic fills a column east of them, and a 400 um
+square keep-out for the temperature sensor and process monitor sits at the
+northeast corner. The sizes below come from the first placement of the RTL,
+with the tree and repairs estimated, and are recomputed from the placed areas
+at RTL freeze.
+
+.. code-block:: text
+
+    north: core_clk, APB, shot_trig         +------------+
+   +--------------------------+-------------+  keep-out  |
+   | u_lane0                  | APB, tmpl.  |  400x400   |
+   +--------------------------+-------------+------------+
+   | u_lane1                  |  deskew    EM fitter     |
+   +--------------------------+                          |  east:
+   | u_lane2                  |  report FIFO SRAMs  -----+  report
+   +--------------------------+                          |  stream
+   | u_lane3                  |                          |
+   +--------------------------+--------------------------+
+    west: lanes 0 to 3         south: scan and test
+
+Lane partition
+--------------
+
+Size
+~~~~
+
+We size the lane from its contents. The plan estimated 66 um2 a scan
+flip-flop and 9 um2 another cell, or about 360,000 um2 for 16,000 cells with
+3,800 flip-flops. The RTL at 64 samples has 15,727 cells with 4,969
+flip-flops, and the placed lane is the basis for the outline.
+
+===============================================  ===========
+lane at 64 samples                               um2
+===============================================  ===========
+synthesis (``sg13g2_dfrbpq_1`` flip-flops)       359,900
+after scan replacement (``sg13g2_sdfrbpq_1``)    432,000
+after placement repairs                          454,000
+after the clock trees and hold repair            495,200
+===============================================  ===========
+
+The two window SRAMs (``RM_IHPSG13_1P_256x48_c2_bm_bist``) are 596.48 um by
+118.78 um each, 141,700 um2 together, and their 10 um halos take another
+14,500 um2. The cells should fill at most about 60% of the area beside the
+SRAMs after repairs, because the correlator's adder trees and the SRAMs'
+blocked Metal1 to Metal4 make routing the limit. At 495,200 um2 that area
+should be about 825,000 um2, so the core should be about 980,000 um2.
+
+The plan's 1,330 by 650 um reached 60.5% at placement already, before the
+tree. We use a core of 1,410.24 um by 687.96 um (2,938 sites of 0.48 um and
+182 rows of 3.78 um) inside an outline of 1,412.16 um by 695.52 um. The margin
+of one row at the north and south edges and two sites at the east and west
+edges keeps the outer supply rails inside the outline. The core holds 970,200
+um2, of which 814,000 um2 lie beside the SRAMs. The cells fill them to 55.8%
+at placement and to 60.8% once the clock trees are built and hold is repaired.
+The height holds the two SRAMs and a corridor of 450.4 um between them for the
+capture and readout logic and the hold buffers at the SRAM inputs. Global
+routing of the lane with its trees leaves no overflow, with Metal2 and Metal3
+about 42% used.
+
+A 128-sample window adds 16 words to each of the threshold's two sum lines,
+about 420 flip-flops or 31,000 um2 with their scan cost. The same outline
+would then be 64.6% full, and 60% needs a core of about 1,440 by 715 um.
+
+Placement
+~~~~~~~~~
+
+Data flows from west to east. The elastic buffer and its rx-domain flip-flops
+sit at the west edge behind the PHY pins, the dynamic threshold and the
+correlator in the middle, and the window SRAMs at the east end. Both SRAMs are
+flush with the east edge. One is flush with the north edge in orientation N,
+so that its pins face south, and the other is flush with the south edge in
+orientation FS, so that its pins face north. Both pin rows therefore face the
+corridor, where the capture and readout logic and the registers at the SRAM
+read ports are placed. A 10 um placement halo surrounds each SRAM.
+
+Each Gray-coded bus (the write pointer, the read pointer and the slip count)
+is placed together with its first synchronizer stage from the first
+floorplan, in a 60 um square region at the west end, so that its bit-to-bit
+spread stays well under 1.0 ns. The flow finds each synchronizer by instance
+name (``u_write_pointer_sync``, ``u_read_pointer_sync``,
+``u_slip_count_sync``) and adds the flip-flop that drives each first stage,
+so that a register merged by synthesis is still found. The three regions are
+stacked behind the PHY pins, 10 um apart.
+
+Pins
+~~~~
+
+The PHY pins are on the west edge on Metal3, in PHY order from north to south:
+``rx_rst_n``, ``rx_valid``, ``rx_marker``, ``rx_data[0]`` to ``rx_data[19]``,
+``rx_clk``, then ``rx_data[20]`` to ``rx_data[39]``. Putting ``rx_clk`` in the
+middle of its data keeps the clock and data wires of the top alike. The pins
+are 3.36 um apart and centred at mid-height. All other pins (154) are on the
+east edge on Metal3, at a pitch of 1.68 um and centred at mid-height, in the
+corridor between the SRAMs, from 219 um to 477 um.
+
+Power grid
+~~~~~~~~~~
+
+The standard cells are fed by Metal1 rails along the rows. TopMetal1 straps,
+2.2 um wide at a pitch of 75.6 um, run north to south over the whole lane and
+are the lane's supply pins, so the top reaches them from TopMetal2. The SRAMs'
+supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) run north to south on Metal4,
+which the core grid does not reach. Metal5 straps, 2.0 um wide at a pitch of
+20 um, cross each SRAM and connect its Metal4 pins to the TopMetal1 straps.
+
+The static IR drop budget of 3% a rail is shared as 1.5% in the lane and 1.5%
+at the top, because the two drops add. At 1.08 V the lane's share is 16 mV. If
+a lane draws 20 mW, that is about 19 mA spread over 19 straps. The longest
+Metal1 path from a cell to a strap is half a strap pitch, 37.8 um, and the
+rails carry only the current of the cells along it. The TopMetal1 straps are
+thick and meet the top's TopMetal2 straps every 75.6 um, so little of the
+drop is left for them. The drop has not been analysed yet.
+
+Port budgets
+~~~~~~~~~~~~
+
+The lane's budgets follow from the top's. The top registers every lane signal
+on its own side, so a path from a lane register to a top register, or back,
+takes one core period (7.143 ns) less the setup uncertainty (0.214 ns), or
+6.93 ns. The lane's side of such a path is short, because the lane's registers
+sit at its east pins, so we give 2.73 ns to the lane and 4.2 ns to the top.
+The top's share covers up to 1.3 mm of buffered wire from a lane's pins to the
+fitter at mid-height (about 1.3 ns), the 0.8 ns of core clock skew allowed
+across the hierarchy, and setup.
+
+The PHY inputs are 3.2 ns after ``rx_clkN`` at the top's pin. Between the top
+pin and the lane pin each signal passes one port buffer and a short wire, at
+most 0.3 ns for data and at least 0 ns for the clock, so the lane takes its
+inputs at 3.5 ns after ``rx_clk`` at its own pin. The top's clock wire may be
+up to 0.2 ns longer than its data wire, so the lane's minimum input delay is
+-0.2 ns.
+
+=====================================  ===========  =========  =========  =========
+lane ports                             clock        max (ns)   min (ns)   against
+=====================================  ===========  =========  =========  =========
+``rx_data``, ``rx_marker``,            ``rx_clk``   3.5        -0.2       pin
+``rx_valid``
+``core_rst_n``, ``mark_*``,            core_clk     4.2        0.0        mean
+``cfg_*``, ``win_*`` inputs
+``mark_ready``, ``win_*`` outputs,     core_clk     4.2        0.0        mean
+``stat_*``
+``scan_in``, ``scan_out`` chains 0-2   core_clk     4.2        0.0        mean
+``scan_in``, ``scan_out`` chains 3-4   ``rx_clk``   4.2        0.0        mean
+``rx_rst_n``                           none         8.0 bound  none       none
+=====================================  ===========  =========  =========  =========
+
+Inputs are driven by ``sg13g2_buf_4`` and outputs carry 20 fF at both levels.
+In scan shift every data port has 8 ns in and out against the 40 ns test
+clock. The resets are asynchronous there at both levels, because the bypassed
+synchronizers pass them straight to the flip-flops, and keep their bound of
+one functional period. At the top the scan pins get 1 ns in the functional
+mode, where they carry nothing, so that their wires of up to 2.5 mm to the
+lanes' test pins fit in the lanes' budget.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+Utilization is counted on the placed design, as the standard cells of every
+level (fill and decap aside) and the SRAMs over the core less the keep-out.
+The top's RTL has 23,161 cells with the lanes kept as boxes, and places at
+545,700 um2, well above the plan's 325,000 um2. The figures below are at
+placement, before the trees.
+
+===========================================  ===============
+item                                         area
+===========================================  ===============
+four lanes' cells                            1,815,900 um2
+eight window SRAMs                           566,800 um2
+top cells                                    545,700 um2
+templates and report FIFO SRAMs              220,700 um2
+placed total                                 3,149,100 um2
+core less keep-out                           6,121,000 um2
+utilization                                  51.4%
+===========================================  ===============
+
+The trees and hold repair add about 5% to the top's cells and 9% to the
+lanes', which brings this to about 55%, over the planned 52%. The outline is
+to be recomputed at RTL freeze.
+
+The height is the lane column: four lanes of 695.52 um and three channels of
+30.24 um (eight rows) make 2,872.8 um, with 7.56 um at the north and south
+edges, or 2,887.92 um. The width is a strip of 20.16 um at the west edge for
+the top's port buffers, the lane (1,412.16 um), a channel of 30.24 um and the
+top column of 720 um, or 2,182.56 um. The outline is 1.32 times as tall as it
+is wide. The top column keeps the plan's width. With the report FIFO upright,
+the SRAMs no longer set it, and the top's cells (571,300 um2 after the trees)
+fill about a third of the column, which leaves room for the routes between
+the lanes' pins and the fitter.
+
+Placement
+~~~~~~~~~
+
+The lanes are placed at x = 20.16 um in orientation N, lane 0 from the north.
+The keep-out is covered by a placement blockage and by obstructions on every
+metal layer, and the rows stop 10 um short of it, so that no rail runs into
+it.
+
+The fitter sits at mid-height beside the lanes' east pins. The two report FIFO
+SRAMs (``RM_IHPSG13_2P_256x32_c2_bm_bist``, 702.83 um by 136.97 um) are flush
+with the east edge and stand upright, side by side from 300 um to 1,003 um,
+the western one in R90 and the eastern one in R270, so that their pin rows
+face a common channel 60 um wide that holds the FIFO logic. The report pins
+are on the east edge just above them. Lying flat, as the plan first had them,
+the pair spanned 703 um of the column's 720 um and walled off Metal2 to Metal4
+between the fitter and the southern lanes, so the top's global routing
+overflowed (21,270 in the router's total), mostly on routes forced across the
+lanes. Upright, they leave about 385 um of the column free. The APB registers
+and the deskew control are north, west of the keep-out. The templates SRAM
+(``RM_IHPSG13_1P_256x16_c2_bm_bist``, in N) sits just below the keep-out's
+south edge and against its west side, with its pins facing south towards the
+deskew control and the fitter.
+
+Pins
+~~~~
+
+===================================  ======  =========================================
+ports                                edge    place
+===================================  ======  =========================================
+lane N PHY ports                     west    at lane N's PHY pins, in the same order
+``core_clk``, ``core_rst_n``         north   just east of the lane column
+APB, ``pclk``, ``presetn``           north   between the lane column and the keep-out
+``shot_trig``                        north   beside ``core_clk``
+``rpt_valid``, ``rpt_ready``,        east    just above the report FIFO
+``rpt_data``
+``scan_*``, ``test_mode``            south   under the top column
+===================================  ======  =========================================
+
+Power grid
+~~~~~~~~~~
+
+The top's cells are fed by Metal1 rails and TopMetal1 straps in its own
+region. TopMetal2 straps run east to west over the whole die and carry only
+power. They join the lanes' TopMetal1 supply pins and the top's TopMetal1
+straps where they cross. The templates SRAM gets Metal5 straps as in the
+lane. In the upright report FIFO SRAMs the Metal4 supply pins run east to
+west, so TopMetal1 straps at a pitch of 10 um cross them instead.
+
+Layers
+------
+
+=========  ====================  ===============================  =================
+level      signals               grid                             supply pins
+=========  ====================  ===============================  =================
+lane       Metal1 to Metal5      Metal1, Metal5 over SRAMs,       TopMetal1
+                                 TopMetal1
+top        Metal1 to TopMetal1   Metal1, Metal5 over SRAMs,       TopMetal2
+           (own region)          TopMetal1, TopMetal2
+=========  ====================  ===============================  =================
+
+Clocking
+--------
+
+The core clock enters at the north edge just east of the lane column. A
+top-level trunk, placed by script, runs south beside the lanes' east edges to
+a tap at mid-height, and balanced branches go from there to each lane's
+``core_clk`` pin and to the top's own tree. The top's own tree can be
+delayed towards the lanes' internal insertion, so that skew across the
+hierarchy stays within 0.8 ns, and insertion to the lanes' flip-flops must
+stay within 5.1 ns.
+
+Each ``rx_clkN`` goes from its west pin through one port buffer into its lane,
+where a small tree covers only the elastic buffer's write side (insertion at
+most 4.6 ns, skew 0.5 ns).
+
+The trunk is six ``sg13g2_buf_16`` from the pin to the tap, and each branch
+to a lane is five ``sg13g2_buf_8`` spread evenly along it, so that the near
+and far lanes see the same number of stages. Inside the lane and below the
+top's root the stock tree builder makes the trees from ``sg13g2_buf_4`` and
+``sg13g2_buf_8``, with clusters of eight sinks because of the library's
+fanout limit. The first trees, with placement parasitics at the slow corner,
+gave these arrivals (midway between the early and late derates):
+
+=====================================  ================  ===========
+arrival                                measured (ns)     limit (ns)
+=====================================  ================  ===========
+lane flip-flops from the lane's pin    1.43 to 1.64      
+lane rx flip-flops from ``rx_clk``     1.10 to 1.16      4.6
+lanes' core_clk pins from the top pin  1.21 to 1.27      
+lane flip-flops from the top pin       2.64 to 2.91      5.1
+top registers from the top pin         2.36 to 2.56      
+spread across the hierarchy            0.55              0.8
+=====================================  ================  ===========
+
+The delay that balances the top's registers against the lanes is not yet
+inserted, because the spread is already within its limit.
+
+Scan
+----
+
+Scan flip-flops replace every flip-flop after the floorplan, before the power
+grid is built. The chains are stitched after global placement, by location,
+and each chain stays inside one clock domain and one level.
+
+=======  ======  ========  ===================================
+level    chain   clock     ports
+=======  ======  ========  ===================================
+lane     0-2     core_clk  ``scan_in[2:0]``, ``scan_out[2:0]``
+lane     3-4     rx_clk    ``scan_in[4:3]``, ``scan_out[4:3]``
+top      0-3     core_clk  ``scan_in[3:0]``, ``scan_out[3:0]``
+top      4       pclk      ``scan_in[4]``, ``scan_out[4]``
+top      5-24    lanes     passed straight to lane N's chains
+=======  ======  ========  ===================================
+
+The flops of a domain are split into its chains by height, and each chain runs
+as a serpentine through its band. A synchronizer's first stage is always
+followed in its chain by its second stage, so that the first stage drives
+nothing else and no chain ends on it.

@@ -1,0 +1,36 @@
+# a partition's abstract and timing view at one corner, from STAGE
+source [file dirname [info script]]/common.tcl
+source $flow_root/flow/$::env(BLOCK)/setup.tcl
+
+# The view's constraints lack the driving cells, because write_timing_model would count them into every arc.
+set channel [open $func_sdc]
+set text [read $channel]
+close $channel
+regsub -all -line {^set_driving_cell .*$} $text {} text
+set view_sdc $block_dir/views.sdc
+set channel [open $view_sdc w]
+puts $channel $text
+close $channel
+
+# One corner a session, because with both loaded the fast view takes the slow clock-to-output.
+set corner $::env(CORNER)
+read_views $block_name [list $corner]
+read_db $block_dir/$::env(STAGE).odb
+
+# Once the trees are built, the views carry their insertion, so the top can balance against it.
+set ::clock_tree_built 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf* [$inst getName]]} {
+        set ::clock_tree_built 1
+        break
+    }
+}
+read_constraints $view_sdc
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal5
+estimate_parasitics -placement
+
+write_timing_model -library_name ${block_name}_$corner $block_dir/${block_name}_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $block_dir/$block_name.lef
+}

@@ -1,0 +1,168 @@
+# procs shared by every stage
+
+set flow_root [file normalize [file dirname [info script]]/../..]
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+proc read_views {block {corners {slow fast}}} {
+    global flow_root kit
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    foreach macro $::sram_macros {
+        read_lef $kit/sg13g2_sram/lef/$macro.lef
+    }
+    foreach partition $::partitions {
+        read_lef $flow_root/build/flow/$partition/$partition.lef
+    }
+
+    # The slow corner times setup. The fast corner is read as well so that repair sees hold there too.
+    define_corners {*}$corners
+    set cell_views {slow sg13g2_stdcell_slow_1p08V_125C typ sg13g2_stdcell_typ_1p20V_25C fast sg13g2_stdcell_fast_1p32V_m40C}
+    set sram_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+    foreach corner $corners {
+        read_liberty -corner $corner $kit/sg13g2_stdcell/lib/[dict get $cell_views $corner].lib
+        foreach macro $::sram_macros {
+            read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_[dict get $sram_views $corner].lib
+        }
+        foreach partition $::partitions {
+            read_liberty -corner $corner $flow_root/build/flow/$partition/${partition}_$corner.lib
+        }
+    }
+}
+
+# Reads a mode's constraints and stops on any object that they name and the design lacks.
+proc read_constraints {sdc} {
+    sta::redirect_string_begin
+    set failed [catch {read_sdc $sdc} message]
+    set log [sta::redirect_string_end]
+    puts -nonewline $log
+    if {$failed} {
+        error "reading $sdc failed: $message"
+    }
+    set missing [regexp -all -line {^\[WARNING STA-\d+\] .* not found\.?$} $log]
+    if {$missing} {
+        error "$sdc names $missing objects that the design does not have"
+    }
+}
+
+proc load_stage {stage {corners {slow fast}}} {
+    global block_dir block_name
+    read_views $block_name $corners
+    read_db $block_dir/$stage.odb
+    read_constraints $::func_sdc
+    free_scan_controls
+}
+
+# The modes hold scan_en and test_mode by case analysis, which leaves their nets of several thousand loads
+# unbuffered. The flow times them as ordinary inputs of the core clock instead, so that repair builds their
+# trees and the shift paths get hold repair.
+proc free_scan_controls {} {
+    set controls [get_ports {scan_en test_mode}]
+    unset_case_analysis $controls
+    set_input_delay -clock [get_clocks core_clk] 0.0 $controls
+}
+
+# Macros lie inside the core, on the manufacturing grid, fixed, in their planned orientation, and apart.
+proc check_macros {orientations} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [expr {round(0.005 * [$block getDbUnitsPerMicron])}]
+    set faults 0
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        set box [$inst getBBox]
+        set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            puts "illegal macro $name: outside the core"
+            incr faults
+        }
+        lassign [$inst getLocation] x y
+        if {$x % $grid || $y % $grid} {
+            puts "illegal macro $name: off the manufacturing grid"
+            incr faults
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            puts "illegal macro $name: not fixed ([$inst getPlacementStatus])"
+            incr faults
+        }
+        set planned [dict get $orientations [[$inst getMaster] getName]]
+        if {[$inst getOrient] ni $planned} {
+            puts "illegal macro $name: orientation [$inst getOrient], planned $planned"
+            incr faults
+        }
+        foreach {other area} $boxes {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+                puts "illegal macro $name: overlaps $other"
+                incr faults
+            }
+        }
+        lappend boxes $name $edges
+    }
+    if {$faults} {
+        error "$faults macro faults"
+    }
+}
+
+proc check_supplies {args} {
+    set unconnected 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+                incr unconnected
+            }
+        }
+    }
+    if {$unconnected} {
+        error "$unconnected supply pins are unconnected"
+    }
+    check_power_grid -net VDD {*}$args
+    check_power_grid -net VSS {*}$args
+}
+
+proc check_unconstrained {} {
+    sta::redirect_string_begin
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops
+    set report [sta::redirect_string_end]
+    puts -nonewline $report
+    if {[string trim $report] ne ""} {
+        error "the constraints leave endpoints unconstrained or clocks missing"
+    }
+}
+
+# A stage ends by saving its database and one row of figures for the runs table, whose area is that of
+# the level's own standard cells.
+proc save_stage {stage {extra {}}} {
+    global block_dir
+    write_db $block_dir/$stage.odb
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {![$master isFiller] && ![string match *decap* [$master getName]]} {
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    set wns [worst_slack -max]
+    set tns [total_negative_slack -max]
+    set hold [worst_slack -min]
+    set overflow [expr {[dict exists $extra overflow] ? [dict get $extra overflow] : ""}]
+    set row [format "%s,%s,%.3f,%.3f,%.3f,%s,,%.0f" [$block getName] $stage $wns $tns $hold $overflow $cell_area]
+    set channel [open $block_dir/$stage.figures w]
+    puts $channel [list cell_area $cell_area macro_area $macro_area wns $wns tns $tns hold $hold {*}$extra]
+    close $channel
+    set channel [open $block_dir/$stage.csv w]
+    puts $channel "level,stage,WNS,TNS,hold,overflow,DRC count,area"
+    puts $channel $row
+    close $channel
+    puts "stage $stage: WNS [format %.3f $wns] ns, TNS [format %.3f $tns] ns, hold [format %.3f $hold] ns, cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2"
+}

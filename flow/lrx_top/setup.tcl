@@ -1,0 +1,33 @@
+# lrx_top settings shared by every stage
+
+set block_name lrx_top
+set block_dir $flow_root/build/flow/lrx_top
+set sram_macros {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set partitions {lrx_lane}
+set func_sdc $flow_root/constraints/lrx_top.func.sdc
+
+set_thread_count $::env(FLOW_THREADS)
+
+# routing
+set signal_layers Metal2-TopMetal1
+set clock_layers Metal3-TopMetal1
+
+# scan: the top's own chains by clock port; scan_in and scan_out 5 to 24 go straight to the lanes
+set scan_chains {
+    core_clk {0 1 2 3}
+    pclk {4}
+}
+
+set gray_groups {}
+
+# Synchronizer stages by instance name, so that a first stage is always stitched right ahead of its second.
+set sync_first_stage sync_stage1
+set sync_second_stage sync_stage2
+
+# placement
+set place_density 0.55
+set macro_orientations {
+    lrx_lane {R0}
+    RM_IHPSG13_2P_256x32_c2_bm_bist {R90 R270}
+    RM_IHPSG13_1P_256x16_c2_bm_bist {R0}
+}

@@ -1,0 +1,31 @@
+Scan controls left unbuffered
+=============================
+
+The first global routing of the top warned::
+
+    [WARNING GRT-0281] Net scan_en has a large fanout of 4737 terminals.
+
+Both modes hold ``scan_en`` and ``test_mode`` by case analysis, so the repair
+steps took their nets as constants and built no tree for them. A net of
+4,737 loads breaks the library's fanout limit of 8 and would fail sign-off's
+electrical check, and shift-mode hold on the scan paths went unrepaired. The
+flow now lifts the case analysis on both ports when it loads a stage and
+times them as inputs of core_clk with no delay (``free_scan_controls``), as
+the closing notes advise. Sign-off still reads the committed constraints with
+their case analysis.
+
+=============================  ==========  ==========
+lane                           before      after
+=============================  ==========  ==========
+repair buffers at placement    1,291       2,188
+cells at placement (um2)       447,417     453,968
+cells after the trees (um2)    488,627     495,179
+density after the trees        60.0%       60.8%
+WNS after the trees (ns)       +0.007      +0.007
+=============================  ==========  ==========
+
+The trees of the two controls cost the lane 6,500 um2. At the top the
+repair inserted 3,143 buffers in place of 2,050. Shift-mode hold was
+then checked on the lane's database with trees, against the shift
+constraints: worst hold +0.03 ns, worst setup +0.56 ns at the slow corner,
+with placement parasitics.
