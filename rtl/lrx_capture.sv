@@ -103,7 +103,7 @@ module lrx_capture (
   logic [1:0]  word_peak_pos;
   logic [13:0] word_start;
   logic [3:0]  word_position;
-  logic [2:0]  word_lag;
+  logic [7:1]  word_lag_select;
   logic        word_direct;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -132,7 +132,9 @@ module lrx_capture (
     word_peak_pos <= dsp_peak_pos;
     word_start <= dsp_index - 14'(pre_now);
     word_position <= dsp_index[3:0] - 4'(lag_now);
-    word_lag <= lag_now;
+    for (int age = 1; age <= 7; age++) begin
+      word_lag_select[age] <= lag_now == 3'(age);
+    end
     word_direct <= pre_now == lag_now;
   end
 
@@ -141,6 +143,8 @@ module lrx_capture (
   logic [39:0] history [1:7];
   logic [7:1]  history_pad;
   logic [9:0]  fill_code;
+  logic        write_fill;
+  logic [39:0] write_history;
   logic [39:0] write_samples;
 
   always_ff @(posedge core_clk) begin
@@ -165,13 +169,23 @@ module lrx_capture (
     end
   end
 
+  // The lag is decoded at the input stage, so the write mux sees one select line per age.
+  always_comb begin
+    write_fill = 1'b0;
+    write_history = '0;
+    for (int age = 1; age <= 7; age++) begin
+      write_fill = write_fill | (history_pad[age] & word_lag_select[age]);
+      write_history = write_history | (history[age] & {40{word_lag_select[age]}});
+    end
+  end
+
   always_comb begin
     if (word_first) begin
       write_samples = {4{word_fill}};
-    end else if (history_pad[word_lag]) begin
+    end else if (write_fill) begin
       write_samples = {4{fill_code}};
     end else begin
-      write_samples = history[word_lag];
+      write_samples = write_history;
     end
   end
 
@@ -180,6 +194,7 @@ module lrx_capture (
   logic        front_valid;
   logic [4:0]  front_slot;
   logic [13:0] front_start;
+  logic [3:0]  front_last_position;
   logic [11:0] front_baseline;
   logic        front_chained;
   logic [15:0] front_peak_corr;
@@ -221,23 +236,28 @@ module lrx_capture (
 
   // peak of the newest window
 
-  logic        newest_back;
+  // The newest window is the back one when it is open. Both compares are formed before
+  // that choice to keep back_valid off the compare path.
   logic [2:0]  newest_left;
-  logic [2:0]  track_offset;
   logic        track;
+  logic        front_track;
+  logic        back_track;
+  logic [2:0]  front_track_offset;
+  logic [2:0]  back_track_offset;
   logic [15:0] front_peak_corr_now;
   logic [4:0]  front_peak_pos_now;
   logic [15:0] back_peak_corr_now;
   logic [4:0]  back_peak_pos_now;
 
-  assign newest_back = back_valid;
-  assign track_offset = word_index[2:0] - (newest_back ? back_start[2:0] : front_start[2:0]);
-  assign track = word_live && !word_pad && newest_left != 3'd0
-                 && $signed(word_peak_corr) > $signed(newest_back ? back_peak_corr : front_peak_corr);
-  assign front_peak_corr_now = (track && !newest_back) ? word_peak_corr : front_peak_corr;
-  assign front_peak_pos_now = (track && !newest_back) ? {track_offset, word_peak_pos} : front_peak_pos;
-  assign back_peak_corr_now = (track && newest_back) ? word_peak_corr : back_peak_corr;
-  assign back_peak_pos_now = (track && newest_back) ? {track_offset, word_peak_pos} : back_peak_pos;
+  assign track = word_live && !word_pad && newest_left != 3'd0;
+  assign front_track = track && !back_valid && $signed(word_peak_corr) > $signed(front_peak_corr);
+  assign back_track = track && back_valid && $signed(word_peak_corr) > $signed(back_peak_corr);
+  assign front_track_offset = word_index[2:0] - front_start[2:0];
+  assign back_track_offset = word_index[2:0] - back_start[2:0];
+  assign front_peak_corr_now = front_track ? word_peak_corr : front_peak_corr;
+  assign front_peak_pos_now = front_track ? {front_track_offset, word_peak_pos} : front_peak_pos;
+  assign back_peak_corr_now = back_track ? word_peak_corr : back_peak_corr;
+  assign back_peak_pos_now = back_track ? {back_track_offset, word_peak_pos} : back_peak_pos;
 
   // writes
 
@@ -248,15 +268,31 @@ module lrx_capture (
   logic        write_opened;
   logic        commit;
   logic [63:0] front_header;
+  logic [23:0] front_peak_bytes;
+  logic [1:0]  peak_byte;
   logic [7:0]  write_tag;
 
   assign write_offset = word_position - front_start[3:0];
   assign write_front = word_live && front_valid && !write_offset[3];
   assign write_opened = open_window && !chained && word_direct;
-  assign commit = write_front && write_offset[2:0] == 3'd7;
-  assign front_header = {3'd0, front_peak_pos_now, front_peak_corr_now, 3'd0, front_chained, lane,
+  // The window's last write position is kept beside its start, so the commit that steers
+  // every window register is an equality rather than a subtraction.
+  assign commit = word_live && front_valid && word_position == front_last_position;
+  assign front_header = {3'd0, front_peak_pos, front_peak_corr, 3'd0, front_chained, lane,
                          front_baseline, shot_seq, front_start};
-  assign write_tag = write_front ? front_header[8 * write_offset[2:0] +: 8] : start_new[7:0];
+  assign front_peak_bytes = {3'd0, front_track_offset, word_peak_pos, word_peak_corr};
+  assign peak_byte = write_offset[1:0] - 2'd1;
+
+  // The peak bytes of the current word are chosen last, after the byte select.
+  always_comb begin
+    if (!write_front) begin
+      write_tag = start_new[7:0];
+    end else if (front_track && write_offset[2:0] >= 3'd5) begin
+      write_tag = front_peak_bytes[8 * peak_byte +: 8];
+    end else begin
+      write_tag = front_header[8 * write_offset[2:0] +: 8];
+    end
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -269,8 +305,9 @@ module lrx_capture (
   always_ff @(posedge core_clk) begin
     if (write_front || write_opened) begin
       write_addr <= write_front ? {front_slot, write_offset[2:0]} : {allocated_base[4:0], 3'd0};
-      write_data <= {write_tag, write_samples};
     end
+    // loaded every cycle and used only with write_valid
+    write_data <= {write_tag, write_samples};
   end
 
   // window registers
@@ -339,13 +376,16 @@ module lrx_capture (
     if (commit && back_valid) begin
       front_slot <= back_slot;
       front_start <= back_start;
+      front_last_position <= back_start[3:0] + 4'd7;
       front_baseline <= back_baseline;
       front_chained <= back_chained;
       front_peak_corr <= back_peak_corr_now;
       front_peak_pos <= back_peak_pos_now;
-    end else if (open_window && !front_stays) begin
+    end else if (!front_stays) begin
+      // loaded whether or not a window opens, since an empty front is never read
       front_slot <= allocated_base[4:0];
       front_start <= start_new;
+      front_last_position <= start_new[3:0] + 4'd7;
       front_baseline <= word_baseline;
       front_chained <= chained;
       front_peak_corr <= word_peak_corr;

@@ -60,6 +60,36 @@ module lrx_correlator (
     record_scale <= cfg_thr_scale;
   end
 
+  // Chip signs, one copy of the code per sample position to keep each fanout at ten. Two
+  // copies are stored inverted and two sit behind a second gate, because synthesis merges
+  // flip-flops that share their data input and clock.
+  logic        code_clk;
+  logic [15:0] minus_copy_low;
+  logic [15:0] code_copy_high;
+  logic [15:0] minus_copy_high;
+  logic [15:0] chip_minus [4];
+
+  always_ff @(posedge settings_clk) begin
+    minus_copy_low <= ~cfg_code;
+  end
+
+  lrx_clock_gate u_code_gate (
+    .clk_in      (core_clk),
+    .enable      (record_start),
+    .test_enable (scan_en),
+    .clk_out     (code_clk)
+  );
+
+  always_ff @(posedge code_clk) begin
+    code_copy_high <= cfg_code;
+    minus_copy_high <= ~cfg_code;
+  end
+
+  assign chip_minus[0] = ~record_code;
+  assign chip_minus[1] = minus_copy_low;
+  assign chip_minus[2] = ~code_copy_high;
+  assign chip_minus[3] = minus_copy_high;
+
   // The offset is taken one cycle later because the word ahead of the first one in the
   // pipeline still compares against the old offset in that cycle.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -159,7 +189,7 @@ module lrx_correlator (
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       for (int c = 0; c < 16; c++) begin
-        signed_sample[p][c] = window[10*(p+c) +: 10] ^ {10{!record_code[c]}};
+        signed_sample[p][c] = window[10*(p+c) +: 10] ^ {10{chip_minus[p][c]}};
       end
     end
   end

@@ -826,21 +826,22 @@ module lrx_fit_em (
     end
 
     // table and multiplier selects, registered a cycle ahead
-    logic [1:0]  component_m18;
     logic [1:0]  component_17;
     logic [15:0] distance;
+    logic [15:0] distance_square;
     logic       select_2;
     logic       select_6;
     logic       select_10;
     logic       select_weight;
     logic       select_share;
+    logic       select_estep;
 
-    assign component_m18 = 2'(mtime - 5'd18);
     assign component_17 = 2'(mtime - 5'd17);
 
-    // distance from sample 31 to the mean, in U5.11
+    // distance from sample 31 to the mean, in U5.11, and its square from the file
     always_ff @(posedge core_clk) begin
         distance <= 16'd63488 - mean_file[component_17];
+        distance_square <= distance_sq_file[component_17];
     end
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -853,6 +854,7 @@ module lrx_fit_em (
             select_10 <= 1'b0;
             select_weight <= 1'b0;
             select_share <= 1'b0;
+            select_estep <= 1'b1;
         end else begin
             mstep_1 <= mstep_run && window(mtime, 0);
             mstep_14 <= mstep_run && window(mtime, 13);
@@ -862,46 +864,37 @@ module lrx_fit_em (
             select_10 <= mstep_run && window(mtime, 9);
             select_weight <= estep && in_range(cycle, 9, 136);
             select_share <= estep && in_range(cycle, 7, 131) && cycle[1:0] == 2'd3;
+            select_estep <= !(mstep_run && mtime >= 5'd1 && mtime <= 5'd20);
         end
     end
 
+    // The M-step windows and the E-step never overlap, so the operands are an AND-OR of
+    // one-hot selects, which keeps the selects off a priority chain ahead of the multipliers.
     always_comb begin
-        m1_valid = 1'b1;
-        m2_valid = 1'b1;
-        if (select_2) begin
-            m1_a = step2_p;
-            m1_b = 16'(step2_seed);
-            m2_a = step2_q;
-            m2_b = 16'(step2_seed);
-        end else if (select_6) begin
-            m1_a = step6_q;
-            m1_b = correction_value(step6_correction);
-            m2_a = r_delay[3];
-            m2_b = 16'(seed_delay[3]);
-        end else if (select_10) begin
-            m1_a = step10_offset;
-            m1_b = step10_offset;
-            m2_a = step10_r;
-            m2_b = correction_value(correction_delay[3]);
-        end else if (mstep_14) begin
-            m1_a = 16'(step14_k_seed_sq);
-            m1_b = step14_v;
-            m2_a = 16'd0;
-            m2_b = 16'd0;
-            m2_valid = 1'b0;
-        end else if (mstep_18) begin
-            m1_a = a_delay[1];
-            m1_b = distance_sq_file[component_m18];
-            m2_a = a_delay[1];
-            m2_b = distance;
-        end else begin
-            m1_a = m2_product[30:15];
-            m1_b = share_delay[3];
-            m2_a = scaled_hold;
-            m2_b = correction_value(correction);
-            m1_valid = select_weight;
-            m2_valid = select_share;
-        end
+        m1_a = ({16{select_2}} & step2_p)
+             | ({16{select_6}} & step6_q)
+             | ({16{select_10}} & step10_offset)
+             | ({16{mstep_14}} & 16'(step14_k_seed_sq))
+             | ({16{mstep_18}} & a_delay[1])
+             | ({16{select_estep}} & m2_product[30:15]);
+        m1_b = ({16{select_2}} & 16'(step2_seed))
+             | ({16{select_6}} & correction_value(step6_correction))
+             | ({16{select_10}} & step10_offset)
+             | ({16{mstep_14}} & step14_v)
+             | ({16{mstep_18}} & distance_square)
+             | ({16{select_estep}} & share_delay[3]);
+        m2_a = ({16{select_2}} & step2_q)
+             | ({16{select_6}} & r_delay[3])
+             | ({16{select_10}} & step10_r)
+             | ({16{mstep_18}} & a_delay[1])
+             | ({16{select_estep}} & scaled_hold);
+        m2_b = ({16{select_2}} & 16'(step2_seed))
+             | ({16{select_6}} & 16'(seed_delay[3]))
+             | ({16{select_10}} & correction_value(correction_delay[3]))
+             | ({16{mstep_18}} & distance)
+             | ({16{select_estep}} & correction_value(correction));
+        m1_valid = !select_estep || select_weight;
+        m2_valid = select_estep ? select_share : !mstep_14;
     end
 
     // results

@@ -23,11 +23,14 @@ module lrx_fitter (
     output logic [11:0]  perf_fit_max
 );
 
-    // lane input registers, count and data of the lane served next cycle
+    // Lane input registers. The lanes are up to 1 mm away, so every lane signal is
+    // registered before the lane select, and the selected word passes one more register.
     logic [3:0]   bank_ready_reg;
-    logic [5:0]   count_reg;
-    logic [47:0]  data_reg;
+    logic [5:0]   count_reg [4];
+    logic [47:0]  data_reg [4];
     logic [3:0]   valid_reg;
+    logic [47:0]  word;
+    logic         word_arrived;
     logic [1:0]   lane;
     logic [1:0]   lane_next;
 
@@ -42,8 +45,10 @@ module lrx_fitter (
     end
 
     always_ff @(posedge core_clk) begin
-        count_reg <= win_count[6 * lane_next +: 6];
-        data_reg <= win_rd_data[48 * lane_next +: 48];
+        for (int index = 0; index < 4; index++) begin
+            count_reg[index] <= win_count[6 * index +: 6];
+            data_reg[index] <= win_rd_data[48 * index +: 48];
+        end
     end
 
     // fetch
@@ -64,13 +69,22 @@ module lrx_fitter (
     logic         fill_full;
     logic         fill_release;
     logic         init_done;
-    logic         word_arrived;
-    logic [47:0]  word;
     logic [3:0]   request_next;
     logic [3:0]   free_next;
     logic [7:0]   address_next;
 
-    assign word_arrived = valid_reg[lane] && fetch_state != FETCH_SCAN;
+    // selected word
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            word_arrived <= 1'b0;
+        end else begin
+            word_arrived <= valid_reg[lane] && fetch_state != FETCH_SCAN;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        word <= data_reg[lane];
+    end
 
     // lane served next cycle
     always_comb begin
@@ -82,7 +96,6 @@ module lrx_fitter (
             lane_next = lane + 2'd1;
         end
     end
-    assign word = data_reg;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -117,7 +130,7 @@ module lrx_fitter (
             case (fetch_state)
                 FETCH_SCAN: begin
                     if (!fill_full && bank_ready_reg[lane] && holdoff[lane] == 3'd0) begin
-                        bank_count <= count_reg;
+                        bank_count <= count_reg[lane];
                         slot <= 5'd0;
                         words_requested <= 4'd0;
                         words_received <= 4'd0;
@@ -347,7 +360,7 @@ module lrx_fitter (
     // reports
     logic [3:0]  report_enable;
     logic [3:0]  report_qualify;
-    logic [63:0] report_mean;
+    logic [22:0] report_position [4];
     logic [47:0] report_amplitude;
     logic [31:0] report_width;
     logic [23:0] report_tag;
@@ -358,7 +371,8 @@ module lrx_fitter (
     logic        send_report;
     logic        report_last;
     logic [1:0]  report_rank;
-    logic [22:0] report_position;
+    logic [13:0] result_word;
+    logic [22:0] result_start;
     logic [11:0] fit_timer;
     logic [11:0] finishing_timer;
     logic [11:0] report_timer;
@@ -393,7 +407,10 @@ module lrx_fitter (
         end
     end
 
-    assign report_position = {{9{report_tag[13]}}, report_tag[13:0]} <<< 8;
+    // Report positions are summed as the results are taken, so only a select remains
+    // between the component counter and the report register.
+    assign result_word = chained ? report_tag[13:0] : fit_tag[13:0];
+    assign result_start = {{9{result_word[13]}}, result_word} <<< 8;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -483,7 +500,9 @@ module lrx_fitter (
         end
         if (take_results) begin
             report_enable <= result_enable;
-            report_mean <= result_mean;
+            for (int index = 0; index < 4; index++) begin
+                report_position[index] <= result_start + ((23'(result_mean[16 * index +: 16]) + 23'd16) >> 5);
+            end
             report_amplitude <= result_amplitude;
             report_width <= result_width;
             if (!chained) begin
@@ -493,7 +512,7 @@ module lrx_fitter (
         end
         if (load_report) begin
             rpt_wr_data <= {report_tag[23:22], report_tag[21:14],
-                            report_position + ((23'(report_mean[16 * report_component +: 16]) + 23'd16) >> 5),
+                            report_position[report_component],
                             report_amplitude[12 * report_component +: 12],
                             report_width[8 * report_component +: 8],
                             report_rank, report_count, report_last, 5'd0};

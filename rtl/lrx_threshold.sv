@@ -229,19 +229,25 @@ module lrx_threshold #(
   logic                           deviation_line_clk;
   logic [13:0]                    deviation_line [WORDS];
   logic [COUNT_WIDTH-1:0]         deviation_line_count;
+  logic                           deviation_line_full;
   logic [13:0]                    deviation_leaving;
   logic [DEVIATION_SUM_WIDTH-1:0] deviation_sum;
 
   assign deviation_real = word_deviation_valid && !word_deviation_word[56];
-  assign deviation_leaving = (deviation_line_count == COUNT_WIDTH'(WORDS)) ? deviation_line[WORDS-1] : 14'd0;
+  assign deviation_leaving = deviation_line_full ? deviation_line[WORDS-1] : 14'd0;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       deviation_line_count <= '0;
+      deviation_line_full <= 1'b0;
       deviation_sum <= DEVIATION_SUM_WIDTH'(THRESHOLD_WINDOW / 2);
     end else if (deviation_real) begin
-      if (deviation_line_count != COUNT_WIDTH'(WORDS)) begin
+      if (!deviation_line_full) begin
         deviation_line_count <= deviation_line_count + 1'b1;
+      end
+      // A registered flag instead of the count compare keeps the sum's loop short.
+      if (deviation_line_count == COUNT_WIDTH'(WORDS - 1)) begin
+        deviation_line_full <= 1'b1;
       end
       deviation_sum <= deviation_sum + DEVIATION_SUM_WIDTH'(word_deviation) - DEVIATION_SUM_WIDTH'(deviation_leaving);
     end

@@ -214,11 +214,13 @@ product is issued in cycle 137 and the first M-step product in cycle 140.
 Each is a 16 by 16 unsigned multiplier in two stages: the partial products
 are reduced by a carry-save tree of six levels into two rows, which are
 registered and added by a prefix adder. The operand selects come from
-registers set a cycle ahead. Each M-step product occupies its multiplier
-for four cycles, one for each component, so M1 and M2 are each used at
-offsets spaced four apart. The last component enters the ring head in
-cycle 162 and is first used in cycle 163, so the next iteration starts in
-cycle 160 and a fit of six iterations takes 960 cycles.
+registers set a cycle ahead. The M-step windows and the E-step never
+overlap, so the selects are one-hot and each operand is a single AND-OR
+level ahead of the partial products. Each M-step product occupies its
+multiplier for four cycles, one for each component, so M1 and M2 are each
+used at offsets spaced four apart. The last component enters the ring head
+in cycle 162 and is first used in cycle 163, so the next iteration starts
+in cycle 160 and a fit of six iterations takes 960 cycles.
 
 Fetch and start components
 --------------------------
@@ -227,12 +229,12 @@ The fetch looks at the lanes in turn. When a lane holds a read bank and the
 fill half of the store is free, it reads the bank's windows from slot 0 up.
 Each window is read from word 7 down to word 0, one word every fourth
 cycle, and each word goes into the fill half. Every lane signal passes
-through a register on the fitter side, where the read data and window
-count of the lane being served are selected before the register, so a read
-returns five cycles after its request leaves. After the last word of the
-bank's last window has arrived, ``win_free`` of that lane is pulsed, and
-its ``win_bank_ready`` is ignored for the next four cycles, one more than
-the lane needs to drop it.
+through a register on the fitter side before the lane select, because the
+lanes are up to 1 mm away. The read data of the lane being served passes one
+more register after the select, so a read returns six cycles after its
+request leaves. After the last word of the bank's last window has arrived,
+``win_free`` of that lane is pulsed, and its ``win_bank_ready`` is ignored
+for the next four cycles, one more than the lane needs to drop it.
 
 The store has two halves of eight words, and each half has its own
 header. The EM core reads one half while the fetch fills the other. A
@@ -253,7 +255,7 @@ The EM core reads the starting positions straight from the search for up
 to five cycles after a start. The next window's first maximum cannot
 replace one of them in that time. Its first request is made two cycles
 after the start, and even a lane that answered at once could not bring the
-first two samples into the search before the sixth cycle.
+first two samples into the search before the seventh cycle.
 
 Because the words arrive at least four cycles apart, each word is unpacked
 into the start search at one sample a cycle, sample 31 first. A sample is a
@@ -293,7 +295,10 @@ Reports
 
 When a fit ends, the mean, height, width and enable of each component move
 into the report buffer, and the next window is fitted while they are
-written. The height is ``2^(log2 P - log2 v / 2 - log2 sqrt(2 pi))`` and
+written. The report position of every component (the window's start word
+plus the rounded mean) is summed as the results move into the buffer, so
+only a select lies between the component counter and the report register.
+The height is ``2^(log2 P - log2 v / 2 - log2 sqrt(2 pi))`` and
 the width ``2^(log2 v / 2)``, both taken from the exponential table in
 cycles in which the E-step does not use it. A component is written when it
 is enabled and its height is at least ``cfg_min_amp``, which is sampled
@@ -389,16 +394,18 @@ included, and the placed timing comes from the top's own flow.
      - +1.56
      - aim +1.5
 
-The project's own synthesis script (``flow/lib/synth.tcl``) gives 17,603
-cells and +1.56 ns on the same terms. Most of the gain in slack came from
-the carry-save multipliers, the prefix adders, the registered operand
-selects and the split accumulator adds. The worst paths are the 29-bit
-moment sums at the entry of the M-step, whose slack moves by about 0.2 ns
-from one synthesis to the next, because ABC restructures the prefix trees
-differently each time. The size is mostly the two 16 by 16
-multipliers (about 1,600 cells each), the 32-bit accumulator ring, the
-delay lines between the steps of the M-step and the two halves of the
-store, which hold 320 flip-flops each.
+The project's own synthesis script (``flow/lib/synth.tcl``) gave 17,603
+cells and +1.56 ns on the same terms. The lane input registers, the
+register after the lane select and the report positions, which were added
+later for the placed timing, bring it to 18,197 cells and 3,867 flip-flops.
+Most of the gain in slack came from the carry-save multipliers, the prefix
+adders, the registered operand selects and the split accumulator adds. The
+worst paths are the 29-bit moment sums at the entry of the M-step, whose
+slack moves by about 0.2 ns from one synthesis to the next, because ABC
+restructures the prefix trees differently each time. The size is mostly the
+two 16 by 16 multipliers (about 1,600 cells each), the 32-bit accumulator
+ring, the delay lines between the steps of the M-step and the two halves of
+the store, which hold 320 flip-flops each.
 
 Accuracy
 --------

@@ -252,9 +252,10 @@ Candidate capture
 The capture sees the correlator's output stream, one word at a time with
 its samples, index, flags, baseline, hits and peak. The words pass an input
 register, where the window start and the write position of each word are
-computed, and the window logic works on the registered word. The capture
-keeps the last 7 words in a history, so that a window can reach
-``cfg_pre_words`` words into the past.
+computed and the lag is decoded into one select line per history entry, and
+the window logic works on the registered word. The capture keeps the last 7
+words in a history, so that a window can reach ``cfg_pre_words`` words into
+the past.
 
 A word with any hit bit set is a candidate unless it is padding, or it lies
 inside the last window opened in this record. A candidate in word c opens a

@@ -92,7 +92,9 @@ The two delay lines are clocked through their own clock gates, enabled by
 real words, so they need no enable multiplexers. They are not reset. Instead,
 a count of the real words since reset keeps the leaving entry out of the
 totals until the line has been filled once, which gives the same result as a
-line of zeros. The totals do not start from zero at reset but from ``m/2``
+line of zeros. For the deviation total the count sets a flag register when
+the line is full, so the total's one-cycle loop sees a flag instead of a
+count compare. The totals do not start from zero at reset but from ``m/2``
 (rounded down) and ``W/2``, the rounding terms of the two divisions, which
 therefore need no adder.
 
@@ -185,6 +187,10 @@ samples in all. The history is clocked through a clock gate enabled by
 ``thr_valid``, and only its four valid bits are reset. A chip of sign -1 uses the inverted sample, 1,023 - x, so
 every chip is an addition of a 10-bit value. Each position sums its 16
 chips in four groups of four, and the groups are added in the next stage.
+Each code bit selects the inversion of ten sample bits in every position,
+so the code is held in four copies, one per position. Two copies hold the
+code inverted and two are loaded through a second clock gate, because
+synthesis would otherwise merge the copies back into one register.
 The inversions and the baseline are taken out again by one correction per
 word, in quarter codes and rounded up,
 
