@@ -103,7 +103,13 @@ Two things of the hardware can't be fixed to the cycle in a bench that only
 sees the ports, so the cases are built to make them irrelevant. The word at
 which an rx reset stops a record depends on the crossing, so the PHY sends
 no word (``rx_valid`` low) in the 12 cycles before each rx reset, and the
-elastic buffer is empty when it comes. A configuration write needs at least 5
+elastic buffer is empty when it comes. The swept rx resets of
+``resets_core`` are the exception, because they must meet the marker and
+the words behind it. There the samples of lane 0 are flat apart from one
+echo in each checked record, and an echo leaves the threshold's sums 64
+words after it. Any number of swept words can get through without changing
+the threshold's history, so the model treats every swept marker as held
+(lost at the reset). A configuration write needs at least 5
 pclk cycles (12 words) to reach the shadows, and the cases start every
 write either well inside a record or on the marker word, where the release
 comes first, so that it is clear which record gets the new values.
@@ -153,7 +159,10 @@ Runs
        the register map, including mapped registers seen at 0x400 and 0x800
        (``pslverr`` and no effect), and a last shot with ``MIN_AMP`` at 40
        codes, which leaves some windows with fewer reports and some with
-       none.
+       none. In that shot lane 0 has ``THR_SCALE`` 0 and an odd
+       ``THR_OFFSET`` one above the largest correlation of its record
+       (599), so it opens no window, and it would open one if the offset
+       were 1 lower.
      - O3, L4
    * - ``markers``
      - A shot whose markers never arrive, three triggers that overflow the
@@ -172,9 +181,12 @@ Runs
      - Skews of exactly 8 words with the lanes 200 ppm apart and 2% of the
        PHY cycles without ``rx_valid``. Then one lane 40 words late: a skew
        fault, after which its marker has no shot. ``irq`` with the skew
-       fault enabled, and ``IRQ_STATUS`` cleared by writing 1. Last, the
-       core clock is slowed to 100 MHz for a shot on flat samples, and every
-       lane must count slips.
+       fault enabled, and ``IRQ_STATUS`` cleared by writing 1. Then the core
+       clock runs at 115 MHz for 250 words in mid-record, so every elastic
+       buffer takes up about 20 words more than its steady state of about
+       10. That still fits in 32 entries, so no lane may slip and the
+       reports must not change. Last, the core clock is slowed to 100 MHz
+       for a shot on flat samples, and every lane must count slips.
      - skew limit, slips
    * - ``backpressure``
      - The report stream held off until ``REPORT_LEVEL`` reads 256 and the
@@ -196,7 +208,14 @@ Runs
        read in the first cycle after it.
      - L3, C6, C4
    * - ``resets_core``
-     - APB accesses to core registers during a core reset (``pslverr``, no
+     - First, lane 0 alone (``LANE_ENABLE`` 1, ``MARKER_WAIT`` 100) gets
+       twelve shots with an rx reset swept in 2 ns steps across the release
+       of the marker, so that one reset or more falls in the cycle in which
+       word 0 would be sent. Each is followed by a 128-word record with one
+       echo, which must carry its own shot number. ``LANE0_ABORTS`` is
+       checked as nonzero and ``MISSING_MARKERS`` not at all, because both
+       depend on where each reset falls. Then APB accesses to core
+       registers during a core reset (``pslverr``, no
        effect, ``TPL_ADDR`` unchanged) and in the first cycle after it. The
        register file sent again after the reset, the template SRAM kept,
        and ``CODE_NEXT`` cleared. Lane 3 gets about 110 windows in three
@@ -250,68 +269,104 @@ machine, so wall times vary by about 30% with its load.
      - result
    * - ``workload``
      - 814 us
-     - 3.6 s
+     - 3.2 s
      - 402
      - pass, ``fit_cycles`` 960, ``em_iteration_cycles`` 160
    * - ``edges``
      - 236 us
-     - 1.5 s
+     - 0.9 s
      - 107
      - pass
    * - ``burst``
      - 202 us
-     - 0.8 s
+     - 0.9 s
      - 98
      - pass, 960 core cycles a fit from one lane
    * - ``config``
-     - 384 us
-     - 1.8 s
-     - 135
+     - 370 us
+     - 1.5 s
+     - 132
      - pass
    * - ``markers``
      - 251 us
-     - 1.4 s
+     - 1.0 s
      - 106
      - pass
    * - ``skew``
-     - 170 us
-     - 0.8 s
-     - 58
+     - 239 us
+     - 1.0 s
+     - 89
      - pass
    * - ``backpressure``
      - 862 us
-     - 3.5 s
+     - 3.3 s
      - 307
      - pass
    * - ``resets``
      - 388 us
-     - 1.6 s
+     - 1.5 s
      - 155
      - pass
    * - ``resets_core``
-     - 119 us
-     - 0.7 s
-     - 39
-     - pass, 465 optional reports passed over
+     - 257 us
+     - 1.0 s
+     - 92
+     - pass, 448 optional reports passed over
    * - ``resets_random``
      - 221 us
-     - 1.1 s
+     - 0.9 s
      - 35
      - pass
 
-The ten runs take about 17 s together. Every run also passes from random
+The ten runs take about 15 s together. Every run also passes from random
 register and memory contents (``+verilator+rand+reset+2``, seeds 3 and 5)
 and from all ones (``+verilator+rand+reset+1``).
 
 Mutants
 ~~~~~~~
 
-The sign-off command draws 30 mutants over all modules and 20 more in
-control logic (``signoff run signoff/lrx_top.toml --only bench,mutants``,
-about 4 minutes). The runs catch 24 of the 30, which is below the bar of
-26, and 19 of the 20. Four more of the first draw are proved equivalent and
-replaced. The survivors below change nothing that the ports of ``lrx_top``
-show, so no run can catch them.
+The sign-off command draws mutants in two configurations, and both judge
+them with the ten runs of this bench. The top's check
+(``signoff run signoff/lrx_top.toml --only bench,mutants``) draws 30 over
+all modules and 20 more in control logic. The lane's check
+(``signoff run signoff/lrx_lane.toml --only bench,mutants``) draws the same
+numbers inside ``lrx_lane``, which then carries the mutant in all four
+places. The bar is 26 of the 30 and 14 of the 20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 18 24
+
+   * - check
+     - all modules
+     - control
+     - replaced
+     - time on 4 cores
+   * - ``lrx_top``
+     - 26 of 30
+     - 19 of 20
+     - 4 proved equivalent
+     - 8 min
+   * - ``lrx_lane``
+     - 26 of 30
+     - 17 of 20
+     - 2 proved equivalent, 1 set aside
+     - 5 min
+
+Three of the lane's mutants needed a case of their own. Bit 0 of the
+threshold offset is caught by the odd offset of lane 0 in ``config``. Bit 2
+of the read pointer, stuck at 1 in its first synchronizer stage on the write
+side, makes a buffer look full up to 7 words early, which the fill at
+115 MHz in ``skew`` turns into a counted slip. A send of word 0 in the
+first cycle of an rx reset's flush is caught by the sweep in
+``resets_core``. That word pushes a record into the capture's queue of two
+without ever leaving the correlator, so every later record of the lane
+takes the previous one's shot number. An even number of such pushes would
+cancel, which is why each swept reset is followed by its own checked
+record.
+
+The survivors below change nothing that the ports of ``lrx_top`` show, so
+no run can catch them.
 
 .. list-table::
    :header-rows: 1
@@ -319,38 +374,63 @@ show, so no run can catch them.
 
    * - mutant
      - why the ports show nothing
-   * - ``back_baseline`` bit 0 stuck at 0 in the capture of lane 2
+   * - ``back_baseline`` bit 0 stuck at 0 in the capture of lane 2 (top)
      - The fitter rounds the header baseline (10.2) to whole codes as
        (b + 2) >> 2. Adding 2 carries into bit 2 only through bit 1, so
        bit 0 never changes the result.
-   * - bit 0 of the chip total of position 2 stuck at 0 in the peak
-       comparison of lane 0's correlator
-     - The comparison only chooses ``peak_corr`` and ``peak_pos`` of the
-       window header, and the fitter does not use those fields.
-   * - the constant of ``newest_left - 1`` inverted (lane 3), and
-       ``newest_left[1]`` stuck at 1 in that decrement (lane 1)
+   * - ``peak_pos`` choice in the correlator, and ``back_peak_pos`` bit 3
+       stuck at 1 in the capture (lane)
+     - Both change only ``peak_pos`` of the window header, which the
+       fitter does not use and no report carries.
+   * - the constant of ``newest_left - 1`` inverted (top, lane 3), and
+       ``newest_left[1]`` stuck at 1 in that decrement (top, lane 1)
      - ``newest_left`` only limits the peak tracking, which feeds the same
        unused header fields.
-   * - bit 24 of the fitter's moment P stuck at 0 in ``high_p_carried``
-     - P is a sum of 32 weights of 16 bits, so it stays below 2^21, and the
-       accumulator ring is cleared before the first weight of every
-       iteration.
-   * - the offset gate's enable inverted in lane 2's correlator
-     - The offset then follows the lane's record copy a cycle late instead
-       of loading at the record start. That copy changes when word 0 of the
-       next record leaves the marker alignment, at least 13 padding words
-       after the last word of the previous record. By then that word has
-       been compared, and padding words raise no hits.
+   * - the offset gate's enable inverted in lane 2's correlator (top), and
+       ``offset_load`` never reset (lane)
+     - With the enable inverted, the offset follows the lane's record copy
+       a cycle late instead of loading at the record start. That copy
+       changes when word 0 of the next record leaves the marker alignment,
+       at least 13 padding words after the last word of the previous
+       record. By then that word has been compared, and padding words
+       raise no hits. Without its reset, ``offset_load`` differs only in
+       the cycle in which a core reset is asserted, and the offset is
+       loaded again at the next record start before any word is compared
+       with it.
+   * - ``input_valid`` of the elastic buffer never reset (lane)
+     - The write side's copy of the core reset is cleared by the rx reset
+       too, and it blocks every write and slip until two ``rx_clk`` edges
+       after the rx reset ends. By then ``input_valid`` has taken
+       ``rx_valid`` again, with or without its reset. The proof cuts out
+       that copy, so it can't show this.
    * - the first stage of the pclk copy of the core reset not reset by
-       ``presetn``
+       ``presetn`` (top)
      - After ``presetn`` the pclk copy settles one pclk cycle earlier, within
        the 3 pclk cycles that the interface allows. A core reset asserted
        in the pclk cycle after the pclk side leaves its reset then sets
        ``IRQ_STATUS.CORE_RESET``, which the design does not do. The
        interface leaves that outcome open, so the bench does not check it.
+   * - entry 4's clock gate enabled whenever the write pointer is at entry
+       4 (lane, control)
+     - Rewriting the entry that the write pointer is about to fill changes
+       nothing, except in a full buffer, where that entry also holds the
+       oldest unread word. Buffers are full only in the 100 MHz part of
+       ``skew``, on flat samples, and which words slip there depends on
+       the crossing.
+   * - the record's code loaded on every cycle instead of at the release
+       (lane, control)
+     - The copy for the correlator is taken when word 0 is sent, at most 18
+       cycles after the release. The top changes ``cfg_code`` only with a
+       release, and none can come in that time, because the lane is in its
+       record and does not show ``mark_ready``.
+   * - one more ``history_valid`` bit set at a record start in the
+       correlator (lane, control)
+     - The correlator then emits the word before word 0 once more. That
+       word is always a padding word of the previous record, the capture
+       opens no window on padding, and word 0 refills its history.
 
-Not checked by the bench: an rx reset while words are still in the
-elastic buffer (the cases leave it empty), the 3-pclk bound on ``pslverr`` for
-a core reset during a handshake (only that the access ends), ``irq``
-outside the ``skew`` run, the peak fields of the window header, which no
-port shows, and scan, which has its own shift simulation.
+Not checked by the bench: an rx reset while words with echoes are still in
+the elastic buffer (the swept resets meet flat samples only), the 3-pclk
+bound on ``pslverr`` for a core reset during a handshake (only that the
+access ends), ``irq`` outside the ``skew`` run, the peak fields of the window
+header, which no port shows, and scan, which has its own shift simulation.

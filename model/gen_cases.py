@@ -13,6 +13,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import lane as lane_model  # noqa: E402
 import lrx_model as top  # noqa: E402
 
 CASE_DIR = os.path.join("tests", "cases")
@@ -246,7 +247,7 @@ class Case:
 
     LEAD_WORDS = 12
     WATCHDOG_US = {"workload": 1600, "edges": 400, "burst": 400, "config": 800, "markers": 500,
-                   "skew": 400, "backpressure": 2000, "resets": 800, "resets_core": 300,
+                   "skew": 400, "backpressure": 2000, "resets": 800, "resets_core": 500,
                    "resets_random": 500}
 
     def __init__(self, name, seed, ppm=(0, 0, 0, 0), words=4000, sigma=2.0, gaps=0.0):
@@ -452,21 +453,15 @@ class Case:
             fates = {word: (cfg, flag, phase) for word, cfg, flag, phase in self.markers[lane]}
             phases = []
             for first, last in self.segment_ranges(lane):
-                words = []
-                records = []
+                words, records = self.segment_input(lane, first, last)
                 optional_seq = set()
                 phase_of_seq = {}
                 for index in range(first, last):
-                    if index in self.resets[lane]:
-                        words.append(top.RX_RESET)
                     if not self.streams[lane].valid[index] or index in self.lost[lane]:
                         continue
-                    marker = bool(self.streams[lane].markers[index])
-                    words.append((self.streams[lane].word(index), marker))
-                    if marker:
-                        cfg, flag, phase = fates.get(index, (None, False, 0))
-                        records.append(cfg)
-                        if cfg is not None:
+                    if self.streams[lane].markers[index] and index in fates:
+                        cfg, flag, phase = fates[index]
+                        if isinstance(cfg, dict):
                             phase_of_seq[cfg["shot_seq"]] = phase
                             if flag:
                                 optional_seq.add(cfg["shot_seq"])
@@ -485,6 +480,51 @@ class Case:
             lines.append(expected_lines(windows, optional, measured, phases))
             self.lane_reports[lane] = windows
         return lines
+
+    def segment_input(self, lane, first, last):
+        """Words that reach the lane's core side between two core resets, and
+        the fate of every marker among them."""
+        fates = {word: cfg for word, cfg, _, _ in self.markers[lane]}
+        words = []
+        records = []
+        for index in range(first, last):
+            if index in self.resets[lane]:
+                words.append(top.RX_RESET)
+            if not self.streams[lane].valid[index] or index in self.lost[lane]:
+                continue
+            marker = bool(self.streams[lane].markers[index])
+            words.append((self.streams[lane].word(index), marker))
+            if marker:
+                records.append(fates.get(index))
+        return words, records
+
+    def last_record_peak(self, lane):
+        """Largest correlation over the real words of the lane's last record."""
+        first, last = self.segment_ranges(lane)[-1]
+        words, records = self.segment_input(lane, first, last)
+        model = lane_model.Lane(lane=lane)
+        outputs = []
+        capture_step = model.capture.step
+
+        def spy(out):
+            if out.first:
+                outputs.clear()
+            outputs.append(out)
+            capture_step(out)
+
+        model.capture.step = spy
+        model.run(words, records)
+        return max(max(out.corr) for out in outputs if not out.pad)
+
+    def window_count(self, lane, last_offset=None):
+        """Windows of the lane's last segment, optionally with another offset
+        for its last record."""
+        first, last = self.segment_ranges(lane)[-1]
+        words, records = self.segment_input(lane, first, last)
+        if last_offset is not None:
+            position = max(number for number, cfg in enumerate(records) if isinstance(cfg, dict))
+            records[position] = dict(records[position], thr_offset=last_offset)
+        return lane_model.run(words, records, lane)["window_count"]
 
     def segment_ranges(self, lane):
         bounds = self.segments[lane] + [len(self.streams[lane])]
@@ -651,8 +691,19 @@ def case_burst():
 
 
 def case_config():
-    """Configuration written in every record phase, and presetn alone in each
-    cycle of a register transfer."""
+    """Configuration written in every record phase, presetn alone in each
+    cycle of a register transfer, and an odd threshold offset."""
+    # Lane 0's last threshold is its offset alone, one above the largest
+    # correlation of its record, so that the offset's LSB decides whether a
+    # window opens. The offset must be odd, so the echo is raised until the
+    # peak is even.
+    amplitude = 70
+    while build_config(amplitude) % 2:
+        amplitude += 1
+    build_config(amplitude, build_config(amplitude) + 1)
+
+
+def build_config(amplitude, odd_offset=None):
     case = Case("config", seed=14, words=4000)
     codes = [balanced_code(case.rng) for _ in range(16)]
     lengths = [320, 288, 256, 320, 192, 300, 224]
@@ -708,6 +759,8 @@ def case_config():
     program.read(top.MIN_AMP, 0, 0xFFF)
     # components below 40 codes (MIN_AMP is unsigned 10.2) are not reported
     config = standard_config(shot_words=256, min_amp=40 << 2)
+    config.lanes[0].thr_scale = 0
+    config.lanes[0].thr_offset = 0xFFFF if odd_offset is None else odd_offset
     case.configure(config)
     program.read(top.lane_record(3), config.lanes[3].record_value(), 0xFFFFFFFF)
 
@@ -731,9 +784,12 @@ def case_config():
     program.read(top.lane_record(1), 4096 | (7 << 16), 0xFFFFFFFF)
     program.write(top.lane_record(1), config.lanes[1].record_value())
 
-    program.step("shot after the presetn tests, with MIN_AMP")
+    program.step("shot after the presetn tests, with MIN_AMP and an odd offset on lane 0")
     word += 20
-    case.shot(word, echoes=random_echoes(case.rng, range(4), 256, 3))
+    case.shot(word, echoes=random_echoes(case.rng, range(4), 256, 3) + [(0, 130, 2, amplitude)])
+    if odd_offset is None:
+        return case.last_record_peak(0)
+    assert case.window_count(0) < case.window_count(0, odd_offset - 1), "the offset's LSB decides nothing"
     case.finish()
 
 
@@ -856,6 +912,17 @@ def case_skew():
     program.irq(0)
     program.read(top.IRQ_STATUS, 0x00, 0x7F)
     case.shot(word, skew=(8, 8, 0, 0), echoes=random_echoes(case.rng, range(4), record, 1))
+    word += record + 100
+
+    # The read sides fall behind by about 10 words a microsecond while the
+    # core clock runs at 115 MHz. After 250 words every buffer holds about 20
+    # words more than its steady state, which still fits, so nothing may slip.
+    program.step("core clock at 115 MHz for 250 words in mid-record")
+    case.shot(word, echoes=random_echoes(case.rng, range(4), record, 2))
+    program.wait_word(0, word + Case.LEAD_WORDS + 20)
+    program.clock(CORE, 8.6957, 0.0)
+    program.wait_word(0, word + Case.LEAD_WORDS + 270)
+    program.clock(CORE, None, 0.0)
     word += record + 100
 
     # Last, the core clock is slowed to 100 MHz for a shot on flat samples,
@@ -985,17 +1052,69 @@ def case_resets():
     case.finish()
 
 
+def rx_reset_sweep(case):
+    """Lane 0 alone, with an rx reset swept in 2 ns steps across the release
+    of its marker, each followed by a record with one echo. Returns the next
+    free lane-0 word.
+
+    Each reset meets the marker held, the release or the record's first
+    words, so that record is lost or aborted, and the record after it must
+    still carry its own shot. The samples are flat apart from the echoes, and
+    an echo leaves the threshold's sums 64 words after it, well before the
+    record ends. The threshold's history is therefore the same however many
+    words got through, and the model treats every swept marker as held.
+    """
+    program = case.program
+    record = case.config.lanes[0].shot_words
+    word = 40
+    steps = 12
+    last = word + record + 60 + steps * 300
+    case.streams[0].flatten(0, last + 40)
+    program.step("lane 0 alone, rx reset swept across the release")
+    case.shot(word)
+    word += record + 60
+    for step in range(steps):
+        if case.deskew.code_next not in case.deskew.templates:
+            case.arm(0)
+        _, positions = case.shot(word)
+        marker = positions[0]
+        case.markers[0][-1] = (marker, lane_model.HELD, False, case.phase)
+        program.wait_word(0, marker)
+        program.delay(64.0 + 2.0 * step)
+        program.reset(reset_rx(0), 0)
+        program.delay(Case.RX_RESET_NS)
+        program.reset(reset_rx(0), 1)
+        case.resets[0].append(marker + 1)
+        case.lost[0].update(range(marker + 1, marker + 16))
+        # A shot whose marker was lost before the release is retired after
+        # MARKER_WAIT, before this trigger.
+        if case.deskew.code_next not in case.deskew.templates:
+            case.arm(0)
+        case.shot(word + 120, echoes=[(0, 16, 1, 80)])
+        word += 300
+    # The counts depend on where each reset fell, and the reads clear them.
+    program.wait(CORE, 200)
+    program.read(top.lane_counter(0, "aborts"), 0, 0xFFFF, flags=NONZERO)
+    program.read(top.MISSING_MARKERS, 0, 0, comment="not checked")
+    return word + 1000
+
+
 def case_resets_core():
-    """Core reset alone in mid-traffic at its minimum length, APB accesses to
-    core registers during it and in the first cycle after it, and drops in
-    lane 3."""
-    case = Case("resets_core", seed=20, words=2600)
+    """An rx reset swept across a release, then the core reset alone in
+    mid-traffic at its minimum length, APB accesses to core registers during
+    it and in the first cycle after it, and drops in lane 3."""
+    case = Case("resets_core", seed=20, words=7500)
     codes = [balanced_code(case.rng) for _ in range(16)]
     record = 320
     config = standard_config(shot_words=record)
-    case.setup(config, codes)
+    sweep_config = config.copy()
+    sweep_config.lane_enable = 0x1
+    sweep_config.marker_wait = 100
+    sweep_config.lanes[0].shot_words = 128
+    case.setup(sweep_config, codes)
     program = case.program
-    word = 40
+    word = rx_reset_sweep(case)
+    case.configure(config)
     case.shot(word, echoes=random_echoes(case.rng, range(4), record, 1))
     word += record + 60
     case.sync(word)

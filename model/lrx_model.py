@@ -144,7 +144,7 @@ def lane_reports(words, records, lane):
     lane's counts.
     """
     result = lane_model.run(words, records, lane)
-    min_amp = {item["shot_seq"]: item["min_amp"] for item in records if item is not None}
+    min_amp = {item["shot_seq"]: item["min_amp"] for item in records if isinstance(item, dict)}
     reports = [fitter.fit_window(window, min_amp[header_seq(header)])
                for window, header in zip(result["windows"], result["headers"])]
     counts = {
