@@ -1,0 +1,195 @@
+Own checks
+==========
+
+Six scripts in ``scripts/`` cover what the sign-off command does not
+measure. Each ends with one line, ``NAME: PASS, ...`` or ``NAME: FAIL, ...``,
+and exits with status 0 only on a pass. A check whose inputs are missing, or
+whose tool stops or leaves no result, fails. The work folders are under
+``build/ownchecks/``, where every database is copied before it is read.
+
+===============  ===========================================================  ==================================
+check            what it measures                                             inputs
+===============  ===========================================================  ==================================
+``scan_shift``   0011 and a pseudo-random stretch shifted through every       newest database of each level
+                 chain at 25 MHz, ``scan_en`` and ``test_mode`` at 1, chain
+                 lengths traced from ``scan_in`` to ``scan_out``
+``four_state``   no X or Z on ``rpt_valid``, ``pready``, ``pslverr`` and      RTL of ``design.json``
+                 ``irq`` for 20 us after reset, clocks and resets only
+``gray_spread``  datapath delay and bit-to-bit arrival spread of every        routed database with extracted
+                 Gray bus into its first synchronizer stage                   parasitics, else ``5_cts.odb``
+``flat_timing``  setup and hold WNS of the flat receiver, both modes          sign-off's final netlists and
+                                                                              parasitics of both levels
+``clock_tree``   core and rx insertion and skew, in each lane and across      as ``flat_timing``
+                 the hierarchy
+``utilization``  cells of every level and SRAMs over the core less the        newest database of each level
+                 keep-out
+===============  ===========================================================  ==================================
+
+The scan bench uses Verilator with cell models that Yosys reads from the
+kit's Liberty. The clock gates (``sg13g2_slgcp_1``, ``sg13g2_lgcp_1``) have
+statetables that Yosys leaves out, so ``scripts/scan_shift_cells.v`` models
+them. The SRAMs are empty boxes, since shift never reads them. Flip-flops
+start at random values, so a chain that reads back its old contents or zeros
+cannot pass. Each chain's length is found from the bits that come out and
+compared with the traced length. The top is simulated with the lane's
+netlist in its four places, so its chains 5 to 24 run through the lanes.
+
+The Gray buses are found by query: every synchronizer with two or more first
+stages, whose bits each have exactly one register behind them. The spread is
+judged on the latest late arrival less the earliest early arrival, both from
+the launching edge at the clock port, so the 5% derates count against it.
+
+The flat checks read both levels' netlists and parasitics in one ``sta``
+session a corner, the lane's with ``-path u_laneN``, and the top's SDC of each
+mode. The top's constraints see the lanes as views and do not bound the
+crossings inside them, so the script repeats the lanes' own crossing bounds
+(one destination period, no hold). Before a sign-off run the flow's
+``final.odb`` and ``final.spef`` serve, one extraction for both corners, and
+with ``STAGE=5_cts`` the scripts write netlists and placement parasitics of
+the tree databases for an estimate.
+
+Results
+-------
+
+Run at 07:55 to 08:09 UTC on the databases then in ``build/flow``, while the
+lane was being routed again: the lane's tree database of 07:54 and its routed
+``final.odb`` of 08:05, and the top's ``5_cts.odb`` of 07:43. The top is not
+routed.
+
+===============  ========  =====================================================================
+check            result    figures
+===============  ========  =====================================================================
+``scan_shift``   PASS      lane 5 chains (1,211, 1,212, 1,212, 697, 697) on its routed database,
+                           top 25 chains, 25,441 flip-flops with the lanes, every length as
+                           traced
+``four_state``   PASS      the four outputs known from reset release to the end
+``gray_spread``  PASS      3 buses in the lane, none at the top, worst spread 0.378 ns with
+                           OCV, datapath 0.548 ns (routed lane, the flow's extraction at both
+                           corners)
+``flat_timing``  FAIL      not run: no routed netlist of lrx_top
+``clock_tree``   FAIL      not run: no routed netlist of lrx_top
+``utilization``  FAIL      55.5% after the trees, 52% planned (51.8% at placement)
+===============  ========  =====================================================================
+
+The Gray buses are the write pointer and the slip count into ``core_clk``
+and the read pointer into ``rx_clk``:
+
+==========================  ====  ========  ==================  ==================
+bus                         bits  clock     slow: datapath,     fast: datapath,
+                                            spread with OCV     spread with OCV
+                                            (ns)                (ns)
+==========================  ====  ========  ==================  ==================
+``u_write_pointer_sync``    6     core_clk  0.464, 0.242        0.200, 0.110
+``u_read_pointer_sync``     6     rx_clk    0.496, 0.324        0.214, 0.145
+``u_slip_count_sync``       4     core_clk  0.425, 0.248        0.184, 0.113
+==========================  ====  ========  ==================  ==================
+
+These figures come from the lane's tree database of 07:35 with placement
+parasitics. The routed lane gave at most 0.548 ns of datapath and 0.378 ns of
+spread.
+
+Estimates on the tree databases
+-------------------------------
+
+With ``STAGE=5_cts`` (placement parasitics, lane of 07:39, top of 07:43) both
+flat checks fail, and both failures show something that neither level sees
+alone.
+
+===================  ===============  ===============  ===============
+flat timing          setup WNS (ns)   TNS (ns)         hold WNS (ns)
+===================  ===============  ===============  ===============
+func, slow           +0.002           0.000            +0.143
+func, fast           +2.043           0.000            -0.004
+shift, slow          -2.255           -932.779         +0.143
+shift, fast          +3.207           0.000            -0.004
+===================  ===============  ===============  ===============
+
+In shift, ``core_rst_n`` passes the top's bypass mux and then the lane's
+(``u_lane3/_17608_``), and reaches the lane's reset tree 9.08 ns after the
+mean clock arrival against its bound of 7.14 ns. The lane's own constraints
+time only the part inside the lane::
+
+    Startpoint: core_rst_n (input port clocked by core_clk)
+    Endpoint: u_lane3/u_elastic.slip_gray_core[0]$_DFF_PN0_
+         9.08 ^ u_lane3/u_elastic.slip_gray_core[0]$_DFF_PN0_/RESET_B (sg13g2_sdfrbpq_1)
+         7.14    7.14   max_delay
+        -2.26   slack (VIOLATED)
+
+The hold miss of 4 ps is ``scan_in[0]`` into the scan input of
+``u_report_fifo.rpt_data[63]``, whose input delay counts from the mean
+arrival of every register, the lanes' too.
+
+=====================  ======================  ======================  ===========
+clock tree             slow (ns)               fast (ns)               limit (ns)
+=====================  ======================  ======================  ===========
+core, lane flip-flops  2.61 to 2.95, 0.27      1.15 to 1.31, 0.13      5.1, 0.6
+core, top flip-flops   2.79 to 2.97            1.23 to 1.31
+core, top SRAM pins    1.39 to 1.50            0.63 to 0.68
+core, all levels       skew 1.57               skew 0.68               0.8
+rx, each lane          1.24 to 1.28, 0.04      0.54 to 0.56, 0.02      4.6, 0.5
+=====================  ======================  ======================  ===========
+
+The top's five SRAM clock pins are clocked 1.1 to 1.6 ns before the
+flip-flops of both levels. Without them the spread across the hierarchy is
+0.36 ns at the slow corner.
+
+The path through sign-off's folders was tried with stand-in files: the lane's
+routed ``final.odb`` of 07:51 with the flow's extraction, and the top's tree
+database with placement parasitics. Both scripts ran to the end (clock skew
+across the hierarchy 1.64 ns, flat setup WNS -1.825 ns in ``func`` and
+-3.304 ns in ``shift`` at the slow corner). The worst ``func`` path is inside
+the routed lane, from ``u_elastic.u_rx_reset_copy.sync_stage2_reg`` to
+``u_elastic.read_gray[4]``, through a ``sg13g2_nand3_1`` with a 2.59 ns slew.
+These are no results of the design, since the lane was being routed again.
+
+Failures on bad inputs
+----------------------
+
+Every check was run once on an input that must fail, and it failed with
+status 1.
+
+``scan_shift``. In a copy of the lane's tree database the select of the
+lane's reset bypass mux (``_17608_``) was tied low, so the reset pipeline
+register drives the lane's core reset in ``test_mode`` too, as in review
+item L2. The three core chains lost their pattern, the rx chains passed::
+
+    lrx_lane chain  0:  1211 flops traced, pattern lost
+    lrx_lane chain  3:   697 flops traced,   697 shifted, pattern intact
+    scan_shift: FAIL, lrx_lane: SCAN FAIL: 3 of 5 chains
+
+``four_state``. In a copy of the RTL the report FIFO's reset held
+``rpt_valid`` at its own value instead of clearing it::
+
+    400.000 ns: rpt_valid is x
+    four_state: FAIL, FOUR STATE FAIL: 3802 unknown samples, the first of rpt_valid at 400.000 ns
+
+``gray_spread``. In a copy of the lane's tree database bit 0 of the write
+pointer was sent through four ``sg13g2_dlygate4sd3_1`` cells ahead of its
+first stage::
+
+    u_elastic.u_write_pointer_sync      6  core_clk    7.143     2.979   2.566    2.758  FAIL
+    gray_spread: FAIL, 2 level and corner runs over a limit (datapath over one destination period or spread over 1.0 ns)
+
+``flat_timing`` and ``clock_tree``. With no routed netlist each stops at
+once, and on the tree databases each failed on the figures above::
+
+    flat_timing: FAIL, not run: no routed netlist of lrx_top
+    flat_timing: FAIL, 3 of 4 mode and corner runs have negative slack, worst setup WNS -2.255 ns, hold WNS -0.004 ns (estimate on 5_cts.odb with placement parasitics, not routed)
+    clock_tree: FAIL, 1 rows over a limit: core insertion 2.948 ns, skew 0.272 ns in a lane and 1.573 ns across the hierarchy, rx insertion 1.278 ns and skew 0.042 ns, worst of both corners (estimate on 5_cts.odb with placement parasitics, not routed)
+
+``utilization``. With the keep-out blockage removed from a copy of the top's
+placed database, the check failed before counting. On the unchanged placed
+databases it passed at 51.8%, and on the newest databases it failed at
+55.5%::
+
+    utilization: FAIL, no keep-out blockage at the northeast corner of the top
+
+Not checked
+-----------
+
+The flat checks and the Gray spread have not been run on extracted
+parasitics of both levels, because the top is not routed. The scan bench
+checks shift only, so capture and the chains' timing are left to sign-off's
+timing of the ``shift`` mode. The four-state run holds every input still, and
+``rpt_data`` is still unknown at its end (no report has been written), which
+the check does not judge because it is no control output.
