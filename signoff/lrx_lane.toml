@@ -56,3 +56,27 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# clock-domain crossings of the elastic buffer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic.read_gray", "u_elastic.read_pointer[5]", "u_elastic.slip_gray", "u_elastic.write_gray"]
+reason = "Gray-coded pointers and slip count into two-flop synchronizers; the pointer's top bit is the same flop in binary and Gray code"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_elastic.g_entry[*].entry_word"]
+to = ["u_elastic.head_data", "u_elastic.head_marker"]
+reason = "buffer entries are read only once the synchronized write pointer shows them written, and are not written again before the synchronized read pointer frees them"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_rx_reset.reset_stage_reg"]
+reason = "PHY reset pin into the rx reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.reset_stage_reg", "u_rx_reset.reset_stage_reg[1]"]
+reason = "each domain's released reset is copied into the other domain through a two-flop synchronizer and used there as a synchronous clear"
