@@ -32,9 +32,11 @@ LIB_TCL := flow/lib/common.tcl
 .PHONY: all synth-lane floorplan-lane grid-lane global-lane place-lane abstract-lane \
 	synth-top floorplan-top grid-top global-top place-top \
 	early early-lane early-top check-floorplan check-floorplan-lane check-floorplan-top ci-flow \
-	cts-lane groute-lane route-lane final-lane cts-top groute-top route-top final-top views signoff clean-flow FORCE
+	cts-lane shift-lane groute-lane route-lane final-lane views-lane cts-top shift-top groute-top route-top final-top \
+	views signoff \
+	clean-flow FORCE
 
-all: groute-lane abstract-lane groute-top
+all: final-lane views-lane final-top
 
 # lane synthesis
 synth-lane: $(LANE)/synth.v
@@ -143,20 +145,95 @@ $(TOP)/5_cts.sum: $(TOP)/4_place.odb $(LANE_VIEWS) $(LANE)/5_cts.odb $(LIB_TCL) 
 $(TOP)/5_cts.odb: $(TOP)/5_cts.sum
 	BLOCK=lrx_top $(OPENROAD) flow/lib/cts.tcl 2>&1 | tee $(TOP)/5_cts.log
 
-# global routing, for congestion and timing on routed estimates
+# Setup repair in the shift mode, whose reset paths the functional constraints leave untimed
+shift-lane: $(LANE)/5_2_shift.odb
+$(LANE)/5_2_shift.sum: $(LANE)/5_cts.odb $(LIB_TCL) flow/lib/shift.tcl flow/lrx_lane/setup.tcl \
+		constraints/lrx_lane.shift.sdc FORCE
+	$(call checksum)
+$(LANE)/5_2_shift.odb: $(LANE)/5_2_shift.sum
+	BLOCK=lrx_lane $(OPENROAD) flow/lib/shift.tcl 2>&1 | tee $(LANE)/5_2_shift.log
+
+shift-top: $(TOP)/5_2_shift.odb
+$(TOP)/5_2_shift.sum: $(TOP)/5_cts.odb $(LANE_VIEWS) $(LIB_TCL) flow/lib/shift.tcl flow/lrx_top/setup.tcl \
+		constraints/lrx_top.shift.sdc FORCE
+	$(call checksum)
+$(TOP)/5_2_shift.odb: $(TOP)/5_2_shift.sum
+	BLOCK=lrx_top $(OPENROAD) flow/lib/shift.tcl 2>&1 | tee $(TOP)/5_2_shift.log
+
+# Global routing with repair on its estimates and antenna diodes, then fill and detailed routing. The
+# router runs on ROUTE_THREADS, because it is most of the flow's time.
+ROUTE_THREADS ?= 8
+ROUTE := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+
 groute-lane: $(LANE)/6_1_groute.odb
-$(LANE)/6_1_groute.sum: $(LANE)/5_cts.odb $(LIB_TCL) flow/lib/groute.tcl flow/lrx_lane/setup.tcl \
+$(LANE)/6_1_groute.sum: $(LANE)/5_2_shift.odb $(LIB_TCL) flow/lib/groute.tcl flow/lrx_lane/setup.tcl \
 		constraints/lrx_lane.func.sdc FORCE
 	$(call checksum)
 $(LANE)/6_1_groute.odb: $(LANE)/6_1_groute.sum
 	BLOCK=lrx_lane $(OPENROAD) flow/lib/groute.tcl 2>&1 | tee $(LANE)/6_1_groute.log
 
+route-lane: $(LANE)/6_2_route.odb
+$(LANE)/6_2_route.sum: $(LANE)/6_1_groute.odb $(LIB_TCL) flow/lib/route.tcl flow/lrx_lane/setup.tcl \
+		constraints/lrx_lane.func.sdc FORCE
+	$(call checksum)
+$(LANE)/6_2_route.odb: $(LANE)/6_2_route.sum
+	BLOCK=lrx_lane FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/lib/route.tcl 2>&1 | tee $(LANE)/6_2_route.log
+
+# final database, DEF, netlist and parasitics, then the GDS by KLayout with the kit's layer map
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+KIT_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+KIT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+LANE_MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist
+TOP_MACROS := RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+stream = klayout -zz -r flow/lib/stream.py -rd def_file=$(1)/final.def -rd top_cell=$(2) -rd layer_map=$(KIT_MAP) \
+	-rd "lefs=$(3)" -rd "gds=$(4)" -rd out_file=$(1)/final.gds > $(1)/stream.log 2>&1 || { tail $(1)/stream.log; exit 1; }
+
+final-lane: $(LANE)/final.odb
+$(LANE)/final.sum: $(LANE)/6_2_route.odb $(LIB_TCL) flow/lib/final.tcl flow/lib/stream.py flow/lrx_lane/setup.tcl \
+		constraints/lrx_lane.func.sdc FORCE
+	$(call checksum)
+$(LANE)/final.odb: $(LANE)/final.sum
+	BLOCK=lrx_lane $(OPENROAD) flow/lib/final.tcl 2>&1 | tee $(LANE)/final.log
+	$(call stream,$(LANE),lrx_lane,$(KIT_LEFS) $(LANE_MACROS:%=$(KIT)/sg13g2_sram/lef/%.lef),\
+		$(KIT_GDS) $(LANE_MACROS:%=$(KIT)/sg13g2_sram/gds/%.gds))
+
+# The routed lane's views, one corner a session, for the top's routing and sign-off.
+LANE_ROUTED := $(LANE)/routed/lrx_lane.lef
+LANE_ROUTED_VIEWS := $(LANE)/routed/lrx_lane_slow.lib $(LANE)/routed/lrx_lane_typ.lib $(LANE)/routed/lrx_lane_fast.lib
+$(LANE_ROUTED_VIEWS): $(LANE_ROUTED)
+views-lane: $(LANE_ROUTED)
+$(LANE)/routed.sum: $(LANE)/final.odb $(LIB_TCL) flow/lib/abstract.tcl flow/lrx_lane/setup.tcl \
+		constraints/lrx_lane.func.sdc FORCE
+	$(call checksum)
+$(LANE_ROUTED): $(LANE)/routed.sum
+	BLOCK=lrx_lane CORNER=slow STAGE=final $(OPENROAD) flow/lib/abstract.tcl 2>&1 | tee $(LANE)/routed_slow.log
+	BLOCK=lrx_lane CORNER=typ STAGE=final $(OPENROAD) flow/lib/abstract.tcl 2>&1 | tee $(LANE)/routed_typ.log
+	BLOCK=lrx_lane CORNER=fast STAGE=final $(OPENROAD) flow/lib/abstract.tcl 2>&1 | tee $(LANE)/routed_fast.log
+
+# The top is routed against the routed lane's views.
 groute-top: $(TOP)/6_1_groute.odb
-$(TOP)/6_1_groute.sum: $(TOP)/5_cts.odb $(LANE_VIEWS) $(LIB_TCL) flow/lib/groute.tcl flow/lrx_top/setup.tcl \
+$(TOP)/6_1_groute.sum: $(TOP)/5_2_shift.odb $(LANE_ROUTED_VIEWS) $(LIB_TCL) flow/lib/groute.tcl flow/lrx_top/setup.tcl \
 		constraints/lrx_top.func.sdc FORCE
 	$(call checksum)
 $(TOP)/6_1_groute.odb: $(TOP)/6_1_groute.sum
 	BLOCK=lrx_top $(OPENROAD) flow/lib/groute.tcl 2>&1 | tee $(TOP)/6_1_groute.log
+
+route-top: $(TOP)/6_2_route.odb
+$(TOP)/6_2_route.sum: $(TOP)/6_1_groute.odb $(LANE_ROUTED_VIEWS) $(LIB_TCL) flow/lib/route.tcl flow/lrx_top/setup.tcl \
+		constraints/lrx_top.func.sdc FORCE
+	$(call checksum)
+$(TOP)/6_2_route.odb: $(TOP)/6_2_route.sum
+	BLOCK=lrx_top FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/lib/route.tcl 2>&1 | tee $(TOP)/6_2_route.log
+
+final-top: $(TOP)/final.odb
+$(TOP)/final.sum: $(TOP)/6_2_route.odb $(LANE_ROUTED_VIEWS) $(LANE)/final.odb $(LIB_TCL) flow/lib/final.tcl \
+		flow/lib/stream.py flow/lrx_top/setup.tcl constraints/lrx_top.func.sdc FORCE
+	$(call checksum)
+$(TOP)/final.odb: $(TOP)/final.sum
+	BLOCK=lrx_top $(OPENROAD) flow/lib/final.tcl 2>&1 | tee $(TOP)/final.log
+	$(call stream,$(TOP),lrx_top,$(KIT_LEFS) $(TOP_MACROS:%=$(KIT)/sg13g2_sram/lef/%.lef) $(abspath $(LANE_ROUTED)),\
+		$(KIT_GDS) $(TOP_MACROS:%=$(KIT)/sg13g2_sram/gds/%.gds) $(LANE)/final.gds)
 
 # checks before routing
 early: early-lane early-top
@@ -175,9 +252,14 @@ check-floorplan-top: $(TOP)/4_place.odb $(LANE)/4_place.odb
 # early sign-off checks of the lane's and the top's globally placed databases.
 ci-flow: check-floorplan early
 
-# later stages
-route-lane final-lane route-top final-top views signoff:
-	@echo "$@: this stage is not in the flow yet"; exit 1
+# Sign-off of both levels on their final databases, the lane first, because the top's check of levels
+# reads the lane's verdict.
+signoff: final-lane final-top
+	signoff run signoff/lrx_lane.toml
+	signoff run signoff/lrx_top.toml
+
+views:
+	@echo "$@: the hand-off views are not in the flow yet"; exit 1
 
 clean-flow:
 	rm -rf $(FLOW)
@@ -203,3 +285,19 @@ picture: $(TOP)/5_cts.odb
 	echo "read_db $<; write_def $(TOP)/picture.def" > $(TOP)/picture.tcl
 	$(OPENROAD) $(TOP)/picture.tcl > $(TOP)/picture.log 2>&1
 	klayout -zz -r scripts/layout_picture.py -rd layout_def=$(TOP)/picture.def -rd "lefs=$(PICTURE_LEFS)" -rd out=doc/layout_top.png
+
+# The project's own checks, which the sign-off command does not make. They read sign-off's
+# extracted parasitics, so they follow the sign-off runs; each one runs even when another fails.
+OWN_CHECKS := scan_shift four_state gray_spread flat_timing clock_tree utilization
+
+.PHONY: checks $(OWN_CHECKS)
+checks:
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+		scripts/$$check.sh || failed=$$((failed + 1)); \
+	done; \
+	echo "checks: $$((6 - failed)) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+$(OWN_CHECKS):
+	scripts/$@.sh

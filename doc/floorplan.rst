@@ -31,24 +31,25 @@ Size
 
 We size the lane from its contents. The plan estimated 66 um2 a scan
 flip-flop and 9 um2 another cell, or about 360,000 um2 for 16,000 cells with
-3,800 flip-flops. The RTL at 64 samples has 15,727 cells with 4,969
-flip-flops, and the placed lane is the basis for the outline.
+3,800 flip-flops at 64 samples. The RTL is built with a window of 128
+samples and has 15,640 cells with 5,029 flip-flops, and the placed lane is
+the basis for the outline.
 
 ===============================================  ===========
-lane at 64 samples                               um2
+lane at 128 samples                              um2
 ===============================================  ===========
-synthesis (``sg13g2_dfrbpq_1`` flip-flops)       359,900
-after scan replacement (``sg13g2_sdfrbpq_1``)    432,000
-after placement repairs                          454,000
-after the clock trees and hold repair            495,200
+synthesis (``sg13g2_dfrbpq_1`` flip-flops)       361,000
+after scan replacement (``sg13g2_sdfrbpq_1``)    434,000
+after placement repairs                          455,500
+after the clock trees and hold repair            497,200
 ===============================================  ===========
 
 The two window SRAMs (``RM_IHPSG13_1P_256x48_c2_bm_bist``) are 596.48 um by
 118.78 um each, 141,700 um2 together, and their 10 um halos take another
 14,500 um2. The cells should fill at most about 60% of the area beside the
 SRAMs after repairs, because the correlator's adder trees and the SRAMs'
-blocked Metal1 to Metal4 make routing the limit. At 495,200 um2 that area
-should be about 825,000 um2, so the core should be about 980,000 um2.
+blocked Metal1 to Metal4 make routing the limit. At 497,200 um2 that area
+should be about 829,000 um2, so the core should be about 985,000 um2.
 
 The plan's 1,330 by 650 um reached 60.5% at placement already, before the
 tree. We use a core of 1,410.24 um by 687.96 um (2,938 sites of 0.48 um and
@@ -62,9 +63,10 @@ capture and readout logic and the hold buffers at the SRAM inputs. Global
 routing of the lane with its trees leaves no overflow, with Metal2 and Metal3
 about 42% used.
 
-A 128-sample window adds 16 words to each of the threshold's two sum lines,
-about 420 flip-flops or 31,000 um2 with their scan cost. The same outline
-would then be 64.6% full, and 60% needs a core of about 1,440 by 715 um.
+The plan's estimate of 1,410 by 700 um at 128 samples is what the lane needs.
+A window of 64 samples would take 16 words from each of the threshold's two
+sum lines, about 420 flip-flops or 31,000 um2 with their scan cost, and the
+same outline would then be 57% full after repairs.
 
 Placement
 ~~~~~~~~~
@@ -165,20 +167,20 @@ Outline
 
 Utilization is counted on the placed design, as the standard cells of every
 level (fill and decap aside) and the SRAMs over the core less the keep-out.
-The top's RTL has 23,161 cells with the lanes kept as boxes, and places at
-545,700 um2, well above the plan's 325,000 um2. The figures below are at
+The top's RTL has 23,810 cells with the lanes kept as boxes, and places at
+565,100 um2, well above the plan's 325,000 um2. The figures below are at
 placement, before the trees.
 
 ===========================================  ===============
 item                                         area
 ===========================================  ===============
-four lanes' cells                            1,815,900 um2
+four lanes' cells                            1,822,000 um2
 eight window SRAMs                           566,800 um2
-top cells                                    545,700 um2
+top cells                                    565,100 um2
 templates and report FIFO SRAMs              220,700 um2
-placed total                                 3,149,100 um2
+placed total                                 3,174,700 um2
 core less keep-out                           6,121,000 um2
-utilization                                  51.4%
+utilization                                  51.9%
 ===========================================  ===============
 
 The trees and hold repair add about 5% to the top's cells and 9% to the
@@ -191,7 +193,7 @@ edges, or 2,887.92 um. The width is a strip of 20.16 um at the west edge for
 the top's port buffers, the lane (1,412.16 um), a channel of 30.24 um and the
 top column of 720 um, or 2,182.56 um. The outline is 1.32 times as tall as it
 is wide. The top column keeps the plan's width. With the report FIFO upright,
-the SRAMs no longer set it, and the top's cells (571,300 um2 after the trees)
+the SRAMs no longer set it, and the top's cells (591,600 um2 after the trees)
 fill about a third of the column, which leaves room for the routes between
 the lanes' pins and the fitter.
 
@@ -255,6 +257,44 @@ top        Metal1 to TopMetal1   Metal1, Metal5 over SRAMs,       TopMetal2
            (own region)          TopMetal1, TopMetal2
 =========  ====================  ===============================  =================
 
+Routing
+-------
+
+Both levels go through the same routing stages. In the lane, global routing
+holds back 65% of the Metal2 tracks, 50% of Metal3 and 15% above, because
+Metal2 and Metal3 carry the cells' pin access and a crowded Metal2 slows the
+detailed router. The top holds back 30% of Metal2 and Metal3, because with
+the lane's reserves the corner between the templates SRAM and the keep-out
+overflowed. The tracks lie on the cell grid, 0.48 um apart across the rows
+and 0.42 um along them. Timing is repaired once more on the global-routing
+parasitics, with a margin of 15% on slews and 0.1 ns on hold, which the
+SRAM pins needed after extraction. Diodes (``sg13g2_antennanp``) are added
+where a net breaks the antenna rule.
+
+A partition's abstract carries no antenna areas, so the router at the top
+cannot judge a net that crosses a lane's edge. Before global routing, the top
+therefore places a diode beside every lane input pin and beside every gate
+that a lane output drives.
+
+Plain fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) fill the rows
+before detailed routing, so that the router works around them. Decap cells
+are not used, because on this kit they break the Metal1 spacing rule (M1.b).
+If the routed design still breaks an antenna rule, the fill is taken out,
+diodes are added and the router runs again.
+
+The GDS is streamed by KLayout from the final DEF with the kit's layer map,
+which puts each pin on the drawn metal and on the pin datatype (2), and its
+name on the label datatype (25). The top's GDS takes the lane's own GDS
+unchanged.
+
+The top is placed and its trees are built against views written from the
+lane's tree database, so that it need not wait for the lane's routing. It is
+routed against the routed lane's views: a LEF abstract and Liberty timing
+models at the slow, typical and fast corners, from extracted parasitics.
+Each corner's model is written in an OpenROAD session of its own, because
+with several corners loaded the fast model takes the slow corner's
+clock-to-output and would hide hold misses at the top.
+
 Clocking
 --------
 
@@ -281,12 +321,12 @@ gave these arrivals (midway between the early and late derates):
 =====================================  ================  ===========
 arrival                                measured (ns)     limit (ns)
 =====================================  ================  ===========
-lane flip-flops from the lane's pin    1.43 to 1.64      
-lane rx flip-flops from ``rx_clk``     1.10 to 1.16      4.6
+lane flip-flops from the lane's pin    1.32 to 1.54      
+lane rx flip-flops from ``rx_clk``     1.11 to 1.15      4.6
 lanes' core_clk pins from the top pin  1.21 to 1.27      
-lane flip-flops from the top pin       2.64 to 2.91      5.1
-top registers from the top pin         2.36 to 2.56      
-spread across the hierarchy            0.55              0.8
+lane flip-flops from the top pin       2.53 to 2.81      5.1
+top registers from the top pin         2.63 to 2.80      
+spread across the hierarchy            0.28              0.8
 =====================================  ================  ===========
 
 The delay that balances the top's registers against the lanes is not yet
@@ -313,3 +353,10 @@ The flops of a domain are split into its chains by height, and each chain runs
 as a serpentine through its band. A synchronizer's first stage is always
 followed in its chain by its second stage, so that the first stage drives
 nothing else and no chain ends on it.
+
+In the shift mode the reset synchronizers are bypassed, so each reset runs
+from its port through its whole tree within one functional period (7.14 ns
+for ``core_rst_n``). The functional constraints never time that path, so a
+stage after the trees reads the shift constraints and repairs it with a
+margin of 0.5 ns for the routed wires. Before that stage the lane's tree
+missed by 0.80 ns and the top's by 1.88 ns.

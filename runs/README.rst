@@ -3,9 +3,14 @@ Runs
 
 ``runs.csv`` has one row for each stage of each run that decided something.
 WNS and TNS are setup slack in ns at the slow corner (1.08 V, 125 C) with
-5% derates, the setup uncertainty and ideal clocks. Hold is the worst hold
-slack before any hold repair. Area is the level's own standard cells in um2,
-fill and decap aside. Overflow and DRC count stay empty until a run is routed.
+5% derates and the setup uncertainty, with ideal clocks up to placement. The
+stages after the trees use placement parasitics, 6_1_groute the global
+routes' estimates, and final the parasitics extracted from the routed
+database with the kit's rules. 5_2_shift gives the shift mode's figures,
+and 6_2_route only the router's. Hold is the worst hold slack, before any
+hold repair up to placement and after it later. Area is the level's own
+standard cells in um2, fill and decap aside. Overflow and DRC count stay
+empty until a run is routed.
 
 =======  ================================================================  ==========================
 run      what changed                                                      record
@@ -20,6 +25,13 @@ lane-7   clock trees of ``sg13g2_buf_4`` and ``sg13g2_buf_8``              lane_
 lane-8   the lane's RTL at 15,727 cells on the same outline                lane_outline_after_tree.rst
 lane-9   lane core 1,410.24 by 687.96 um                                   lane_outline_after_tree.rst
 lane-10  scan controls timed in the flow, global routing added             scan_controls.rst
+lane-11  the RTL after its timing fixes (128 samples)                      rtl_timing_fixes.rst
+lane-12  ``scan_en`` alone timed in the flow, ``test_mode`` held, and      scan_controls.rst,
+         the first detailed routing                                        lane_first_route.rst
+lane-13  wire capacitance correlated against extraction                    lane_first_route.rst
+lane-14  setup repair in the shift mode, hold margin 0.05 ns at global      lane_first_route.rst
+         route
+lane-15  margins of 15% on slew and 0.1 ns on hold at global route          lane_first_route.rst
 top-1    first placement of the top's RTL                                  top_first_placement.rst
 top-2    sizing only at placement, fitter's next RTL                       top_first_placement.rst
 top-3    the fitter's RTL with its adder module, clean rebuild             none
@@ -27,6 +39,10 @@ top-4    the top's RTL at 22,466 cells, around the lanes of lane-9         lane_
 top-5    first clock trees of the top, with its scripted trunk             top_first_clock_tree.rst
 top-6    global routing with the report FIFO flat                          top_report_fifo_upright.rst
 top-7    report FIFO SRAMs upright                                         top_report_fifo_upright.rst
+top-8    the RTL after its timing fixes, around the lanes of lane-11       rtl_timing_fixes.rst
+top-9    wire capacitance correlated, around the lanes of lane-13          top_first_route.rst
+top-10   buffer chains removed after the tree repair, shift repair,        top_first_route.rst
+         routing against the routed lane-14
 =======  ================================================================  ==========================
 
 The flow's bring-up faults are in ``flow_bring_up.rst``, and the floorplan

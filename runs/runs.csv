@@ -32,3 +32,33 @@ top-6,lrx_top,6_1_groute,-10.320,,-1.580,21270,,571004
 top-7,lrx_top,4_place,-0.150,-2.195,-0.527,,,545744
 top-7,lrx_top,5_cts,-0.055,-0.055,0.049,,,571336
 top-7,lrx_top,6_1_groute,-0.590,-64.036,0.054,0,,571336
+lane-11,lrx_lane,4_place,-0.008,-0.064,-0.469,,,455538
+lane-11,lrx_lane,5_cts,0.006,0.000,0.028,,,497249
+lane-11,lrx_lane,6_1_groute,-0.283,-1.628,0.025,0,,497249
+lane-12,lrx_lane,4_place,0.077,0.000,-0.469,,,455509
+lane-12,lrx_lane,5_cts,0.006,0.000,0.028,,,497220
+top-8,lrx_top,4_place,-0.193,-2.022,-0.592,,,565135
+top-8,lrx_top,5_cts,0.002,0.000,0.033,,,591598
+top-8,lrx_top,6_1_groute,-0.604,-47.650,-0.046,0,,591598
+lane-12,lrx_lane,6_1_groute,0.010,0.000,0.034,0,,497492
+lane-12,lrx_lane,6_2_route,,,,0,0,497503
+lane-12,lrx_lane,final,-1.825,-67.663,0.018,0,0,497503
+lane-13,lrx_lane,4_place,-0.947,-4.010,-0.480,,,456746
+lane-13,lrx_lane,5_cts,-0.013,-0.013,0.023,,,498730
+lane-13,lrx_lane,6_1_groute,-0.290,-0.381,0.029,0,,499720
+lane-13,lrx_lane,6_2_route,,,,0,0,499753
+lane-13,lrx_lane,final,0.367,0.000,-0.002,0,0,499753
+lane-14,lrx_lane,5_2_shift,0.510,0.000,0.019,,,498739
+lane-14,lrx_lane,6_1_groute,-0.290,-0.381,0.021,0,,501101
+lane-14,lrx_lane,6_2_route,,,,0,0,501128
+lane-14,lrx_lane,final,0.375,0.000,-0.011,0,0,501128
+top-9,lrx_top,4_place,-1.306,-120.010,-0.507,,,573011
+top-9,lrx_top,5_cts,-1.565,-21.078,0.039,,,607423
+top-10,lrx_top,5_cts,-0.646,-7.861,0.039,,,604313
+top-10,lrx_top,5_2_shift,0.505,0.000,0.040,,,604542
+lane-15,lrx_lane,6_1_groute,-0.290,-0.381,0.094,0,,503374
+lane-15,lrx_lane,6_2_route,,,,0,0,503402
+lane-15,lrx_lane,final,0.397,0.000,0.021,0,0,503402
+top-10,lrx_top,6_1_groute,-0.887,-60.351,0.051,0,,612756
+top-10,lrx_top,6_2_route,,,,0,0,613360
+top-10,lrx_top,final,-0.292,-5.538,-0.027,0,0,613360

@@ -1,5 +1,5 @@
-Scan controls left unbuffered
-=============================
+Scan enable left unbuffered
+===========================
 
 The first global routing of the top warned::
 
@@ -9,10 +9,19 @@ Both modes hold ``scan_en`` and ``test_mode`` by case analysis, so the repair
 steps took their nets as constants and built no tree for them. A net of
 4,737 loads breaks the library's fanout limit of 8 and would fail sign-off's
 electrical check, and shift-mode hold on the scan paths went unrepaired. The
-flow now lifts the case analysis on both ports when it loads a stage and
-times them as inputs of core_clk with no delay (``free_scan_controls``), as
+flow first lifted the case analysis on both ports when it loaded a stage and
+timed them as inputs of core_clk with no delay (``free_scan_controls``), as
 the closing notes advise. Sign-off still reads the committed constraints with
 their case analysis.
+
+With ``test_mode`` free, the reset bypass in ``lrx_reset_sync`` opened a path
+from the ``core_rst_n`` port, with its functional budget of 4.2 ns, through
+the whole reset tree of the lane, which no mode times that way::
+
+    -0.008     5  core_rst_n -> u_marker_align.pad_left
+
+``test_mode`` has only two loads in the lane and seven at the top, so it needs
+no tree. The flow now lifts the case analysis on ``scan_en`` alone.
 
 =============================  ==========  ==========
 lane                           before      after
@@ -24,7 +33,7 @@ density after the trees        60.0%       60.8%
 WNS after the trees (ns)       +0.007      +0.007
 =============================  ==========  ==========
 
-The trees of the two controls cost the lane 6,500 um2. At the top the
+The tree of ``scan_en`` costs the lane about 6,500 um2. At the top the
 repair inserted 3,143 buffers in place of 2,050. Shift-mode hold was
 then checked on the lane's database with trees, against the shift
 constraints: worst hold +0.03 ns, worst setup +0.56 ns at the slow corner,

@@ -27,9 +27,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # the hardened lane partition
 [[macro]]
 name = "lrx_lane"
-lef = "build/flow/lrx_lane/lrx_lane.lef"
+lef = "build/flow/lrx_lane/routed/lrx_lane.lef"
 gds = "build/flow/lrx_lane/final.gds"
-lib = { slow = "build/flow/lrx_lane/lrx_lane_slow.lib", typical = "build/flow/lrx_lane/lrx_lane_typ.lib", fast = "build/flow/lrx_lane/lrx_lane_fast.lib" }
+lib = { slow = "build/flow/lrx_lane/routed/lrx_lane_slow.lib", typical = "build/flow/lrx_lane/routed/lrx_lane_typ.lib", fast = "build/flow/lrx_lane/routed/lrx_lane_fast.lib" }
 
 # scan pins carry nothing in the functional mode; 1 ns leaves the long wires to the lanes' test pins
 [[timing.port]]
@@ -54,3 +54,62 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops replace every flip-flop after the floorplan, and the chains are stitched after global placement"
+
+# APB bits that carry nothing
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "registers are word-accessed, so paddr[1:0] is ignored, and no register has a field above bit 23"
+
+[[allow]]
+what = "constant_output"
+names = ["prdata[24]", "prdata[25]", "prdata[26]", "prdata[27]", "prdata[28]", "prdata[29]", "prdata[30]", "prdata[31]"]
+reason = "no register has a field above bit 23, so these read bits are always 0"
+
+# clock-domain crossings of the register file
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.ack_n_c", "u_apb_regs.event_ack_n_p", "u_apb_regs.event_req_c", "u_apb_regs.req_p"]
+reason = "request and acknowledge of the two handshakes between pclk and core_clk, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.payload_write", "u_apb_regs.payload_data", "u_apb_regs.payload_index"]
+to = ["u_apb_regs.op_write", "u_apb_regs.op_wdata", "u_apb_regs.op_index"]
+reason = "held request payload, taken on core_clk only when the synchronized request toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.rdata_c"]
+to = ["u_apb_regs.prdata_q"]
+reason = "held read data, taken on pclk only when the synchronized acknowledge toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.event_data_c"]
+to = ["u_apb_regs.event_data_p"]
+reason = "held status events, taken on pclk only when the synchronized event request toggles"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.reset_stage_reg"]
+reason = "core reset pin into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.reset_stage_reg"]
+reason = "APB reset pin into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_pipe.reset_stage_reg"]
+reason = "the core's released reset is copied into the pclk domain through a two-flop synchronizer and used there as a synchronous clear"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n*"]
+to = ["u_lane*.rx_rst_n"]
+reason = "each PHY reset goes straight to its lane, which synchronizes it inside the partition; the lane's own run checks that synchronizer"

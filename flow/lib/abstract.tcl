@@ -16,6 +16,7 @@ close $channel
 set corner $::env(CORNER)
 read_views $block_name [list $corner]
 read_db $block_dir/$::env(STAGE).odb
+set_layer_parasitics
 
 # Once the trees are built, the views carry their insertion, so the top can balance against it.
 set ::clock_tree_built 0
@@ -26,11 +27,21 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 read_constraints $view_sdc
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal5
-estimate_parasitics -placement
 
-write_timing_model -library_name ${block_name}_$corner $block_dir/${block_name}_$corner.lib
+# The routed block's views go to a folder of their own, so that the top's placement keeps reading those of
+# the tree database and does not wait for the lane's routing.
+if {$::env(STAGE) eq "final"} {
+    set view_dir $block_dir/routed
+    file mkdir $view_dir
+    read_spef $block_dir/final.spef
+} else {
+    set view_dir $block_dir
+    set_wire_rc -signal -layer Metal3
+    set_wire_rc -clock -layer Metal5
+    estimate_parasitics -placement
+}
+
+write_timing_model -library_name ${block_name}_$corner $view_dir/${block_name}_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $block_dir/$block_name.lef
+    write_abstract_lef -bloat_occupied_layers $view_dir/$block_name.lef
 }

@@ -10,8 +10,16 @@ proc read_views {block {corners {slow fast}}} {
     foreach macro $::sram_macros {
         read_lef $kit/sg13g2_sram/lef/$macro.lef
     }
+    # Stages up to the clock trees read a partition's views from its tree database, and the routing stages
+    # set partition_views to read those of the routed partition.
+    set views {}
     foreach partition $::partitions {
-        read_lef $flow_root/build/flow/$partition/$partition.lef
+        set folder $flow_root/build/flow/$partition
+        if {[info exists ::partition_views]} {
+            append folder /$::partition_views
+        }
+        dict set views $partition $folder
+        read_lef $folder/$partition.lef
     }
 
     # The slow corner times setup. The fast corner is read as well so that repair sees hold there too.
@@ -23,8 +31,8 @@ proc read_views {block {corners {slow fast}}} {
         foreach macro $::sram_macros {
             read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_[dict get $sram_views $corner].lib
         }
-        foreach partition $::partitions {
-            read_liberty -corner $corner $flow_root/build/flow/$partition/${partition}_$corner.lib
+        dict for {partition folder} $views {
+            read_liberty -corner $corner $folder/${partition}_$corner.lib
         }
     }
 }
@@ -44,21 +52,39 @@ proc read_constraints {sdc} {
     }
 }
 
+# The technology LEF gives about half the wire capacitance that extraction with the kit's rules finds, so
+# the estimates take per-layer values correlated against that extraction, from the IHP platform of the
+# OpenROAD flow scripts. Metal1's is near zero there, because the cells' own pins carry it.
+proc set_layer_parasitics {} {
+    set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
+    set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
+    set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
+    set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
+    set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+    foreach via {Via1 Via2 Via3 Via4} {
+        set_layer_rc -via $via -resistance 2.0E-3
+    }
+    set_layer_rc -via TopVia1 -resistance 0.4E-3
+    set_layer_rc -via TopVia2 -resistance 0.22E-3
+}
+
 proc load_stage {stage {corners {slow fast}}} {
     global block_dir block_name
     read_views $block_name $corners
     read_db $block_dir/$stage.odb
+    set_layer_parasitics
     read_constraints $::func_sdc
     free_scan_controls
 }
 
-# The modes hold scan_en and test_mode by case analysis, which leaves their nets of several thousand loads
-# unbuffered. The flow times them as ordinary inputs of the core clock instead, so that repair builds their
-# trees and the shift paths get hold repair.
+# The modes hold scan_en by case analysis, which leaves its net of about 5,000 loads unbuffered. The flow
+# times it as an ordinary input of the core clock instead, so that repair builds its tree and the shift
+# paths get hold repair. test_mode stays held at 0, because its few loads need no tree and, free, it
+# would time the reset bypass against the functional port budgets, as no mode does.
 proc free_scan_controls {} {
-    set controls [get_ports {scan_en test_mode}]
-    unset_case_analysis $controls
-    set_input_delay -clock [get_clocks core_clk] 0.0 $controls
+    set enable [get_ports scan_en]
+    unset_case_analysis $enable
+    set_input_delay -clock [get_clocks core_clk] 0.0 $enable
 }
 
 # Macros lie inside the core, on the manufacturing grid, fixed, in their planned orientation, and apart.
@@ -139,6 +165,11 @@ proc check_unconstrained {} {
 proc save_stage {stage {extra {}}} {
     global block_dir
     write_db $block_dir/$stage.odb
+    write_figures $stage $extra
+}
+
+proc write_figures {stage {extra {}}} {
+    global block_dir
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set cell_area 0.0
@@ -156,7 +187,8 @@ proc save_stage {stage {extra {}}} {
     set tns [total_negative_slack -max]
     set hold [worst_slack -min]
     set overflow [expr {[dict exists $extra overflow] ? [dict get $extra overflow] : ""}]
-    set row [format "%s,%s,%.3f,%.3f,%.3f,%s,,%.0f" [$block getName] $stage $wns $tns $hold $overflow $cell_area]
+    set drc [expr {[dict exists $extra drc] ? [dict get $extra drc] : ""}]
+    set row [format "%s,%s,%.3f,%.3f,%.3f,%s,%s,%.0f" [$block getName] $stage $wns $tns $hold $overflow $drc $cell_area]
     set channel [open $block_dir/$stage.figures w]
     puts $channel [list cell_area $cell_area macro_area $macro_area wns $wns tns $tns hold $hold {*}$extra]
     close $channel

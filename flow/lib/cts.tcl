@@ -16,6 +16,30 @@ read_constraints $func_sdc
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin 0.0
+
+# repair_timing can string dozens of buffers in series on one path and then fail on it (60 on the fitter's
+# issue path). Chained buffers are removed, and sizing and pin swaps run again without buffering.
+set chained {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+        continue
+    }
+    set terms [[[$inst findITerm X] getNet] getITerms]
+    foreach iterm $terms {
+        set load [$iterm getInst]
+        if {[llength $terms] == 2 && $load ne $inst && [string match rebuffer* [$load getName]]} {
+            lappend chained [$inst getName] [$load getName]
+        }
+    }
+}
+set chained [lsort -unique $chained]
+puts "chained buffers: [llength $chained]"
+if {[llength $chained]} {
+    remove_buffers {*}$chained
+    detailed_placement
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 0.0 -skip_buffering
+}
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 global_connect

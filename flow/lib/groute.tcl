@@ -1,30 +1,116 @@
-# stage 6.1: global routing of the database with trees, for congestion and timing on routed estimates
+# stage 6.1: global routing, repair on its parasitics, and antenna diodes
 source [file dirname [info script]]/common.tcl
 source $flow_root/flow/$::env(BLOCK)/setup.tcl
 
-load_stage 5_cts
+set ::partition_views routed
+load_stage 5_2_shift
 set ::clock_tree_built 1
 read_constraints $func_sdc
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal5
 set_routing_layers -signal $signal_layers -clock $clock_layers
+lassign [split $signal_layers -] bottom_layer top_layer
 
-# Metal2 and Metal3 carry the cells' pin access, so they get the larger reserve.
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-Metal5 0.2
+# A partition's abstract has no antenna areas, so the router cannot judge the nets that cross its edge.
+# Each of them gets a diode beside the partition's input pin, or beside each gate that its output drives.
+proc protect_partition_pins {} {
+    set block [ord::get_db_block]
+    set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set targets {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $::partitions} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$iterm isInputSignal]} {
+                lappend targets $net $iterm
+            } elseif {[$iterm isOutputSignal]} {
+                foreach load [$net getITerms] {
+                    if {[$load getInst] ne $inst && [$load isInputSignal]} {
+                        lappend targets $net $load
+                    }
+                }
+            }
+        }
+    }
+    set count 0
+    foreach {net iterm} $targets {
+        set box [$iterm getBBox]
+        set cell [odb::dbInst_create $block $diode partition_diode_$count]
+        [$cell findITerm A] connect $net
+        $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $cell setPlacementStatus PLACED
+        incr count
+    }
+    puts "partition pins: $count diodes"
+}
+
+if {$partitions ne {}} {
+    protect_partition_pins
+    global_connect
+    detailed_placement
+}
+
+# Metal2 and Metal3 carry the cells' pin access, so they keep the larger reserve. At the top, 0.65 and 0.5
+# overflowed by one track in 29 places, mostly in the corner between the templates SRAM and the keep-out,
+# so the top keeps 0.3 there, with which it routed clean before.
+if {$partitions eq {}} {
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+} else {
+    set_global_routing_layer_adjustment Metal2 0.3
+    set_global_routing_layer_adjustment Metal3 0.3
+}
+set_global_routing_layer_adjustment Metal4-$top_layer 0.15
+
+# The router writes its report only when congestion is left, one entry for each overflowing place.
+proc route_overflow {report} {
+    set overflow 0
+    if {[file exists $report]} {
+        set channel [open $report]
+        set overflow [regexp -all -line {^violation type:} [read $channel]]
+        close $channel
+    }
+    return $overflow
+}
+
 set congestion $block_dir/6_1_groute_congestion.rpt
 file delete -force $congestion
 global_route -allow_congestion -congestion_report_file $congestion
-
-# The router writes the report only when congestion is left, one entry for each overflowing place.
-set overflow 0
-if {[file exists $congestion]} {
-    set channel [open $congestion]
-    set overflow [regexp -all -line {^violation type:} [read $channel]]
-    close $channel
-}
+set overflow [route_overflow $congestion]
 puts "global route overflow: $overflow"
+
+# repair on routed estimates
+if {$overflow == 0} {
+    estimate_parasitics -global_routing
+    # Sign-off found an SRAM address pin 6% over its slew limit after extraction, so slews keep a margin.
+    repair_design -slew_margin 15
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion
+
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin 0.0
+    # Hold at the SRAM data inputs came out 0.06 ns worse after extraction than on these estimates.
+    repair_timing -hold -hold_margin 0.1
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion
+    set overflow [route_overflow $congestion]
+    puts "global route overflow after repair: $overflow"
+}
+
+# antennas
+repair_antennas -iterations 5
+check_placement -verbose
+set antennas [check_antennas -report_file $block_dir/6_1_groute_antennas.rpt]
+global_connect
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
-save_stage 6_1_groute [list overflow $overflow]
+save_stage 6_1_groute [list overflow $overflow antennas $antennas]
