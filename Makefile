@@ -255,8 +255,11 @@ ci-flow: check-floorplan early
 # Sign-off of both levels on their final databases, the lane first, because the top's check of levels
 # reads the lane's verdict.
 signoff: final-lane final-top
-	signoff run signoff/lrx_lane.toml
-	signoff run signoff/lrx_top.toml
+	@failed=0; \
+	signoff run signoff/lrx_lane.toml || failed=1; \
+	signoff run signoff/lrx_top.toml || failed=1; \
+	$(MAKE) checks || failed=1; \
+	[ $$failed -eq 0 ]
 
 views:
 	@echo "$@: the hand-off views are not in the flow yet"; exit 1

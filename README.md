@@ -12,56 +12,61 @@ fitter resolves up to four Gaussian echoes in each window and sends one
 
 ![Placed top: four lanes on the west edge, the top's logic and SRAMs in the east column, the keep-out at the northeast corner](doc/layout_top.png)
 
-The design is **not signed off**. It is placed with clock trees at both
-levels; routing, GDS and the full sign-off run are the next work.
+The design is **not signed off**. Both levels are routed to GDS and have
+had a full run of the sign-off command. The lane reads SIGNOFF OPEN with
+one item open, and the top reads SIGNOFF FAIL on setup timing, slew and
+capacitance. The picture shows the top after its clock trees.
 
 ## Targets and results
 
-Figures come from commit `COMMIT` (runs lane-9 and top-5 of
-[runs/runs.csv](runs/runs.csv), and the bench run of that commit). Timing is
-at the slow corner (1.08 V, 125 C) with 5% OCV and the setup uncertainty,
-with placement parasitics, not extracted ones.
+Figures come from commit `b0293c6`: sign-off runs of the routed lane
+(run lane-15) and the routed top (run top-10) in
+[runs/runs.csv](runs/runs.csv), the bench run of that commit, and the
+project's own checks in [runs/own_checks.rst](runs/own_checks.rst). Timing
+is at the slow corner (1.08 V, 125 C) with 5% OCV, the setup uncertainty
+and extracted parasitics. The top is timed with the lane's Liberty views,
+not flat.
 
 | target | limit | result | status |
 |---|---|---|---|
-| core_clk | 140 MHz | WNS +0.007 ns (lane), -0.003 ns (top) after the trees | open: not routed |
-| rx_clk0 to rx_clk3, pclk | 125 MHz, 50 MHz | met at placement | open: not routed |
-| core insertion to lane flops | 5.1 ns | about 2.6 to 2.9 ns | estimate |
-| core skew in a lane, across the hierarchy | 0.6 ns, 0.8 ns | about 0.2 ns, about 0.55 ns | estimate |
-| rx insertion, skew | 4.6 ns, 0.5 ns | 1.1 ns, 0.06 ns | estimate |
-| Gray bus spread | 1.0 ns | not measured (no routed layout) | open |
+| core_clk, lane | 140 MHz | setup +0.324 ns, hold +0.024 ns (fast corner) | met |
+| core_clk, top | 140 MHz | setup -0.796 ns on 92 endpoints (APB read mux, fitter), hold +0.044 ns | open |
+| shift mode, 25 MHz | both levels | setup +0.74 ns (lane), +0.04 ns (top) | met |
+| clock slew at registers | 150 ps (typical) | 71 ps (lane), 73 ps (top) | met |
+| core skew across the hierarchy | 0.8 ns | about 1.57 ns on the tree databases: the top's SRAM clock pins arrive 1.3 ns early | open |
+| Gray bus spread | 1.0 ns | 0.378 ns worst, datapath 0.548 ns (routed lane, own script) | met |
+| static IR drop | 1.5% a level | 0.126% (lane), 0.171% (top) | met |
+| DRC, LVS, antennas, routing | clean | clean at both levels | met |
 | fit throughput | at most 965 cycles a fit | 960 (bench `workload`) | met |
 | EM iteration | at most 160 cycles | 160 (bench `workload`) | met |
-| cells, lane | about 16,000 | 15,727 synthesized (threshold window 128) | met |
-| cells, top alone | about 14,000 | 23,194 synthesized | over the estimate (fitter) |
-| utilization | 52% | 50.4% at placement | open |
-| outline | about 1.3:1 | 2,182.56 x 2,887.92 um (1.32:1) | at placement |
-| static IR drop | 1.5% a level | not measured | open |
 | lane-clock run: no slip, loss or misaligned shot | clean | clean (bench `workload`) | met |
+| cells, lane | about 16,000 | 15,569 synthesized (threshold window 128), 20,770 placed | met |
+| cells, top alone | about 14,000 | 23,810 synthesized, 31,015 placed | over the estimate (fitter) |
+| placed cells, whole block | about 78,000 | 114,095 | over the estimate |
+| utilization | 52% | 55.5% after the trees (51.8% at placement) | open |
+| outline | about 1.3:1 | 2,183.04 x 2,887.92 um (1.32:1) | met |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the bit-exact reference
 model (`model/`), the whole RTL at full size, the top-level testbench with
-ten runs that all pass, coverage of lines and branches, the constraints of
-both modes at both levels, and the flow through placement and clock trees
-at both levels.
+ten runs that all pass, coverage and mutants at both levels, the
+constraints of both modes at both levels, and the flow from RTL to GDS at
+both levels. The RTL is not frozen yet.
 
-Open, each listed in `signoff/pending` where the sign-off command judges
-it:
+Open, each listed in `signoff/pending` with its figure and cause:
 
-- mutants: 23 of 30 caught in the lane and 24 of 30 at the top, against 26
-  needed. The remaining survivors change nothing that the ports show (most
-  sit in the window header's peak fields, which the fitter does not read),
-  and are listed in the verification plan.
-- routing, antenna repair, fill, GDS, the hand-off views from routed
-  layouts, and a full sign-off run at both levels.
-- the project's own scripts that need a routed layout: the Gray bus spread
-  report, flat timing across the hierarchy, scan shift simulation through
-  every chain, the four-state simulation, and the measured clock insertion
-  and skew.
-- the top alone is about 9,000 cells over its estimate, almost all in the
-  EM fitter.
+- lane `rtl`: 124 correlator registers read as different from the RTL,
+  because synthesis merged an inverted copy of the code register.
+- top `slack`, `electrical` and `levels`: the setup miss above, 21 slew
+  and 26 capacitance misses on long nets, and the lane's open item.
+- the project's own checks `flat_timing`, `clock_tree` and `utilization`
+  (`make checks`): the first two have not run on the extracted top, and
+  the third reads 55.5%.
+- the EM fitter makes the top about 9,800 cells larger than its estimate.
+- the window header's peak fields are written by the lanes but read by
+  nothing, so mutants there are not visible at the ports.
+- the hand-off views (`make views`) are not in the flow yet.
 
 ## Use
 
@@ -72,7 +77,9 @@ KLayout, Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench and mutants of both levels, then the flow through placement of the lane with the floorplan check and `signoff run --early` of both levels |
-| `make` | the flow of both levels as far as it goes today |
+| `make` | the flow of both levels from RTL to GDS |
+| `make signoff` | the sign-off command on both levels, then the project's own checks |
+| `make checks` | the project's own checks alone (scan shift, four-state, Gray spread, flat timing, clock tree, utilization) |
 | `python3 model/gen_cases.py` | writes the bench's cases into `tests/cases/` |
 | `signoff run signoff/lrx_top.toml --only bench` | the top-level testbench alone |
 
