@@ -32,7 +32,7 @@ LIB_TCL := flow/lib/common.tcl
 .PHONY: all synth-lane floorplan-lane grid-lane global-lane place-lane abstract-lane \
 	synth-top floorplan-top grid-top global-top place-top \
 	early early-lane early-top check-floorplan check-floorplan-lane check-floorplan-top ci-flow \
-	cts-lane shift-lane groute-lane route-lane final-lane views-lane cts-top shift-top groute-top route-top final-top \
+	cts-lane shift-lane groute-lane route-lane eco-lane final-lane views-lane cts-top shift-top groute-top route-top eco-top final-top \
 	views signoff \
 	clean-flow FORCE
 
@@ -189,8 +189,17 @@ TOP_MACROS := RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 stream = klayout -zz -r flow/lib/stream.py -rd def_file=$(1)/final.def -rd top_cell=$(2) -rd layer_map=$(KIT_MAP) \
 	-rd "lefs=$(3)" -rd "gds=$(4)" -rd out_file=$(1)/final.gds > $(1)/stream.log 2>&1 || { tail $(1)/stream.log; exit 1; }
 
+# repair on the routed wires' extracted parasitics, then incremental routing
+eco-lane: $(LANE)/6_3_eco.odb
+$(LANE)/6_3_eco.sum: $(LANE)/6_2_route.odb $(LIB_TCL) flow/lib/extract.tcl flow/lib/eco.tcl flow/lrx_lane/setup.tcl \
+		constraints/lrx_lane.func.sdc FORCE
+	$(call checksum)
+$(LANE)/6_3_eco.odb: $(LANE)/6_3_eco.sum
+	BLOCK=lrx_lane STAGE=6_2_route $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee $(LANE)/6_2_route_extract.log
+	BLOCK=lrx_lane FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/lib/eco.tcl 2>&1 | tee $(LANE)/6_3_eco.log
+
 final-lane: $(LANE)/final.odb
-$(LANE)/final.sum: $(LANE)/6_2_route.odb $(LIB_TCL) flow/lib/final.tcl flow/lib/stream.py flow/lrx_lane/setup.tcl \
+$(LANE)/final.sum: $(LANE)/6_3_eco.odb $(LIB_TCL) flow/lib/final.tcl flow/lib/stream.py flow/lrx_lane/setup.tcl \
 		constraints/lrx_lane.func.sdc FORCE
 	$(call checksum)
 $(LANE)/final.odb: $(LANE)/final.sum
@@ -226,8 +235,17 @@ $(TOP)/6_2_route.sum: $(TOP)/6_1_groute.odb $(LANE_ROUTED_VIEWS) $(LIB_TCL) flow
 $(TOP)/6_2_route.odb: $(TOP)/6_2_route.sum
 	BLOCK=lrx_top FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/lib/route.tcl 2>&1 | tee $(TOP)/6_2_route.log
 
+# repair on the routed wires' extracted parasitics, then incremental routing
+eco-top: $(TOP)/6_3_eco.odb
+$(TOP)/6_3_eco.sum: $(TOP)/6_2_route.odb $(LANE_ROUTED_VIEWS) $(LIB_TCL) flow/lib/extract.tcl flow/lib/eco.tcl flow/lrx_top/setup.tcl \
+		constraints/lrx_top.func.sdc FORCE
+	$(call checksum)
+$(TOP)/6_3_eco.odb: $(TOP)/6_3_eco.sum
+	BLOCK=lrx_top STAGE=6_2_route $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee $(TOP)/6_2_route_extract.log
+	BLOCK=lrx_top FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/lib/eco.tcl 2>&1 | tee $(TOP)/6_3_eco.log
+
 final-top: $(TOP)/final.odb
-$(TOP)/final.sum: $(TOP)/6_2_route.odb $(LANE_ROUTED_VIEWS) $(LANE)/final.odb $(LIB_TCL) flow/lib/final.tcl \
+$(TOP)/final.sum: $(TOP)/6_3_eco.odb $(LANE_ROUTED_VIEWS) $(LANE)/final.odb $(LIB_TCL) flow/lib/final.tcl \
 		flow/lib/stream.py flow/lrx_top/setup.tcl constraints/lrx_top.func.sdc FORCE
 	$(call checksum)
 $(TOP)/final.odb: $(TOP)/final.sum
@@ -275,8 +293,8 @@ ci: ci-function ci-flow
 	@echo "ci: 3 passed, 0 failed"
 
 ci-function:
-	signoff run signoff/lrx_lane.toml --only lock,design,bench,mutants --out build/ci/lrx_lane
-	signoff run signoff/lrx_top.toml --only lock,design,bench,mutants --out build/ci/lrx_top
+	signoff run signoff/lrx_lane.toml --only lock,design,bench,mutants,coverage --out build/ci/lrx_lane
+	signoff run signoff/lrx_top.toml --only lock,design,bench,mutants,coverage --out build/ci/lrx_top
 
 # The README's layout picture, from the top's latest database.
 KIT_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref

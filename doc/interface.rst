@@ -262,7 +262,7 @@ no wait state. Every other register is a core register. Its value is held in
 the core domain, and an access goes through a request and acknowledge
 handshake between ``pclk`` and ``core_clk``, with ``pready`` held low until
 the core has answered. With nothing else in progress a core access has
-about 5 to 8 wait states, depending on the phase of the two clocks.
+about 5 to 9 wait states, depending on the phase of the two clocks.
 
 The configuration registers (``LANE_ENABLE``, ``MARKER_WAIT``, ``MIN_AMP``,
 ``LANEn_RECORD``, ``LANEn_THRESHOLD``) are kept twice: a pclk copy, which is

@@ -474,8 +474,9 @@ module lrx_apb_regs (
 
   // core side
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     CORE_IDLE,
+    CORE_DECODE,
     CORE_EXEC,
     CORE_TEMPLATE,
     CORE_DONE
@@ -510,6 +511,15 @@ module lrx_apb_regs (
   logic exec_read;
   logic [31:0] read_value;
 
+  // read sources, in the order of read_select
+  localparam int READ_SOURCES = 40;
+  localparam int READ_LANE_CONFIG = 7;
+  localparam int READ_LANE_COUNTER = 15;
+  localparam int READ_TOP_COUNTER = 35;
+
+  logic [READ_SOURCES-1:0]       read_select;
+  logic [READ_SOURCES-1:0][31:0] read_source;
+
   assign exec       = (core_state == CORE_EXEC);
   assign exec_write = exec && op_write;
   assign exec_read  = exec && !op_write;
@@ -523,8 +533,11 @@ module lrx_apb_regs (
       case (core_state)
         CORE_IDLE: begin
           if (req_c && ack_n_c) begin
-            core_state <= CORE_EXEC;
+            core_state <= CORE_DECODE;
           end
+        end
+        CORE_DECODE: begin
+          core_state <= CORE_EXEC;
         end
         CORE_EXEC: begin
           if (op_index == INDEX_TPL_DATA) begin
@@ -631,7 +644,7 @@ module lrx_apb_regs (
         .clk         (core_clk),
         .rst_n       (core_rst_n),
         .event_pulse (lane_events[lane][kind]),
-        .clear       (exec_read && op_index == INDEX_LANE_COUNTER + 7'(8 * lane + kind)),
+        .clear       (exec_read && read_select[READ_LANE_COUNTER + 5 * lane + kind]),
         .count       (lane_count[lane][kind])
       );
     end
@@ -642,41 +655,60 @@ module lrx_apb_regs (
       .clk         (core_clk),
       .rst_n       (core_rst_n),
       .event_pulse (top_events[kind]),
-      .clear       (exec_read && op_index == INDEX_TOP_COUNTER + 7'(kind)),
+      .clear       (exec_read && read_select[READ_TOP_COUNTER + kind]),
       .count       (top_count[kind])
     );
   end
 
-  // core read mux
-  always_comb begin
-    read_value = '0;
-    case (op_index)
-      INDEX_CODE_NEXT:   read_value = {23'd0, code_armed, code_next};
-      INDEX_LANE_ENABLE: read_value = {28'd0, cfg_lane_enable};
-      INDEX_MARKER_WAIT: read_value = {16'd0, cfg_marker_wait};
-      INDEX_MIN_AMP:     read_value = {20'd0, cfg_min_amp};
-      INDEX_PERF_ITER:   read_value = {24'd0, perf_iter_max};
-      INDEX_PERF_FIT:    read_value = {20'd0, perf_fit_max};
-      INDEX_LEVEL:       read_value = {23'd0, report_level};
-      default:           read_value = '0;
-    endcase
-    for (int lane = 0; lane < 4; lane++) begin
-      if (op_index == INDEX_LANE_CONFIG + 7'(2 * lane)) begin
-        read_value = {13'd0, cfg_pre_words[3*lane +: 3], 3'd0, cfg_shot_words[13*lane +: 13]};
-      end
-      if (op_index == INDEX_LANE_CONFIG + 7'(2 * lane + 1)) begin
-        read_value = {8'd0, cfg_thr_scale[8*lane +: 8], cfg_thr_offset[16*lane +: 16]};
-      end
-      for (int kind = 0; kind < 5; kind++) begin
-        if (op_index == INDEX_LANE_COUNTER + 7'(8 * lane + kind)) begin
-          read_value = {16'd0, lane_count[lane][kind]};
+  // Read select, decoded a cycle ahead of the read mux, because the mux gathers counters from the
+  // whole top and the decode and the gather do not fit one core cycle together.
+  always_ff @(posedge core_clk) begin
+    if (core_state == CORE_DECODE) begin
+      read_select[0] <= op_index == INDEX_CODE_NEXT;
+      read_select[1] <= op_index == INDEX_LANE_ENABLE;
+      read_select[2] <= op_index == INDEX_MARKER_WAIT;
+      read_select[3] <= op_index == INDEX_MIN_AMP;
+      read_select[4] <= op_index == INDEX_PERF_ITER;
+      read_select[5] <= op_index == INDEX_PERF_FIT;
+      read_select[6] <= op_index == INDEX_LEVEL;
+      for (int lane = 0; lane < 4; lane++) begin
+        read_select[READ_LANE_CONFIG + 2 * lane]     <= op_index == INDEX_LANE_CONFIG + 7'(2 * lane);
+        read_select[READ_LANE_CONFIG + 2 * lane + 1] <= op_index == INDEX_LANE_CONFIG + 7'(2 * lane + 1);
+        for (int kind = 0; kind < 5; kind++) begin
+          read_select[READ_LANE_COUNTER + 5 * lane + kind] <= op_index == INDEX_LANE_COUNTER + 7'(8 * lane + kind);
         end
       end
-    end
-    for (int kind = 0; kind < 5; kind++) begin
-      if (op_index == INDEX_TOP_COUNTER + 7'(kind)) begin
-        read_value = {16'd0, top_count[kind]};
+      for (int kind = 0; kind < 5; kind++) begin
+        read_select[READ_TOP_COUNTER + kind] <= op_index == INDEX_TOP_COUNTER + 7'(kind);
       end
+    end
+  end
+
+  // core read mux
+  assign read_source[0] = {23'd0, code_armed, code_next};
+  assign read_source[1] = {28'd0, cfg_lane_enable};
+  assign read_source[2] = {16'd0, cfg_marker_wait};
+  assign read_source[3] = {20'd0, cfg_min_amp};
+  assign read_source[4] = {24'd0, perf_iter_max};
+  assign read_source[5] = {20'd0, perf_fit_max};
+  assign read_source[6] = {23'd0, report_level};
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_sources
+    assign read_source[READ_LANE_CONFIG + 2 * lane] = {13'd0, cfg_pre_words[3*lane +: 3], 3'd0, cfg_shot_words[13*lane +: 13]};
+    assign read_source[READ_LANE_CONFIG + 2 * lane + 1] = {8'd0, cfg_thr_scale[8*lane +: 8], cfg_thr_offset[16*lane +: 16]};
+    for (genvar kind = 0; kind < 5; kind++) begin : g_kind
+      assign read_source[READ_LANE_COUNTER + 5 * lane + kind] = {16'd0, lane_count[lane][kind]};
+    end
+  end
+
+  for (genvar kind = 0; kind < 5; kind++) begin : g_top_sources
+    assign read_source[READ_TOP_COUNTER + kind] = {16'd0, top_count[kind]};
+  end
+
+  always_comb begin
+    read_value = '0;
+    for (int source = 0; source < READ_SOURCES; source++) begin
+      read_value = read_value | (read_source[source] & {32{read_select[source]}});
     end
   end
 

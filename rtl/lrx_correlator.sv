@@ -60,35 +60,30 @@ module lrx_correlator (
     record_scale <= cfg_thr_scale;
   end
 
-  // Chip signs, one copy of the code per sample position to keep each fanout at ten. Two
-  // copies are stored inverted and two sit behind a second gate, because synthesis merges
-  // flip-flops that share their data input and clock.
-  logic        code_clk;
-  logic [15:0] minus_copy_low;
-  logic [15:0] code_copy_high;
-  logic [15:0] minus_copy_high;
+  // Chip signs, one copy of the code per sample position to keep each fanout at ten. Each
+  // copy has its own clock gate, because synthesis merges flip-flops that share their data
+  // input and clock, and a merged inverted copy no longer starts independent of its twin.
   logic [15:0] chip_minus [4];
 
-  always_ff @(posedge settings_clk) begin
-    minus_copy_low <= ~cfg_code;
-  end
-
-  lrx_clock_gate u_code_gate (
-    .clk_in      (core_clk),
-    .enable      (record_start),
-    .test_enable (scan_en),
-    .clk_out     (code_clk)
-  );
-
-  always_ff @(posedge code_clk) begin
-    code_copy_high <= cfg_code;
-    minus_copy_high <= ~cfg_code;
-  end
-
   assign chip_minus[0] = ~record_code;
-  assign chip_minus[1] = minus_copy_low;
-  assign chip_minus[2] = ~code_copy_high;
-  assign chip_minus[3] = minus_copy_high;
+
+  for (genvar copy = 1; copy < 4; copy++) begin : g_code_copy
+    logic        copy_clk;
+    logic [15:0] code_copy;
+
+    lrx_clock_gate u_copy_gate (
+      .clk_in      (core_clk),
+      .enable      (record_start),
+      .test_enable (scan_en),
+      .clk_out     (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      code_copy <= cfg_code;
+    end
+
+    assign chip_minus[copy] = ~code_copy;
+  end
 
   // The offset is taken one cycle later because the word ahead of the first one in the
   // pipeline still compares against the old offset in that cycle.

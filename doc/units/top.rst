@@ -344,8 +344,12 @@ Request channel
 The channel has four phases. The pclk side loads the payload registers (a
 7-bit word index, the write flag and 24 data bits, which hold every
 writable field) and raises ``req``. The core side sees ``req`` through
-``lrx_sync``, registers the payload, carries out the access on the next
-cycle, loads the read data register and then raises ``ack``. The pclk side
+``lrx_sync``, registers the payload, decodes the word index into one
+select bit for each readable core register on the next cycle, carries out
+the access on the cycle after that, loads the read data register and then
+raises ``ack``. The decode has a cycle of its own because the read mux
+gathers the status counters from across the top, and the two together
+missed the core period by 0.8 ns after routing. The pclk side
 sees ``ack``, completes the APB transfer with the read data and drops
 ``req``. The core drops ``ack`` when it sees ``req`` low, and the pclk side
 starts nothing new until it sees ``ack`` low.
