@@ -470,10 +470,10 @@ Fields
      - 0
      - The pclk copy of the core reset was asserted (set in the pclk
        domain, not by a core event). The pclk copy leaves ``presetn`` in
-       the reset state and follows the core within 3 pclk cycles, so a core
-       reset that starts in the first pclk cycle after ``presetn`` rises
-       may leave this bit at 0. ``STATUS.CORE_RESET`` still reads 1 during
-       it.
+       the reset state and first samples the core reset at the third pclk
+       edge after ``presetn`` rises. A core reset that starts before that
+       edge leaves this bit at 0, and one that starts after it sets it.
+       ``STATUS.CORE_RESET`` still reads 1 during it.
    * - ``TPL_ADDR``
      - 7:0
      - ``ADDR``

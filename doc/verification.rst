@@ -232,7 +232,11 @@ Runs
        (``+verilator+rand+reset+2``), every reset asserted together in
        mid-record and released in a random order. Then the core reset alone
        in each of the first 26 core cycles of a core register write and of a
-       core register read, which covers the whole handshake.
+       core register read, which covers the whole handshake. Last,
+       ``presetn`` followed by a core reset in each of the next five pclk
+       cycles. ``IRQ_STATUS.CORE_RESET`` must stay 0 after the three that
+       start before the third pclk edge after ``presetn`` rises, and be set
+       after the other two.
      - C4, L5
 
 The reset lengths are the minimum lengths of the interface specification,
@@ -313,8 +317,8 @@ machine, so wall times vary by about 30% with its load.
      - 92
      - pass, 448 optional reports passed over
    * - ``resets_random``
-     - 221 us
-     - 0.9 s
+     - 230 us
+     - 1.1 s
      - 35
      - pass
 
@@ -365,6 +369,13 @@ takes the previous one's shot number. An even number of such pushes would
 cancel, which is why each swept reset is followed by its own checked
 record.
 
+At the top, the first stage of the pclk copy of the core reset, left
+without its reset, is caught by the last steps of ``resets_random``. That
+stage then holds the core's state from before ``presetn`` ends, so the copy
+leaves the reset one pclk cycle early, and a core reset that starts in the
+cycle before the third pclk edge after ``presetn`` rises sets
+``IRQ_STATUS.CORE_RESET``.
+
 The survivors below change nothing that the ports of ``lrx_top`` show, so
 no run can catch them.
 
@@ -378,8 +389,8 @@ no run can catch them.
      - The fitter rounds the header baseline (10.2) to whole codes as
        (b + 2) >> 2. Adding 2 carries into bit 2 only through bit 1, so
        bit 0 never changes the result.
-   * - ``peak_pos`` choice in the correlator, and ``back_peak_pos`` bit 3
-       stuck at 1 in the capture (lane)
+   * - ``peak_pos`` choice in the correlator (top and lane), and
+       ``back_peak_pos`` bit 3 stuck at 1 in the capture (lane)
      - Both change only ``peak_pos`` of the window header, which the
        fitter does not use and no report carries.
    * - the constant of ``newest_left - 1`` inverted (top, lane 3), and
@@ -403,13 +414,6 @@ no run can catch them.
        after the rx reset ends. By then ``input_valid`` has taken
        ``rx_valid`` again, with or without its reset. The proof cuts out
        that copy, so it can't show this.
-   * - the first stage of the pclk copy of the core reset not reset by
-       ``presetn`` (top)
-     - After ``presetn`` the pclk copy settles one pclk cycle earlier, within
-       the 3 pclk cycles that the interface allows. A core reset asserted
-       in the pclk cycle after the pclk side leaves its reset then sets
-       ``IRQ_STATUS.CORE_RESET``, which the design does not do. The
-       interface leaves that outcome open, so the bench does not check it.
    * - entry 4's clock gate enabled whenever the write pointer is at entry
        4 (lane, control)
      - Rewriting the entry that the write pointer is about to fill changes

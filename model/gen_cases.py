@@ -1226,6 +1226,26 @@ def case_resets_random():
         program.reset(RESET_CORE, 1)
         program.wait_apb()
         case.wait_ready()
+
+    # presetn rises 5 ns before a pclk edge, and a core reset follows in each of
+    # the next five pclk cycles. One that starts before the third pclk edge meets
+    # the pclk copy still in its presetn state, so CORE_RESET stays 0.
+    for distance_ns, expect in ((2.0, 0), (15.0, 0), (35.0, 0), (50.0, 0x80), (70.0, 0x80)):
+        program.step(f"core reset {distance_ns:.0f} ns after presetn rises")
+        program.wait(PCLK, 1)
+        program.delay(15.0)
+        program.reset(RESET_APB, 0)
+        program.delay(Case.APB_RESET_NS)
+        program.reset(RESET_APB, 1)
+        program.delay(distance_ns)
+        program.reset(RESET_CORE, 0)
+        program.delay(Case.CORE_RESET_NS)
+        program.reset(RESET_CORE, 1)
+        case.wait_ready()
+        program.read(top.IRQ_STATUS, expect, 0x80, comment="CORE_RESET")
+    case.config = top.Config()
+    case.configure(config)
+
     case.after_core_reset(word)
     case.arm(2)
     word += 20
