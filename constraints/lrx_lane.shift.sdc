@@ -53,10 +53,11 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_ports rx_rst_n]
 set_false_path -hold -from [get_ports rx_rst_n]
 
 # core reset
-# With the reset pipeline bypassed, core_rst_n is the top's raw reset, asynchronous to every clock. It keeps the
-# functional bound of one core_clk period, also on its way into the rx_clk reset copy.
+# With the reset pipeline bypassed, core_rst_n is the top's raw reset, asynchronous to every clock, and it drives
+# the reset pins of both levels' core flops as one net. The lane's part is bounded to 8 ns, the longest bound
+# that the lane's limits allow, and the top bounds the whole path.
 set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
-set_max_delay 7.1428 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports core_rst_n]
 # The tester holds core_rst_n high through shift, so the asynchronous reset has no hold requirement.
 set_false_path -hold -from [get_ports core_rst_n]
 

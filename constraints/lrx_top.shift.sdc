@@ -75,10 +75,12 @@ foreach lane $lanes {
     # The tester holds rx_rst_nN high through shift, so the asynchronous reset has no hold requirement.
     set_false_path -hold -from [get_ports rx_rst_n$lane]
 }
-# core_rst_n is asynchronous to every clock and keeps its functional bound of one core_clk period. With the
-# synchronizers bypassed it reaches the lanes' reset pins, which check_setup counts only when the port has a clock too.
+# core_rst_n is asynchronous to every clock. With the synchronizers bypassed it drives the reset pins of the top's
+# and the lanes' core flops as one net, which one core_clk period cannot cover across the die. The tester moves it
+# only between test clock edges, so it is bounded to half a test clock period, here and on the whole path when the
+# levels are timed flat. It reaches the lanes' reset pins, which check_setup counts only when the port has a clock too.
 set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
-set_max_delay 7.1428 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports core_rst_n]
 # The tester holds core_rst_n high through shift, so the asynchronous reset has no hold requirement.
 set_false_path -hold -from [get_ports core_rst_n]
 # presetn is asynchronous to every clock and keeps its functional bound of one pclk period.

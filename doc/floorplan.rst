@@ -154,8 +154,13 @@ lane ports                             clock        max (ns)   min (ns)   agains
 Inputs are driven by ``sg13g2_buf_4`` and outputs carry 20 fF at both levels.
 In scan shift every data port has 8 ns in and out against the 40 ns test
 clock. The resets are asynchronous there at both levels, because the bypassed
-synchronizers pass them straight to the flip-flops, and keep their bound of
-one functional period. At the top the scan pins get 1 ns in the functional
+synchronizers pass them straight to the flip-flops. ``rx_rst_n`` and
+``presetn`` keep their bound of one functional period. ``core_rst_n`` drives
+the reset pins of the top's and the lanes' core flip-flops as one net there,
+which one core period cannot cover across the die. The tester moves it only
+between test clock edges, so it is bounded to half a test clock period
+(20 ns) at the top and on the whole path timed flat, and to 8 ns inside the
+lane. At the top the scan pins get 1 ns in the functional
 mode, where they carry nothing, so that their wires of up to 2.5 mm to the
 lanes' test pins fit in the lanes' budget.
 
@@ -167,35 +172,37 @@ Outline
 
 Utilization is counted on the placed design, as the standard cells of every
 level (fill and decap aside) and the SRAMs over the core less the keep-out.
-The top's RTL has 23,810 cells with the lanes kept as boxes, and places at
-565,100 um2, well above the plan's 325,000 um2. The figures below are at
-placement, before the trees.
+The outline was set at RTL freeze from the routed areas of the first pass to
+GDS, in which the lanes and the top reached these figures:
 
 ===========================================  ===============
 item                                         area
 ===========================================  ===============
-four lanes' cells                            1,822,000 um2
+four lanes' cells                            2,013,600 um2
 eight window SRAMs                           566,800 um2
-top cells                                    565,100 um2
+top cells                                    613,400 um2
 templates and report FIFO SRAMs              220,700 um2
-placed total                                 3,174,700 um2
-core less keep-out                           6,121,000 um2
-utilization                                  51.9%
+placed total                                 3,414,400 um2
 ===========================================  ===============
 
-The trees and hold repair add about 5% to the top's cells and 9% to the
-lanes', which brings this to about 55%, over the planned 52%. The outline is
-to be recomputed at RTL freeze.
+At 52% this needs 6,566,000 um2 of core less the keep-out. We size for 51.5%,
+which leaves about 1% for the last repairs, so the core less the keep-out is
+6,630,000 um2 and the outline about 2,290 um by 2,975 um at 1.3:1. The
+routed top's own cells were 613,400 um2 against 565,100 um2 at placement,
+because the clock trees and the repairs add about 9% at both levels.
 
 The height is the lane column: four lanes of 695.52 um and three channels of
 30.24 um (eight rows) make 2,872.8 um, with 7.56 um at the north and south
-edges, or 2,887.92 um. The width is a strip of 20.16 um at the west edge for
-the top's port buffers, the lane (1,412.16 um), a channel of 30.24 um and the
-top column of 720 um, or 2,182.56 um. The outline is 1.32 times as tall as it
-is wide. The top column keeps the plan's width. With the report FIFO upright,
-the SRAMs no longer set it, and the top's cells (591,600 um2 after the trees)
-fill about a third of the column, which leaves room for the routes between
-the lanes' pins and the fitter.
+edges and a strip of 86.94 um (23 rows) below the lowest lane, or
+2,974.86 um. The width is a strip of 20.16 um at the west edge for the top's
+port buffers, the lane (1,412.16 um), a channel of 30.24 um and the top
+column of 824.64 um, or 2,287.20 um. The outline is 1.30 times as tall as it
+is wide, and 2,287.20 um by 2,974.86 um is the die area. The lanes' size is
+set by their own contents, so the extra area goes to the top column and to
+the south strip, where the scan ports enter. With the report FIFO upright, the
+SRAMs no longer set the column's width, and the top's cells fill about a
+third of it, which leaves room for the routes between the lanes' pins and
+the fitter.
 
 Placement
 ~~~~~~~~~
@@ -211,7 +218,7 @@ with the east edge and stand upright, side by side from 300 um to 1,003 um,
 the western one in R90 and the eastern one in R270, so that their pin rows
 face a common channel 60 um wide that holds the FIFO logic. The report pins
 are on the east edge just above them. Lying flat, as the plan first had them,
-the pair spanned 703 um of the column's 720 um and walled off Metal2 to Metal4
+the pair spanned 703 um of the column's first 720 um and walled off Metal2 to Metal4
 between the fitter and the southern lanes, so the top's global routing
 overflowed (21,270 in the router's total), mostly on routes forced across the
 lanes. Upright, they leave about 385 um of the column free. The APB registers

@@ -16,7 +16,7 @@ fail() {
 
 # The newest database of a level, since a later stage left from an earlier run can be stale.
 latest() {
-    ls -t build/flow/$1/{final,6_2_route,6_1_groute,5_cts,4_place}.odb 2>/dev/null | head -1 || true
+    ls -t build/flow/$1/{final,6_3_eco,6_2_route,6_1_groute,5_cts,4_place}.odb 2>/dev/null | head -1 || true
 }
 
 lane_odb=${LANE_ODB:-$(latest lrx_lane)}

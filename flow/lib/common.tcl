@@ -56,11 +56,13 @@ proc read_constraints {sdc} {
 # the estimates take per-layer values correlated against that extraction, from the IHP platform of the
 # OpenROAD flow scripts. Metal1's is near zero there, because the cells' own pins carry it.
 proc set_layer_parasitics {} {
+    # capacitance scaled by 1.12 as sign-off reads it (see write_extracted_spef)
+    set scale 1.12
     set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
-    set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
-    set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
-    set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
-    set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+    set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance [expr {$scale * 1.69121E-04}]
+    set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance [expr {$scale * 1.82832E-04}]
+    set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance [expr {$scale * 1.66454E-04}]
+    set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance [expr {$scale * 8.57431E-05}]
     foreach via {Via1 Via2 Via3 Via4} {
         set_layer_rc -via $via -resistance 2.0E-3
     }
@@ -197,4 +199,69 @@ proc write_figures {stage {extra {}}} {
     puts $channel $row
     close $channel
     puts "stage $stage: WNS [format %.3f $wns] ns, TNS [format %.3f $tns] ns, hold [format %.3f $hold] ns, cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2"
+}
+
+# Decap cells break Metal1 spacing (M1.b) on this kit, so only plain fill is used.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Detailed routing, then rounds of antenna diodes. Diodes need room, so the fill comes out while they go in,
+# and the router runs again. Returns the DRC markers and antenna violations left.
+proc route_and_repair_antennas {prefix fill_cells} {
+    set drc_report ${prefix}_drc.rpt
+    set route_options [list -output_drc $drc_report -save_guide_updates -verbose 1]
+    detailed_route {*}$route_options
+    set antennas [check_antennas -report_file ${prefix}_antennas.rpt]
+    set rounds 0
+    while {$antennas && $rounds < 3} {
+        remove_fillers
+        repair_antennas -iterations 3
+        filler_placement $fill_cells
+        global_connect
+        detailed_route {*}$route_options
+        set antennas [check_antennas -report_file ${prefix}_antennas.rpt]
+        incr rounds
+    }
+
+    # The last report holds one entry for each marker left.
+    set channel [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    puts "detailed route: $markers markers, $antennas antenna violations"
+    return [list $markers $antennas]
+}
+
+# The router writes its report only when congestion is left, one entry for each overflowing place.
+proc route_overflow {report} {
+    set overflow 0
+    if {[file exists $report]} {
+        set channel [open $report]
+        set overflow [regexp -all -line {^violation type:} [read $channel]]
+        close $channel
+    }
+    return $overflow
+}
+
+# Extraction with the kit's rules. Sign-off reads the extracted capacitance 12% higher than these rules give
+# (its SPEF's C_UNIT), so the flow's SPEF carries the same factor and repair sees the same loads.
+proc write_extracted_spef {path} {
+    set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $rules
+    write_spef $path.raw
+    set input [open $path.raw]
+    set output [open $path w]
+    set scaled 0
+    while {[gets $input line] >= 0} {
+        if {[regexp {^\*C_UNIT 1 PF$} $line]} {
+            set line "*C_UNIT 1.12 PF"
+            incr scaled
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+    file delete $path.raw
+    if {$scaled != 1} {
+        error "$path: no C_UNIT line of 1 PF to scale"
+    }
 }

@@ -3,7 +3,7 @@ source [file dirname [info script]]/common.tcl
 source $flow_root/flow/$::env(BLOCK)/setup.tcl
 
 set ::partition_views routed
-load_stage 6_2_route
+load_stage 6_3_eco
 set ::clock_tree_built 1
 read_constraints $func_sdc
 global_connect
@@ -15,10 +15,7 @@ write_def $block_dir/final.def
 write_verilog $block_dir/final.v
 
 # extraction
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $rules
-write_spef $block_dir/final.spef
+write_extracted_spef $block_dir/final.spef
 read_spef -corner slow $block_dir/final.spef
 read_spef -corner fast $block_dir/final.spef
 
@@ -27,7 +24,7 @@ report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout}
 report_clock_latency -scenes slow -include_internal_latency
 
-set channel [open $block_dir/6_2_route.figures]
+set channel [open $block_dir/6_3_eco.figures]
 set route_figures [read $channel]
 close $channel
 write_figures final [dict filter $route_figures key overflow drc antennas]

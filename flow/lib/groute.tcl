@@ -67,17 +67,6 @@ if {$partitions eq {}} {
 }
 set_global_routing_layer_adjustment Metal4-$top_layer 0.15
 
-# The router writes its report only when congestion is left, one entry for each overflowing place.
-proc route_overflow {report} {
-    set overflow 0
-    if {[file exists $report]} {
-        set channel [open $report]
-        set overflow [regexp -all -line {^violation type:} [read $channel]]
-        close $channel
-    }
-    return $overflow
-}
-
 set congestion $block_dir/6_1_groute_congestion.rpt
 file delete -force $congestion
 global_route -allow_congestion -congestion_report_file $congestion
@@ -88,7 +77,7 @@ puts "global route overflow: $overflow"
 if {$overflow == 0} {
     estimate_parasitics -global_routing
     # Sign-off found an SRAM address pin 6% over its slew limit after extraction, so slews keep a margin.
-    repair_design -slew_margin 15
+    repair_design -slew_margin 15 -cap_margin 15
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $congestion

@@ -2,8 +2,8 @@
 source [file dirname [info script]]/common.tcl
 source $flow_root/flow/$::env(BLOCK)/setup.tcl
 
-# With the synchronizers bypassed, each reset runs from its port through the whole reset tree within one
-# functional period, a path that the functional constraints never time. Buffers are not removed here,
+# With the synchronizers bypassed, each reset runs from its port through the whole reset tree within its
+# shift-mode bound, a path that the functional constraints never time. Buffers are not removed here,
 # because some of them repair functional hold, which this mode does not see.
 read_views $block_name
 read_db $block_dir/5_cts.odb

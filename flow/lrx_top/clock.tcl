@@ -70,11 +70,18 @@ foreach iterm $lane_pins {
     $iterm connect $net
 }
 
-# The top's own registers and SRAMs hang on a root at the tap, whose tree the builder makes.
+# The top's own registers hang on a root at the tap, whose tree the builder makes. The builder would give the
+# SRAMs a short tree of their own, 1.3 ns ahead of every register of both levels, so their clock pins are
+# held apart and join the register tree once it is built.
 set top_root [add_buffer core_clk_top_root sg13g2_buf_16 [expr {$trunk_x + 20}] $tap_y $tap]
+set sram_clock_pins {}
 foreach iterm $top_sinks {
     $iterm disconnect
-    $iterm connect $top_root
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend sram_clock_pins $iterm
+    } else {
+        $iterm connect $top_root
+    }
 }
 
 # Each rx_clkN passes one buffer at its pin on the way into its lane.
@@ -97,3 +104,33 @@ clock_tree_synthesis -clk_nets [list [$top_root getName] [[[$block findBTerm pcl
     -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
+
+# Each SRAM clock pin joins the nearest leaf buffer of the register tree that has room under the fanout
+# limit of 8, so that it is clocked with the registers around it.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_*core_clk_top_root* [$inst getName]]} {
+        lappend leaves $inst
+    }
+}
+foreach iterm $sram_clock_pins {
+    lassign [pin_center $iterm] x y
+    set ranked {}
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        lappend ranked [list [expr {abs($leaf_x / double($units) - $x) + abs($leaf_y / double($units) - $y)}] $leaf]
+    }
+    set joined 0
+    foreach entry [lsort -real -index 0 $ranked] {
+        set net [[[lindex $entry 1] findITerm X] getNet]
+        if {[llength [$net getITerms]] <= 8} {
+            $iterm connect $net
+            puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[lindex $entry 1] getName], [format %.0f [lindex $entry 0]] um away"
+            set joined 1
+            break
+        }
+    }
+    if {!$joined} {
+        error "no leaf buffer of the register tree has room for [[$iterm getInst] getName]"
+    }
+}

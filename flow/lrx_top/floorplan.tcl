@@ -6,17 +6,19 @@ proc dbu {microns} {
     return [expr {round($microns * $::units)}]
 }
 
-# Outline: a 20 um strip for the port buffers, the lane column, a 30 um channel and the top column.
-# Heights are whole rows (3.78 um) and widths whole sites (0.48 um).
+# Outline: a 20 um strip for the port buffers, the lane column, a 30 um channel and the top column, with a
+# strip below the lowest lane. Column and strip are sized from the routed areas so that utilization comes
+# to 52% at about 1.3:1 (doc/floorplan.rst). Heights are whole rows (3.78 um) and widths whole sites (0.48 um).
 set lane_master [[ord::get_db] findMaster lrx_lane]
 set lane_width [expr {[$lane_master getWidth] / double($units)}]
 set lane_height [expr {[$lane_master getHeight] / double($units)}]
 set strip 20.16
 set channel 30.24
-set column 720.0
+set column 824.64
 set margin 7.56
+set south 86.94
 set top_width [expr {$strip + $lane_width + $channel + $column}]
-set top_height [expr {4 * $lane_height + 3 * $channel + 2 * $margin}]
+set top_height [expr {4 * $lane_height + 3 * $channel + 2 * $margin + $south}]
 set top_width [expr {ceil($top_width / 0.48) * 0.48}]
 set top_height [expr {ceil($top_height / 3.78) * 3.78}]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $top_width $top_height] \
@@ -75,7 +77,7 @@ foreach row [$block getRows] {
 }
 
 # Report FIFO SRAMs flush east and turned upright, side by side with their pins facing a 60 um channel that
-# holds the FIFO logic. Lying flat, the pair would span 703 of the column's 720 um and wall off Metal2 to
+# holds the FIFO logic. Lying flat, the pair would span 703 of the column's 825 um and wall off Metal2 to
 # Metal4 between the fitter and the south lanes. The report pins sit on the east edge just above the pair.
 proc macros_of {master} {
     set found {}

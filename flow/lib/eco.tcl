@@ -1,0 +1,89 @@
+# stage 6.3: repair on extracted parasitics, then incremental routing of what changed
+source [file dirname [info script]]/common.tcl
+source $flow_root/flow/$::env(BLOCK)/setup.tcl
+
+# Global-routing estimates missed long nets by up to 0.5 ns at the top, where weak gates were left driving
+# 140 fF or more, so the last repair works on the routed wires' own parasitics.
+set ::partition_views routed
+load_stage 6_2_route
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_spef -corner slow $block_dir/6_2_route.spef
+read_spef -corner fast $block_dir/6_2_route.spef
+
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+
+set block [ord::get_db_block]
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.15
+repair_timing -hold -hold_margin 0.05
+
+# Cells that kept their master stay where they are, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Every net on a new, resized or moved cell loses its wires and is routed again.
+set changed_nets {}
+set changed_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
+        continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $changed_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: $changed_cells cells new, resized or moved, [dict size $changed_nets] nets to route again"
+set congestion $block_dir/6_3_eco_congestion.rpt
+file delete -force $congestion
+global_route -end_incremental -congestion_report_file $congestion
+set overflow [route_overflow $congestion]
+if {$overflow} {
+    error "incremental global routing left $overflow overflowing places"
+}
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+lassign [route_and_repair_antennas $block_dir/6_3_eco $fill_cells] markers antennas
+
+estimate_parasitics -placement
+puts "eco: setup [format %.3f $setup_before] ns and hold [format %.3f $hold_before] ns before the repair"
+save_stage 6_3_eco [list overflow $overflow drc $markers antennas $antennas]
