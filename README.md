@@ -46,6 +46,14 @@ not flat.
 | utilization | 52% | 55.5% after the trees (51.8% at placement) | open |
 | outline | about 1.3:1 | 2,183.04 x 2,887.92 um (1.32:1) | met |
 
+## RTL freeze
+
+The RTL is frozen at commit `f1e3f7b`. The outline follows from the routed
+areas of the first pass at 52% utilization and about 1.3:1
+(doc/floorplan.rst, Top, Outline): the die is 2,287.20 um by 2,974.86 um,
+or 6.804 mm2. A later RTL change needs a reason from a report, a review or
+a failing test.
+
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the bit-exact reference
@@ -76,7 +84,7 @@ KLayout, Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants of both levels, then the flow through placement of the lane with the floorplan check and `signoff run --early` of both levels |
+| `make ci` | the test command: lock, design, bench, mutants and coverage of both levels, then the flow of both levels through placement with the floorplan check and `signoff run --early` of both levels |
 | `make` | the flow of both levels from RTL to GDS |
 | `make signoff` | the sign-off command on both levels, then the project's own checks |
 | `make checks` | the project's own checks alone (scan shift, four-state, Gray spread, flat timing, clock tree, utilization) |
