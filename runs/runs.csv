@@ -62,3 +62,14 @@ lane-15,lrx_lane,final,0.397,0.000,0.021,0,0,503402
 top-10,lrx_top,6_1_groute,-0.887,-60.351,0.051,0,,612756
 top-10,lrx_top,6_2_route,,,,0,0,613360
 top-10,lrx_top,final,-0.292,-5.538,-0.027,0,0,613360
+lane-16,lrx_lane,4_place,-0.402,-8.761,-0.482,,,457505
+lane-16,lrx_lane,5_cts,-0.025,-0.042,0.026,,,500488
+lane-16,lrx_lane,5_2_shift,0.608,0.000,0.026,,,500491
+lane-16,lrx_lane,6_1_groute,-0.095,-0.233,0.056,0,,506330
+lane-16,lrx_lane,6_2_route,,,,0,0,506341
+lane-16,lrx_lane,6_3_eco,,,,0,0,506406
+lane-16,lrx_lane,final,0.470,0.000,0.037,0,0,506406
+top-11,lrx_top,4_place,-2.121,-780.761,-0.505,,,573310
+top-11,lrx_top,5_cts,-1.051,-69.245,0.033,,,609941
+top-11,lrx_top,5_2_shift,5.384,0.000,0.033,,,609941
+top-11,lrx_top,6_1_groute,-1.431,-52.823,0.079,0,,626396

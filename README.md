@@ -12,39 +12,39 @@ fitter resolves up to four Gaussian echoes in each window and sends one
 
 ![Placed top: four lanes on the west edge, the top's logic and SRAMs in the east column, the keep-out at the northeast corner](doc/layout_top.png)
 
-The design is **not signed off**. Both levels are routed to GDS and have
-had a full run of the sign-off command. The lane reads SIGNOFF OPEN with
-one item open, and the top reads SIGNOFF FAIL on setup timing, slew and
-capacitance. The picture shows the top after its clock trees.
+The design is **not signed off**. The lane has been rebuilt from the frozen
+RTL to GDS (run lane-16) and reads SIGNOFF OPEN, with one item open. The top
+has been rebuilt on its new outline as far as global routing (run top-11);
+its last full sign-off run is that of the first pass (run top-10, on the
+former outline), which read SIGNOFF FAIL on setup timing, slew and
+capacitance. The picture shows the top of top-11 after its clock trees.
 
 ## Targets and results
 
-Figures come from commit `b0293c6`: sign-off runs of the routed lane
-(run lane-15) and the routed top (run top-10) in
-[runs/runs.csv](runs/runs.csv), the bench run of that commit, and the
-project's own checks in [runs/own_checks.rst](runs/own_checks.rst). Timing
-is at the slow corner (1.08 V, 125 C) with 5% OCV, the setup uncertainty
-and extracted parasitics. The top is timed with the lane's Liberty views,
-not flat.
+Lane figures come from the sign-off run of lane-16 (commit `53e6b71`), top
+timing from the sign-off run of top-10 (commit `b0293c6`) unless a row says
+otherwise, and the runs are listed in [runs/runs.csv](runs/runs.csv) and
+[runs/rtl_freeze_pass.rst](runs/rtl_freeze_pass.rst). Timing is at the slow
+corner (1.08 V, 125 C) with 5% OCV, the setup uncertainty and extracted
+parasitics. The top is timed with the lane's Liberty views, not flat.
 
 | target | limit | result | status |
 |---|---|---|---|
-| core_clk, lane | 140 MHz | setup +0.324 ns, hold +0.024 ns (fast corner) | met |
-| core_clk, top | 140 MHz | setup -0.796 ns on 92 endpoints (APB read mux, fitter), hold +0.044 ns | open |
-| shift mode, 25 MHz | both levels | setup +0.74 ns (lane), +0.04 ns (top) | met |
-| clock slew at registers | 150 ps (typical) | 71 ps (lane), 73 ps (top) | met |
-| core skew across the hierarchy | 0.8 ns | about 1.57 ns on the tree databases: the top's SRAM clock pins arrive 1.3 ns early | open |
-| Gray bus spread | 1.0 ns | 0.378 ns worst, datapath 0.548 ns (routed lane, own script) | met |
-| static IR drop | 1.5% a level | 0.126% (lane), 0.171% (top) | met |
-| DRC, LVS, antennas, routing | clean | clean at both levels | met |
+| core_clk, lane | 140 MHz | setup +0.579 ns, hold +0.023 ns (fast corner), lane-16 | met |
+| core_clk, top | 140 MHz | setup -0.796 ns on 92 endpoints (APB read mux, fitter) in top-10; -1.431 ns at global route in top-11 (fitter) | open |
+| shift mode, 25 MHz | both levels | setup +1.08 ns (lane-16), +0.04 ns (top-10) | met |
+| clock slew at registers | 150 ps (typical) | within the limit at both levels (sign-off `clocks`, lane-16 and top-10) | met |
+| core skew across the hierarchy | 0.8 ns | 0.496 ns, insertion 3.24 ns, on the tree databases of lane-16 and top-11 (own script, estimate before routing) | met, not yet on the routed top |
+| Gray bus spread | 1.0 ns | 0.484 ns worst, datapath 0.633 ns (routed lane-16, own script) | met |
+| static IR drop | 1.5% a level | 0.117% (lane-16), 0.171% (top-10) | met |
+| DRC, LVS, antennas, routing | clean | clean in lane-16 and top-10 | met |
 | fit throughput | at most 965 cycles a fit | 960 (bench `workload`) | met |
 | EM iteration | at most 160 cycles | 160 (bench `workload`) | met |
 | lane-clock run: no slip, loss or misaligned shot | clean | clean (bench `workload`) | met |
-| cells, lane | about 16,000 | 15,569 synthesized (threshold window 128), 20,770 placed | met |
-| cells, top alone | about 14,000 | 23,810 synthesized, 31,015 placed | over the estimate (fitter) |
-| placed cells, whole block | about 78,000 | 114,095 | over the estimate |
-| utilization | 52% | 55.5% after the trees (51.8% at placement) | open |
-| outline | about 1.3:1 | 2,183.04 x 2,887.92 um (1.32:1) | met |
+| cells, lane | about 16,000 | 15,638 synthesized (threshold window 128) | met |
+| cells, top alone | about 14,000 | about 23,900 synthesized | over the estimate (fitter) |
+| utilization | 52% | 51.9% with the routed lane-16 and the top of top-11 at global routing (own script) | met, not yet on the routed top |
+| outline | about 1.3:1 | 2,287.20 x 2,974.86 um (1.30:1) | met |
 
 ## RTL freeze
 
@@ -57,21 +57,26 @@ a failing test.
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the bit-exact reference
-model (`model/`), the whole RTL at full size, the top-level testbench with
-ten runs that all pass, coverage and mutants at both levels, the
-constraints of both modes at both levels, and the flow from RTL to GDS at
-both levels. The RTL is not frozen yet.
+model (`model/`), the whole RTL at full size and frozen, the top-level
+testbench with ten runs that all pass, coverage and mutants at both levels
+(in CI), the constraints of both modes at both levels, and the flow from RTL
+to GDS at both levels, with an ECO stage that repairs on the routed wires'
+extracted parasitics.
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- lane `rtl`: 124 correlator registers read as different from the RTL,
-  because synthesis merged an inverted copy of the code register.
-- top `slack`, `electrical` and `levels`: the setup miss above, 21 slew
-  and 26 capacitance misses on long nets, and the lane's open item.
-- the project's own checks `flat_timing`, `clock_tree` and `utilization`
-  (`make checks`): the first two have not run on the extracted top, and
-  the third reads 55.5%.
-- the EM fitter makes the top about 9,800 cells larger than its estimate.
+- lane `rtl`: 124 correlator registers read as different from the RTL. The
+  flow's synthesis maps the array `partial_group` as two wide words, so the
+  netlist's register names point at other bits than the RTL's.
+- top `slack`, `electrical` and `levels`: the figures of top-10 above, and
+  the lane's open item. The top of top-11 still has to be routed, repaired
+  and signed off on its new outline.
+- the project's own checks `flat_timing` and `clock_tree` have not run on a
+  routed top (`make checks`). On the tree databases the core skew across the
+  hierarchy is now 0.496 ns.
+- the EM fitter makes the top about 9,900 cells larger than its estimate, and
+  its cells spread along the whole height of the lanes, which sets the top's
+  setup misses.
 - the window header's peak fields are written by the lanes but read by
   nothing, so mutants there are not visible at the ports.
 - the hand-off views (`make views`) are not in the flow yet.
