@@ -3,8 +3,9 @@ RTL freeze pass
 
 lane-16 and top-11 rebuilt both levels from the frozen RTL with the fixes
 that the sign-off runs of lane-15 and top-10 called for. The lane reached
-GDS and a full sign-off run. The top was still in detailed routing when this
-record was written, so its figures stop at global routing.
+GDS and a full sign-off run. The top reached GDS too, and the sign-off
+command's slack, electrical and clocks checks and the project's flat checks
+ran on it. Its full sign-off run was not made in this pass.
 
 Causes and fixes
 ----------------
@@ -82,11 +83,18 @@ WNS at global route (ns)                    -0.887          -1.431
 hold at global route (ns)                   +0.051          +0.079
 cell area at global route (um2)             612,756         626,396
 utilization at global route                 55.8%           51.9%
+cells changed by the ECO stage              no such stage   94
+sign-off setup slack (ns)                   -0.796 (92)     -0.667 (37)
+sign-off hold slack, fast corner (ns)       +0.044          +0.037
+sign-off slew / capacitance misses          21 / 26         6 / 5
+skew across the hierarchy, routed (ns)      not run         0.740
+flat setup, func slow (ns)                  not run         -0.783
 ==========================================  ==============  ==============
 
 The top's misses are the fitter's own logic (the multiplier's carry-save
 rows, ``log_p_file`` and the E-step ring). The placement picture shows the
 fitter's cells spread along the full height of the lanes' east edges, about
 2 mm, because every lane's readout pins pull on them. A region for the
-fitter's EM core is the next step. The top's routing, ECO, sign-off and the
-flat checks on the routed top were not run in this pass.
+fitter's EM core is the next step. The top's ECO stage took setup from
+-0.938 to about -0.7 ns on the flow's own extraction and removed the APB
+read path from the misses.

@@ -73,3 +73,6 @@ top-11,lrx_top,4_place,-2.121,-780.761,-0.505,,,573310
 top-11,lrx_top,5_cts,-1.051,-69.245,0.033,,,609941
 top-11,lrx_top,5_2_shift,5.384,0.000,0.033,,,609941
 top-11,lrx_top,6_1_groute,-1.431,-52.823,0.079,0,,626396
+top-11,lrx_top,6_2_route,,,,0,0,626685
+top-11,lrx_top,6_3_eco,,,,0,0,627416
+top-11,lrx_top,final,-0.783,-12.272,0.053,0,0,627416

@@ -14,16 +14,18 @@ fitter resolves up to four Gaussian echoes in each window and sends one
 
 The design is **not signed off**. The lane has been rebuilt from the frozen
 RTL to GDS (run lane-16) and reads SIGNOFF OPEN, with one item open. The top
-has been rebuilt on its new outline as far as global routing (run top-11);
-its last full sign-off run is that of the first pass (run top-10, on the
-former outline), which read SIGNOFF FAIL on setup timing, slew and
-capacitance. The picture shows the top of top-11 after its clock trees.
+has been rebuilt on its new outline to GDS (run top-11), and the sign-off
+command's timing, electrical and clock checks have run on it; it misses
+setup by 0.667 ns in the fitter and has 6 slew and 5 capacitance misses. Its
+last full sign-off run is that of the first pass (run top-10, on the former
+outline). The picture shows the top of top-11 after its clock trees.
 
 ## Targets and results
 
-Lane figures come from the sign-off run of lane-16 (commit `53e6b71`), top
-timing from the sign-off run of top-10 (commit `b0293c6`) unless a row says
-otherwise, and the runs are listed in [runs/runs.csv](runs/runs.csv) and
+Lane figures come from the sign-off run of lane-16 and top timing from the
+sign-off checks slack, electrical and clocks on top-11 (both commit
+`53e6b71`), other top figures from the full sign-off run of top-10 (commit
+`b0293c6`) where a row says so, and the runs are listed in [runs/runs.csv](runs/runs.csv) and
 [runs/rtl_freeze_pass.rst](runs/rtl_freeze_pass.rst). Timing is at the slow
 corner (1.08 V, 125 C) with 5% OCV, the setup uncertainty and extracted
 parasitics. The top is timed with the lane's Liberty views, not flat.
@@ -31,19 +33,20 @@ parasitics. The top is timed with the lane's Liberty views, not flat.
 | target | limit | result | status |
 |---|---|---|---|
 | core_clk, lane | 140 MHz | setup +0.579 ns, hold +0.023 ns (fast corner), lane-16 | met |
-| core_clk, top | 140 MHz | setup -0.796 ns on 92 endpoints (APB read mux, fitter) in top-10; -1.431 ns at global route in top-11 (fitter) | open |
-| shift mode, 25 MHz | both levels | setup +1.08 ns (lane-16), +0.04 ns (top-10) | met |
-| clock slew at registers | 150 ps (typical) | within the limit at both levels (sign-off `clocks`, lane-16 and top-10) | met |
-| core skew across the hierarchy | 0.8 ns | 0.496 ns, insertion 3.24 ns, on the tree databases of lane-16 and top-11 (own script, estimate before routing) | met, not yet on the routed top |
+| core_clk, top | 140 MHz | setup -0.667 ns on 37 endpoints (fitter), hold +0.037 ns (fast corner), top-11 | open |
+| shift mode, 25 MHz | both levels | setup +1.08 ns (lane-16), +5.55 ns (top-11) | met |
+| clock slew at registers | 150 ps (typical) | within the limit at both levels (sign-off `clocks`, lane-16 and top-11) | met |
+| slew and capacitance | Liberty limits | lane clean; top 6 slew and 5 capacitance misses on long nets (top-11) | open |
+| core skew across the hierarchy | 0.8 ns | 0.740 ns, insertion to lane flops at most 3.78 ns, flat on the routed lane-16 and top-11 (own script `clock_tree`) | met |
 | Gray bus spread | 1.0 ns | 0.484 ns worst, datapath 0.633 ns (routed lane-16, own script) | met |
 | static IR drop | 1.5% a level | 0.117% (lane-16), 0.171% (top-10) | met |
-| DRC, LVS, antennas, routing | clean | clean in lane-16 and top-10 | met |
+| DRC, LVS, antennas, routing | clean | clean in lane-16 and top-10; top-11 routed with no router marker, not yet checked by sign-off | met in lane-16 and top-10 |
 | fit throughput | at most 965 cycles a fit | 960 (bench `workload`) | met |
 | EM iteration | at most 160 cycles | 160 (bench `workload`) | met |
 | lane-clock run: no slip, loss or misaligned shot | clean | clean (bench `workload`) | met |
 | cells, lane | about 16,000 | 15,638 synthesized (threshold window 128) | met |
 | cells, top alone | about 14,000 | about 23,900 synthesized | over the estimate (fitter) |
-| utilization | 52% | 51.9% with the routed lane-16 and the top of top-11 at global routing (own script) | met, not yet on the routed top |
+| utilization | 52% | 51.9% with the routed lane-16 and the top of top-11 at global routing (own script) | met |
 | outline | about 1.3:1 | 2,287.20 x 2,974.86 um (1.30:1) | met |
 
 ## RTL freeze
@@ -68,12 +71,13 @@ Open, each listed in `signoff/pending` with its figure and cause:
 - lane `rtl`: 124 correlator registers read as different from the RTL. The
   flow's synthesis maps the array `partial_group` as two wide words, so the
   netlist's register names point at other bits than the RTL's.
-- top `slack`, `electrical` and `levels`: the figures of top-10 above, and
-  the lane's open item. The top of top-11 still has to be routed, repaired
-  and signed off on its new outline.
-- the project's own checks `flat_timing` and `clock_tree` have not run on a
-  routed top (`make checks`). On the tree databases the core skew across the
-  hierarchy is now 0.496 ns.
+- top `slack`, `electrical` and `levels`: the figures of top-11 above, and
+  the lane's open item. The full sign-off run of top-11 (DRC, LVS, IR drop
+  and the rest on the new outline) has not been made yet.
+- the project's own check `flat_timing` (`make checks`) on the routed lane-16
+  and top-11: the functional mode misses setup by 0.783 ns at the slow corner
+  on the top's fitter paths, and hold at the fast corner reads -0.000 ns
+  (rounded). The shift mode passes at both corners.
 - the EM fitter makes the top about 9,900 cells larger than its estimate, and
   its cells spread along the whole height of the lanes, which sets the top's
   setup misses.
