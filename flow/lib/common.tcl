@@ -265,3 +265,91 @@ proc write_extracted_spef {path} {
         error "$path: no C_UNIT line of 1 PF to scale"
     }
 }
+
+# Setup repair can string dozens of single-fanout rebuffer cells between two gates a few microns apart: in
+# run top-11 chains of 35 and 37 such buffers put about 4 ns on the worst fitter paths. Every chain of three
+# or more is taken out; a chain of one or two can be a wire's real buffering, so those stay. Returns the
+# names of the merged nets, whose wires the caller destroys.
+proc remove_rebuffer_chains {{shortest 3}} {
+    set block [ord::get_db_block]
+    set chained {}
+    foreach inst [$block getInsts] {
+        if {[string match rebuffer* [$inst getName]]} {
+            dict set chained [$inst getName] $inst
+        }
+    }
+    set names {}
+    set drivers {}
+    dict for {name inst} $chained {
+        set input [buffer_net $inst input]
+        set driver [net_driver $input]
+        if {$driver ne "NULL" && [dict exists $chained [[$driver getInst] getName]]
+                && [llength [net_loads [buffer_net [$driver getInst] output]]] == 1} {
+            continue
+        }
+        set chain [list $name]
+        set current $inst
+        while 1 {
+            set loads [net_loads [buffer_net $current output]]
+            if {[llength $loads] != 1 || ![dict exists $chained [[lindex $loads 0] getName]]} {
+                break
+            }
+            set current [lindex $loads 0]
+            lappend chain [$current getName]
+        }
+        if {[llength $chain] >= $shortest} {
+            lappend names {*}$chain
+            if {$driver ne "NULL"} {
+                lappend drivers [list [[$driver getInst] getName] [[$driver getMTerm] getName]]
+            }
+            puts "rebuffer chain of [llength $chain] after [expr {$driver eq {NULL} ? {a port} : [[$driver getInst] getName]}]"
+        }
+    }
+    set names [lsort -unique $names]
+    if {$names eq {}} {
+        return {}
+    }
+    remove_buffers {*}$names
+    set nets {}
+    foreach driver $drivers {
+        lassign $driver inst_name pin
+        set net [[[$block findInst $inst_name] findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+            lappend nets [$net getName]
+        }
+    }
+    puts "rebuffer chains: [llength $names] cells removed"
+    return [lsort -unique $nets]
+}
+
+proc buffer_net {inst direction} {
+    foreach iterm [$inst getITerms] {
+        if {($direction eq "input" && [$iterm isInputSignal]) || ($direction eq "output" && [$iterm isOutputSignal])} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc net_driver {net} {
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                return $iterm
+            }
+        }
+    }
+    return NULL
+}
+
+proc net_loads {net} {
+    set loads {}
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+    }
+    return $loads
+}

@@ -26,6 +26,15 @@ foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# The chains go before incremental routing starts, since the router cannot follow a merged net's pins
+# (GRT-0703); the merged nets lose their wires then, and the router finds them unrouted.
+set merged_nets [remove_rebuffer_chains]
+foreach name $merged_nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
@@ -62,6 +71,12 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
             dict set changed_nets [$net getName] $net
         }
+    }
+}
+foreach name $merged_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set changed_nets $name $net
     }
 }
 foreach net [dict values $changed_nets] {

@@ -20,6 +20,18 @@ foreach box [regexp -all -inline {\S+} $::env(BLACK_BOXES)] {
 read_slang --top $block {*}$boxes {*}[regexp -all -inline {\S+} $::env(RTL_FILES)]
 hierarchy -check -top $block
 
+# Arrays that elaborate as memories become registers before any optimisation can merge their words, so
+# that each flip-flop keeps the name of its element: the generic memory passes packed the lane's
+# partial_group[4][4] into words of 96 bits, whose flip-flop names then pointed at other elements.
+yosys proc -norom
+flatten
+opt_expr -keepdc
+opt_clean
+wreduce -keepdc
+opt_clean
+memory_collect
+memory_map
+
 # generic synthesis
 synth -top $block -flatten -run begin:fine
 opt -full
