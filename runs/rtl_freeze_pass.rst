@@ -98,3 +98,28 @@ fitter's cells spread along the full height of the lanes' east edges, about
 fitter's EM core is the next step. The top's ECO stage took setup from
 -0.938 to about -0.7 ns on the flow's own extraction and removed the APB
 read path from the misses.
+
+Full sign-off run of top-11
+---------------------------
+
+``signoff run signoff/lrx_top.toml --record`` on the routed top-11 (flow of
+commit ``53e6b71``, lane views of lane-16) reads SIGNOFF OPEN: 27 checks
+passed, among them drc (0 violations, 1,271 s), lvs (12 of 12 items), antenna,
+routing, ir (0.148% on VDD, 0.143% on VSS), equiv, rtl, gatesim, crossings,
+clocks and power (159.3 mW, of which 103.5 mW in the SRAMs and the lanes'
+macros); frozen, rebuilt, faults and record have nothing to judge (record
+wrote the top's first figures to ``runs/signoff.csv``). Open: slack (setup
+-0.667 ns on 37 endpoints at the slow corner; hold +0.037 ns at the fast
+corner), electrical (6 slew and 5 capacitance pins at the slow corner) and
+levels (the lane's report reads OPEN). Wire length 2.41 m (73 mm of it on Metal5 and TopMetal1), 31,726 placed
+cells.
+
+The worst paths of that run, read from its setup report: step13_variance to
+step14_v and acc_r to step1_r each pass through a chain of single-fanout
+``rebuffer`` cells (35 and 37 of them, about 4 ns) between gates about 10 um
+apart, which setup repair at global routing strung. Five more such chains
+(13, 7, 4, 3 cells) stand elsewhere in the fitter. The flow's ECO stage,
+rerun on top-11's routed database with the chains removed first, took the
+flow's own final setup from -0.783 to -0.635 ns; the next worst path
+(step13_variance to step14_k_seed_sq, about 30 gates) ends on a
+``sg13g2_o21ai_1`` driving 70 fF to a flop far from its logic.

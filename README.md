@@ -14,18 +14,18 @@ fitter resolves up to four Gaussian echoes in each window and sends one
 
 The design is **not signed off**. The lane has been rebuilt from the frozen
 RTL to GDS (run lane-16) and reads SIGNOFF OPEN, with one item open. The top
-has been rebuilt on its new outline to GDS (run top-11), and the sign-off
-command's timing, electrical and clock checks have run on it; it misses
-setup by 0.667 ns in the fitter and has 6 slew and 5 capacitance misses. Its
-last full sign-off run is that of the first pass (run top-10, on the former
-outline). The picture shows the top of top-11 after its clock trees.
+has been rebuilt on its new outline to GDS (run top-11), and its full
+sign-off run reads SIGNOFF OPEN with 27 checks passed (DRC, LVS, antennas,
+IR drop, equivalence and the rest) and three open: it misses setup by
+0.667 ns in the fitter, has 6 slew and 5 capacitance misses, and its check
+of levels follows the lane's open item. The picture shows the top of top-11
+after its clock trees.
 
 ## Targets and results
 
-Lane figures come from the sign-off run of lane-16 and top timing from the
-sign-off checks slack, electrical and clocks on top-11 (both commit
-`53e6b71`), other top figures from the full sign-off run of top-10 (commit
-`b0293c6`) where a row says so, and the runs are listed in [runs/runs.csv](runs/runs.csv) and
+Lane figures come from the full sign-off run of lane-16 and top figures
+from the full sign-off run of top-11, both built by the flow of commit
+`53e6b71`; the runs are listed in [runs/runs.csv](runs/runs.csv) and
 [runs/rtl_freeze_pass.rst](runs/rtl_freeze_pass.rst). Timing is at the slow
 corner (1.08 V, 125 C) with 5% OCV, the setup uncertainty and extracted
 parasitics. The top is timed with the lane's Liberty views, not flat.
@@ -39,8 +39,8 @@ parasitics. The top is timed with the lane's Liberty views, not flat.
 | slew and capacitance | Liberty limits | lane clean; top 6 slew and 5 capacitance misses on long nets (top-11) | open |
 | core skew across the hierarchy | 0.8 ns | 0.740 ns, insertion to lane flops at most 3.78 ns, flat on the routed lane-16 and top-11 (own script `clock_tree`) | met |
 | Gray bus spread | 1.0 ns | 0.484 ns worst, datapath 0.633 ns (routed lane-16, own script) | met |
-| static IR drop | 1.5% a level | 0.117% (lane-16), 0.171% (top-10) | met |
-| DRC, LVS, antennas, routing | clean | clean in lane-16 and top-10; top-11 routed with no router marker, not yet checked by sign-off | met in lane-16 and top-10 |
+| static IR drop | 1.5% a level | 0.117% (lane-16), 0.148% (top-11) | met |
+| DRC, LVS, antennas, routing | clean | clean in lane-16 and top-11 | met |
 | fit throughput | at most 965 cycles a fit | 960 (bench `workload`) | met |
 | EM iteration | at most 160 cycles | 160 (bench `workload`) | met |
 | lane-clock run: no slip, loss or misaligned shot | clean | clean (bench `workload`) | met |
@@ -68,12 +68,17 @@ extracted parasitics.
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- lane `rtl`: 124 correlator registers read as different from the RTL. The
-  flow's synthesis maps the array `partial_group` as two wide words, so the
-  netlist's register names point at other bits than the RTL's.
+- lane `rtl`: 124 correlator registers read as different from the RTL in
+  lane-16. The flow's synthesis mapped the array `partial_group` as two
+  wide words, so the netlist's register names pointed at other bits than
+  the RTL's. Commit `8d8c531` maps memories to registers before any
+  optimisation; on its floorplan netlist the `rtl` check alone passes, but
+  the lane has not been rebuilt and signed off with it yet.
 - top `slack`, `electrical` and `levels`: the figures of top-11 above, and
-  the lane's open item. The full sign-off run of top-11 (DRC, LVS, IR drop
-  and the rest on the new outline) has not been made yet.
+  the lane's open item. The worst two fitter paths of top-11 each run
+  through a chain of 35 or 37 single-fanout buffers that setup repair
+  strung between gates a few microns apart; the flow now removes such
+  chains (commit `8d8c531`), whose run is not in these figures yet.
 - the project's own check `flat_timing` (`make checks`) on the routed lane-16
   and top-11: the functional mode misses setup by 0.783 ns at the slow corner
   on the top's fitter paths, and hold at the fast corner reads -0.000 ns
