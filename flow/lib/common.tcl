@@ -268,8 +268,9 @@ proc write_extracted_spef {path} {
 
 # Setup repair can string dozens of single-fanout rebuffer cells between two gates a few microns apart: in
 # run top-11 chains of 35 and 37 such buffers put about 4 ns on the worst fitter paths. Every chain of three
-# or more is taken out; a chain of one or two can be a wire's real buffering, so those stay. Returns the
-# names of the merged nets, whose wires the caller destroys.
+# or more is taken out; a chain of one or two can be a wire's real buffering, so those stay. The router
+# must be in incremental mode, or have no routes: outside it, net removal crashes in the global router.
+# Returns the names of the merged nets, whose wires the caller destroys.
 proc remove_rebuffer_chains {{shortest 3}} {
     set block [ord::get_db_block]
     set chained {}
@@ -296,6 +297,10 @@ proc remove_rebuffer_chains {{shortest 3}} {
             }
             set current [lindex $loads 0]
             lappend chain [$current getName]
+        }
+        # A last buffer that drives several loads is a real one and stays.
+        if {[llength [net_loads [buffer_net $current output]]] != 1} {
+            set chain [lrange $chain 0 end-1]
         }
         if {[llength $chain] >= $shortest} {
             lappend names {*}$chain
