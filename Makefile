@@ -32,11 +32,11 @@ LIB_TCL := flow/lib/common.tcl
 .PHONY: all synth-lane floorplan-lane grid-lane global-lane place-lane abstract-lane \
 	synth-top floorplan-top grid-top global-top place-top \
 	early early-lane early-top check-floorplan check-floorplan-lane check-floorplan-top ci-flow \
-	cts-lane shift-lane groute-lane route-lane eco-lane final-lane views-lane cts-top shift-top groute-top route-top eco-top final-top \
+	cts-lane shift-lane groute-lane route-lane eco-lane final-lane views-lane cts-top shift-top groute-top route-top eco-top final-top views-top \
 	views signoff \
 	clean-flow FORCE
 
-all: final-lane views-lane final-top
+all: final-lane views-lane final-top views
 
 # lane synthesis
 synth-lane: $(LANE)/synth.v
@@ -279,8 +279,37 @@ signoff: final-lane final-top
 	$(MAKE) checks || failed=1; \
 	[ $$failed -eq 0 ]
 
-views:
-	@echo "$@: the hand-off views are not in the flow yet"; exit 1
+# The routed top's own abstract and timing views, one corner a session, read against the routed lane's.
+TOP_ROUTED := $(TOP)/routed/lrx_top.lef
+TOP_ROUTED_VIEWS := $(TOP)/routed/lrx_top_slow.lib $(TOP)/routed/lrx_top_typ.lib $(TOP)/routed/lrx_top_fast.lib
+$(TOP_ROUTED_VIEWS): $(TOP_ROUTED)
+views-top: $(TOP_ROUTED)
+$(TOP)/routed.sum: $(TOP)/final.odb $(LANE_ROUTED_VIEWS) $(LIB_TCL) flow/lib/abstract.tcl flow/lrx_top/setup.tcl \
+		constraints/lrx_top.func.sdc FORCE
+	$(call checksum)
+$(TOP_ROUTED): $(TOP)/routed.sum
+	BLOCK=lrx_top CORNER=slow STAGE=final $(OPENROAD) flow/lib/abstract.tcl 2>&1 | tee $(TOP)/routed_slow.log
+	BLOCK=lrx_top CORNER=typ STAGE=final $(OPENROAD) flow/lib/abstract.tcl 2>&1 | tee $(TOP)/routed_typ.log
+	BLOCK=lrx_top CORNER=fast STAGE=final $(OPENROAD) flow/lib/abstract.tcl 2>&1 | tee $(TOP)/routed_fast.log
+
+# The hand-off views of both levels in build/views/LEVEL/: GDS, abstract LEF, Liberty at each corner (each
+# written in a session of its own), the final netlist, the SPEF extracted with the kit's rules (its C_UNIT
+# carries the slow corner's factor of 1.12) and the SDC of both modes.
+VIEWS := build/views
+views: $(LANE_ROUTED) $(TOP_ROUTED) $(LANE)/final.odb $(TOP)/final.odb
+	rm -rf $(VIEWS)
+	for level in lrx_lane lrx_top; do \
+		mkdir -p $(VIEWS)/$$level; \
+		cp $(FLOW)/$$level/final.gds $(VIEWS)/$$level/$$level.gds; \
+		cp $(FLOW)/$$level/routed/$$level.lef $(VIEWS)/$$level/$$level.lef; \
+		for corner in slow typ fast; do \
+			cp $(FLOW)/$$level/routed/$${level}_$$corner.lib $(VIEWS)/$$level/$${level}_$$corner.lib; \
+		done; \
+		cp $(FLOW)/$$level/final.v $(VIEWS)/$$level/$$level.v; \
+		cp $(FLOW)/$$level/final.spef $(VIEWS)/$$level/$$level.spef; \
+		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(VIEWS)/$$level/; \
+	done
+	@ls -l $(VIEWS)/*
 
 clean-flow:
 	rm -rf $(FLOW)

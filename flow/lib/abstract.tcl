@@ -1,4 +1,4 @@
-# a partition's abstract and timing view at one corner, from STAGE
+# a level's abstract and timing view at one corner, from STAGE
 source [file dirname [info script]]/common.tcl
 source $flow_root/flow/$::env(BLOCK)/setup.tcl
 
@@ -12,8 +12,12 @@ set channel [open $view_sdc w]
 puts $channel $text
 close $channel
 
-# One corner a session, because with both loaded the fast view takes the slow clock-to-output.
+# One corner a session, because with both loaded the fast view takes the slow clock-to-output. A routed
+# level reads its partitions' routed views.
 set corner $::env(CORNER)
+if {$::env(STAGE) eq "final"} {
+    set ::partition_views routed
+}
 read_views $block_name [list $corner]
 read_db $block_dir/$::env(STAGE).odb
 set_layer_parasitics

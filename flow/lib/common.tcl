@@ -268,9 +268,10 @@ proc write_extracted_spef {path} {
 
 # Setup repair can string dozens of single-fanout rebuffer cells between two gates a few microns apart: in
 # run top-11 chains of 35 and 37 such buffers put about 4 ns on the worst fitter paths. Every chain of three
-# or more is taken out; a chain of one or two can be a wire's real buffering, so those stay. The router
-# must be in incremental mode, or have no routes: outside it, net removal crashes in the global router.
-# Returns the names of the merged nets, whose wires the caller destroys.
+# or more is taken out; a chain of one or two can be a wire's real buffering, so those stay. The ECO stage
+# calls it in a fresh session, before incremental routing starts: in the global routing stage, net removal
+# crashed the router outside incremental mode, and inside it left the merged net with a route whose
+# estimate read 15 ns. Returns the names of the merged nets, whose wires the caller destroys.
 proc remove_rebuffer_chains {{shortest 3}} {
     set block [ord::get_db_block]
     set chained {}

@@ -87,7 +87,6 @@ if {$overflow == 0} {
     # Hold at the SRAM data inputs came out 0.06 ns worse after extraction than on these estimates.
     repair_timing -hold -hold_margin 0.1
     global_route -start_incremental
-    remove_rebuffer_chains
     detailed_placement
     global_route -end_incremental -congestion_report_file $congestion
     set overflow [route_overflow $congestion]
