@@ -89,6 +89,23 @@ proc free_scan_controls {} {
     set_input_delay -clock [get_clocks core_clk] 0.0 $enable
 }
 
+# The modes hold test_mode by case analysis, under which its net has no slew, so buffer_ports and
+# repair_design left it unbuffered: in top-11 its eleven loads across the die read 3.4 ns of slew at
+# sign-off, against a limit of 2.5. Electrical repair runs with it free, and timing with it held again.
+proc free_test_mode {} {
+    set port [get_ports -quiet test_mode]
+    if {$port ne ""} {
+        unset_case_analysis $port
+    }
+}
+
+proc hold_test_mode {} {
+    set port [get_ports -quiet test_mode]
+    if {$port ne ""} {
+        set_case_analysis 0 $port
+    }
+}
+
 # Macros lie inside the core, on the manufacturing grid, fixed, in their planned orientation, and apart.
 proc check_macros {orientations} {
     set block [ord::get_db_block]

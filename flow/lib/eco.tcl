@@ -37,7 +37,9 @@ foreach name $merged_nets {
 }
 remove_fillers
 global_route -start_incremental
+free_test_mode
 repair_design -slew_margin 20 -cap_margin 20
+hold_test_mode
 repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin 0.05
 

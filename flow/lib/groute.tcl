@@ -77,7 +77,9 @@ puts "global route overflow: $overflow"
 if {$overflow == 0} {
     estimate_parasitics -global_routing
     # Sign-off found an SRAM address pin 6% over its slew limit after extraction, so slews keep a margin.
+    free_test_mode
     repair_design -slew_margin 15 -cap_margin 15
+    hold_test_mode
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $congestion

@@ -80,8 +80,10 @@ proc cluster_ties {master port fanout} {
 cluster_ties sg13g2_tielo L_LO 8
 cluster_ties sg13g2_tiehi L_HI 8
 estimate_parasitics -placement
+free_test_mode
 buffer_ports -inputs -outputs
 repair_design
+hold_test_mode
 detailed_placement
 
 # Setup repair with ideal clocks, by sizing and pin swaps alone, so that what remains is the logic's own depth.
