@@ -5,14 +5,19 @@ source $flow_root/flow/$::env(BLOCK)/setup.tcl
 # Global-routing estimates missed long nets by up to 0.5 ns at the top, where weak gates were left driving
 # 140 fF or more, so the last repair works on the routed wires' own parasitics.
 set ::partition_views routed
-load_stage 6_2_route
+# The stage runs in two rounds, each on the extraction of the one before: new buffers' nets are
+# estimated, not extracted, and in run top-11 repair buffers on long nets to the lanes came out
+# 30 to 50 fF over their limit once routed.
+set source $::env(ECO_IN)
+set target $::env(ECO_OUT)
+load_stage $source
 set ::clock_tree_built 1
 read_constraints $func_sdc
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal5
 set_routing_layers -signal $signal_layers -clock $clock_layers
-read_spef -corner slow $block_dir/6_2_route.spef
-read_spef -corner fast $block_dir/6_2_route.spef
+read_spef -corner slow $block_dir/$source.spef
+read_spef -corner fast $block_dir/$source.spef
 
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
@@ -88,7 +93,7 @@ foreach net [dict values $changed_nets] {
     }
 }
 puts "eco: $changed_cells cells new, resized or moved, [dict size $changed_nets] nets to route again"
-set congestion $block_dir/6_3_eco_congestion.rpt
+set congestion $block_dir/${target}_congestion.rpt
 file delete -force $congestion
 global_route -end_incremental -congestion_report_file $congestion
 set overflow [route_overflow $congestion]
@@ -99,8 +104,8 @@ if {$overflow} {
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-lassign [route_and_repair_antennas $block_dir/6_3_eco $fill_cells] markers antennas
+lassign [route_and_repair_antennas $block_dir/$target $fill_cells] markers antennas
 
 estimate_parasitics -placement
 puts "eco: setup [format %.3f $setup_before] ns and hold [format %.3f $hold_before] ns before the repair"
-save_stage 6_3_eco [list overflow $overflow drc $markers antennas $antennas]
+save_stage $target [list overflow $overflow drc $markers antennas $antennas]
