@@ -31,6 +31,45 @@ foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# Rebuffering fails on extracted nets (RSZ-0075 makeBufferedNet failed), and some gates have no larger size:
+# in top-11 the worst fitter path ended on an sg13g2_o21ai_1 driving 70 fF to its flop (0.61 ns, and a
+# slow edge that added 0.18 ns of setup time). Each size-1 gate on a failing path that drives 30 fF or
+# more gets an sg13g2_buf_8 beside it that takes its whole net.
+proc buffer_weak_drivers {{least_pf 0.030}} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    sta::redirect_string_begin
+    report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0 \
+        -fields {cap slew fanout} -digits 4
+    set report [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $report "\n"] {
+        if {![regexp {^\s*\d+\s+([\d.]+)\s+[\d.]+\s+[-\d.]+\s+[-\d.]+\s+[v^]\s+(\S+)\s+\((\S+)\)\s*$} $line \
+                -> cap pin cell]} {
+            continue
+        }
+        if {$cap < $least_pf || ![string match *_1 $cell] || [regexp {df|dl|clk|buf} $cell]} {
+            continue
+        }
+        dict set pins $pin $cell
+    }
+    set count 0
+    dict for {pin cell} $pins {
+        set inst [$block findInst [file dirname $pin]]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set net [get_nets -of_objects [get_pins $pin]]
+        # The buffer and its net are named here: without the names, insert_buffer crashed naming them.
+        set name weak_driver_buffer_[llength [$block getInsts]]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name $name -net_name ${name}_net \
+            -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+        incr count
+    }
+    puts "weak drivers: $count buffered"
+}
+
 # The chains go before incremental routing starts, since the router cannot follow a merged net's pins
 # (GRT-0703); the merged nets lose their wires then, and the router finds them unrouted.
 set merged_nets [remove_rebuffer_chains]
@@ -46,6 +85,7 @@ free_test_mode
 repair_design -slew_margin 20 -cap_margin 20
 hold_test_mode
 repair_timing -setup -setup_margin 0.15
+buffer_weak_drivers
 repair_timing -hold -hold_margin 0.05
 
 # Cells that kept their master stay where they are, so that only new and resized cells move.
