@@ -7,7 +7,7 @@ WNS and TNS are setup slack in ns at the slow corner (1.08 V, 125 C) with
 stages after the trees use placement parasitics, 6_1_groute the global
 routes' estimates, and final the parasitics extracted from the routed
 database with the kit's rules. 5_2_shift gives the shift mode's figures,
-and 6_2_route and 6_3_eco only the router's. Hold is the worst hold slack, before any
+and 6_2_route, 6_3_eco_1 and 6_3_eco only the router's. Hold is the worst hold slack, before any
 hold repair up to placement and after it later. Area is the level's own
 standard cells in um2, fill and decap aside. Overflow and DRC count stay
 empty until a run is routed.
@@ -45,6 +45,9 @@ top-10   buffer chains removed after the tree repair, shift repair,        top_f
          routing against the routed lane-14
 lane-16  RTL freeze, extraction scaled as sign-off reads it, ECO stage      rtl_freeze_pass.rst
 top-11   RTL freeze, outline for 52%, SRAMs on the register tree           rtl_freeze_pass.rst
+lane-17  memories mapped to registers first, two ECO rounds                eco_rounds.rst
+top-12   around lane-17: chain removal, test_mode buffering and buffers    eco_rounds.rst
+         for weak gates in two ECO rounds
 =======  ================================================================  ==========================
 
 The flow's bring-up faults are in ``flow_bring_up.rst``, and the floorplan

@@ -76,3 +76,19 @@ top-11,lrx_top,6_1_groute,-1.431,-52.823,0.079,0,,626396
 top-11,lrx_top,6_2_route,,,,0,0,626685
 top-11,lrx_top,6_3_eco,,,,0,0,627416
 top-11,lrx_top,final,-0.783,-12.272,0.053,0,0,627416
+lane-17,lrx_lane,4_place,-1.026,-4.147,-0.520,,,456928
+lane-17,lrx_lane,5_cts,-0.051,-0.237,0.029,,,497561
+lane-17,lrx_lane,5_2_shift,0.689,0.000,0.029,,,497568
+lane-17,lrx_lane,6_1_groute,-0.024,-0.042,0.088,0,,502389
+lane-17,lrx_lane,6_2_route,,,,0,0,502389
+lane-17,lrx_lane,6_3_eco_1,,,,0,0,502371
+lane-17,lrx_lane,6_3_eco,,,,0,0,502371
+lane-17,lrx_lane,final,0.584,0.000,0.054,0,0,502371
+top-12,lrx_top,4_place,-2.663,-195.484,-0.440,,,578404
+top-12,lrx_top,5_cts,-1.674,-119.205,0.031,,,609031
+top-12,lrx_top,5_2_shift,5.520,0.000,0.031,,,609031
+top-12,lrx_top,6_1_groute,-1.343,-98.088,0.100,0,,626340
+top-12,lrx_top,6_2_route,,,,0,0,626667
+top-12,lrx_top,6_3_eco_1,,,,0,0,626612
+top-12,lrx_top,6_3_eco,,,,0,0,626877
+top-12,lrx_top,final,-0.852,-42.689,0.053,0,0,626877

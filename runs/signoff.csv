@@ -1,31 +1,31 @@
 name,figure,value
 lrx_lane,bench_em_iteration_cycles,160
 lrx_lane,bench_fit_cycles,960
-lrx_lane,cell_area_um2,506406
+lrx_lane,cell_area_um2,502371
 lrx_lane,core_area_um2,970189
 lrx_lane,die_area_um2,982186
-lrx_lane,excepted_endpoints,726
+lrx_lane,excepted_endpoints,724
 lrx_lane,exceptions,18
-lrx_lane,hold_slack_ns,0.022719
+lrx_lane,hold_slack_ns,0.072391
 lrx_lane,max_delays_ns,15.1428
 lrx_lane,period_ns,7.1428
-lrx_lane,power_mw,25.8701
-lrx_lane,setup_slack_ns,0.578869
-lrx_lane,synth_cells,15638
-lrx_lane,timed_endpoints,21042
-lrx_lane,wire_length_um,1.16905e+06
+lrx_lane,power_mw,25.8633
+lrx_lane,setup_slack_ns,0.657004
+lrx_lane,synth_cells,15560
+lrx_lane,timed_endpoints,21041
+lrx_lane,wire_length_um,1.15975e+06
 lrx_top,bench_em_iteration_cycles,160
 lrx_top,bench_fit_cycles,960
-lrx_top,cell_area_um2,627416
+lrx_top,cell_area_um2,626877
 lrx_top,core_area_um2,6.78254e+06
 lrx_top,die_area_um2,6.80553e+06
-lrx_top,excepted_endpoints,2850
+lrx_top,excepted_endpoints,2840
 lrx_top,exceptions,24
-lrx_top,hold_slack_ns,0.03708
+lrx_top,hold_slack_ns,0.019461
 lrx_top,max_delays_ns,35.1428
 lrx_top,period_ns,7.1428
-lrx_top,power_mw,159.316
-lrx_top,setup_slack_ns,-0.667418
-lrx_top,synth_cells,23851
-lrx_top,timed_endpoints,25464
-lrx_top,wire_length_um,2.40914e+06
+lrx_top,power_mw,158.97
+lrx_top,setup_slack_ns,-0.656964
+lrx_top,synth_cells,23977
+lrx_top,timed_endpoints,25459
+lrx_top,wire_length_um,2.39329e+06

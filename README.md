@@ -12,41 +12,43 @@ fitter resolves up to four Gaussian echoes in each window and sends one
 
 ![Placed top: four lanes on the west edge, the top's logic and SRAMs in the east column, the keep-out at the northeast corner](doc/layout_top.png)
 
-The design is **not signed off**. The lane has been rebuilt from the frozen
-RTL to GDS (run lane-16) and reads SIGNOFF OPEN, with one item open. The top
-has been rebuilt on its new outline to GDS (run top-11), and its full
-sign-off run reads SIGNOFF OPEN with 27 checks passed (DRC, LVS, antennas,
-IR drop, equivalence and the rest) and three open: it misses setup by
-0.667 ns in the fitter, has 6 slew and 5 capacitance misses, and its check
-of levels follows the lane's open item. The picture shows the top of top-11
-after its clock trees.
+The design is **not signed off**. The lane, rebuilt from the frozen RTL to
+GDS (run lane-17), reads **SIGNOFF PASS** with all 28 checks passed. The top,
+rebuilt around it (run top-12), reads SIGNOFF OPEN: 29 checks pass (DRC, LVS,
+antennas, IR drop, equivalence, electrical, clocks, levels and the rest) and
+one is open, setup in the functional mode at the slow corner, missed by
+0.657 ns on 78 fitter endpoints. The picture shows the top of top-12 after its
+clock trees.
 
 ## Targets and results
 
-Lane figures come from the full sign-off run of lane-16 and top figures
-from the full sign-off run of top-11, both built by the flow of commit
-`53e6b71`; the runs are listed in [runs/runs.csv](runs/runs.csv) and
-[runs/rtl_freeze_pass.rst](runs/rtl_freeze_pass.rst). Timing is at the slow
-corner (1.08 V, 125 C) with 5% OCV, the setup uncertainty and extracted
-parasitics. The top is timed with the lane's Liberty views, not flat.
+All figures come from the full sign-off runs of lane-17 and top-12 and the
+project's own checks on them (`make checks`), built by the flow of commit
+`30db176` from the RTL of commit `f1e3f7b`; the runs are listed in
+[runs/runs.csv](runs/runs.csv) and [runs/eco_rounds.rst](runs/eco_rounds.rst).
+Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, the setup
+uncertainty and extracted parasitics, and the top is timed with the lane's
+Liberty views; the flat check times both netlists together.
 
 | target | limit | result | status |
 |---|---|---|---|
-| core_clk, lane | 140 MHz | setup +0.579 ns, hold +0.023 ns (fast corner), lane-16 | met |
-| core_clk, top | 140 MHz | setup -0.667 ns on 37 endpoints (fitter), hold +0.037 ns (fast corner), top-11 | open |
-| shift mode, 25 MHz | both levels | setup +1.08 ns (lane-16), +5.55 ns (top-11) | met |
-| clock slew at registers | 150 ps (typical) | within the limit at both levels (sign-off `clocks`, lane-16 and top-11) | met |
-| slew and capacitance | Liberty limits | lane clean; top 6 slew and 5 capacitance misses on long nets (top-11) | open |
-| core skew across the hierarchy | 0.8 ns | 0.740 ns, insertion to lane flops at most 3.78 ns, flat on the routed lane-16 and top-11 (own script `clock_tree`) | met |
-| Gray bus spread | 1.0 ns | 0.484 ns worst, datapath 0.633 ns (routed lane-16, own script) | met |
-| static IR drop | 1.5% a level | 0.117% (lane-16), 0.148% (top-11) | met |
-| DRC, LVS, antennas, routing | clean | clean in lane-16 and top-11 | met |
+| core_clk, lane | 140 MHz | setup +0.657 ns, hold +0.072 ns (fast corner), lane-17 | met |
+| core_clk, top | 140 MHz | setup -0.657 ns on 78 endpoints (fitter M-step), hold +0.019 ns (fast corner), top-12 | open |
+| core_clk, flat across the hierarchy | 140 MHz | setup -0.852 ns (same fitter paths), hold +0.007 ns (own script `flat_timing`) | open |
+| shift mode, 25 MHz | both levels | setup +1.19 ns (lane-17), +5.66 ns (top-12) | met |
+| clock slew at registers | 150 ps (typical) | within the limit at both levels (sign-off `clocks`) | met |
+| slew and capacitance | Liberty limits | clean at both levels | met |
+| core skew | 0.6 ns in a partition, 0.8 ns across the hierarchy | 0.366 ns in a lane, 0.760 ns across the hierarchy, insertion at most 3.72 ns (own script `clock_tree`) | met |
+| rx insertion and skew | 4.6 ns, 0.5 ns | 1.434 ns, 0.122 ns (own script `clock_tree`) | met |
+| Gray bus spread | 1.0 ns | 0.400 ns worst, datapath 0.594 ns (own script `gray_spread`) | met |
+| static IR drop | 1.5% a level | 0.092% (lane-17), 0.124% (top-12) | met |
+| DRC, LVS, antennas, routing | clean | clean at both levels | met |
 | fit throughput | at most 965 cycles a fit | 960 (bench `workload`) | met |
 | EM iteration | at most 160 cycles | 160 (bench `workload`) | met |
 | lane-clock run: no slip, loss or misaligned shot | clean | clean (bench `workload`) | met |
-| cells, lane | about 16,000 | 15,638 synthesized (threshold window 128) | met |
-| cells, top alone | about 14,000 | about 23,900 synthesized | over the estimate (fitter) |
-| utilization | 52% | 51.9% with the routed lane-16 and the top of top-11 at global routing (own script) | met |
+| cells, lane | about 16,000 | 15,560 synthesized (threshold window 128) | met |
+| cells, top alone | about 14,000 | 23,977 synthesized | over the estimate (fitter) |
+| utilization | 52% | 51.7% (own script `utilization`, routed levels) | met |
 | outline | about 1.3:1 | 2,287.20 x 2,974.86 um (1.30:1) | met |
 
 ## RTL freeze
@@ -62,33 +64,29 @@ a failing test.
 Closed: the specification and interface (`doc/`), the bit-exact reference
 model (`model/`), the whole RTL at full size and frozen, the top-level
 testbench with ten runs that all pass, coverage and mutants at both levels
-(in CI), the constraints of both modes at both levels, and the flow from RTL
-to GDS at both levels, with an ECO stage that repairs on the routed wires'
-extracted parasitics.
+(in CI), the constraints of both modes at both levels, the flow from RTL to
+GDS at both levels with two ECO rounds on extracted parasitics, the hand-off
+views (`make views`), and the lane's sign-off (SIGNOFF PASS, lane-17).
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- lane `rtl`: 124 correlator registers read as different from the RTL in
-  lane-16. The flow's synthesis mapped the array `partial_group` as two
-  wide words, so the netlist's register names pointed at other bits than
-  the RTL's. Commit `8d8c531` maps memories to registers before any
-  optimisation; on its floorplan netlist the `rtl` check alone passes, but
-  the lane has not been rebuilt and signed off with it yet.
-- top `slack`, `electrical` and `levels`: the figures of top-11 above, and
-  the lane's open item. The worst two fitter paths of top-11 each run
-  through a chain of 35 or 37 single-fanout buffers that setup repair
-  strung between gates a few microns apart; the flow now removes such
-  chains (commit `8d8c531`), whose run is not in these figures yet.
-- the project's own check `flat_timing` (`make checks`) on the routed lane-16
-  and top-11: the functional mode misses setup by 0.783 ns at the slow corner
-  on the top's fitter paths, and hold at the fast corner reads -0.000 ns
-  (rounded). The shift mode passes at both corners.
-- the EM fitter makes the top about 9,900 cells larger than its estimate, and
-  its cells spread along the whole height of the lanes, which sets the top's
-  setup misses.
+- top `slack`: setup at the slow corner, -0.657 ns on 78 endpoints in
+  top-12, all in the fitter's M-step: from `step13_variance` through the
+  leading-one search, the normalising shift and the log lookup to
+  `log_p_file` and `step14_*`, about 40 gates and 6.9 ns of data path in one
+  cycle. Three flows (top-10, top-11, top-12) have missed it. The ECO stage
+  now removes the buffer chains that setup repair strung on these paths and
+  buffers weak gates; on top-11's database it reached -0.211 ns, on top-12's
+  -0.657 ns, so the path has no margin for placement noise. A register stage
+  in that path, within the EM iteration's 160 cycles, is the change that the
+  reports call for; it is an RTL change after the freeze and has not been made.
+- the project's own check `flat_timing` (`make checks`): the same fitter
+  paths, -0.852 ns flat at the slow corner; the other three mode and corner
+  runs pass.
+- the EM fitter makes the top about 10,000 cells larger than its estimate,
+  and its cells spread along the lanes' east edges.
 - the window header's peak fields are written by the lanes but read by
   nothing, so mutants there are not visible at the ports.
-- the hand-off views (`make views`) are not in the flow yet.
 
 ## Use
 
@@ -99,7 +97,8 @@ KLayout, Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage of both levels, then the flow of both levels through placement with the floorplan check and `signoff run --early` of both levels |
-| `make` | the flow of both levels from RTL to GDS |
+| `make` | the flow of both levels from RTL to GDS, and the hand-off views |
+| `make views` | the hand-off views in `build/views/LEVEL/`: GDS, abstract LEF, Liberty at each corner, final netlist, extracted SPEF (its C_UNIT carries the slow corner's factor of 1.12) and the SDC of both modes |
 | `make signoff` | the sign-off command on both levels, then the project's own checks |
 | `make checks` | the project's own checks alone (scan shift, four-state, Gray spread, flat timing, clock tree, utilization) |
 | `python3 model/gen_cases.py` | writes the bench's cases into `tests/cases/` |
