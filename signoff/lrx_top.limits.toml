@@ -74,3 +74,9 @@ max = 965
 [[goal]]
 figure = "bench_em_iteration_cycles"
 max = 160
+
+# the outline set at RTL freeze: 2,287.20 x 2,974.86 um (1.30:1), which brings
+# utilization to 52%; the figure is the layout's bounding box, pins included
+[[goal]]
+figure = "die_area_um2"
+max = 6810000
