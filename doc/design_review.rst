@@ -205,3 +205,41 @@ adopted, and it was not taken.
      - low
      - Not taken.
      - none needed
+
+Later changes after RTL freeze
+------------------------------
+
+Two RTL changes were made after the freeze. Neither changes the
+architecture, and each is kept here with the case that called for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - ``MARKERS_NO_SHOT`` counted cycles. Four lanes whose markers met no
+       shot on the same cycle counted 1, and the same four markers a cycle
+       apart counted 4, so the count followed the lane skew and not the
+       markers.
+     - low
+     - The deskew control sends the number of enabled lanes whose markers
+       it drops for lack of a shot (0 to 4) to the counter, which adds it.
+       Every such marker counts 1, and the interrupt bit is set when any is
+       counted.
+     - bench run ``markers``
+   * - F2
+     - The window header's ``peak_corr`` and ``peak_pos`` (bits 60:40)
+       were written by every lane but read by nothing, because the fitter
+       finds its own start points. Their logic cost cells in every lane,
+       and its mutants could not be seen at the ports.
+     - low
+     - The correlator's per-word peak and the capture's peak tracking are
+       removed, and header bits 63:37 are written as 0. The reports do not
+       change.
+     - every bench run of both levels, with the test cases regenerated
+       unchanged

@@ -234,6 +234,30 @@ core cycles after it was queued is retired as missing. The released lanes
 record the shot with its code and sequence number, which appear in the
 window headers and the reports.
 
+A marker of an enabled lane that the deskew control sees while no shot is
+queued is dropped and counted in ``MARKERS_NO_SHOT``. Every such marker
+counts 1, so the counter rises by the number of lanes whose markers are
+dropped, whether they are dropped on one cycle or on different cycles. Up
+to 4 can be counted in one cycle. These markers are dropped without a
+count:
+
+- markers of a lane that is disabled in ``LANE_ENABLE``
+- markers dropped before the first register file transfer after a core
+  reset has finished
+- markers dropped by a skew fault, which counts once in ``SKEW_FAULTS``
+
+``IRQ_STATUS.MARKER_NO_SHOT`` is set when at least one marker has been
+counted, and dropped markers that are not counted leave it alone.
+
+For example, take lane 2 disabled and an empty queue. Lanes 0 and 3 show
+their markers on the same core cycle and lane 1 two cycles later, and no
+trigger edge comes. Three markers are counted, 2 on the first cycle and 1
+two cycles later, so ``MARKERS_NO_SHOT`` rises by 3, and lane 2's marker
+is dropped without a count. If a read of ``MARKERS_NO_SHOT`` clears it on
+the cycle that counts lanes 0 and 3, the read returns the older count, and
+the next read returns 3. A lane shows a marker to the deskew control once,
+so a marker is never counted twice.
+
 Report stream
 -------------
 
@@ -375,7 +399,8 @@ The pclk copy is sent to the core again, register by register, after
      - ``MARKERS_NO_SHOT``
      - RC
      - core
-     - Markers dropped because no shot was queued.
+     - Lane markers dropped because no shot was queued, one count per
+       marker (see Shot trigger).
    * - 0x18C
      - ``MISSING_MARKERS``
      - RC
@@ -443,7 +468,7 @@ Fields
      - 2
      - ``MARKER_NO_SHOT``
      - 0
-     - A marker was dropped with no shot queued.
+     - A lane marker was counted in ``MARKERS_NO_SHOT``.
    * -
      - 3
      - ``MISSING_MARKER``
@@ -544,8 +569,10 @@ Fields
      - ``COUNT``
      - 0
      - Events since the last read or core reset, saturating at 0xFFFF. A
-       read returns the count and clears it. An event on the clearing cycle
-       is kept for the next read.
+       read returns the count and clears it. Events on the clearing cycle
+       are kept for the next read. ``MARKERS_NO_SHOT`` can count up to 4
+       in one cycle, and a cycle whose markers would take it past 0xFFFF
+       leaves it at 0xFFFF.
    * - ``PERF_ITER_MAX``
      - 7:0
      - ``CYCLES``
@@ -637,8 +664,8 @@ Where requests meet
        straddle a release.
    * - counter
      - event and the read that clears it
-     - The read returns the count without the event, which counts 1 in the
-       new value.
+     - The read returns the count without the event, which counts in the
+       new value (1, or 1 per lane marker for ``MARKERS_NO_SHOT``).
    * - ``IRQ_STATUS``
      - new event and a write of 1 to its bit
      - The bit stays set.

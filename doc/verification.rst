@@ -389,14 +389,6 @@ no run can catch them.
      - The fitter rounds the header baseline (10.2) to whole codes as
        (b + 2) >> 2. Adding 2 carries into bit 2 only through bit 1, so
        bit 0 never changes the result.
-   * - ``peak_pos`` choice in the correlator (top and lane), and
-       ``back_peak_pos`` bit 3 stuck at 1 in the capture (lane)
-     - Both change only ``peak_pos`` of the window header, which the
-       fitter does not use and no report carries.
-   * - the constant of ``newest_left - 1`` inverted (top, lane 3), and
-       ``newest_left[1]`` stuck at 1 in that decrement (top, lane 1)
-     - ``newest_left`` only limits the peak tracking, which feeds the same
-       unused header fields.
    * - the offset gate's enable inverted in lane 2's correlator (top), and
        ``offset_load`` never reset (lane)
      - With the enable inverted, the offset follows the lane's record copy
@@ -436,5 +428,5 @@ no run can catch them.
 Not checked by the bench: an rx reset while words with echoes are still in
 the elastic buffer (the swept resets meet flat samples only), the 3-pclk
 bound on ``pslverr`` for a core reset during a handshake (only that the
-access ends), ``irq`` outside the ``skew`` run, the peak fields of the window
-header, which no port shows, and scan, which has its own shift simulation.
+access ends), ``irq`` outside the ``skew`` run, and scan, which has its own
+shift simulation.

@@ -58,8 +58,6 @@ def parse_header(words):
         "baseline": (header >> 22) & 0xFFF,
         "lane": (header >> 34) & 0x3,
         "chained": (header >> 36) & 0x1,
-        "peak_corr": signed(header >> 40, 16),
-        "peak_pos": (header >> 56) & 0x1F,
     }
 
 

@@ -62,13 +62,10 @@ class Record:
 class Window:
     slot: int
     start: int
-    candidate: int
     chained: bool
     baseline: int
     shot_seq: int
     lane: int
-    peak_corr: int
-    peak_pos: int
     marker: int
     words: list = field(default_factory=list)
 
@@ -82,8 +79,6 @@ class Window:
         value |= (self.baseline & 0xFFF) << 22
         value |= (self.lane & 0x3) << 34
         value |= int(self.chained) << 36
-        value |= (self.peak_corr & 0xFFFF) << 40
-        value |= (self.peak_pos & 0x1F) << 56
         return value
 
 
@@ -211,7 +206,6 @@ class Capture:
             self.open = []
         else:
             self.open_window(out)
-            self.track_peak(out)
             self.write(out, data)
         self.history = [data] + self.history[:WINDOW_WORDS - 2]
 
@@ -230,19 +224,10 @@ class Capture:
         if self.allocated == BANK_SLOTS:
             self.drops += 1
             return
-        window = Window(self.allocated, start, index, chained, out.baseline,
-                        self.record.shot_seq, self.record.lane, out.peak_corr,
-                        4 * (index - start) + out.peak_pos, self.record.marker)
+        window = Window(self.allocated, start, chained, out.baseline,
+                        self.record.shot_seq, self.record.lane, self.record.marker)
         self.allocated += 1
         self.open.append(window)
-
-    def track_peak(self, out):
-        if out.pad:
-            return
-        for window in self.open:
-            if window.candidate < out.index <= window.end and out.peak_corr > window.peak_corr:
-                window.peak_corr = out.peak_corr
-                window.peak_pos = 4 * (out.index - window.start) + out.peak_pos
 
     def write(self, out, data):
         if not self.open:

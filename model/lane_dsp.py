@@ -46,8 +46,6 @@ class DspOut:
     mad: int
     corr: tuple
     hit: int
-    peak_corr: int
-    peak_pos: int
 
 
 def check_window(window):
@@ -130,10 +128,8 @@ class Correlator:
             for position, value in enumerate(corr):
                 if value >= threshold:
                     hit |= 1 << position
-        peak_corr = max(corr)
-        peak_pos = corr.index(peak_corr)
         return DspOut(oldest.samples, oldest.pad, oldest.index, oldest.first, oldest.last,
-                      oldest.baseline, oldest.mad, corr, hit, peak_corr, peak_pos)
+                      oldest.baseline, oldest.mad, corr, hit)
 
 
 class LaneDsp:

@@ -49,7 +49,7 @@ module lrx_apb_regs (
   input  logic [3:0]  stat_window,
   input  logic        stat_skew_fault,
   input  logic        stat_queue_overflow,
-  input  logic        stat_no_shot,
+  input  logic [2:0]  stat_no_shot,
   input  logic        stat_missing_marker,
   input  logic        stat_fit,
   input  logic [7:0]  perf_iter_max,
@@ -633,9 +633,14 @@ module lrx_apb_regs (
   logic [15:0] lane_count [4][5];
   logic [15:0] top_count [5];
   logic [4:0]  lane_events [4];
-  logic [4:0]  top_events;
+  logic [2:0]  top_events [5];
 
-  assign top_events = {stat_fit, stat_missing_marker, stat_no_shot, stat_queue_overflow, stat_skew_fault};
+  // MARKERS_NO_SHOT counts up to four lanes' markers in one cycle
+  assign top_events[0] = 3'(stat_skew_fault);
+  assign top_events[1] = 3'(stat_queue_overflow);
+  assign top_events[2] = stat_no_shot;
+  assign top_events[3] = 3'(stat_missing_marker);
+  assign top_events[4] = 3'(stat_fit);
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane_counters
     assign lane_events[lane] = {stat_window[lane], stat_drop[lane], stat_abort[lane], stat_short[lane], stat_slip[lane]};
@@ -643,7 +648,7 @@ module lrx_apb_regs (
       lrx_event_counter u_counter (
         .clk         (core_clk),
         .rst_n       (core_rst_n),
-        .event_pulse (lane_events[lane][kind]),
+        .events      (lane_events[lane][kind]),
         .clear       (exec_read && read_select[READ_LANE_COUNTER + 5 * lane + kind]),
         .count       (lane_count[lane][kind])
       );
@@ -651,10 +656,10 @@ module lrx_apb_regs (
   end
 
   for (genvar kind = 0; kind < 5; kind++) begin : g_top_counters
-    lrx_event_counter u_counter (
+    lrx_event_counter #(.EVENT_BITS(3)) u_counter (
       .clk         (core_clk),
       .rst_n       (core_rst_n),
-      .event_pulse (top_events[kind]),
+      .events      (top_events[kind]),
       .clear       (exec_read && read_select[READ_TOP_COUNTER + kind]),
       .count       (top_count[kind])
     );
@@ -717,7 +722,7 @@ module lrx_apb_regs (
   logic [6:0] events_pending;
   logic       event_launch;
 
-  assign events_now   = {|stat_drop, |stat_abort, |stat_slip, stat_missing_marker, stat_no_shot, stat_queue_overflow, stat_skew_fault};
+  assign events_now   = {|stat_drop, |stat_abort, |stat_slip, stat_missing_marker, stat_no_shot != 3'd0, stat_queue_overflow, stat_skew_fault};
   assign event_launch = !event_req_c && !event_ack_c && (events_pending != 7'd0);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin

@@ -2,7 +2,7 @@
 // write bank with its header in the tag bytes. A window starts cfg_pre_words before its
 // candidate, or right after the previous window when that is later, so at most two windows
 // are open. The stream is written with a fixed lag of max(cfg_pre_words, 2) words from a
-// 7-word history, which lets the peak fields in tag bytes 5 to 7 cover the whole window.
+// 7-word history. The lane's padding length and buffer budget assume that lag.
 module lrx_capture (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -20,8 +20,6 @@ module lrx_capture (
   input  logic        dsp_abort,
   input  logic [11:0] dsp_baseline,
   input  logic [3:0]  dsp_hit,
-  input  logic [15:0] dsp_peak_corr,
-  input  logic [1:0]  dsp_peak_pos,
 
   input  logic        swap,
   output logic        idle,
@@ -99,8 +97,6 @@ module lrx_capture (
   logic [39:0] word_data;
   logic [11:0] word_baseline;
   logic [9:0]  word_fill;
-  logic [15:0] word_peak_corr;
-  logic [1:0]  word_peak_pos;
   logic [13:0] word_start;
   logic [3:0]  word_position;
   logic [7:1]  word_lag_select;
@@ -128,8 +124,6 @@ module lrx_capture (
     word_data <= dsp_data;
     word_baseline <= dsp_baseline;
     word_fill <= 10'((dsp_baseline + 12'd2) >> 2);
-    word_peak_corr <= dsp_peak_corr;
-    word_peak_pos <= dsp_peak_pos;
     word_start <= dsp_index - 14'(pre_now);
     word_position <= dsp_index[3:0] - 4'(lag_now);
     for (int age = 1; age <= 7; age++) begin
@@ -197,15 +191,11 @@ module lrx_capture (
   logic [3:0]  front_last_position;
   logic [11:0] front_baseline;
   logic        front_chained;
-  logic [15:0] front_peak_corr;
-  logic [4:0]  front_peak_pos;
   logic        back_valid;
   logic [4:0]  back_slot;
   logic [13:0] back_start;
   logic [11:0] back_baseline;
   logic        back_chained;
-  logic [15:0] back_peak_corr;
-  logic [4:0]  back_peak_pos;
   logic        have_window;
   logic [13:0] next_free;
   logic [5:0]  allocated;
@@ -217,7 +207,6 @@ module lrx_capture (
   logic        have_window_now;
   logic        chained;
   logic [13:0] start_new;
-  logic [2:0]  candidate_offset;
   logic        candidate;
   logic [5:0]  allocated_base;
   logic [5:0]  count_base;
@@ -227,37 +216,11 @@ module lrx_capture (
   assign have_window_now = have_window && !word_first;
   assign chained = have_window_now && $signed(next_free) > $signed(word_start);
   assign start_new = chained ? next_free : word_start;
-  assign candidate_offset = 3'(word_index - start_new);
   assign candidate = word_hit && !(have_window_now && $signed(word_index) < $signed(next_free));
   assign allocated_base = swap ? 6'd0 : allocated;
   assign count_base = swap ? 6'd0 : window_count;
   assign open_window = candidate && !allocated_base[5];
   assign drop_window = candidate && allocated_base[5];
-
-  // peak of the newest window
-
-  // The newest window is the back one when it is open. Both compares are formed before
-  // that choice to keep back_valid off the compare path.
-  logic [2:0]  newest_left;
-  logic        track;
-  logic        front_track;
-  logic        back_track;
-  logic [2:0]  front_track_offset;
-  logic [2:0]  back_track_offset;
-  logic [15:0] front_peak_corr_now;
-  logic [4:0]  front_peak_pos_now;
-  logic [15:0] back_peak_corr_now;
-  logic [4:0]  back_peak_pos_now;
-
-  assign track = word_live && !word_pad && newest_left != 3'd0;
-  assign front_track = track && !back_valid && $signed(word_peak_corr) > $signed(front_peak_corr);
-  assign back_track = track && back_valid && $signed(word_peak_corr) > $signed(back_peak_corr);
-  assign front_track_offset = word_index[2:0] - front_start[2:0];
-  assign back_track_offset = word_index[2:0] - back_start[2:0];
-  assign front_peak_corr_now = front_track ? word_peak_corr : front_peak_corr;
-  assign front_peak_pos_now = front_track ? {front_track_offset, word_peak_pos} : front_peak_pos;
-  assign back_peak_corr_now = back_track ? word_peak_corr : back_peak_corr;
-  assign back_peak_pos_now = back_track ? {back_track_offset, word_peak_pos} : back_peak_pos;
 
   // writes
 
@@ -268,8 +231,6 @@ module lrx_capture (
   logic        write_opened;
   logic        commit;
   logic [63:0] front_header;
-  logic [23:0] front_peak_bytes;
-  logic [1:0]  peak_byte;
   logic [7:0]  write_tag;
 
   assign write_offset = word_position - front_start[3:0];
@@ -278,21 +239,8 @@ module lrx_capture (
   // The window's last write position is kept beside its start, so the commit that steers
   // every window register is an equality rather than a subtraction.
   assign commit = word_live && front_valid && word_position == front_last_position;
-  assign front_header = {3'd0, front_peak_pos, front_peak_corr, 3'd0, front_chained, lane,
-                         front_baseline, shot_seq, front_start};
-  assign front_peak_bytes = {3'd0, front_track_offset, word_peak_pos, word_peak_corr};
-  assign peak_byte = write_offset[1:0] - 2'd1;
-
-  // The peak bytes of the current word are chosen last, after the byte select.
-  always_comb begin
-    if (!write_front) begin
-      write_tag = start_new[7:0];
-    end else if (front_track && write_offset[2:0] >= 3'd5) begin
-      write_tag = front_peak_bytes[8 * peak_byte +: 8];
-    end else begin
-      write_tag = front_header[8 * write_offset[2:0] +: 8];
-    end
-  end
+  assign front_header = {27'd0, front_chained, lane, front_baseline, shot_seq, front_start};
+  assign write_tag = write_front ? front_header[8 * write_offset[2:0] +: 8] : start_new[7:0];
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -354,20 +302,6 @@ module lrx_capture (
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      newest_left <= '0;
-    end else if (word_abort) begin
-      newest_left <= '0;
-    end else if (open_window) begin
-      newest_left <= 3'd7 - candidate_offset;
-    end else if (word_first) begin
-      newest_left <= '0;
-    end else if (word_live && newest_left != 3'd0) begin
-      newest_left <= newest_left - 3'd1;
-    end
-  end
-
   always_ff @(posedge core_clk) begin
     if (candidate) begin
       next_free <= start_new + 14'd8;
@@ -379,8 +313,6 @@ module lrx_capture (
       front_last_position <= back_start[3:0] + 4'd7;
       front_baseline <= back_baseline;
       front_chained <= back_chained;
-      front_peak_corr <= back_peak_corr_now;
-      front_peak_pos <= back_peak_pos_now;
     end else if (!front_stays) begin
       // loaded whether or not a window opens, since an empty front is never read
       front_slot <= allocated_base[4:0];
@@ -388,11 +320,6 @@ module lrx_capture (
       front_last_position <= start_new[3:0] + 4'd7;
       front_baseline <= word_baseline;
       front_chained <= chained;
-      front_peak_corr <= word_peak_corr;
-      front_peak_pos <= {candidate_offset, word_peak_pos};
-    end else begin
-      front_peak_corr <= front_peak_corr_now;
-      front_peak_pos <= front_peak_pos_now;
     end
 
     if (open_window && front_stays) begin
@@ -400,11 +327,6 @@ module lrx_capture (
       back_start <= start_new;
       back_baseline <= word_baseline;
       back_chained <= chained;
-      back_peak_corr <= word_peak_corr;
-      back_peak_pos <= {candidate_offset, word_peak_pos};
-    end else begin
-      back_peak_corr <= back_peak_corr_now;
-      back_peak_pos <= back_peak_pos_now;
     end
   end
 

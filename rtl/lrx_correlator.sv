@@ -31,9 +31,7 @@ module lrx_correlator (
   output logic [11:0] dsp_baseline,
   output logic [11:0] dsp_mad,
   output logic [63:0] dsp_corr,
-  output logic [3:0]  dsp_hit,
-  output logic [15:0] dsp_peak_corr,
-  output logic [1:0]  dsp_peak_pos
+  output logic [3:0]  dsp_hit
 );
 
   logic record_start;
@@ -289,22 +287,10 @@ module lrx_correlator (
     total_mad <= partial_mad;
   end
 
-  // third stage: correlations, threshold and peak order
-  logic [5:0] later_greater;
-
-  // The correction is common to the four positions, so the chip totals order them as the
-  // correlations do.
-  assign later_greater[0] = total_chips[1] > total_chips[0];
-  assign later_greater[1] = total_chips[2] > total_chips[0];
-  assign later_greater[2] = total_chips[3] > total_chips[0];
-  assign later_greater[3] = total_chips[2] > total_chips[1];
-  assign later_greater[4] = total_chips[3] > total_chips[1];
-  assign later_greater[5] = total_chips[3] > total_chips[2];
-
+  // third stage: correlations and threshold
   logic        level_valid;
   logic [15:0] level_corr [4];
   logic [18:0] level_threshold;
-  logic [5:0]  level_later_greater;
   logic [39:0] level_data;
   logic        level_pad;
   logic [13:0] level_index;
@@ -326,7 +312,6 @@ module lrx_correlator (
       level_corr[p] <= 16'(total_chips[p]) - total_correction;
     end
     level_threshold <= 19'(total_scaled_mad >> 2) + 19'(record_offset);
-    level_later_greater <= later_greater;
     level_data <= total_data;
     level_pad <= total_pad;
     level_index <= total_index;
@@ -336,18 +321,12 @@ module lrx_correlator (
     level_mad <= total_mad;
   end
 
-  // candidates and peak, ties to the lower position
+  // candidates
   logic [3:0] above;
-  logic [1:0] peak_pos;
 
   for (genvar p = 0; p < 4; p++) begin : g_above
     assign above[p] = signed'({{4{level_corr[p][15]}}, level_corr[p]}) >= signed'({1'b0, level_threshold});
   end
-
-  assign peak_pos = (level_later_greater[2] && level_later_greater[4] && level_later_greater[5]) ? 2'd3
-                  : (level_later_greater[1] && level_later_greater[3]) ? 2'd2
-                  : level_later_greater[0] ? 2'd1
-                  : 2'd0;
 
   // output stage
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -362,8 +341,6 @@ module lrx_correlator (
 
   always_ff @(posedge core_clk) begin
     dsp_corr <= {level_corr[3], level_corr[2], level_corr[1], level_corr[0]};
-    dsp_peak_corr <= level_corr[peak_pos];
-    dsp_peak_pos <= peak_pos;
     dsp_data <= level_data;
     dsp_pad <= level_pad;
     dsp_index <= level_index;

@@ -2,7 +2,8 @@
 // code, and releases all enabled lanes on one cycle once each holds its
 // marker. A shot whose lanes are not all ready within SKEW_LIMIT cycles of the
 // first is a skew fault, a shot that no lane answers within cfg_marker_wait
-// cycles is retired as missing, and a marker with no shot queued is dropped.
+// cycles is retired as missing, and a marker with no shot queued is dropped
+// and counted once per lane.
 module lrx_deskew (
   input  logic        clk,
   input  logic        rst_n,
@@ -29,7 +30,7 @@ module lrx_deskew (
 
   output logic        stat_skew_fault,
   output logic        stat_queue_overflow,
-  output logic        stat_no_shot,
+  output logic [2:0]  stat_no_shot,
   output logic        stat_missing_marker
 );
 
@@ -269,17 +270,22 @@ module lrx_deskew (
     end
   end
 
+  // markers counted without a shot
+  logic [2:0] no_shot_markers;
+
+  assign no_shot_markers = 3'(ready_enabled[0]) + 3'(ready_enabled[1]) + 3'(ready_enabled[2]) + 3'(ready_enabled[3]);
+
   // status pulses
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stat_skew_fault     <= 1'b0;
       stat_queue_overflow <= 1'b0;
-      stat_no_shot        <= 1'b0;
+      stat_no_shot        <= '0;
       stat_missing_marker <= 1'b0;
     end else begin
       stat_skew_fault     <= fault_now;
       stat_queue_overflow <= overflow;
-      stat_no_shot        <= no_shot_now && cfg_valid;
+      stat_no_shot        <= (no_shot_now && cfg_valid) ? no_shot_markers : 3'd0;
       stat_missing_marker <= missing_now;
     end
   end

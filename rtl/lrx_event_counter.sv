@@ -1,19 +1,27 @@
 // Saturating 16-bit event counter, cleared when read
-module lrx_event_counter (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        event_pulse,
-  input  logic        clear,
-  output logic [15:0] count
+module lrx_event_counter #(
+  parameter int EVENT_BITS = 1
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [EVENT_BITS-1:0] events,
+  input  logic                  clear,
+  output logic [15:0]           count
 );
+
+  logic [16:0] sum;
+
+  assign sum = {1'b0, count} + 17'(events);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
     end else if (clear) begin
-      count <= {15'd0, event_pulse};
-    end else if (event_pulse && count != 16'hFFFF) begin
-      count <= count + 16'd1;
+      count <= 16'(events);
+    end else if (sum[16]) begin
+      count <= 16'hFFFF;
+    end else begin
+      count <= sum[15:0];
     end
   end
 

@@ -178,8 +178,6 @@ module lrx_lane #(
   logic [11:0] dsp_mad;
   logic [63:0] dsp_corr;
   logic [3:0]  dsp_hit;
-  logic [15:0] dsp_peak_corr;
-  logic [1:0]  dsp_peak_pos;
 
   lrx_correlator u_correlator (
     .core_clk       (core_clk),
@@ -205,9 +203,7 @@ module lrx_lane #(
     .dsp_baseline   (dsp_baseline),
     .dsp_mad        (dsp_mad),
     .dsp_corr       (dsp_corr),
-    .dsp_hit        (dsp_hit),
-    .dsp_peak_corr  (dsp_peak_corr),
-    .dsp_peak_pos   (dsp_peak_pos)
+    .dsp_hit        (dsp_hit)
   );
 
   // capture and readout
@@ -234,8 +230,6 @@ module lrx_lane #(
     .dsp_abort        (dsp_abort),
     .dsp_baseline     (dsp_baseline),
     .dsp_hit          (dsp_hit),
-    .dsp_peak_corr    (dsp_peak_corr),
-    .dsp_peak_pos     (dsp_peak_pos),
     .swap             (swap),
     .idle             (capture_idle),
     .window_count     (capture_count),

@@ -108,7 +108,7 @@ module lrx_top (
   logic [15:0] apb_tpl_rdata;
   logic        stat_skew_fault;
   logic        stat_queue_overflow;
-  logic        stat_no_shot;
+  logic [2:0]  stat_no_shot;
   logic        stat_missing_marker;
 
   // lane readout, registered at both ends by the lanes and the fitter

@@ -223,20 +223,9 @@ Bits 47:40 hold byte j of the window's 64-bit header.
      - ``chained``
      - 1 when the window starts directly after the previous window
        instead of ``cfg_pre_words`` before its candidate
-   * - 39:37
+   * - 63:37
      - (zero)
-     -
-   * - 55:40
-     - ``peak_corr``
-     - largest correlation over the window's non-padding words from the
-       candidate word on, two's complement
-   * - 60:56
-     - ``peak_pos``
-     - sample index of that correlation in the window, 0 to 31, the
-       earliest on a tie
-   * - 63:61
-     - (zero)
-     -
+     - always written as 0, so tag bytes 5 to 7 of a window are 0
 
 Resets
 ~~~~~~

@@ -268,8 +268,8 @@ is put last. Two neighbouring samples are never both maxima, so candidates
 are at least two cycles apart and the smallest entry can be registered.
 The search works on the raw codes. At the end a maximum is kept when its
 height above the baseline is at least the larger of 2 and one eighth of the
-highest one. The global maximum is always a local maximum, so the header's
-peak position is not needed.
+highest one. The global maximum is always a local maximum, so the search
+needs no peak position from the lane.
 
 The kept maxima become components 3, 2, 1 and 0 in the order found, so the
 components run in ascending position, and the unused ones at the low end

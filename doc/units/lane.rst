@@ -250,7 +250,7 @@ Candidate capture
 -----------------
 
 The capture sees the correlator's output stream, one word at a time with
-its samples, index, flags, baseline, hits and peak. The words pass an input
+its samples, index, flags, baseline and hits. The words pass an input
 register, where the window start and the write position of each word are
 computed and the lag is decoded into one select line per history entry, and
 the window logic works on the registered word. The capture keeps the last 7
@@ -272,10 +272,9 @@ The capture writes the stream to the window bank with a fixed lag of
 max(``cfg_pre_words``, 2) words. When the word with index i arrives, record
 word i - lag is written to its window, one SRAM word per stream word. Word j
 of a window goes to address ``{slot, j}`` together with byte j of the
-header. The lag of at least 2 lets the peak fields in bytes 5 to 7 cover the
-whole window. The header layout is in the interface specification, Window
-format. Its peak is the largest correlation over the window's non-padding
-words from the candidate word on, at the earliest sample on a tie.
+header. The header layout is in the interface specification, Window
+format. Its bytes 5 to 7 are always 0. The lag sets the padding length
+(see Padding), so its minimum of 2 words is kept.
 
 A window takes the next free slot of the write bank when it opens. When the
 bank already holds 32 windows, the window is dropped: ``stat_drop`` pulses

@@ -169,8 +169,7 @@ therefore 16 times the MAD, the MAD summed over the 16 chips. For the noise
 of the example above (MAD code 32) a scale of 25/16 (``cfg_thr_scale`` =
 25) and no offset gives 25 x 32 / 4 = 200. Bit ``p`` of the hit vector is
 set when ``c_p`` is at least ``T_n`` and word ``n`` is not padding, so no
-candidate starts in padding. The word's peak is the largest of the four
-correlations, at the lowest position on a tie.
+candidate starts in padding.
 
 Word ``n`` is output when word ``n + 4`` arrives. A word with the first flag
 clears the four words held before it, which are never output. After a record
@@ -200,9 +199,7 @@ word, in quarter codes and rounded up,
    c_p = \sum_c y_c - \lceil K/4 \rceil
 
 where ``N`` is the number of -1 chips and ``y_c`` the chip values after
-inversion. ``K`` lies between 0 and 65,472. Because the correction is the
-same for all four positions, the peak position is found by comparing the
-chip sums, in parallel with the subtraction.
+inversion. ``K`` lies between 0 and 65,472.
 
 The code and the scale are copied into the correlator when a first word
 reaches it, and the offset one cycle later, when the word ahead of it has
@@ -231,10 +228,10 @@ this, because a record and its padding are always longer.
      - chip sums, ``ceil(K/4)``, scale times MAD
    * - level
      - j + 2
-     - correlations, ``T_n``, the order of the four chip sums
+     - correlations, ``T_n``
    * - output
      - j + 3
-     - hits and peak
+     - hits
 
 From the threshold's input, the outputs of word ``n`` appear after edge
 k + 8, where k is the edge at which word ``n + 4`` entered the threshold
@@ -332,10 +329,6 @@ takes the ``thr_*`` ports above as its inputs.
      - out
      - 4
      - candidates; 0 whenever ``dsp_valid`` is 0
-   * - ``dsp_peak_corr``, ``dsp_peak_pos``
-     - out
-     - 16, 2
-     - the word's peak and its position
 
 The other data outputs hold no meaning while ``dsp_valid`` is 0.
 

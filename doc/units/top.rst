@@ -173,7 +173,7 @@ the cycle.
    * - no shot
      - The queue is empty and some enabled lane is seen ready.
      - ``mark_drop`` to the enabled lanes seen ready.
-     - ``MARKERS_NO_SHOT`` (not counted before ``cfg_valid``)
+     - ``MARKERS_NO_SHOT``, 1 per lane (not counted before ``cfg_valid``)
    * - wait
      - anything else
      - none
@@ -182,8 +182,11 @@ the cycle.
 A lane seen ready at the 16th cycle after the first one is still released,
 because the release row comes first. With ``LANE_ENABLE`` = 0 no shot can
 be answered, so every shot leaves as a missing marker. ``MARKERS_NO_SHOT``
-counts cycles, so markers of several lanes dropped on the same cycle count
-once. Before the register file transfer has finished (``cfg_valid`` = 0)
+counts markers, not cycles. The deskew control sends the number of enabled
+lanes seen ready in a no-shot cycle (0 to 4) to the counter, so three
+markers dropped on the same cycle add 3, as do three dropped on different
+cycles. Because a lane is ignored for 8 cycles after its drop, no marker is
+counted twice. Before the register file transfer has finished (``cfg_valid`` = 0)
 the queue is always empty and every marker is dropped without a count.
 
 A shot retired as missing does not move later shots: its code and sequence
@@ -453,11 +456,13 @@ to ``lrx_templates`` until it is done, and its read data is the SRAM word.
 Status counters and events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each counter is an ``lrx_event_counter`` of 16 bits. It counts one-cycle
-pulses, saturates at 0xFFFF and is cleared by a read. An event on the cycle
-of the clearing read counts 1 in the new value. The lane counters take the
-lanes' ``stat_*`` pulses after the lane register stage, the others take
-the deskew control's pulses and the fitter's ``stat_fit``.
+Each counter is an ``lrx_event_counter`` of 16 bits. It adds the events of
+each cycle, saturates at 0xFFFF and is cleared by a read. Events on the
+cycle of the clearing read count in the new value. The lane counters take
+the lanes' ``stat_*`` pulses after the lane register stage, the others take
+the deskew control's pulses and the fitter's ``stat_fit``. Every event is a
+one-cycle pulse except ``stat_no_shot``, which carries 0 to 4 markers per
+cycle, and its interrupt bit is set when it is not 0.
 
 Seven event bits (skew fault, queue overflow, marker without shot, missing
 marker, and slip, abort and drop of any lane) are ORed into a core
