@@ -123,7 +123,9 @@
       "+test=backpressure",
       "+test=resets",
       "+test=resets_core",
-      "+test=resets_random +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=resets_random +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=resets_full",
+      "+test=lane_clock"
     ]
   },
   "spec": "doc/spec.rst",

@@ -43,6 +43,7 @@ FORK = 0x04
 NO_REPLY = 0x08
 NONZERO = 0x10
 RANGE = 0x20
+SHOW = 0x40
 
 
 class Program:
@@ -248,7 +249,8 @@ class Case:
     LEAD_WORDS = 12
     WATCHDOG_US = {"workload": 1600, "edges": 400, "burst": 400, "config": 800, "markers": 500,
                    "skew": 400, "backpressure": 2000, "resets": 800, "resets_core": 500,
-                   "resets_random": 500}
+                   "resets_random": 500, "resets_full": 400,
+                   "lane_clock": 4000}
 
     def __init__(self, name, seed, ppm=(0, 0, 0, 0), words=4000, sigma=2.0, gaps=0.0):
         self.name = name
@@ -380,6 +382,13 @@ class Case:
         self.resets[lane].append(word)
         self.lost[lane].update(range(word, first))
         return first
+
+    def markers_without_shot(self, positions):
+        """Markers that the deskew control drops with its queue empty count
+        once for each enabled lane, also when several go in one cycle."""
+        for lane in positions:
+            if (self.config.lane_enable >> lane) & 1:
+                self.counts["no_shot"] += 1
 
     def pause(self, word0):
         """Stop the PHYs from lane-0 word word0 on, between records.
@@ -530,16 +539,17 @@ class Case:
         bounds = self.segments[lane] + [len(self.streams[lane])]
         return [(bounds[i], bounds[i + 1]) for i in range(len(bounds) - 1)]
 
-    def counter(self, address, value, comment):
+    def counter(self, address, value, comment, flags=0):
         """Read a counter: an exact value, "nonzero", or None when it is not checked."""
         if value is None:
-            self.program.read(address, 0, 0, comment=comment + " (not checked)")
+            self.program.read(address, 0, 0, flags=flags, comment=comment + " (not checked)")
         elif value == "nonzero":
-            self.program.read(address, 0, 0xFFFF, flags=NONZERO, comment=comment + " (nonzero)")
+            self.program.read(address, 0, 0xFFFF, flags=flags | NONZERO,
+                              comment=comment + " (nonzero)")
         else:
-            self.program.read(address, value, 0xFFFF, comment=comment)
+            self.program.read(address, value, 0xFFFF, flags=flags, comment=comment)
 
-    def check_counters(self, fits=None):
+    def check_counters(self, fits=None, show=False):
         self.program.step("status counters")
         counters = []
         for lane in range(4):
@@ -554,7 +564,7 @@ class Case:
             (top.FITS, fits, "fits"),
         ]
         for address, value, comment in counters:
-            self.counter(address, value, comment)
+            self.counter(address, value, comment, flags=SHOW if show else 0)
         self.program.read(top.REPORT_LEVEL, 0, 0x1FF, comment="report level")
 
         # the traffic has ended, so every read above has left its counter at 0
@@ -563,7 +573,8 @@ class Case:
             if value is not None:
                 self.counter(address, 0, comment + " after its read")
 
-    def finish(self, drain_cycles=400000, measured=False, figures=False, fits=True, tail=None):
+    def finish(self, drain_cycles=400000, measured=False, figures=False, fits=True, tail=None,
+               show=False):
         """Drain, check the counters and write the case. tail() adds steps
         that come after the checked part of the run."""
         expected = self.expected(measured)
@@ -572,7 +583,7 @@ class Case:
         program.drain(drain_cycles)
         program.quiet(2000)
         program.check_done()
-        self.check_counters(self.windows_total if fits else None)
+        self.check_counters(self.windows_total if fits else None, show)
         if figures:
             program.figure_fit()
             program.figure_iteration()
@@ -869,10 +880,10 @@ def case_markers():
     program.step("triggers after a core reset are ignored until CODE_NEXT is written")
     case.core_reset(word)
     word += 20
-    case.shot(word, trigger=False)
+    _, positions = case.shot(word, trigger=False)
     program.wait_word(0, word)
     program.trigger()
-    case.counts["no_shot"] = "nonzero"
+    case.markers_without_shot(positions)
     word += record + 80
     program.read(top.CODE_NEXT, 0x000, 0x100)
     case.arm(0x27)
@@ -1255,6 +1266,113 @@ def case_resets_random():
     case.finish()
 
 
+def case_resets_full():
+    """rx reset of lane 2 early in a record while its elastic buffer is full.
+
+    Lane 2 holds its marker through a skew fault and then waits for the other
+    lanes' late markers, so about 40 core cycles pass without a pop and its
+    buffer fills and slips. The reset follows the release within about 10
+    cycles, while the buffer still holds about 30 words.
+    """
+    case = Case("resets_full", seed=21, words=2400)
+    codes = [balanced_code(case.rng) for _ in range(16)]
+    record = 256
+    case.setup(standard_config(shot_words=record), codes)
+    program = case.program
+    word = 40
+    case.shot(word, echoes=random_echoes(case.rng, range(4), record, 1))
+    word += record + 60
+
+    # Lane 2 is seen ready for the first shot at cycle t, which faults at
+    # t + 16, and lane 2 is blanked until about t + 25. Its next marker then
+    # waits for the second shot, so the other lanes' markers must be seen
+    # from t + 17 to about t + 41. We aim at t + 33 (29 words).
+    late = 29
+    lane2 = case.streams[2]
+    marker = case.lane_word(2, word, Case.LEAD_WORDS)
+    reset_word = case.lane_word(2, word, Case.LEAD_WORDS + late) + 16
+    lane2.flatten(marker - 40, reset_word + 48)
+
+    program.step("lane 2 holds its marker through a skew fault and a late release")
+    case.shot(word, lanes=0x4, release=False)
+    case.counts["skew_faults"] += 1
+    skew = (late - 1, late - 1, 0, late - 1)
+    shot, positions = case.shot(word + 1, skew=skew,
+                                echoes=random_echoes(case.rng, [0, 1, 3], record, 2))
+    assert positions[2] == marker + 1
+
+    # With the buffer full, the last word taken before the flush is about
+    # 32 words behind the pins. An echo 29 words back opens a window that
+    # completes, and is reported, only if the buffer held 16 words or fewer.
+    lane2.add_echo(4 * (reset_word - 29) + 1, 80, shot.code)
+    first = case.rx_reset(2, reset_word, gap=0)
+    case.lost[2].update(range(reset_word - 32, reset_word))
+    program.wait(CORE, 20)
+    program.read_range(top.lane_counter(2, "slips"), 1, 32, comment="lane 2 buffer was full")
+    word += record + late + 60
+    assert case.lane_word(2, word, Case.LEAD_WORDS) > first + 40
+
+    for number in range(2):
+        case.shot(word, echoes=random_echoes(case.rng, range(4), record, 1))
+        word += record + 60
+    case.finish()
+
+
+def case_lane_clock():
+    """Lane clocks 0 to 200 ppm slow at random phases, 8 words of skew on most
+    shots, and windows a little faster than the fitter takes them."""
+    shots = 1025
+    case = Case("lane_clock", seed=22, ppm=(0, 67, 133, 200), words=200 * shots + 800)
+    # every template address is used, because the code pointer wraps
+    codes = [balanced_code(case.rng) for _ in range(256)]
+    record = 160
+    spacing = 200
+    case.setup(standard_config(shot_words=record), codes)
+    program = case.program
+
+    # One fit takes 960 core cycles, so the fitter takes a window for every
+    # 857 PHY words. An echo gives about 1.4 windows, because its code's
+    # sidelobes often open a chained window, and we offer a few percent more
+    # windows than the fitter takes. The lanes' banks hold the backlog.
+    fits = shots * spacing * RX_NS / (960 * CORE_NS)
+    echoes_per_shot = 0.78 * fits / shots
+    offered = 0.0
+    echo_lane = 0
+    word = 40
+    for number in range(shots):
+        skew = [int(value) for value in case.rng.integers(0, 9, 4)]
+        if number % 5 == 4:
+            # every fifth shot has a smaller spread, down to none
+            spread = int(case.rng.integers(0, 9))
+            skew = [min(value, spread) for value in skew]
+        else:
+            early, late = case.rng.choice(4, 2, replace=False)
+            skew[early] = 0
+            skew[late] = 8
+        echoes = []
+        offered += echoes_per_shot
+        if offered >= 1.0:
+            offered -= 1.0
+            echoes = random_echoes(case.rng, [echo_lane], record, 1, low=40)
+            echo_lane = (echo_lane + 1) % 4
+        if number % 100 == 0:
+            program.step(f"shot {number}")
+        case.shot(word, skew=tuple(skew), echoes=echoes)
+        word += spacing
+
+    # The offered windows vary with the echoes, so the rate over the run is
+    # printed but is not the fitter's own figure.
+    def figures():
+        program.figure_fit(figure=False)
+        program.figure_iteration()
+        program.show_fit_max()
+        program.read_range(top.PERF_ITER_MAX, 128, 160, comment="longest iteration")
+        program.read_range(top.PERF_FIT_MAX, 6 * 128, 6 * 160 + 40, comment="longest fit")
+
+    case.finish(measured=True, show=True, tail=figures)
+    assert fits < case.windows_total < 1.1 * fits, "the fitter is idle or the backlog too long"
+
+
 CASES = {
     "workload": case_workload,
     "edges": case_edges,
@@ -1266,6 +1384,8 @@ CASES = {
     "resets": case_resets,
     "resets_core": case_resets_core,
     "resets_random": case_resets_random,
+    "resets_full": case_resets_full,
+    "lane_clock": case_lane_clock,
 }
 
 

@@ -33,6 +33,7 @@ module lrx_tb;
   localparam int FlagNoReply  = 3;
   localparam int FlagNonzero  = 4;
   localparam int FlagRange    = 5;
+  localparam int FlagShow     = 6;
 
   localparam int ProgramDepth = 4096;
   localparam int Clocks = 6;
@@ -182,6 +183,8 @@ module lrx_tb;
     u_apb.transfer(write, address, data, read_data, slave_error, aborted);
     if (aborted)
       return;
+    if (!write && flags[FlagShow])
+      $display("register %h reads %0d, pslverr %0d", address, read_data, slave_error);
     if (!flags[FlagAnyError] && slave_error != flags[FlagError])
       fail($sformatf("apb %s %h: pslverr %0d, expected %0d", write ? "write" : "read", address,
                      slave_error, flags[FlagError]));

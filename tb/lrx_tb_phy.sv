@@ -7,7 +7,7 @@ module lrx_tb_phy (
   output logic        rx_valid
 );
 
-  localparam int Depth = 32768;
+  localparam int Depth = 262144;
 
   // stream entry: [39:0] samples, [40] marker, [41] valid, [42] end of stream
   logic [43:0] stream [0:Depth-1];
