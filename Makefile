@@ -191,8 +191,8 @@ stream = klayout -zz -r flow/lib/stream.py -rd def_file=$(1)/final.def -rd top_c
 
 # repair on the routed wires' extracted parasitics, then incremental routing, in two rounds
 eco-lane: $(LANE)/6_3_eco.odb
-$(LANE)/6_3_eco.sum: $(LANE)/6_2_route.odb $(LIB_TCL) flow/lib/extract.tcl flow/lib/eco.tcl flow/lrx_lane/setup.tcl \
-		constraints/lrx_lane.func.sdc FORCE
+$(LANE)/6_3_eco.sum: $(LANE)/6_2_route.odb $(LIB_TCL) flow/lib/parasitics.tcl flow/lib/extract.tcl flow/lib/eco.tcl \
+		flow/lrx_lane/setup.tcl constraints/lrx_lane.func.sdc FORCE
 	$(call checksum)
 $(LANE)/6_3_eco.odb: $(LANE)/6_3_eco.sum
 	BLOCK=lrx_lane STAGE=6_2_route $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee $(LANE)/6_2_route_extract.log
@@ -203,20 +203,22 @@ $(LANE)/6_3_eco.odb: $(LANE)/6_3_eco.sum
 		| tee $(LANE)/6_3_eco.log
 
 final-lane: $(LANE)/final.odb
-$(LANE)/final.sum: $(LANE)/6_3_eco.odb $(LIB_TCL) flow/lib/final.tcl flow/lib/stream.py flow/lrx_lane/setup.tcl \
-		constraints/lrx_lane.func.sdc FORCE
+LANE_SPEFS := $(LANE)/final_slow.spef $(LANE)/final_typ.spef $(LANE)/final_fast.spef
+$(LANE_SPEFS): $(LANE)/final.odb
+$(LANE)/final.sum: $(LANE)/6_3_eco.odb $(LIB_TCL) flow/lib/parasitics.tcl flow/lib/final.tcl flow/lib/stream.py \
+		flow/lrx_lane/setup.tcl constraints/lrx_lane.func.sdc FORCE
 	$(call checksum)
 $(LANE)/final.odb: $(LANE)/final.sum
 	BLOCK=lrx_lane $(OPENROAD) flow/lib/final.tcl 2>&1 | tee $(LANE)/final.log
 	$(call stream,$(LANE),lrx_lane,$(KIT_LEFS) $(LANE_MACROS:%=$(KIT)/sg13g2_sram/lef/%.lef),\
 		$(KIT_GDS) $(LANE_MACROS:%=$(KIT)/sg13g2_sram/gds/%.gds))
 
-# The routed lane's views, one corner a session, for the top's routing and sign-off.
+# The routed lane's views, one corner a session and each on its own corner's SPEF, for the top's routing and sign-off.
 LANE_ROUTED := $(LANE)/routed/lrx_lane.lef
 LANE_ROUTED_VIEWS := $(LANE)/routed/lrx_lane_slow.lib $(LANE)/routed/lrx_lane_typ.lib $(LANE)/routed/lrx_lane_fast.lib
 $(LANE_ROUTED_VIEWS): $(LANE_ROUTED)
 views-lane: $(LANE_ROUTED)
-$(LANE)/routed.sum: $(LANE)/final.odb $(LIB_TCL) flow/lib/abstract.tcl flow/lrx_lane/setup.tcl \
+$(LANE)/routed.sum: $(LANE)/final.odb $(LANE_SPEFS) $(LIB_TCL) flow/lib/abstract.tcl flow/lrx_lane/setup.tcl \
 		constraints/lrx_lane.func.sdc FORCE
 	$(call checksum)
 $(LANE_ROUTED): $(LANE)/routed.sum
@@ -241,8 +243,8 @@ $(TOP)/6_2_route.odb: $(TOP)/6_2_route.sum
 
 # repair on the routed wires' extracted parasitics, then incremental routing, in two rounds
 eco-top: $(TOP)/6_3_eco.odb
-$(TOP)/6_3_eco.sum: $(TOP)/6_2_route.odb $(LANE_ROUTED_VIEWS) $(LIB_TCL) flow/lib/extract.tcl flow/lib/eco.tcl flow/lrx_top/setup.tcl \
-		constraints/lrx_top.func.sdc FORCE
+$(TOP)/6_3_eco.sum: $(TOP)/6_2_route.odb $(LANE_ROUTED_VIEWS) $(LIB_TCL) flow/lib/parasitics.tcl flow/lib/extract.tcl \
+		flow/lib/eco.tcl flow/lrx_top/setup.tcl constraints/lrx_top.func.sdc FORCE
 	$(call checksum)
 $(TOP)/6_3_eco.odb: $(TOP)/6_3_eco.sum
 	BLOCK=lrx_top STAGE=6_2_route $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee $(TOP)/6_2_route_extract.log
@@ -253,8 +255,10 @@ $(TOP)/6_3_eco.odb: $(TOP)/6_3_eco.sum
 		| tee $(TOP)/6_3_eco.log
 
 final-top: $(TOP)/final.odb
-$(TOP)/final.sum: $(TOP)/6_3_eco.odb $(LANE_ROUTED_VIEWS) $(LANE)/final.odb $(LIB_TCL) flow/lib/final.tcl \
-		flow/lib/stream.py flow/lrx_top/setup.tcl constraints/lrx_top.func.sdc FORCE
+TOP_SPEFS := $(TOP)/final_slow.spef $(TOP)/final_typ.spef $(TOP)/final_fast.spef
+$(TOP_SPEFS): $(TOP)/final.odb
+$(TOP)/final.sum: $(TOP)/6_3_eco.odb $(LANE_ROUTED_VIEWS) $(LANE)/final.odb $(LIB_TCL) flow/lib/parasitics.tcl \
+		flow/lib/final.tcl flow/lib/stream.py flow/lrx_top/setup.tcl constraints/lrx_top.func.sdc FORCE
 	$(call checksum)
 $(TOP)/final.odb: $(TOP)/final.sum
 	BLOCK=lrx_top $(OPENROAD) flow/lib/final.tcl 2>&1 | tee $(TOP)/final.log
@@ -280,31 +284,33 @@ ci-flow: check-floorplan early
 
 # Sign-off of both levels on their final databases, the lane first, because the top's check of levels
 # reads the lane's verdict.
-signoff: final-lane final-top
+signoff: cases final-lane final-top
 	@failed=0; \
 	signoff run signoff/lrx_lane.toml || failed=1; \
 	signoff run signoff/lrx_top.toml || failed=1; \
 	$(MAKE) checks || failed=1; \
 	[ $$failed -eq 0 ]
 
-# The routed top's own abstract and timing views, one corner a session, read against the routed lane's.
+# The routed top's own abstract and timing views, one corner a session on that corner's SPEF, read against
+# the routed lane's.
 TOP_ROUTED := $(TOP)/routed/lrx_top.lef
 TOP_ROUTED_VIEWS := $(TOP)/routed/lrx_top_slow.lib $(TOP)/routed/lrx_top_typ.lib $(TOP)/routed/lrx_top_fast.lib
 $(TOP_ROUTED_VIEWS): $(TOP_ROUTED)
 views-top: $(TOP_ROUTED)
-$(TOP)/routed.sum: $(TOP)/final.odb $(LANE_ROUTED_VIEWS) $(LIB_TCL) flow/lib/abstract.tcl flow/lrx_top/setup.tcl \
-		constraints/lrx_top.func.sdc FORCE
+$(TOP)/routed.sum: $(TOP)/final.odb $(TOP_SPEFS) $(LANE_ROUTED_VIEWS) $(LIB_TCL) flow/lib/abstract.tcl \
+		flow/lrx_top/setup.tcl constraints/lrx_top.func.sdc FORCE
 	$(call checksum)
 $(TOP_ROUTED): $(TOP)/routed.sum
 	BLOCK=lrx_top CORNER=slow STAGE=final $(OPENROAD) flow/lib/abstract.tcl 2>&1 | tee $(TOP)/routed_slow.log
 	BLOCK=lrx_top CORNER=typ STAGE=final $(OPENROAD) flow/lib/abstract.tcl 2>&1 | tee $(TOP)/routed_typ.log
 	BLOCK=lrx_top CORNER=fast STAGE=final $(OPENROAD) flow/lib/abstract.tcl 2>&1 | tee $(TOP)/routed_fast.log
 
-# The hand-off views of both levels in build/views/LEVEL/: GDS, abstract LEF, Liberty at each corner (each
-# written in a session of its own), the final netlist, the SPEF extracted with the kit's rules (its C_UNIT
-# carries the slow corner's factor of 1.12) and the SDC of both modes.
+# The hand-off views of both levels in build/views/LEVEL/: GDS, abstract LEF, the final netlist, the SDC of
+# both modes, and at each corner the Liberty (written in a session of its own) and the SPEF (LEVEL_CORNER.spef).
+# The SPEFs come from one extraction with the kit's rules, and their C_UNIT carries the corner's capacitance
+# factor (slow 1.12, typ 1, fast 0.88).
 VIEWS := build/views
-views: $(LANE_ROUTED) $(TOP_ROUTED) $(LANE)/final.odb $(TOP)/final.odb
+views: $(LANE_ROUTED) $(TOP_ROUTED) $(LANE)/final.odb $(TOP)/final.odb $(LANE_SPEFS) $(TOP_SPEFS)
 	rm -rf $(VIEWS)
 	for level in lrx_lane lrx_top; do \
 		mkdir -p $(VIEWS)/$$level; \
@@ -312,9 +318,9 @@ views: $(LANE_ROUTED) $(TOP_ROUTED) $(LANE)/final.odb $(TOP)/final.odb
 		cp $(FLOW)/$$level/routed/$$level.lef $(VIEWS)/$$level/$$level.lef; \
 		for corner in slow typ fast; do \
 			cp $(FLOW)/$$level/routed/$${level}_$$corner.lib $(VIEWS)/$$level/$${level}_$$corner.lib; \
+			cp $(FLOW)/$$level/final_$$corner.spef $(VIEWS)/$$level/$${level}_$$corner.spef; \
 		done; \
 		cp $(FLOW)/$$level/final.v $(VIEWS)/$$level/$$level.v; \
-		cp $(FLOW)/$$level/final.spef $(VIEWS)/$$level/$$level.spef; \
 		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(VIEWS)/$$level/; \
 	done
 	@ls -l $(VIEWS)/*
@@ -329,7 +335,14 @@ FORCE:
 ci: ci-function ci-flow
 	@echo "ci: 3 passed, 0 failed"
 
-ci-function:
+# The lane-clock run's cases are about 10 MB, so they are generated here rather than committed.
+MODEL := model/gen_cases.py model/lrx_model.py model/lane.py model/lane_dsp.py model/fitter.py model/fitter_tables.py
+.PHONY: cases
+cases: tests/cases/lane_clock.expect3.hex
+tests/cases/lane_clock.expect3.hex: $(MODEL)
+	python3 model/gen_cases.py lane_clock
+
+ci-function: cases
 	signoff run signoff/lrx_lane.toml --only lock,design,bench,mutants,coverage --out build/ci/lrx_lane
 	signoff run signoff/lrx_top.toml --only lock,design,bench,mutants,coverage --out build/ci/lrx_top
 
@@ -354,8 +367,13 @@ checks:
 	for check in $(OWN_CHECKS); do \
 		scripts/$$check.sh || failed=$$((failed + 1)); \
 	done; \
-	echo "checks: $$((6 - failed)) passed, $$failed failed"; \
+	echo "checks: $$(($(words $(OWN_CHECKS)) - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 $(OWN_CHECKS):
 	scripts/$@.sh
+
+# The hand-off views read back by OpenROAD, OpenSTA and KLayout, with their manifest in build/views/MANIFEST.txt.
+.PHONY: views-check
+views-check:
+	scripts/views_check.sh

@@ -18,16 +18,18 @@ if [ -z "${STAGE:-}" ]; then
             done
             source_note="$source_note, $level extracted by sign-off"
 
-        # Before a sign-off run, the flow's own extraction serves both corners.
-        elif [ build/flow/$level/final.odb -nt build/flow/$level/5_cts.odb ] && [ -f build/flow/$level/final.spef ]; then
+        # Before a sign-off run, the flow's own SPEF of each corner serves.
+        elif [ build/flow/$level/final.odb -nt build/flow/$level/5_cts.odb ]; then
             cp build/flow/$level/final.odb $inputs/$level.odb
             echo "read_db $inputs/$level.odb; write_verilog $inputs/$level.v" > $inputs/$level.netlist.tcl
             openroad -no_init -no_splash -exit -threads 1 $inputs/$level.netlist.tcl > $inputs/$level.netlist.log 2>&1 \
                 || fail "no netlist from build/flow/$level/final.odb"
             for corner in slow fast; do
-                ln -s "$(realpath build/flow/$level/final.spef)" $inputs/$level.$corner.spef
+                spef=build/flow/$level/final_$corner.spef
+                [ -f $spef ] || fail "not run: no extracted parasitics of $level at the $corner corner ($spef)"
+                ln -s "$(realpath $spef)" $inputs/$level.$corner.spef
             done
-            source_note="$source_note, $level extracted by the flow (one extraction for both corners)"
+            source_note="$source_note, $level extracted by the flow"
         else
             fail "not run: no routed netlist of $level"
         fi

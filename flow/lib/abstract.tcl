@@ -37,7 +37,7 @@ read_constraints $view_sdc
 if {$::env(STAGE) eq "final"} {
     set view_dir $block_dir/routed
     file mkdir $view_dir
-    read_spef $block_dir/final.spef
+    read_spef -corner $corner $block_dir/final_$corner.spef
 } else {
     set view_dir $block_dir
     set_wire_rc -signal -layer Metal3

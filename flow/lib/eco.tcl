@@ -16,8 +16,8 @@ read_constraints $func_sdc
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal5
 set_routing_layers -signal $signal_layers -clock $clock_layers
-read_spef -corner slow $block_dir/$source.spef
-read_spef -corner fast $block_dir/$source.spef
+read_spef -corner slow $block_dir/${source}_slow.spef
+read_spef -corner fast $block_dir/${source}_fast.spef
 
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end

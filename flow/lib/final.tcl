@@ -1,6 +1,7 @@
 # final database and DEF, then timing on extracted parasitics
 source [file dirname [info script]]/common.tcl
 source $flow_root/flow/$::env(BLOCK)/setup.tcl
+source $flow_root/flow/lib/parasitics.tcl
 
 set ::partition_views routed
 load_stage 6_3_eco
@@ -15,9 +16,9 @@ write_def $block_dir/final.def
 write_verilog $block_dir/final.v
 
 # extraction
-write_extracted_spef $block_dir/final.spef
-read_spef -corner slow $block_dir/final.spef
-read_spef -corner fast $block_dir/final.spef
+write_corner_spefs $block_dir/final {slow typ fast}
+read_spef -corner slow $block_dir/final_slow.spef
+read_spef -corner fast $block_dir/final_fast.spef
 
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
