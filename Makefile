@@ -98,10 +98,10 @@ $(LANE)/lrx_lane.lef: $(LANE)/abstract.sum
 # Top synthesis, with the lane as a box. The lane's SRAM is named too, because its wrapper is among the files.
 synth-top: $(TOP)/synth.v
 $(TOP)/synth.sum: $(TOP_RTL) flow/lib/synth.tcl FORCE
-	$(call checksum,period 7142 lrx_lane boxed)
+	$(call checksum,period 7142 lrx_lane boxed no generic abc)
 $(TOP)/synth.v: $(TOP)/synth.sum
 	$(if $(strip $(TOP_RTL)),,$(error no RTL for lrx_top: design.json lists none))
-	BLOCK=lrx_top OUT=$@ RTL_FILES="$(TOP_RTL)" ABC_PERIOD_PS=7142 BLACK_BOXES=lrx_lane \
+	BLOCK=lrx_top OUT=$@ RTL_FILES="$(TOP_RTL)" ABC_PERIOD_PS=7142 BLACK_BOXES=lrx_lane GENERIC_ABC=0 \
 	SRAM_MACROS="RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist" \
 	yosys -c flow/lib/synth.tcl > $(TOP)/synth.log 2>&1 || { grep -i error $(TOP)/synth.log; exit 1; }
 

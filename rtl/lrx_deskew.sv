@@ -98,6 +98,7 @@ module lrx_deskew (
   logic [15:0] next_code        [2];
   logic        next_code_valid  [2];
   logic [15:0] next_age         [2];
+  logic [15:0] aged             [2];
 
   logic        head_answered;
   logic [4:0]  skew_count;
@@ -139,13 +140,25 @@ module lrx_deskew (
   assign enqueue     = take_trigger && (!entry_valid[1] || dequeue);
   assign overflow    = take_trigger && entry_valid[1] && !dequeue;
 
+  // Each valid entry ages by one, saturating. The increment is taken from
+  // the registers, ahead of the dequeue select, because the age compare
+  // already decides the dequeue in the same cycle.
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      aged[slot] = entry_age[slot];
+      if (entry_valid[slot] && entry_age[slot] != 16'hFFFF) begin
+        aged[slot] = entry_age[slot] + 16'd1;
+      end
+    end
+  end
+
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
       next_valid[slot]      = entry_valid[slot];
       next_seq[slot]        = entry_seq[slot];
       next_code[slot]       = entry_code[slot];
       next_code_valid[slot] = entry_code_valid[slot];
-      next_age[slot]        = entry_age[slot];
+      next_age[slot]        = aged[slot];
     end
 
     if (dequeue) begin
@@ -153,15 +166,10 @@ module lrx_deskew (
       next_seq[0]        = entry_seq[1];
       next_code[0]       = entry_code[1];
       next_code_valid[0] = entry_code_valid[1];
-      next_age[0]        = entry_age[1];
+      next_age[0]        = aged[1];
       next_valid[1]      = 1'b0;
       next_code_valid[1] = 1'b0;
-    end
-
-    for (int slot = 0; slot < 2; slot++) begin
-      if (next_valid[slot] && next_age[slot] != 16'hFFFF) begin
-        next_age[slot] = next_age[slot] + 16'd1;
-      end
+      next_age[1]        = entry_age[1];
     end
 
     if (tpl_valid && next_valid[0] && !next_code_valid[0]) begin

@@ -158,7 +158,7 @@ module lrx_fit_em (
     logic mstep_0;
     logic mstep_1;
     logic mstep_12;
-    logic mstep_14;
+    logic mstep_15;
     logic mstep_18;
     logic inject;
 
@@ -171,8 +171,11 @@ module lrx_fit_em (
     logic [14:0] exp_value;
     logic [6:0]  recip_index;
     logic [9:0]  seed;
-    logic [11:0] k_seed;
-    logic [14:0] k_seed_sq;
+    // the seeds of K / v come from the variance's own table
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [11:0] p_k_seed;
+    logic [14:0] p_k_seed_sq;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [11:0] log_mantissa;
     logic        m1_valid;
     logic [15:0] m1_a;
@@ -194,8 +197,8 @@ module lrx_fit_em (
     lrx_fit_recip_rom u_recip_rom (
         .index        (recip_index),
         .seed         (seed),
-        .k_seed       (k_seed),
-        .k_seed_sq    (k_seed_sq),
+        .k_seed       (p_k_seed),
+        .k_seed_sq    (p_k_seed_sq),
         .log_mantissa (log_mantissa)
     );
 
@@ -253,33 +256,30 @@ module lrx_fit_em (
         end
     end
 
-    // step of the head entry, zero when no sample is issued
-    logic [28:0] step_e;
-    logic [24:0] step_d;
+    // step of the head entry, kept only when a sample is issued
+    // The issue flag selects the stepped entry after the adders instead of
+    // gating their addends, which takes its high fanout off the front of the add.
     logic [28:0] stepped_e;
     logic [24:0] stepped_d;
 
-    assign step_e = issue ? 29'(ring_d[0]) : 29'd0;
-    assign step_d = issue ? 25'(ring_dd[0]) : 25'd0;
-
     lrx_fit_adder #(.WIDTH(29)) u_step_e (
         .augend   (ring_e[0]),
-        .addend   (step_e),
+        .addend   (29'(ring_d[0])),
         .carry_in (1'b0),
         .sum      (stepped_e)
     );
 
     lrx_fit_adder #(.WIDTH(25)) u_step_d (
         .augend   (ring_d[0]),
-        .addend   (step_d),
+        .addend   (25'(ring_dd[0])),
         .carry_in (1'b0),
         .sum      (stepped_d)
     );
 
     // new entries replace the head's successor as it moves to the head
     always_ff @(posedge core_clk) begin
-        ring_e[3] <= stepped_e;
-        ring_d[3] <= stepped_d;
+        ring_e[3] <= issue ? stepped_e : ring_e[0];
+        ring_d[3] <= issue ? stepped_d : ring_d[0];
         ring_dd[3] <= ring_dd[0];
         ring_e[2] <= ring_e[3];
         ring_d[2] <= ring_d[3];
@@ -328,12 +328,15 @@ module lrx_fit_em (
     logic [17:0] sum_total;
     logic [17:0] sum_reg;
     logic [4:0]  sum_point;
+    logic [4:0]  sum_reg_point;
     logic [11:0] sum_norm;
     logic [4:0]  sum_point_reg;
 
+    // The leading one is found as the sum completes and registered beside it,
+    // so that the seed cycle holds only the shift and the table.
     assign sum_total = sum_partial + 18'(density_reg);
-    assign sum_point = leading_one(32'(sum_reg));
-    assign sum_norm = 12'((30'(sum_reg) << 11) >> sum_point);
+    assign sum_point = leading_one(32'(sum_total));
+    assign sum_norm = 12'((30'(sum_reg) << 11) >> sum_reg_point);
 
     // The E-step has its own copy of the seeds, since the normalization of the
     // sum leaves no time for the select in front of the shared table.
@@ -358,9 +361,10 @@ module lrx_fit_em (
         end
         if (sum_done) begin
             sum_reg <= sum_total;
+            sum_reg_point <= sum_point;
         end
         if (seed_phase) begin
-            sum_point_reg <= sum_point;
+            sum_point_reg <= sum_reg_point;
         end
     end
 
@@ -480,10 +484,12 @@ module lrx_fit_em (
     // P stays below 2^21, |Q - 16 P| below 2^25 and 2 R - 32 Q + Q + 256 P
     // below 2^29, so the sums are taken modulo those widths.
     logic [25:0] centre_q;
+    logic [24:0] centre_q_negated;
     logic [28:0] r_less_q;
     logic [28:0] q_plus_p;
     logic [20:0] prep_p;
     logic [25:0] prep_q;
+    logic [24:0] prep_q_negated;
     logic [28:0] prep_r_less_q;
     logic [28:0] prep_q_plus_p;
 
@@ -492,6 +498,14 @@ module lrx_fit_em (
         .addend   (~{acc_p[3][21:0], 4'd0}),
         .carry_in (1'b1),
         .sum      (centre_q)
+    );
+
+    // 16 P - Q beside Q - 16 P, so that offset 0 only picks the magnitude
+    lrx_fit_adder #(.WIDTH(25)) u_centre_q_negated (
+        .augend   ({acc_p[3][20:0], 4'd0}),
+        .addend   (~acc_q[3][24:0]),
+        .carry_in (1'b1),
+        .sum      (centre_q_negated)
     );
 
     lrx_fit_adder #(.WIDTH(29)) u_r_less_q (
@@ -511,15 +525,17 @@ module lrx_fit_em (
     always_ff @(posedge core_clk) begin
         prep_p <= acc_p[3][20:0];
         prep_q <= centre_q;
+        prep_q_negated <= centre_q_negated;
         prep_r_less_q <= r_less_q;
         prep_q_plus_p <= q_plus_p;
     end
 
-    // M-step offset 0: sign and magnitude of the mean offset, centred second moment
+    // M-step offset 0: sign and magnitude of the mean offset, centred second moment, P normalized
     logic [1:0]  component_0;
-    logic [24:0] magnitude_q;
     logic [28:0] centre_r;
-    logic [20:0] step1_p;
+    logic [4:0]  prep_point;
+    logic [15:0] p_norm;
+    logic [15:0] step1_p_norm;
     logic [24:0] step1_q;
     logic        step1_negative;
     logic [28:0] step1_r;
@@ -527,13 +543,13 @@ module lrx_fit_em (
     logic [3:0]  keep;
 
     assign component_0 = mtime[1:0];
+    assign p_norm = 16'((36'(prep_p) << 15) >> prep_point);
 
-    lrx_fit_adder #(.WIDTH(25)) u_magnitude_q (
-        .augend   (prep_q[24:0] ^ {25{prep_q[25]}}),
-        .addend   (25'd0),
-        .carry_in (prep_q[25]),
-        .sum      (magnitude_q)
-    );
+    // The leading one of P is found as P leaves the ring, a cycle ahead, so
+    // that offset 0 holds only the normalizing shift.
+    always_ff @(posedge core_clk) begin
+        prep_point <= leading_one(32'(acc_p[3][20:0]));
+    end
 
     lrx_fit_adder #(.WIDTH(29)) u_centre_r (
         .augend   (prep_r_less_q),
@@ -543,11 +559,11 @@ module lrx_fit_em (
     );
 
     always_ff @(posedge core_clk) begin
-        step1_p <= prep_p;
-        step1_q <= magnitude_q;
+        step1_p_norm <= p_norm;
+        step1_q <= prep_q[25] ? prep_q_negated : prep_q[24:0];
         step1_negative <= prep_q[25];
         step1_r <= centre_r;
-        step1_point <= leading_one(32'(prep_p));
+        step1_point <= prep_point;
     end
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -560,8 +576,7 @@ module lrx_fit_em (
 
     assign result_enable = keep;
 
-    // offset 1: normalization by the leading one of P
-    logic [15:0]        p_norm;
+    // offset 1: Q and R normalized by the leading one of P, its seed and log2 P
     logic [15:0]        step2_p;
     logic [15:0]        step2_q;
     logic [15:0]        step2_r;
@@ -573,12 +588,11 @@ module lrx_fit_em (
     logic [9:0]         seed_delay [4];
     logic [10:0]        negative_delay;
 
-    assign p_norm = 16'((36'(step1_p) << 15) >> step1_point);
     assign component_1 = 2'(mtime - 5'd1);
     assign log_p = 18'((18'(step1_point) - 18'd6) << 12) + 18'(log_mantissa);
 
     always_ff @(posedge core_clk) begin
-        step2_p <= p_norm;
+        step2_p <= step1_p_norm;
         step2_q <= 16'((36'(step1_q) << 11) >> step1_point);
         step2_r <= 16'((36'(step1_r) << 7) >> step1_point);
         step2_seed <= seed;
@@ -680,68 +694,122 @@ module lrx_fit_em (
         end
     end
 
-    // offset 13: a = K / v from the seeds K y0 and K y0^2
+    // offset 13: normalization of v
+    // The table read has its own stage at offset 14, which leaves q a cycle
+    // too late for its slot on M1. q runs on M2 at offsets 15 to 18 instead,
+    // and a u follows on M2 at 19 to 22. The cycle comes from a, which goes
+    // to M1 at offset 18 as soon as it is formed, and from the slope, which
+    // enters the ring without a register.
     logic [4:0]         step13_point;
     logic [15:0]        v_norm;
     logic [15:0]        step14_v;
-    logic [11:0]        step14_k_seed;
-    logic [14:0]        step14_k_seed_sq;
     logic [4:0]         step14_point;
-    logic signed [15:0] step14_log_v;
-    logic signed [15:0] log_v;
 
     assign step13_point = leading_one(32'(step13_variance));
-    assign v_norm = 16'((30'(step13_variance) << 15) >> step13_point);
-    assign log_v = 16'((16'(step13_point) - 16'd7) << 12) + 16'(log_mantissa);
+
+    // The shift is an OR of copies of v, each selected by its own leading
+    // one, which is shallower than a shift by the encoded position. The
+    // clamp keeps the leading one at bit 5 or above.
+    always_comb begin
+        v_norm = 16'd0;
+        for (int position = 5; position < 15; position++) begin
+            if (step13_variance[position] && (step13_variance >> (position + 1)) == 15'd0) begin
+                v_norm = v_norm | 16'(32'(step13_variance) << (15 - position));
+            end
+        end
+    end
 
     always_ff @(posedge core_clk) begin
         step14_v <= v_norm;
-        step14_k_seed <= k_seed;
-        step14_k_seed_sq <= k_seed_sq;
         step14_point <= step13_point;
-        step14_log_v <= log_v;
     end
 
-    // offset 14: width and height
+    // offset 14: seeds K y0 and K y0^2 and log2 v
+    // The variance has its own copy of the table, so that its index comes
+    // straight from a register with no select in front.
     logic [1:0]         component_14;
-    logic signed [15:0] half_log_v;
-    logic signed [17:0] log_height;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [9:0]         v_seed;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [11:0]        k_seed;
+    logic [14:0]        k_seed_sq;
+    logic [11:0]        v_log_mantissa;
+    logic signed [15:0] log_v;
+    logic [15:0]        step15_v;
     logic [11:0]        step15_k_seed;
+    logic [14:0]        step15_k_seed_sq;
     logic [4:0]         step15_point;
-    logic [11:0]        step16_k_seed;
-    logic [4:0]         step16_point;
-    logic signed [17:0] height_delay [5];
-    logic signed [18:0] log_scale;
-    logic [7:0]         width_file [4];
-    logic [18:0]        width_full;
+    logic signed [15:0] step15_log_v;
+    logic signed [17:0] step15_log_p;
 
     assign component_14 = 2'(mtime - 5'd14);
-    assign half_log_v = step14_log_v >>> 1;
-    assign log_height = log_p_file[component_14] - 18'(half_log_v) - 18'(LOG2_SQRT_2PI);
-    assign width_full = 19'(exp_value) >> (4'd10 - 4'(half_log_v[15:12]));
+    assign log_v = 16'((16'(step14_point) - 16'd7) << 12) + 16'(v_log_mantissa);
+
+    lrx_fit_recip_rom u_variance_recip_rom (
+        .index        (step14_v[14:8]),
+        .seed         (v_seed),
+        .k_seed       (k_seed),
+        .k_seed_sq    (k_seed_sq),
+        .log_mantissa (v_log_mantissa)
+    );
 
     always_ff @(posedge core_clk) begin
-        step15_k_seed <= step14_k_seed;
+        step15_v <= step14_v;
+        step15_k_seed <= k_seed;
+        step15_k_seed_sq <= k_seed_sq;
         step15_point <= step14_point;
+        step15_log_v <= log_v;
+        step15_log_p <= log_p_file[component_14];
+    end
+
+    // offset 15: width and height
+    // The width has its own exponential table, because the shared one is
+    // taken by the heights at offsets 18 to 21 and by the E-step after.
+    logic [1:0]         component_15;
+    logic signed [15:0] half_log_v;
+    logic signed [17:0] log_height;
+    logic [14:0]        width_exp_value;
+    logic [18:0]        width_full;
+    logic [7:0]         width_file [4];
+    logic [11:0]        step16_k_seed;
+    logic [4:0]         step16_point;
+    logic [11:0]        step17_k_seed;
+    logic [4:0]         step17_point;
+    logic signed [17:0] height_delay [4];
+    logic signed [18:0] log_scale;
+
+    assign component_15 = 2'(mtime - 5'd15);
+    assign half_log_v = step15_log_v >>> 1;
+    assign log_height = step15_log_p - 18'(half_log_v) - 18'(LOG2_SQRT_2PI);
+    assign width_full = 19'(width_exp_value) >> (4'd10 - 4'(half_log_v[15:12]));
+
+    lrx_fit_exp_rom u_width_exp_rom (
+        .index (half_log_v[11:5]),
+        .value (width_exp_value)
+    );
+
+    always_ff @(posedge core_clk) begin
         step16_k_seed <= step15_k_seed;
         step16_point <= step15_point;
+        step17_k_seed <= step16_k_seed;
+        step17_point <= step16_point;
         height_delay[0] <= log_height;
-        for (int stage = 1; stage < 5; stage++) begin
+        for (int stage = 1; stage < 4; stage++) begin
             height_delay[stage] <= height_delay[stage - 1];
         end
-        log_scale <= 19'(height_delay[4]) - 19'({peak_msb, 12'd0});
-        if (mstep_14) begin
-            width_file[component_14] <= (width_full > 19'd255) ? 8'd255 : width_full[7:0];
+        log_scale <= 19'(height_delay[3]) - 19'({peak_msb, 12'd0});
+        if (mstep_15) begin
+            width_file[component_15] <= (width_full > 19'd255) ? 8'd255 : width_full[7:0];
         end
     end
 
-    // offset 16: a in U2.14
+    // offset 17: a in U2.14
     logic [12:0] a_norm;
     logic [15:0] a_value;
     logic [15:0] a_delay [4];
 
-    assign a_norm = 13'({step16_k_seed, 1'b0} - 13'(m1_product[30:18]));
-    assign a_value = (step16_point <= 5'd9) ? 16'(a_norm) << (5'd9 - step16_point) : 16'(a_norm) >> (step16_point - 5'd9);
+    assign a_norm = 13'({step17_k_seed, 1'b0} - 13'(m2_product[30:18]));
+    assign a_value = (step17_point <= 5'd9) ? 16'(a_norm) << (5'd9 - step17_point) : 16'(a_norm) >> (step17_point - 5'd9);
 
     always_ff @(posedge core_clk) begin
         a_delay[0] <= a_value;
@@ -761,7 +829,7 @@ module lrx_fit_em (
     logic [11:0]        amplitude_file [4];
 
     assign component_18 = 2'(mtime - 5'd18);
-    assign height_log = height_delay[3];
+    assign height_log = height_delay[2];
     assign height_integer = height_log[17:12];
 
     always_comb begin
@@ -780,13 +848,13 @@ module lrx_fit_em (
         end
     end
 
-    // offset 20: next exponent, slope and curvature
+    // offsets 20 and 21: next exponent, slope and curvature
     // The exponent c - a u^2 is split at bit 15, and its upper half is
-    // finished on the way into the ring.
+    // finished on the way into the ring. The slope 2 a u - a is formed in
+    // the cycle of its injection, because a u leaves M2 only then.
     logic [28:0] scale_e;
     logic [28:0] product_e;
     logic [15:0] next_e_low;
-    logic [24:0] next_d;
 
     assign scale_e = 29'(log_scale) <<< 4;
     assign product_e = ~{1'b0, m1_product[31:4]};
@@ -797,7 +865,7 @@ module lrx_fit_em (
         .augend   (25'({m2_product[31:9], 1'b0})),
         .addend   (~{7'd0, a_delay[3], 2'b00}),
         .carry_in (1'b1),
-        .sum      (next_d)
+        .sum      (mstep_d)
     );
 
     always_ff @(posedge core_clk) begin
@@ -805,24 +873,17 @@ module lrx_fit_em (
         mstep_e_carry <= next_e_low[15];
         mstep_c_high <= scale_e[28:15];
         mstep_p_high <= product_e[28:15];
-        mstep_d <= next_d;
-        mstep_dd <= -20'({a_delay[3], 3'b000});
+        mstep_dd <= -20'({a_delay[2], 3'b000});
     end
 
     // table ports
     always_comb begin
-        if (mstep_14) begin
-            exp_index = half_log_v[11:5];
-        end else if (mstep_18) begin
+        if (mstep_18) begin
             exp_index = height_log[11:5];
         end else begin
             exp_index = ring_e[0][15:9];
         end
-        if (mstep_1) begin
-            recip_index = p_norm[14:8];
-        end else begin
-            recip_index = v_norm[14:8];
-        end
+        recip_index = step1_p_norm[14:8];
     end
 
     // table and multiplier selects, registered a cycle ahead
@@ -832,39 +893,42 @@ module lrx_fit_em (
     logic       select_2;
     logic       select_6;
     logic       select_10;
+    logic       select_19;
     logic       select_weight;
     logic       select_share;
     logic       select_estep;
 
     assign component_17 = 2'(mtime - 5'd17);
 
-    // distance from sample 31 to the mean, in U5.11, and its square from the file
+    // distance from sample 31 to the mean in U5.11, a cycle after its square
     always_ff @(posedge core_clk) begin
-        distance <= 16'd63488 - mean_file[component_17];
         distance_square <= distance_sq_file[component_17];
+        distance <= 16'd63488 - mean_file[component_18];
     end
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             mstep_1 <= 1'b0;
-            mstep_14 <= 1'b0;
+            mstep_15 <= 1'b0;
             mstep_18 <= 1'b0;
             select_2 <= 1'b0;
             select_6 <= 1'b0;
             select_10 <= 1'b0;
+            select_19 <= 1'b0;
             select_weight <= 1'b0;
             select_share <= 1'b0;
             select_estep <= 1'b1;
         end else begin
             mstep_1 <= mstep_run && window(mtime, 0);
-            mstep_14 <= mstep_run && window(mtime, 13);
+            mstep_15 <= mstep_run && window(mtime, 14);
             mstep_18 <= mstep_run && window(mtime, 17);
             select_2 <= mstep_run && window(mtime, 1);
             select_6 <= mstep_run && window(mtime, 5);
             select_10 <= mstep_run && window(mtime, 9);
+            select_19 <= mstep_run && window(mtime, 18);
             select_weight <= estep && in_range(cycle, 9, 136);
             select_share <= estep && in_range(cycle, 7, 131) && cycle[1:0] == 2'd3;
-            select_estep <= !(mstep_run && mtime >= 5'd1 && mtime <= 5'd20);
+            select_estep <= !(mstep_run && mtime >= 5'd1 && mtime <= 5'd21);
         end
     end
 
@@ -874,27 +938,27 @@ module lrx_fit_em (
         m1_a = ({16{select_2}} & step2_p)
              | ({16{select_6}} & step6_q)
              | ({16{select_10}} & step10_offset)
-             | ({16{mstep_14}} & 16'(step14_k_seed_sq))
-             | ({16{mstep_18}} & a_delay[1])
+             | ({16{mstep_18}} & a_delay[0])
              | ({16{select_estep}} & m2_product[30:15]);
         m1_b = ({16{select_2}} & 16'(step2_seed))
              | ({16{select_6}} & correction_value(step6_correction))
              | ({16{select_10}} & step10_offset)
-             | ({16{mstep_14}} & step14_v)
              | ({16{mstep_18}} & distance_square)
              | ({16{select_estep}} & share_delay[3]);
         m2_a = ({16{select_2}} & step2_q)
              | ({16{select_6}} & r_delay[3])
              | ({16{select_10}} & step10_r)
-             | ({16{mstep_18}} & a_delay[1])
+             | ({16{mstep_15}} & 16'(step15_k_seed_sq))
+             | ({16{select_19}} & a_delay[1])
              | ({16{select_estep}} & scaled_hold);
         m2_b = ({16{select_2}} & 16'(step2_seed))
              | ({16{select_6}} & 16'(seed_delay[3]))
              | ({16{select_10}} & correction_value(correction_delay[3]))
-             | ({16{mstep_18}} & distance)
+             | ({16{mstep_15}} & step15_v)
+             | ({16{select_19}} & distance)
              | ({16{select_estep}} & correction_value(correction));
         m1_valid = !select_estep || select_weight;
-        m2_valid = select_estep ? select_share : !mstep_14;
+        m2_valid = !select_estep || select_share;
     end
 
     // results

@@ -106,7 +106,9 @@ module lrx_fit_init (
     logic               settle;
     logic signed [11:0] peak_signed;
     logic [9:0]         peak;
-    logic [9:0]         floor_level;
+    logic [11:0]        level_plus_2;
+    logic [13:0]        level_times_7;
+    logic [11:0]        scaled_level;
     logic [11:0]        keep_level;
     logic [11:0]        keep_level_reg;
     logic [3:0]         keep;
@@ -120,16 +122,21 @@ module lrx_fit_init (
         end
     end
 
-    // the level that a maximum must reach is registered in the cycle after the flush
+    // The level that a maximum must reach, level + max(2, peak / 8), is
+    // formed as max(level + 2, (7 level + highest) / 8) from terms of the
+    // level registered ahead, which takes the subtraction off the path. The
+    // level is complete many cycles before the flush.
     always_ff @(posedge core_clk) begin
+        level_plus_2 <= 12'(level) + 12'd2;
+        level_times_7 <= (14'(level) << 3) - 14'(level);
         keep_level_reg <= keep_level;
     end
 
     always_comb begin
         peak_signed = 12'(highest) - 12'(level);
         peak = (peak_signed < 0) ? 10'd0 : peak_signed[9:0];
-        floor_level = (peak < 10'd16) ? 10'd2 : {3'd0, peak[9:3]};
-        keep_level = 12'(level) + 12'(floor_level);
+        scaled_level = 12'((level_times_7 + 14'(highest)) >> 3);
+        keep_level = (scaled_level > level_plus_2) ? scaled_level : level_plus_2;
         for (int slot = 0; slot < 4; slot++) begin
             keep[slot] = 3'(slot) < count && 12'(amplitude[slot]) >= keep_level_reg;
         end

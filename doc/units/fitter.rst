@@ -86,7 +86,10 @@ Every right shift truncates towards minus infinity.
      - Exponential ``2^f`` for the fraction ``f`` of ``e`` (7 index bits,
        taken at the midpoint of each step), and one reciprocal table
        indexed by the 7 bits below the leading one, which also holds
-       ``log2`` of the same mantissa.
+       ``log2`` of the same mantissa. The E-step and the variance each
+       read their own copy of the reciprocal table, and the width its own
+       copy of the exponential table, so that no select lies in front of
+       them.
 
 Reciprocals (of ``S``, ``P`` and ``v``) are a leading-one detector, a
 normalizing shift, the seed from the reciprocal table and one Newton step,
@@ -116,11 +119,14 @@ The cycle numbers below count from the first issue of the iteration.
    * - t - 3 to t
      - Exponent ring head ``e`` of each component into the exponential
        table and shifter, giving ``p``. The ring then adds ``d`` to ``e``
-       and ``dd`` to ``d``.
+       and ``dd`` to ``d``. The adders run every cycle, and the issue flag
+       picks their sums or the old entry as it moves on, so the flag's
+       fanout stays off the front of the adds.
    * - t + 1
-     - ``S`` completes with the fourth ``p`` and is registered.
+     - ``S`` completes with the fourth ``p`` and is registered, together
+       with the position of its leading one.
    * - t + 2
-     - ``S`` is normalized by its leading one and the seed ``y0`` is read
+     - ``S`` is shifted by the registered position and the seed ``y0`` is read
        from the E-step's own copy of the reciprocal table. The sample ``y``
        comes from the store.
    * - t + 3
@@ -166,17 +172,18 @@ to a ripple chain of about 6 ns at the slow corner.
    * - offset
      - work
    * - -1
-     - The final moments leave the accumulator ring into three sums that
-       move them to sample 16: ``Q - 16 P``, ``2 R - 32 Q`` and
-       ``Q + 256 P``.
+     - The final moments leave the accumulator ring into four sums that
+       move them to sample 16: ``Q - 16 P``, ``16 P - Q``, ``2 R - 32 Q``
+       and ``Q + 256 P``. The leading one of ``P`` is found.
    * - 0
-     - Sign and magnitude of ``Q - 16 P``, the centred second moment
+     - Sign and magnitude of ``Q - 16 P`` (the sign picks one of the two
+       differences, so no negation is needed), the centred second moment
        ``2 R - 31 Q + 256 P`` (the sum of ``w (m - 16)^2``, which keeps the
-       cancellation in ``v`` small) and the leading one of ``P``. A
-       component with ``P`` below 64 is dropped here.
+       cancellation in ``v`` small) and ``P`` normalized by its leading
+       one. A component with ``P`` below 64 is dropped here.
    * - 1
-     - Normalize ``P``, ``Q`` and ``R2`` by the same shift, seed ``y0``
-       and ``log2 P``.
+     - Normalize ``Q`` and ``R2`` by the shift of ``P``. Seed ``y0`` and
+       ``log2 P`` from the reciprocal table.
    * - 2 to 5
      - ``t = P y0`` on M1, ``Qy = Q y0`` on M2.
    * - 6 to 9
@@ -189,28 +196,39 @@ to a ripple chain of about 6 ns at the slow corner.
      - ``v = m2 - mu^2``, clamped. ``mu`` and ``(31 - mu)^2`` into their
        files.
    * - 13
-     - Normalize ``v``, seeds ``K y0`` and ``K y0^2`` and ``log2 v``.
-   * - 14 to 17
-     - ``q = K y0^2 v`` on M1. Width from the exponential table.
-   * - 16
-     - ``a = 2 K y0 - q``, shifted back by the leading one of ``v``.
+     - Leading one of ``v`` and the normalizing shift.
+   * - 14
+     - Seeds ``K y0`` and ``K y0^2`` and ``log2 v`` from the variance's
+       copy of the reciprocal table. ``log2 P`` is read from its file.
+   * - 15 to 18
+     - ``q = K y0^2 v`` on M2.
+   * - 15
+     - Width from its copy of the exponential table, and
+       ``log2 P - log2 v / 2 - log2(sqrt(2 pi))``.
    * - 17
-     - ``u = 31 - mu`` from the mean file.
+     - ``a = 2 K y0 - q``, shifted back by the leading one of ``v``.
+       ``(31 - mu)^2`` from its file.
    * - 18 to 21
-     - ``a u^2`` on M1, ``a u`` on M2. Height from the exponential table.
+     - ``a u^2`` on M1. Height from the exponential table. ``u = 31 - mu``
+       from the mean file at offset 18.
+   * - 19 to 22
+     - ``a u`` on M2.
    * - 19
-     - ``c = log2 P - log2 v / 2 - log2(sqrt(2 pi))`` less the integer
-       part of ``log2`` of the highest start maximum.
+     - ``c``, the log of the height less the integer part of ``log2`` of
+       the highest start maximum.
    * - 20
-     - ``d0 = 2 a u - a``, ``dd = -2 a`` and the low 15 bits of
-       ``e0 = c - a u^2``.
+     - ``dd = -2 a`` and the low 15 bits of ``e0 = c - a u^2``.
    * - 21
-     - The upper bits of ``e0`` are finished as the three values are
-       written into the ring head's successor, which moves to the head in
-       cycle 160 + k.
+     - ``d0 = 2 a u - a`` is formed from the product of M2, and the upper
+       bits of ``e0`` are finished, as the three values are written into
+       the ring head's successor, which moves to the head in cycle
+       160 + k.
 
 Multipliers M1 and M2 are shared by the two steps, since the last E-step
 product is issued in cycle 137 and the first M-step product in cycle 140.
+The last M-step product (``a u`` of component 3) is issued in cycle 160,
+which is cycle 0 of the next iteration, and the E-step issues its first
+product in cycle 8.
 Each is a 16 by 16 unsigned multiplier in two stages: the partial products
 are reduced by a carry-save tree of six levels into two rows, which are
 registered and added by a prefix adder. The operand selects come from
@@ -221,6 +239,16 @@ multiplier for four cycles, one for each component, so M1 and M2 are each
 used at offsets spaced four apart. The last component enters the ring head
 in cycle 162 and is first used in cycle 163, so the next iteration starts
 in cycle 160 and a fit of six iterations takes 960 cycles.
+
+The normalization of ``v`` and its table read take a cycle each, because
+together they do not fit in one cycle at the slow corner. So ``q`` is
+issued at offset 15, a cycle too late for M1's free slot at offsets 14
+to 17, and runs on M2 between ``m2`` and ``a u``. The cycle is made up
+after ``q``. The value ``a`` goes to M1 at offset 18, in the cycle after
+it is formed, and ``d0`` is formed from the product of ``a u`` in the
+cycle in which it enters the ring, with no register between.
+For the same reason the leading one of ``P`` is found at offset -1, so that
+the shift of ``P`` and its table read fall in separate cycles.
 
 Fetch and start components
 --------------------------
@@ -268,8 +296,11 @@ is put last. Two neighbouring samples are never both maxima, so candidates
 are at least two cycles apart and the smallest entry can be registered.
 The search works on the raw codes. At the end a maximum is kept when its
 height above the baseline is at least the larger of 2 and one eighth of the
-highest one. The global maximum is always a local maximum, so the search
-needs no peak position from the lane.
+highest one. With the baseline ``b`` and the highest code ``h``, the level
+to reach is the larger of ``b + 2`` and ``(7 b + h) / 8`` rounded down,
+where ``b + 2`` and ``7 b`` are registered ahead because the baseline is
+complete long before the last sample. The global maximum is always a local
+maximum, so the search needs no peak position from the lane.
 
 The kept maxima become components 3, 2, 1 and 0 in the order found, so the
 components run in ascending position, and the unused ones at the low end
@@ -298,13 +329,13 @@ into the report buffer, and the next window is fitted while they are
 written. The report position of every component (the window's start word
 plus the rounded mean) is summed as the results move into the buffer, so
 only a select lies between the component counter and the report register.
-The height is ``2^(log2 P - log2 v / 2 - log2 sqrt(2 pi))`` and
-the width ``2^(log2 v / 2)``, both taken from the exponential table in
-cycles in which the E-step does not use it. A component is written when it
-is enabled and its height is at least ``cfg_min_amp``, which is sampled
-when the results move into the buffer. The format is given in the
-huntite-lrx interface, Echo report. ``LANE`` and ``SHOT_SEQ`` come from the
-header of the fitted window.
+The height is ``2^(log2 P - log2 v / 2 - log2 sqrt(2 pi))``, taken from
+the exponential table in cycles in which the E-step does not use it, and
+the width ``2^(log2 v / 2)``, taken from a copy of that table. A component
+is written when it is enabled and its height is at least ``cfg_min_amp``,
+which is sampled when the results move into the buffer. The format is
+given in the huntite-lrx interface, Echo report. ``LANE`` and ``SHOT_SEQ``
+come from the header of the fitted window.
 
 When the report FIFO holds ``rpt_wr_ready`` low, reports wait in the output
 register and the buffer. A window may take over from a running fit only if

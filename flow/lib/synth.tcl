@@ -38,7 +38,13 @@ opt -full
 memory_map
 opt -full
 
-synth -top $block -flatten -run fine:check
+# The top skips the generic ABC pass: its fitter's prefix adders then map as shallow trees in the final
+# mapping, about 0.5 ns faster at the slow corner, where the generic pass left chains of 20 gates or more.
+if {[info exists ::env(GENERIC_ABC)] && !$::env(GENERIC_ABC)} {
+    synth -top $block -flatten -noabc -run fine:check
+} else {
+    synth -top $block -flatten -run fine:check
+}
 
 # Flops keep the names of their registers, which the constraints and the scan stitching look for.
 splitnets
