@@ -1,63 +1,223 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``lrx_top`` in the lidar
-processor. The ports and registers are in the interface specification, and
-the floorplan and its derivation in ``floorplan.rst``.
+``lrx_top`` is the four-lane lidar receiver as it is placed in the lidar
+processor: a hard block of 2,287.68 um by 2,974.86 um with four ``lrx_lane``
+partitions along its west edge and a 400 um keep-out at its northeast corner.
+These notes give what the parent must meet. The figures come from the routed
+runs lane-17 (``lrx_lane``) and top-12 (``lrx_top``), queried from their final
+databases and timed flat with sign-off's parasitics, unless a line says
+otherwise. The ports and registers are specified in the interface
+specification, and the floorplan is derived in the floorplan and clocking
+document.
+
+The block is not signed off. Its open items are listed at the end.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of both levels into
-``build/handoff/``: GDS, LEF, Liberty at the slow, typical and fast corners,
-the final netlist, SPEF at each corner, and the constraints of both modes.
-Each Liberty view is written in an OpenROAD session of its own with one
-corner loaded, because with several corners loaded the fast view takes the
-slow clock-to-output and hides hold misses one level up. The views of the
-lane partition are included for flat timing across the hierarchy.
+``build/views/LEVEL/``, and ``make views-check`` reads every one of them back
+and writes ``build/views/MANIFEST.txt`` (names, sizes, cell, pin and net
+counts).
 
-Until the design is routed, ``make`` stops at placement and the views of
-the lane are abstracts of the placed partition. The README says which stage
-the committed figures come from.
+========================================  =====================================================
+file                                      contents
+========================================  =====================================================
+``LEVEL.gds``                             layout, top cell ``LEVEL``, standard cells and SRAMs
+                                          included (the top includes the lane)
+``LEVEL.lef``                             abstract, pins and obstructions
+``LEVEL_slow.lib``, ``_typ``, ``_fast``   timing view at 1.08 V 125 C, 1.20 V 25 C and 1.32 V
+                                          -40 C, each written with one corner loaded
+``LEVEL.v``                               final netlist
+``LEVEL_slow.spef``, ``_typ``, ``_fast``  parasitics from one extraction with the kit's rules,
+                                          ``C_UNIT`` scaled 1.12, 1 and 0.88
+``LEVEL.func.sdc``, ``LEVEL.shift.sdc``   constraints of the functional and the scan shift mode
+========================================  =====================================================
 
-Placement in the chip
----------------------
+The views of the lane are included so that the parent can time across the
+hierarchy, which the top's own Liberty view cannot show. Read the lane's
+netlist and SPEF under each ``u_laneN``. The views of lane-17 and top-12 were
+written before the SPEF was split by corner. They carry one ``LEVEL.spef``
+scaled for the slow corner, and their Liberty views were written from it at
+every corner.
 
-The block is a tall rectangle. Lane pins are on the west edge in PHY order
-with lane 0 northmost, so each PHY should sit west of its lane. The core
-clock, APB and ``shot_trig`` pins are on the north edge, the report stream on
-the east edge, and scan and test pins on the south edge. The 400 um square
-at the northeast corner is a keep-out inside the block's outline, left for
-the die's temperature sensor and process monitor. Nothing of the block is
-placed or routed there.
+Pins
+----
 
-Signals of the block use Metal1 to TopMetal1. TopMetal2 carries only the
-block's power straps, which are its supply pins. The static IR drop limit of
-3% a rail is shared, 1.5% inside the lanes and 1.5% in the top's grid, so
-the chip grid must deliver the supply at the TopMetal2 pins with no further
-drop budget taken from the block.
+Every signal pin is on the block's edge. The supply pins are straps on
+TopMetal2 (see Power).
 
-Clocks and resets
------------------
+=======  =======  =====  =====================================================
+edge     layer    pins   ports and position
+=======  =======  =====  =====================================================
+west     Metal3   176    lane N's ``rx_rst_nN``, ``rx_validN``,
+                         ``rx_markerN``, ``rx_dataN[0:19]``, ``rx_clkN``,
+                         ``rx_dataN[20:39]``, north to south at a pitch of
+                         3.36 um, lane 0 northmost. Lane 0 spans y = 2,547.3
+                         to 2,691.8 um, lane 1 1,821.5 to 1,966.0, lane 2
+                         1,095.8 to 1,240.3, lane 3 370.0 to 514.5.
+north    Metal2   87     ``core_clk``, ``core_rst_n``, ``shot_trig``,
+                         ``pclk``, ``presetn`` and the APB port, x = 1,472.6
+                         to 1,637.8 um at a pitch of 1.92 um
+east     Metal3   66     ``rpt_valid``, ``rpt_ready``, ``rpt_data[63:0]``,
+                         y = 1,014.7 to 1,069.3 um at a pitch of 0.84 um
+south    Metal2   52     ``scan_en``, ``test_mode``, ``scan_in[24:0]``,
+                         ``scan_out[24:0]``, x = 1,472.6 to 1,570.6 um
+=======  =======  =====  =====================================================
 
-``core_clk`` (140 MHz), ``rx_clk0`` to ``rx_clk3`` (125 MHz, one per PHY)
-and ``pclk`` (50 MHz) are asynchronous to each other, and the block needs
-no phase relation between them. Each lane clock may differ from its nominal
-frequency by up to 200 ppm. The clock unit should not run a lane clock
-faster than 8.0 ns, because the constraints time it at that period.
+Each PHY should sit west of its lane, because the lane inputs are timed
+against ``rx_clkN`` at the pin (see Port budgets).
 
-All resets are active low and may be asserted at any time, in any order.
-Each must stay low for its minimum length, given in the interface
-specification, with its clock running. Until ``CODE_NEXT`` is written after
-a core reset, shot triggers are ignored, so software must set the template
-address of the next shot before it starts the laser.
+Clocks
+------
+
+All clocks are asynchronous to each other, and the block needs no phase
+relation between them. The parent must not run a lane clock faster than
+8.0 ns, because the constraints time it at that period. A lane clock slower
+by up to 200 ppm is covered by the elastic buffer.
+
+Insertion is counted from the block's clock pin to the clock pins of the
+flip-flops and SRAMs, late arrivals. The limits are the specification's.
+
+=========================  ======  ==================  ==================  ======
+clock and sinks            period  slow, 1.08 V 125 C  fast, 1.32 V -40 C  limit
+=========================  ======  ==================  ==================  ======
+core_clk, lane flip-flops  7.1428  3.14 to 3.72 ns     1.36 to 1.60 ns     5.1 ns
+core_clk, top flip-flops           2.96 to 3.28 ns     1.29 to 1.44 ns
+core_clk, top SRAMs                3.13 to 3.18 ns     1.36 to 1.38 ns
+core_clk, all levels               skew 0.760 ns       skew 0.313 ns       0.8 ns
+rx_clkN                    8.0     1.31 to 1.43 ns     0.57 to 0.61 ns     4.6 ns
+pclk                       20.0    0.62 ns (mean)      0.26 ns (mean)
+=========================  ======  ==================  ==================  ======
+
+The skew within a lane is 0.366 ns at the slow corner (limit 0.6 ns) and
+within each ``rx_clkN`` tree 0.122 ns (limit 0.5 ns). The core tree
+is 1.38 ns inside its insertion limit and 0.04 ns inside its skew limit
+across the hierarchy at the slow corner. The parent's tree must deliver ``core_clk`` to
+the one pin, so any skew that it adds is outside the block and counts against
+the parent's own budget. Port timing counts from the mean arrival at the
+registers, 2.96 ns for ``core_clk`` at the slow corner in top-12.
+
+Port budgets
+------------
+
+These are the delays outside the block, as the SDC times them. Inputs are
+driven by ``sg13g2_buf_4`` and outputs carry 20 fF. Minimum delays are 0 ns.
+
+====================================================  ======================  ==========  ==========
+ports                                                 clock                   functional  scan shift
+====================================================  ======================  ==========  ==========
+``rx_dataN``, ``rx_markerN``, ``rx_validN``           ``rx_clkN`` at the pin  3.2 ns      8.0 ns
+``shot_trig``                                         ``core_clk``            3.9 ns      8.0 ns
+``rpt_ready`` in, ``rpt_valid`` and ``rpt_data`` out  ``core_clk``            3.6 ns      8.0 ns
+APB inputs and outputs                                ``pclk``                9.0 ns      8.0 ns
+``scan_in``, ``scan_out``                             the chain's clock       1.0 ns      8.0 ns
+====================================================  ======================  ==========  ==========
+
+Except for the lane inputs, the budgets count from the mean clock arrival at
+the block's registers. In scan shift every clock is 40 ns. The resets are bounded by
+``set_max_delay`` to one period of their clock with no hold check (below).
+
+Resets
+------
+
+Every reset is active low, asserted asynchronously and released through a
+synchronizer on its own clock. They may be asserted and released in any
+order, and the clocks must run while a reset is asserted.
+
+================  ==========================  =================================
+reset             minimum length              released by
+================  ==========================  =================================
+``core_rst_n``    16 ``core_clk`` cycles      two-stage synchronizer at the
+                                              top, then one pipeline register
+                                              at the top and one in each lane,
+                                              so all leave reset on one cycle
+``presetn``       4 ``pclk`` cycles           two-stage synchronizer on
+                                              ``pclk``
+``rx_rst_nN``     5 ``core_clk`` cycles       two-stage synchronizer in lane N
+================  ==========================  =================================
+
+The delay from each reset pin to its synchronizers is bounded to one period
+of its clock (7.1428, 20 and 8.0 ns). The pclk copy of the core reset is
+taken from the core's released reset, so APB never sees the core out of reset
+early. What each reset does alone is given in the interface specification,
+section Resets.
+
+Power
+-----
+
+The supply pins are ``VDD`` and ``VSS``, both as horizontal TopMetal2 straps
+5.0 um wide at a pitch of 75.6 um for each net, reaching the block's west
+edge and, outside the keep-out, its east edge. They lie over TopMetal1 straps
+2.2 um wide at a pitch of 75.6 um, and Metal1 rails along the rows. The lanes
+are joined from the top's TopMetal2 straps, and their own supply pins are on
+TopMetal1.
+
+The static IR drop limit of 3% a rail is shared as 1.5% in the lane and 1.5%
+at the top. Sign-off measured 0.092% in lane-17 and 0.124% in top-12, with the
+supply applied at every TopMetal2 strap. The parent must therefore connect
+every strap of both nets, and its own drop adds to these.
+
+The LEF obstructs Metal1 to TopMetal2 over the whole outline, so the parent
+routes nothing over the block and joins the straps at their ends.
+
+Keep-out
+--------
+
+The square from (1,887.68, 2,574.86) to (2,287.68, 2,974.86) um, 400 um on a
+side at the northeast corner, holds no cell and no wire of the block on any
+layer, and a placement blockage covers it. It is left for the die's
+temperature sensor and process monitor. Note that the LEF's obstruction
+covers this square too, so the parent's tools must be told that the sensor
+may be placed inside the block's outline.
 
 Test
 ----
 
-Scan shift runs at 25 MHz with every clock port driven by the test clock,
-``scan_en`` and ``test_mode`` at 1. The top has 25 chains, its own five on
-``scan_in[4:0]`` and five for each lane on ``scan_in[5N+9:5N+5]``. Each chain
-stays inside one clock domain, so no lockup latch is needed. With
-``test_mode`` at 1 the reset synchronizers are bypassed and every reset
-comes straight from its pin.
+Scan shift runs at 25 MHz with every clock port driven by the test clock.
+The test controls are two pins:
+
+=============  =================================================================
+pin            at 1
+=============  =================================================================
+``scan_en``    every flip-flop shifts, and every clock gate is held open
+``test_mode``  every reset synchronizer and the lanes' reset pipeline register
+               are bypassed, so each reset comes straight from its pin
+=============  =================================================================
+
+Both pins are 0 in the functional mode. There are 25 chains, each within one
+clock domain and one level, so no lockup latch is needed. Their lengths were
+traced and shifted on the routed databases.
+
+==================  ============  ====================================
+chains              clock         length (flip-flops)
+==================  ============  ====================================
+0 to 3              ``core_clk``  1,265, 1,266, 1,265, 1,266 (top)
+4                   ``pclk``      304 (top)
+5N+5 to 5N+7        ``core_clk``  1,211, 1,212, 1,212 (lane N)
+5N+8, 5N+9          ``rx_clkN``   697, 697 (lane N)
+==================  ============  ====================================
+
+In all, 25,482 flip-flops are on the chains. No test patterns are delivered.
+
+Open items
+----------
+
+- Setup at the slow corner in the functional mode misses by 0.657 ns on 78
+  endpoints in top-12, all in the fitter's M-step, and by 0.852 ns when both
+  levels are timed flat. Every other mode and corner meets, and the lane
+  (lane-17) reads SIGNOFF PASS.
+- The SDCs source the sign-off command's ``sdc.tcl`` for
+  ``at_mean_arrival``, which sets each budget against the mean clock arrival.
+  A parent without that file must replace it by ``-clock`` with a
+  ``-reference_pin`` of its own or the figures of the Clocks section.
+- In the SDCs, ``core_rst_n`` and ``presetn`` (``rx_rst_n`` in the lane) are
+  bounded by ``set_max_delay`` only and have no input delay, which OpenSTA's
+  ``check_setup`` reports as warnings.
+- The Liberty views of lane-17 and top-12 were written from the one SPEF
+  scaled for the slow corner, so the fast view's wire delays are slightly
+  long, which is optimistic for hold one level up. The next views are
+  written from a SPEF a corner.
+- The LEF obstruction covers the keep-out (see Keep-out).
+- The IR drop figures assume the supply at every TopMetal2 strap (see Power).

@@ -1,7 +1,7 @@
 Own checks
 ==========
 
-Six scripts in ``scripts/`` cover what the sign-off command does not
+Seven scripts in ``scripts/`` cover what the sign-off command does not
 measure. Each ends with one line, ``NAME: PASS, ...`` or ``NAME: FAIL, ...``,
 and exits with status 0 only on a pass. A check whose inputs are missing, or
 whose tool stops or leaves no result, fails. The work folders are under
@@ -15,14 +15,18 @@ check            what it measures                                             in
                  lengths traced from ``scan_in`` to ``scan_out``
 ``four_state``   no X or Z on ``rpt_valid``, ``pready``, ``pslverr`` and      RTL of ``design.json``
                  ``irq`` for 20 us after reset, clocks and resets only
-``gray_spread``  datapath delay and bit-to-bit arrival spread of every        routed database with extracted
-                 Gray bus into its first synchronizer stage                   parasitics, else ``5_cts.odb``
+``gray_spread``  datapath delay and bit-to-bit arrival spread of every        sign-off's final databases of both
+                 Gray bus into its first synchronizer stage, flat, every      levels and its parasitics of each
+                 lane as placed in the top; writes the Gray bus report        corner
 ``flat_timing``  setup and hold WNS of the flat receiver, both modes          sign-off's final netlists and
                                                                               parasitics of both levels
 ``clock_tree``   core and rx insertion and skew, in each lane and across      as ``flat_timing``
                  the hierarchy
 ``utilization``  cells of every level and SRAMs over the core less the        newest database of each level
                  keep-out
+``views_check``  every hand-off view read back by OpenROAD (LEF, Liberty),     ``build/views/``
+                 OpenSTA (netlist, SPEF, SDC) and KLayout (GDS), with a
+                 manifest; ``make views-check``, not part of ``make checks``
 ===============  ===========================================================  ==================================
 
 The scan bench uses Verilator with cell models that Yosys reads from the
@@ -38,6 +42,9 @@ The Gray buses are found by query: every synchronizer with two or more first
 stages, whose bits each have exactly one register behind them. The spread is
 judged on the latest late arrival less the earliest early arrival, both from
 the launching edge at the clock port, so the 5% derates count against it.
+The check times both levels flat, so the lanes' buses are measured with the
+top's clock arrivals, and it fails when one of the three buses of a lane is
+not found or a loaded net has no parasitics.
 
 The flat checks read both levels' netlists and parasitics in one ``sta``
 session a corner, the lane's with ``-path u_laneN``, and the top's SDC of each
@@ -184,12 +191,69 @@ databases it passed at 51.8%, and on the newest databases it failed at
 
     utilization: FAIL, no keep-out blockage at the northeast corner of the top
 
+Gray buses, clock trees and views of lane-17 and top-12
+--------------------------------------------------------
+
+The Gray check now times both levels flat from sign-off's final databases,
+with sign-off's SPEF of each corner (``C_UNIT`` 1.12 slow, 0.88 fast), and
+writes its report to ``build/ownchecks/gray_spread/report.txt``, headed by
+the runs, the databases, the parasitics and the commit. It finds the twelve
+buses of the four lanes and none at the top (the top's synchronizers are
+single bits). In the lane alone the read pointer's spread was 0.400 ns.
+Flat, its source ``core_clk`` arrives with the top's tree, and the spread is
+0.583 ns.
+
+=====================================  =====  ===================  ===================
+bus (each lane)                        bits   slow: datapath,      fast: datapath,
+                                              spread (ns)          spread (ns)
+=====================================  =====  ===================  ===================
+``u_write_pointer_sync`` (rx to core)  6      0.529, 0.284-0.285   0.219, 0.126
+``u_slip_count_sync`` (rx to core)     4      0.543, 0.352-0.353   0.219, 0.149
+``u_read_pointer_sync`` (core to rx)   6      0.594, 0.561-0.583   0.240, 0.251-0.259
+=====================================  =====  ===================  ===================
+
+``clock_tree`` passed with the same figures as before, and its report now
+carries the same header and the slack against each limit. ``views_check``
+passed on the views of lane-17 and top-12. Every loaded net had parasitics,
+and both levels timed in both modes at the slow corner (lane setup +0.584 ns,
+top -0.852 ns in ``func``, the fitter paths). It also passed on a scratch
+folder with sign-off's SPEFs under per-corner names, timing the fast corner
+too.
+
+Each check was run once on bad input and failed with status 1. For the
+detour, bit 0 of the write pointer was sent through four
+``sg13g2_dlygate4sd3_1`` in a copy of the lane's database (a short OpenROAD
+script with ``odb::dbInst_create``). For the missing bus, the slip count's
+first stages were renamed to ``first_reg`` in another copy::
+
+    LANE_ODB=build/ownchecks/scratch/lane_detour.odb scripts/gray_spread.sh
+    u_lane0/u_elastic.u_write_pointer_sync   6  rx_clk0  core_clk  7.143  3.014  4.129  2.733  1.000  -1.733  FAIL
+    no parasitics: u_lane0/detour_net0
+    gray_spread: FAIL, 2 of 2 corners over a limit, unmeasured or unannotated; 24 bus measurements at two corners, worst spread 2.733 ns, datapath 3.014 ns, runs lane-17 and top-12
+
+    LANE_ODB=build/ownchecks/scratch/lane_rename.odb scripts/gray_spread.sh
+    u_lane0/u_elastic.u_slip_count_sync      -  not found by the query, FAIL
+    gray_spread: FAIL, 2 of 2 corners over a limit, unmeasured or unannotated; 16 bus measurements at two corners, worst spread 0.583 ns, datapath 0.594 ns, runs lane-17 and top-12
+
+For the views, the lane's SPEF was cut to its first 12 MB in a scratch copy
+of ``build/views``::
+
+    VIEWS=build/ownchecks/scratch/views scripts/views_check.sh
+    Error: 1670 build/ownchecks/scratch/views/lrx_lane/lrx_lane.spef line 515011, syntax error
+    views_check: FAIL, 6 faults in the views of build/ownchecks/scratch/views (see build/ownchecks/scratch/views/MANIFEST.txt)
+
+Both failing Gray runs also showed nets without parasitics, because the
+copies no longer match sign-off's SPEF. The read-back checks only that the
+views can be read and timed. It does not compare them with sign-off's
+figures, and the SDCs' warnings from ``check_setup`` (resets with no input
+delay) are counted in the manifest, not failed.
+
 Not checked
 -----------
 
-The flat checks and the Gray spread have not been run on extracted
-parasitics of both levels, because the top is not routed. The scan bench
-checks shift only, so capture and the chains' timing are left to sign-off's
-timing of the ``shift`` mode. The four-state run holds every input still, and
+The Gray and clock checks read sign-off's parasitics, and ``flat_timing``
+and ``clock_tree`` sign-off's netlists, so they follow a sign-off run. The
+scan bench checks shift only, so capture and the chains' timing are left to
+sign-off's timing of the ``shift`` mode. The four-state run holds every input still, and
 ``rpt_data`` is still unknown at its end (no report has been written), which
 the check does not judge because it is no control output.

@@ -34,11 +34,20 @@ proc row {clock group times insertion_limit skew_limit} {
     if {!$ok} {
         incr faults
     }
-    puts [format "%-9s %-12s %6d %7.3f %7.3f %7.3f  %9s %6s  %s" $clock $group [llength $times] $low $high $skew \
-        $insertion_limit $skew_limit [expr {$ok ? "pass" : "FAIL"}]]
+    set insertion_slack ""
+    if {$insertion_limit ne ""} {
+        set insertion_slack [format %.3f [expr {$insertion_limit - $high}]]
+    }
+    set skew_slack ""
+    if {$skew_limit ne ""} {
+        set skew_slack [format %.3f [expr {$skew_limit - $skew}]]
+    }
+    puts [format "%-9s %-12s %6d %7.3f %7.3f %7.3f  %9s %7s  %5s %7s  %s" $clock $group [llength $times] $low $high \
+        $skew $insertion_limit $insertion_slack $skew_limit $skew_slack [expr {$ok ? "pass" : "FAIL"}]]
 }
 
-puts [format "%-9s %-12s %6s %7s %7s %7s  %9s %6s  %s" clock sinks count first last skew insertion skew verdict]
+puts [format "%-9s %-12s %6s %7s %7s %7s  %9s %7s  %5s %7s  %s" clock sinks count first last skew insertion slack \
+    skew slack verdict]
 
 # core clock: each lane, the top's own sinks, and all of them
 set core_times [arrivals [all_registers -clock [get_clocks core_clk] -clock_pins]]

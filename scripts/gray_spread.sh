@@ -1,13 +1,12 @@
 #!/bin/bash
-# Gray bus datapath delay and bit-to-bit spread in the lane and at the top, at the slow and fast corners
+# Gray bus report of the flat receiver, every lane as placed in the top, at the slow and fast corners
 
 set -eo pipefail
 trap 'echo "gray_spread: FAIL, stopped at line $LINENO"' ERR
 cd "$(dirname "$0")/.."
 export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 work=build/ownchecks/gray_spread
-threads=$(( ${FLOW_THREADS:-4} < 4 ? ${FLOW_THREADS:-4} : 4 ))
-openroad="openroad -no_init -no_splash -exit -threads $threads"
+report=$work/report.txt
 rm -rf $work
 mkdir -p $work
 
@@ -16,71 +15,88 @@ fail() {
     exit 1
 }
 
-# The routed database is read with the parasitics that sign-off extracted from it at each corner, or before a
-# sign-off run with the flow's own extraction. Until it exists, the database with clock trees is read with
-# placement parasitics.
-source_of() {
-    local level=$1
-    local odb=${2:-}
-    if [ -n "$odb" ]; then
-        echo "$odb placement"
-    elif [ -f build/flow/$level/final.odb ] && [ build/flow/$level/final.odb -nt build/flow/$level/5_cts.odb ]; then
-        echo "build/flow/$level/final.odb extracted"
-    elif [ -f build/flow/$level/5_cts.odb ]; then
-        echo "build/flow/$level/5_cts.odb placement"
-    fi
+# inputs
+# Sign-off's final databases and its parasitics of each corner, unless LANE_ODB or TOP_ODB names another
+# database (a scratch copy for a failure test, say). The netlists are written from the databases read.
+signoff_dir=${SIGNOFF_DIR:-build/signoff}
+lane_odb=${LANE_ODB:-$signoff_dir/lrx_lane/layout/final.odb}
+top_odb=${TOP_ODB:-$signoff_dir/lrx_top/layout/final.odb}
+run_of() {
+    awk -F, -v level=$1 '$2 == level { run = $1 } END { print run }' runs/runs.csv
 }
+lane_run=${LANE_RUN:-$(run_of lrx_lane)}
+top_run=${TOP_RUN:-$(run_of lrx_top)}
+commit=$(git rev-parse HEAD 2>/dev/null) || fail "not run: no git checkout"
+if [ -n "$(git status --porcelain --untracked-files=no 2>/dev/null)" ]; then
+    commit="$commit (dirty tree)"
+fi
 
-failures=0
-lane_buses=0
-top_buses=0
+inputs=$work/inputs
+mkdir -p $inputs
 for level in lrx_lane lrx_top; do
-    if [ $level = lrx_lane ]; then
-        read -r odb parasitics <<< "$(source_of $level "${LANE_ODB:-}")"
-    else
-        read -r odb parasitics <<< "$(source_of $level "${TOP_ODB:-}")"
-    fi
-    [ -f "$odb" ] || fail "no database of $level with clock trees"
-    mkdir -p $work/$level
-    cp "$odb" $work/$level/level.odb
-    if [ $level = lrx_top ]; then
-        cp build/flow/lrx_lane/lrx_lane_slow.lib build/flow/lrx_lane/lrx_lane_fast.lib $work/$level/ \
-            || fail "no timing views of lrx_lane"
-    fi
+    odb=$lane_odb
+    [ $level = lrx_top ] && odb=$top_odb
+    [ -f "$odb" ] || fail "not run: no database $odb"
+    cp "$odb" $inputs/$level.odb
+    echo "read_db $inputs/$level.odb; write_verilog $inputs/$level.v" > $inputs/$level.netlist.tcl
+    openroad -no_init -no_splash -exit -threads 1 $inputs/$level.netlist.tcl > $inputs/$level.netlist.log 2>&1 \
+        || fail "no netlist from $odb (see $inputs/$level.netlist.log)"
     for corner in slow fast; do
-        spef=""
-        if [ $parasitics = extracted ]; then
-            spef=$(ls build/signoff/$level/parasitics/*${corner}*.spef 2>/dev/null | head -1 || true)
-            if [ -z "$spef" ] && [ -f build/flow/$level/final.spef ]; then
-                spef=build/flow/$level/final.spef
-            fi
-            [ -f "$spef" ] || fail "$level is routed but has no extracted parasitics at the $corner corner"
-        fi
-        log=$work/$level/$corner.log
-        status=0
-        CORNER=$corner ODB=$work/$level/level.odb SDC=constraints/$level.func.sdc SPEF=$spef \
-            $openroad scripts/gray_spread.tcl > $log 2>&1 || status=$?
-        grep -q "^corner $corner:" $log || fail "$level at the $corner corner did not finish (see $log)"
-        {
-            echo "$level, $corner corner, $(basename $odb) with $parasitics parasitics ${spef:+from $spef}"
-            sed -n '/^bus /,/^corner /p' $log
-            echo
-        } >> $work/report.txt
-        if [ $status -ne 0 ]; then
-            failures=$((failures + 1))
-        fi
-        buses=$(sed -n "s/^corner $corner: \([0-9]*\) Gray buses.*/\1/p" $log)
-        if [ $level = lrx_lane ]; then
-            lane_buses=$buses
-            lane_source="$(basename $odb) with $parasitics parasitics${spef:+ from $spef}"
-        else
-            top_buses=$buses
-        fi
+        spef=$(ls $signoff_dir/$level/parasitics/${corner}_*.spef 2>/dev/null | head -1 || true)
+        [ -f "$spef" ] || fail "not run: no extracted parasitics of $level at the $corner corner in $signoff_dir"
+        ln -s "$(realpath $spef)" $inputs/$level.$corner.spef
+        echo "$level $corner $spef" >> $inputs/spef.txt
     done
 done
 
-cat $work/report.txt
-[ "$lane_buses" -gt 0 ] || fail "no Gray bus found in lrx_lane"
-[ $failures -eq 0 ] || fail "$failures level and corner runs over a limit (datapath over one destination period or spread over 1.0 ns)"
-worst=$(awk '$NF == "pass" { if ($7 > s) s = $7; if ($5 > d) d = $5 } END { printf "spread %.3f ns with OCV, datapath %.3f ns", s, d }' $work/report.txt)
-echo "gray_spread: PASS, $lane_buses Gray buses in lrx_lane and $top_buses at the top, worst $worst at the slow and fast corners, lane on $lane_source"
+{
+    echo "Gray bus delay and spread, huntite-lrx"
+    echo
+    echo "Generated by scripts/gray_spread.sh (make checks); do not edit."
+    echo "commit      $commit"
+    echo "runs        $lane_run (lrx_lane), $top_run (lrx_top)"
+    echo "databases   $lane_odb ($(date -u -r $lane_odb '+%Y-%m-%d %H:%M UTC'), sha256 $(sha256sum $lane_odb | cut -c1-12))"
+    echo "            $top_odb ($(date -u -r $top_odb '+%Y-%m-%d %H:%M UTC'), sha256 $(sha256sum $top_odb | cut -c1-12))"
+    while read -r level corner spef; do
+        echo "parasitics  $level $corner: $spef ($(grep -m1 '^\*C_UNIT' $spef))"
+    done < $inputs/spef.txt
+    echo "timing      flat, top SDC of the functional mode with the lanes' crossing bounds, 5% OCV early and late"
+    echo
+    echo "Datapath is the latest arrival at a first stage without clock latency, against one destination period."
+    echo "Spread is the latest late arrival less the earliest early arrival over the bus, from the launching"
+    echo "edge at the clock port, against 1.0 ns. Times in ns."
+    echo
+} > $report
+
+faults=0
+for corner in slow fast; do
+    log=$work/$corner.log
+    status=0
+    MODE=func CORNER=$corner LANE_NETLIST=$inputs/lrx_lane.v TOP_NETLIST=$inputs/lrx_top.v \
+        LANE_SPEF=$inputs/lrx_lane.$corner.spef TOP_SPEF=$inputs/lrx_top.$corner.spef \
+        sta -no_init -no_splash -exit scripts/gray_spread.tcl > $log 2>&1 || status=$?
+    grep -q "^corner $corner:" $log || fail "the $corner corner did not finish (see $log)"
+    unannotated=$(sed -n 's/^loaded nets without parasitics: \([0-9]*\)$/\1/p' $log)
+    [ -n "$unannotated" ] || fail "no parasitic annotation count at the $corner corner (see $log)"
+    {
+        echo "$corner corner"
+        sed -n '/^bus /,/^corner /p' $log | grep -v '^corner '
+        echo
+    } >> $report
+    if [ $status -ne 0 ]; then
+        faults=$((faults + 1))
+    fi
+done
+
+buses=$(awk 'NF == 11 && ($NF == "pass" || $NF == "FAIL")' $report | wc -l)
+worst=$(awk 'NF == 11 && ($NF == "pass" || $NF == "FAIL") { if ($8 > s) s = $8; if ($6 > d) d = $6 }
+    END { printf "spread %.3f ns, datapath %.3f ns", s, d }' $report)
+verdict="$buses bus measurements at two corners, worst $worst, runs $lane_run and $top_run"
+if [ $faults -ne 0 ]; then
+    echo "FAIL, $faults of 2 corners over a limit, unmeasured or unannotated; $verdict" >> $report
+    cat $report
+    fail "$faults of 2 corners over a limit, unmeasured or unannotated; $verdict"
+fi
+echo "PASS, $verdict" >> $report
+cat $report
+echo "gray_spread: PASS, $verdict"

@@ -1,48 +1,40 @@
-# datapath delay and bit-to-bit arrival spread of every Gray bus into its first synchronizer stage, one corner
+# Gray bus delay and spread of the flat receiver, one corner
 
-set corner $::env(CORNER)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set cell_views {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C}
-set sram_views {slow slow_1p08V_125C fast fast_1p32V_m55C}
+source [file dirname [info script]]/flat_design.tcl
 
-read_liberty $kit/sg13g2_stdcell/lib/[dict get $cell_views $corner].lib
-read_db $::env(ODB)
-set block [ord::get_db_block]
-set masters {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend masters [[$inst getMaster] getName]
+# expected buses
+# Every lane has these three. A bus that the query below does not find is a fault, because a renamed or
+# restructured synchronizer would otherwise drop out of the report unnoticed.
+set expected {}
+foreach lane $lanes {
+    lappend expected [list u_lane$lane/u_elastic.u_write_pointer_sync rx_clk$lane core_clk]
+    lappend expected [list u_lane$lane/u_elastic.u_slip_count_sync rx_clk$lane core_clk]
+    lappend expected [list u_lane$lane/u_elastic.u_read_pointer_sync core_clk rx_clk$lane]
+}
+
+# register to clock map
+set clock_of [dict create]
+foreach clock [all_clocks] {
+    foreach cell [all_registers -clock $clock -cells] {
+        dict lappend clock_of [get_full_name $cell] [get_name $clock]
     }
 }
-foreach master [lsort -unique $masters] {
-    if {[string match RM_IHPSG13_* $master]} {
-        read_liberty $kit/sg13g2_sram/lib/${master}_[dict get $sram_views $corner].lib
-    } else {
-        read_liberty [file dirname $::env(ODB)]/${master}_$corner.lib
-    }
-}
 
-# Asynchronous clock pairs have no common period, and every path between them is bounded on its own.
-suppress_message STA 1010
-
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-    read_spef $::env(SPEF)
-} else {
-    set_wire_rc -signal -layer Metal3
-    set_wire_rc -clock -layer Metal5
-    estimate_parasitics -placement
-}
-
-# Gray buses: first synchronizer stages of two bits or more, grouped by their synchronizer
+# Gray buses: synchronizers with two or more first stages
 set buses [dict create]
 foreach cell [get_cells -hierarchical *sync_stage1_reg*] {
-    set name [get_full_name $cell]
-    if {![regexp {^(.*)\.sync_stage1_reg} $name -> sync]} {
-        continue
+    if {[regexp {^(.*)\.sync_stage1_reg} [get_full_name $cell] -> sync]} {
+        dict lappend buses $sync $cell
     }
-    dict lappend buses $sync $cell
+}
+
+proc clocks_of {cell} {
+    global clock_of
+    set name [get_full_name $cell]
+    if {[dict exists $clock_of $name]} {
+        return [dict get $clock_of $name]
+    }
+    return {}
 }
 
 proc ns {seconds} {
@@ -51,63 +43,115 @@ proc ns {seconds} {
 
 set faults 0
 set measured 0
-puts [format "%-32s %4s  %-9s %7s  %8s  %6s %8s  %s" bus bits clock period datapath spread with_ocv verdict]
-dict for {sync cells} $buses {
+puts [format "%-42s %4s  %-9s %-9s %7s %8s %7s  %6s %6s %7s  %s" \
+    bus bits source destination period datapath slack spread limit slack verdict]
+foreach sync [lsort -dictionary [dict keys $buses]] {
+    set cells [dict get $buses $sync]
     if {[llength $cells] < 2} {
         continue
     }
-    set latest_datapath 0.0
+    set datapath 0.0
     set late_last -1e9
-    set late_first 1e9
     set early_first 1e9
-    set clock ""
+    set source_clocks {}
+    set destination_clocks {}
     set period 0.0
-    set sources {}
+    set bus_faults 0
     foreach cell $cells {
         set d_pin [get_pins -of_objects $cell -filter "lib_pin_name == D"]
         set starts [get_fanin -to $d_pin -startpoints_only -flat -only_cells]
         if {[llength $starts] != 1} {
             puts "$sync: [get_full_name $d_pin] has [llength $starts] start points, so its bus is no plain register"
-            incr faults
+            incr bus_faults
             continue
         }
-        lappend sources [get_full_name [lindex $starts 0]]
+        set start [lindex $starts 0]
+        lappend source_clocks {*}[clocks_of $start]
+        lappend destination_clocks {*}[clocks_of $cell]
 
-        # The path end gives the datapath without clock latency, as the bound counts it. Arrivals count
-        # from the launching edge at the clock port, early and late, because the hold false path leaves
-        # no early path end.
-        set late [find_timing_paths -from [lindex $starts 0] -to $d_pin -path_delay max]
+        # The path end gives the datapath without clock latency, as the bound counts it. Arrivals count from
+        # the launching edge at the clock port, early and late, because the hold false path leaves no early
+        # path end.
+        set late [find_timing_paths -from $start -to $d_pin -path_delay max]
         if {$late eq ""} {
             puts "$sync: no timed path into [get_full_name $d_pin]"
-            incr faults
+            incr bus_faults
             continue
         }
         set vertex [lindex [$d_pin vertices] 0]
-        set late_arrival [ns [[sta::vertex_worst_arrival_path $vertex max] arrival]]
-        set early_arrival [ns [[sta::vertex_worst_arrival_path $vertex min] arrival]]
-        set latest_datapath [expr {max($latest_datapath, [ns [$late data_arrival_time]])}]
-        set late_last [expr {max($late_last, $late_arrival)}]
-        set late_first [expr {min($late_first, $late_arrival)}]
-        set early_first [expr {min($early_first, $early_arrival)}]
-        set clock [get_name [$late target_clk]]
+        set datapath [expr {max($datapath, [ns [$late data_arrival_time]])}]
+        set late_last [expr {max($late_last, [ns [[sta::vertex_worst_arrival_path $vertex max] arrival]])}]
+        set early_first [expr {min($early_first, [ns [[sta::vertex_worst_arrival_path $vertex min] arrival]])}]
         set period [ns [[$late target_clk] period]]
     }
-    if {$clock eq ""} {
+    set source_clocks [lsort -unique $source_clocks]
+    set destination_clocks [lsort -unique $destination_clocks]
+    if {[llength $source_clocks] != 1 || [llength $destination_clocks] != 1} {
+        puts "$sync: launched by {$source_clocks} and captured by {$destination_clocks}, one clock each expected"
+        incr bus_faults
+    }
+    if {$bus_faults || $period == 0.0} {
+        puts [format "%-42s %4d  %s" $sync [llength $cells] "not measured, FAIL"]
+        incr faults
         continue
     }
-    set spread [expr {$late_last - $late_first}]
-    set spread_ocv [expr {$late_last - $early_first}]
-    set ok [expr {$latest_datapath <= $period && $spread_ocv <= 1.0}]
+
+    set spread [expr {$late_last - $early_first}]
+    set datapath_slack [expr {$period - $datapath}]
+    set spread_slack [expr {1.0 - $spread}]
+    set ok [expr {$datapath_slack >= 0 && $spread_slack >= 0}]
     if {!$ok} {
         incr faults
     }
     incr measured
-    puts [format "%-32s %4d  %-9s %7.3f  %8.3f  %6.3f %8.3f  %s" $sync [llength $cells] $clock $period \
-        $latest_datapath $spread $spread_ocv [expr {$ok ? "pass" : "FAIL"}]]
-    puts "    from [lindex $sources 0] ... [lindex $sources end]"
+    puts [format "%-42s %4d  %-9s %-9s %7.3f %8.3f %7.3f  %6.3f %6.3f %7.3f  %s" $sync [llength $cells] \
+        $source_clocks $destination_clocks $period $datapath $datapath_slack $spread 1.0 $spread_slack \
+        [expr {$ok ? "pass" : "FAIL"}]]
+    set found($sync) [list $source_clocks $destination_clocks]
 }
 
-puts "corner $corner: $measured Gray buses, $faults faults"
+# buses the query missed
+foreach entry $expected {
+    lassign $entry sync source destination
+    if {![info exists found($sync)]} {
+        if {![dict exists $buses $sync]} {
+            puts [format "%-42s %4s  %s" $sync - "not found by the query, FAIL"]
+            incr faults
+        }
+    } elseif {$found($sync) ne [list $source $destination]} {
+        puts "$sync: clocks {$found($sync)}, expected {$source $destination}, FAIL"
+        incr faults
+    }
+}
+
+# Every loaded net must have parasitics, so that a database and its SPEF cannot part unnoticed. Drivers
+# without loads (clock tree dummy loads, unused SRAM outputs and inputs) have nothing to annotate.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set unannotated_report [sta::redirect_string_end]
+set unannotated 0
+foreach line [split $unannotated_report \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    set net [expr {$pin ne "" ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+    if {$net eq "" || $net eq "NULL"} {
+        continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+        puts "no parasitics: [get_full_name $net]"
+        incr unannotated
+    }
+}
+puts "loaded nets without parasitics: $unannotated"
+if {$unannotated} {
+    incr faults
+}
+
+puts "corner $corner: $measured Gray buses measured, $faults faults"
 if {$faults} {
     exit 1
 }
