@@ -357,6 +357,16 @@ picture: $(TOP)/5_cts.odb
 	$(OPENROAD) $(TOP)/picture.tcl > $(TOP)/picture.log 2>&1
 	klayout -zz -r scripts/layout_picture.py -rd layout_def=$(TOP)/picture.def -rd "lefs=$(PICTURE_LEFS)" -rd out=doc/layout_top.png
 
+# The fitter's cells in colour on one of the top's stages, with their spread and the wire of the worst
+# fitter paths in the log. It reads the stage as it stands and rebuilds nothing.
+FITTER_STAGE ?= 4_place
+FITTER_PICTURE ?= doc/top_fitter.png
+.PHONY: picture-fitter
+picture-fitter:
+	BLOCK=lrx_top STAGE=$(FITTER_STAGE) MARKS=$(TOP)/fitter_picture.marks $(OPENROAD) scripts/fitter_picture.tcl \
+		2>&1 | tee $(TOP)/fitter_picture.log
+	klayout -zz -r scripts/fitter_picture.py -rd marks=$(TOP)/fitter_picture.marks -rd out=$(FITTER_PICTURE)
+
 # The project's own checks, which the sign-off command does not make. They read sign-off's
 # extracted parasitics, so they follow the sign-off runs; each one runs even when another fails.
 OWN_CHECKS := scan_shift four_state gray_spread flat_timing clock_tree utilization

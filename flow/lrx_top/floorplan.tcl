@@ -115,6 +115,117 @@ place_macro -macro_name $templates -location [list $templates_x $templates_y] -o
 
 cut_rows -halo_width_x 10 -halo_width_y 10
 
+# Fitter fence. Synthesis is flat, so only registers keep the fitter's name, and a gate joins the fence
+# when every register or SRAM that it feeds is in it. The registers that take the lanes' window signals
+# stay out, so that each one sits at its lane's pins and the read path enters the fence from the west.
+set lane_side {u_fitter.data_reg* u_fitter.count_reg* u_fitter.valid_reg* u_fitter.bank_ready_reg* u_fitter.win_*}
+proc fenced {inst} {
+    set name [$inst getName]
+    if {![string match u_fitter.* $name]} {
+        return 0
+    }
+    foreach pattern $::lane_side {
+        if {[string match $pattern $name]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc mark_fanin {inst label} {
+    global feeds
+    set stack [list $inst]
+    while {$stack ne {}} {
+        set current [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        foreach iterm [$current getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            foreach driver [$net getITerms] {
+                set gate [$driver getInst]
+                if {![$driver isOutputSignal] || [[$gate getMaster] isSequential] || [[$gate getMaster] isBlock]
+                        || [info exists feeds($label,$gate)]} {
+                    continue
+                }
+                set feeds($label,$gate) 1
+                lappend stack $gate
+            }
+        }
+    }
+}
+
+array set feeds {}
+set fitter_registers {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && [fenced $inst]} {
+        lappend fitter_registers $inst
+        mark_fanin $inst fitter
+    } elseif {[$master isSequential] || [$master isBlock]} {
+        mark_fanin $inst other
+    }
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "OUTPUT" && $net ne "NULL"} {
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} {
+                set feeds(other,[$driver getInst]) 1
+                mark_fanin [$driver getInst] other
+            }
+        }
+    }
+}
+set fitter_cells $fitter_registers
+foreach inst [$block getInsts] {
+    if {[info exists feeds(fitter,$inst)] && ![info exists feeds(other,$inst)]} {
+        lappend fitter_cells $inst
+    }
+}
+
+# The fence is sized from the fitter's cells at the placement density, each register counted at its
+# scan twin's area, since scan replacement follows, and each cell with the two sites of padding that
+# global placement gives it. It fills the column east of a 40 um strip for the lane-side registers and
+# stands on a 30 um channel above the report FIFO, which it feeds.
+proc master_area {master} {
+    return [expr {double([$master getWidth]) * [$master getHeight] / $::units / $::units}]
+}
+set scan_flop_area [master_area [[ord::get_db] findMaster sg13g2_sdfrbpq_1]]
+set padding_area [expr {2 * 0.48 * 3.78}]
+set fitter_area 0.0
+foreach inst $fitter_cells {
+    set area [master_area [$inst getMaster]]
+    if {[[$inst getMaster] isSequential]} {
+        set area [expr {max($area, $scan_flop_area)}]
+    }
+    set fitter_area [expr {$fitter_area + $area + $padding_area}]
+}
+set fence_x0 [expr {$column_x + 40.32}]
+set fence_width [expr {$core_right - $fence_x0}]
+
+# Repair and clock buffers join no group, and the legalizer keeps them out of the fence. The fence is
+# therefore cut into bands of 20 rows with channels of 4 rows between them, so that no buffer lands
+# more than 40 um from where repair put it.
+set band_rows 20
+set channel_rows 4
+set band_count [expr {int(ceil($fitter_area / $place_density / $fence_width / ($band_rows * 3.78)))}]
+set region [odb::dbRegion_create $block fitter]
+$region setRegionType EXCLUSIVE
+set band_y [expr {ceil(($fifo_top + 30) / 3.78) * 3.78}]
+for {set band 0} {$band < $band_count} {incr band} {
+    odb::dbBox_create $region [dbu $fence_x0] [dbu $band_y] [dbu $core_right] [dbu [expr {$band_y + $band_rows * 3.78}]]
+    set band_y [expr {$band_y + ($band_rows + $channel_rows) * 3.78}]
+}
+set group [odb::dbGroup_create $region fitter]
+foreach inst $fitter_cells {
+    $group addInst $inst
+}
+puts [format "fitter fence: %d cells, %.0f um2 after scan and padding, %d bands of %.0f x %.1f um from y = %.1f um" \
+    [llength $fitter_cells] $fitter_area $band_count $fence_width [expr {$band_rows * 3.78}] \
+    [expr {ceil(($fifo_top + 30) / 3.78) * 3.78}]]
+
 # lane PHY pins on the west edge, level with each lane's own pins
 foreach lane $lanes {
     set inst [$block findInst $lane]
