@@ -238,6 +238,25 @@ Runs
        start before the third pclk edge after ``presetn`` rises, and be set
        after the other two.
      - C4, L5
+   * - ``resets_full``
+     - Lane 2 alone meets the first of two queued shots (a skew fault), then
+       waits 29 words for the others' markers of the second, so its elastic
+       buffer fills and slips (``LANE2_SLIPS`` 1 to 32). An rx reset of
+       lane 2 at its minimum length in mid-record then ends its record
+       (one abort). The other lanes' reports are all required, and an echo
+       29 words before the reset would give an unexpected window had the
+       buffer held 16 words or fewer.
+     - L3, rx reset with a full buffer
+   * - ``lane_clock``
+     - The lane-clock run: lane clocks 0, 67, 133 and 200 ppm slow at random
+       phases, 1,025 shots of 200 words with 8 words of skew between the
+       earliest and the latest lane (every fifth shot 0 to 8), so lane 3
+       ends 41 words behind lane 0. 248 windows keep the fitter busy
+       throughout. Every window and report is checked against the model for
+       its shot, lane and position, and slips, short records, aborts, drops,
+       skew faults, overflows, markers without a shot and missing markers
+       must all read 0 (record ``runs/lane_clock_run.rst``).
+     - clocks 200 ppm apart, O4
 
 The reset lengths are the minimum lengths of the interface specification,
 Resets: 5 core cycles (35.7 ns) for an rx reset, 16 core cycles (114.3 ns)
@@ -321,16 +340,28 @@ machine, so wall times vary by about 30% with its load.
      - 1.1 s
      - 35
      - pass
+   * - ``resets_full``
+     - 161 us
+     - 1.0 s
+     - 69
+     - pass
+   * - ``lane_clock``
+     - 1,799 us
+     - 10.2 s
+     - 727
+     - pass, 966 core cycles for each window offered, 160 an iteration
 
-The ten runs take about 15 s together. Every run also passes from random
-register and memory contents (``+verilator+rand+reset+2``, seeds 3 and 5)
-and from all ones (``+verilator+rand+reset+1``).
+The twelve runs take about 30 s together. The first ten also pass from
+random register and memory contents (``+verilator+rand+reset+2``, seeds 3
+and 5) and from all ones (``+verilator+rand+reset+1``). ``resets_full`` was
+run from two random starts as well. ``lane_clock`` was not run from random
+contents.
 
 Mutants
 ~~~~~~~
 
 The sign-off command draws mutants in two configurations, and both judge
-them with the ten runs of this bench. The top's check
+them with the twelve runs of this bench. The top's check
 (``signoff run signoff/lrx_top.toml --only bench,mutants``) draws 30 over
 all modules and 20 more in control logic. The lane's check
 (``signoff run signoff/lrx_lane.toml --only bench,mutants``) draws the same
