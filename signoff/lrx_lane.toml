@@ -80,3 +80,12 @@ reason = "PHY reset pin into the rx reset synchronizer"
 scheme = "reset"
 from = ["u_core_reset.reset_stage_reg", "u_rx_reset.reset_stage_reg[1]"]
 reason = "each domain's released reset is copied into the other domain through a two-flop synchronizer and used there as a synchronous clear"
+
+# the hand-off views in the repository equal those that make rebuilds
+[[rebuilt]]
+committed = "views/lrx_lane/lrx_lane.lef"
+built = "build/flow/lrx_lane/routed/lrx_lane.lef"
+
+[[rebuilt]]
+committed = "views/lrx_lane/lrx_lane_*.lib"
+built = "build/flow/lrx_lane/routed/lrx_lane_*.lib"
