@@ -48,7 +48,13 @@ top-11   RTL freeze, outline for 52%, SRAMs on the register tree           rtl_f
 lane-17  memories mapped to registers first, two ECO rounds                eco_rounds.rst
 top-12   around lane-17: chain removal, test_mode buffering and buffers    eco_rounds.rst
          for weak gates in two ECO rounds
+top-12f  top-12's netlist with an exclusive fitter fence (trial)            fitter_fence.rst
+lane-18  unread header peak fields removed, SPEF for each corner            per_corner_parasitics.rst
+top-13   fitter paths split in the RTL, MARKERS_NO_SHOT per marker,        fitter_path_split.rst,
+         SPEF for each corner, around lane-18                              per_corner_parasitics.rst
 =======  ================================================================  ==========================
 
-The flow's bring-up faults are in ``flow_bring_up.rst``, and the floorplan
+The flow's bring-up faults are in ``flow_bring_up.rst``, the functional items
+that got their tests after the freeze in ``functional_items.rst``, the
+lane-clock run in ``lane_clock_run.rst``, and the floorplan
 check's failure on a bad input in ``floorplan_check.rst``.

@@ -92,3 +92,14 @@ top-12,lrx_top,6_2_route,,,,0,0,626667
 top-12,lrx_top,6_3_eco_1,,,,0,0,626612
 top-12,lrx_top,6_3_eco,,,,0,0,626877
 top-12,lrx_top,final,-0.852,-42.689,0.053,0,0,626877
+lane-18,lrx_lane,4_place,-0.473,-1.429,-0.522,,,444918
+lane-18,lrx_lane,5_cts,-0.082,-0.155,0.029,,,486539
+lane-18,lrx_lane,5_2_shift,0.449,0.000,0.029,,,486544
+lane-18,lrx_lane,6_1_groute,-0.323,-0.443,0.101,0,,492013
+lane-18,lrx_lane,6_2_route,,,,0,0,492024
+lane-18,lrx_lane,6_3_eco_1,,,,0,0,492220
+lane-18,lrx_lane,6_3_eco,,,,0,0,492220
+lane-18,lrx_lane,final,0.534,0.000,0.054,0,0,492220
+top-12f,lrx_top,4_place,-2.278,-206.902,-0.403,,,579249
+top-12f,lrx_top,5_cts,-1.468,-120.259,0.032,,,611877
+top-12f,lrx_top,6_1_groute,-1.637,-174.152,0.097,0,,630820

@@ -1,0 +1,54 @@
+Parasitics of each corner (lane-18, top-13)
+===========================================
+
+The flow extracted once with the kit's rules and wrote one SPEF whose
+``C_UNIT`` carried the slow corner's capacitance factor of 1.12. That SPEF was
+read at every corner: by the ECO stage's hold repair, by the routed
+partition's Liberty views (which the top's sign-off reads at the lane
+boundary), by the project's flat timing and in the hand-off. The sign-off
+command scales the same extraction by corner (slow 1.12, typ 1, fast 0.88),
+so hold at the fast corner was judged on more capacitance than the corner
+has, optimistic exactly where hold is thinnest.
+
+Change
+------
+
+``write_corner_spefs`` (flow/lib/parasitics.tcl) sets the cut resistances of
+the kit's technology LEF, extracts once and writes ``STAGE_slow.spef``,
+``STAGE_typ.spef`` and ``STAGE_fast.spef`` with ``C_UNIT`` 1.12, 1 and 0.88.
+Both ECO rounds read the slow SPEF for the slow corner and the fast one for
+the fast corner, so setup is repaired on the first and hold on the second.
+Each routed Liberty view is written in a session of its own on its own
+corner's SPEF, from constraints without ``set_driving_cell``. ``make views``
+hands over a SPEF a corner, and ``flat_timing`` fails when a corner's SPEF
+is missing.
+
+Before and after on the lane
+----------------------------
+
+On lane-17's routed database (flow's own timing, one corner a session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database and parasitics
+     - fast hold (ns)
+     - slow setup (ns)
+   * - lane-17, old SPEF (1.12) at the fast corner
+     - +0.054
+     - +0.584
+   * - lane-17, sign-off's fast SPEF
+     - +0.046
+     - +0.584
+   * - lane-17 rerun from 6_2_route with per-corner SPEF
+     - +0.050
+     - +0.584
+
+The old SPEF read fast hold 8 ps better than the fast corner's own. With the
+fast SPEF the first ECO round found five hold endpoints and added five
+buffers; the second changed nothing. The lane's fast Liberty moved by up to
+-90 ps on its output arcs (``mark_ready`` clock-to-output 0.977 to 0.951 ns),
+and its clock tree's latency from 0.776/0.596 to 0.750/0.576 ns (max/min).
+
+lane-18, the lane rebuilt from the current RTL with this flow, signs off
+with setup +0.644 ns and hold +0.073 ns (sign-off run of lane-18).
