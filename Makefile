@@ -243,15 +243,19 @@ $(TOP)/6_2_route.odb: $(TOP)/6_2_route.sum
 
 # repair on the routed wires' extracted parasitics, then incremental routing, in two rounds
 eco-top: $(TOP)/6_3_eco.odb
+# The top takes a third round, which buffers weak drivers before its setup repair (flow/lib/eco_fix.tcl).
 $(TOP)/6_3_eco.sum: $(TOP)/6_2_route.odb $(LANE_ROUTED_VIEWS) $(LIB_TCL) flow/lib/parasitics.tcl flow/lib/extract.tcl \
-		flow/lib/eco.tcl flow/lrx_top/setup.tcl constraints/lrx_top.func.sdc FORCE
-	$(call checksum)
+		flow/lib/eco.tcl flow/lib/eco_fix.tcl flow/lrx_top/setup.tcl constraints/lrx_top.func.sdc FORCE
+	$(call checksum,three rounds)
 $(TOP)/6_3_eco.odb: $(TOP)/6_3_eco.sum
 	BLOCK=lrx_top STAGE=6_2_route $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee $(TOP)/6_2_route_extract.log
 	BLOCK=lrx_top ECO_IN=6_2_route ECO_OUT=6_3_eco_1 FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/lib/eco.tcl 2>&1 \
 		| tee $(TOP)/6_3_eco_1.log
 	BLOCK=lrx_top STAGE=6_3_eco_1 $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee $(TOP)/6_3_eco_1_extract.log
-	BLOCK=lrx_top ECO_IN=6_3_eco_1 ECO_OUT=6_3_eco FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/lib/eco.tcl 2>&1 \
+	BLOCK=lrx_top ECO_IN=6_3_eco_1 ECO_OUT=6_3_eco_2 FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/lib/eco.tcl 2>&1 \
+		| tee $(TOP)/6_3_eco_2.log
+	BLOCK=lrx_top STAGE=6_3_eco_2 $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee $(TOP)/6_3_eco_2_extract.log
+	BLOCK=lrx_top ECO_IN=6_3_eco_2 ECO_OUT=6_3_eco FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/lib/eco_fix.tcl 2>&1 \
 		| tee $(TOP)/6_3_eco.log
 
 final-top: $(TOP)/final.odb

@@ -1,0 +1,142 @@
+# the top's last ECO round: size-1 drivers on failing paths are buffered on extracted parasitics
+source [file dirname [info script]]/common.tcl
+source $flow_root/flow/$::env(BLOCK)/setup.tcl
+
+# The ECO stage buffers weak drivers only after setup repair, on the paths that its estimates still show
+# failing. In run top-13 its second round estimated +0.120 ns, and extraction then read -0.193 ns on the
+# fitter's multiplier operand path, where an sg13g2_a22oi_1 drove 100 fF (1.05 ns with a 1.3 ns slew).
+# This stage reads the extraction of that result, buffers such drivers first and repairs after them.
+set ::partition_views routed
+set source $::env(ECO_IN)
+set target $::env(ECO_OUT)
+load_stage $source
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_spef -corner slow $block_dir/${source}_slow.spef
+read_spef -corner fast $block_dir/${source}_fast.spef
+
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+
+set block [ord::get_db_block]
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Rebuffering fails on extracted nets (RSZ-0075 makeBufferedNet failed), and some gates have no larger size:
+# in top-11 the worst fitter path ended on an sg13g2_o21ai_1 driving 70 fF to its flop (0.61 ns, and a
+# slow edge that added 0.18 ns of setup time). Each size-1 gate on a failing path that drives 30 fF or
+# more gets an sg13g2_buf_8 beside it that takes its whole net.
+proc buffer_weak_drivers {{least_pf 0.030}} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    sta::redirect_string_begin
+    report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0 \
+        -fields {cap slew fanout} -digits 4
+    set report [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $report "\n"] {
+        if {![regexp {^\s*\d+\s+([\d.]+)\s+[\d.]+\s+[-\d.]+\s+[-\d.]+\s+[v^]\s+(\S+)\s+\((\S+)\)\s*$} $line \
+                -> cap pin cell]} {
+            continue
+        }
+        if {$cap < $least_pf || ![string match *_1 $cell] || [regexp {df|dl|clk|buf} $cell]} {
+            continue
+        }
+        dict set pins $pin $cell
+    }
+    set count 0
+    dict for {pin cell} $pins {
+        set inst [$block findInst [file dirname $pin]]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set net [get_nets -of_objects [get_pins $pin]]
+        # The buffer and its net are named here: without the names, insert_buffer crashed naming them.
+        set name weak_driver_buffer_[llength [$block getInsts]]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name $name -net_name ${name}_net \
+            -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+        incr count
+    }
+    puts "weak drivers: $count buffered"
+}
+
+set merged_nets {}
+remove_fillers
+global_route -start_incremental
+free_test_mode
+repair_design -slew_margin 20 -cap_margin 20
+hold_test_mode
+buffer_weak_drivers
+repair_timing -setup -setup_margin 0.15
+repair_timing -hold -hold_margin 0.05
+
+# Cells that kept their master stay where they are, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Every net on a new, resized or moved cell loses its wires and is routed again.
+set changed_nets {}
+set changed_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
+        continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
+foreach name $merged_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set changed_nets $name $net
+    }
+}
+foreach net [dict values $changed_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: $changed_cells cells new, resized or moved, [dict size $changed_nets] nets to route again"
+set congestion $block_dir/${target}_congestion.rpt
+file delete -force $congestion
+global_route -end_incremental -congestion_report_file $congestion
+set overflow [route_overflow $congestion]
+if {$overflow} {
+    error "incremental global routing left $overflow overflowing places"
+}
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+lassign [route_and_repair_antennas $block_dir/$target $fill_cells] markers antennas
+
+estimate_parasitics -placement
+puts "eco: setup [format %.3f $setup_before] ns and hold [format %.3f $hold_before] ns before the repair"
+save_stage $target [list overflow $overflow drc $markers antennas $antennas]
