@@ -350,16 +350,16 @@ ci-function: cases
 	signoff run signoff/lrx_lane.toml --only lock,design,bench,mutants,coverage --out build/ci/lrx_lane
 	signoff run signoff/lrx_top.toml --only lock,design,bench,mutants,coverage --out build/ci/lrx_top
 
-# The README's layout picture, from the top's latest database.
+# The README's layout pictures, from the routed databases of both levels.
 KIT_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-PICTURE_LEFS := $(KIT_LEF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-	$(KIT_LEF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef \
-	$(KIT_LEF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(abspath $(LANE)/lrx_lane.lef)
+PICTURE_LEFS := $(KIT_LEF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+TOP_PICTURE_LEFS := $(PICTURE_LEFS) $(KIT_LEF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef \
+	$(KIT_LEF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(abspath $(LANE_ROUTED))
+LANE_PICTURE_LEFS := $(PICTURE_LEFS) $(KIT_LEF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
 .PHONY: picture
-picture: $(TOP)/5_cts.odb
-	echo "read_db $<; write_def $(TOP)/picture.def" > $(TOP)/picture.tcl
-	$(OPENROAD) $(TOP)/picture.tcl > $(TOP)/picture.log 2>&1
-	klayout -zz -r scripts/layout_picture.py -rd layout_def=$(TOP)/picture.def -rd "lefs=$(PICTURE_LEFS)" -rd out=doc/layout_top.png
+picture: $(TOP)/final.odb $(LANE)/final.odb
+	klayout -zz -r scripts/layout_picture.py -rd layout_def=$(TOP)/final.def -rd "lefs=$(TOP_PICTURE_LEFS)" -rd out=doc/layout_top.png
+	klayout -zz -r scripts/layout_picture.py -rd layout_def=$(LANE)/final.def -rd "lefs=$(LANE_PICTURE_LEFS)" -rd out=doc/layout_lane.png
 
 # The fitter's cells in colour on one of the top's stages, with their spread and the wire of the worst
 # fitter paths in the log. It reads the stage as it stands and rebuilds nothing.
