@@ -113,3 +113,11 @@ scheme = "other"
 from = ["rx_rst_n*"]
 to = ["u_lane*.rx_rst_n"]
 reason = "each PHY reset goes straight to its lane, which synchronizes it inside the partition; the lane's own run checks that synchronizer"
+
+# Synthesis ties bit 9 of the E-step's seed to 1, since every seed of the reciprocal table lies between 514
+# and 1020, and recodes the low five bits of the second multiplier's sum row without their names. What
+# they feed (estimate, scaled_high, the product) is checked by the bench and the random gate-level runs.
+[[retimed]]
+registers = ["u_fitter.u_em.sum_seed[9]", "u_fitter.u_em.u_mult_2.sum_row[0]", "u_fitter.u_em.u_mult_2.sum_row[1]",
+    "u_fitter.u_em.u_mult_2.sum_row[2]", "u_fitter.u_em.u_mult_2.sum_row[3]", "u_fitter.u_em.u_mult_2.sum_row[4]"]
+reason = "synthesis ties sum_seed[9] to its constant 1 and recodes u_mult_2.sum_row[4:0] under other names"
