@@ -121,3 +121,12 @@ reason = "each PHY reset goes straight to its lane, which synchronizes it inside
 registers = ["u_fitter.u_em.sum_seed[9]", "u_fitter.u_em.u_mult_2.sum_row[0]", "u_fitter.u_em.u_mult_2.sum_row[1]",
     "u_fitter.u_em.u_mult_2.sum_row[2]", "u_fitter.u_em.u_mult_2.sum_row[3]", "u_fitter.u_em.u_mult_2.sum_row[4]"]
 reason = "synthesis ties sum_seed[9] to its constant 1 and recodes u_mult_2.sum_row[4:0] under other names"
+
+# the hand-off views in the repository equal those that make rebuilds
+[[rebuilt]]
+committed = "views/lrx_top/lrx_top.lef"
+built = "build/flow/lrx_top/routed/lrx_top.lef"
+
+[[rebuilt]]
+committed = "views/lrx_top/lrx_top_*.lib"
+built = "build/flow/lrx_top/routed/lrx_top_*.lib"
