@@ -52,6 +52,8 @@ top-12f  top-12's netlist with an exclusive fitter fence (trial)            fitt
 lane-18  unread header peak fields removed, SPEF for each corner            per_corner_parasitics.rst
 top-13   fitter paths split in the RTL, MARKERS_NO_SHOT per marker,        fitter_path_split.rst,
          SPEF for each corner, around lane-18                              per_corner_parasitics.rst
+top-14   top-13 with a third ECO round that buffers weak drivers before    fitter_path_split.rst
+         its setup repair
 =======  ================================================================  ==========================
 
 The flow's bring-up faults are in ``flow_bring_up.rst``, the functional items
