@@ -52,3 +52,15 @@ and its clock tree's latency from 0.776/0.596 to 0.750/0.576 ns (max/min).
 
 lane-18, the lane rebuilt from the current RTL with this flow, signs off
 with setup +0.644 ns and hold +0.073 ns (sign-off run of lane-18).
+
+The top
+-------
+
+Top-13 and top-14 were built with per-corner SPEF throughout, the lane's
+views of lane-18 included. Hold at the fast corner in sign-off went from
++0.019 ns (top-12) to +0.065 ns (top-14), and in the shift mode +0.065 ns.
+The project's flat check, now on each corner's own SPEF of both levels,
+reads hold of at least +0.052 ns in both modes at both corners. Its setup at
+the slow corner in the functional mode misses by 0.062 ns on the report
+stream's ``rpt_ready`` input, which the top's own sign-off meets by
+0.172 ns (listed in the pending file with its cause).
