@@ -54,6 +54,8 @@ top-13   fitter paths split in the RTL, MARKERS_NO_SHOT per marker,        fitte
          SPEF for each corner, around lane-18                              per_corner_parasitics.rst
 top-14   top-13 with a third ECO round that buffers weak drivers before    fitter_path_split.rst
          its setup repair
+top-15t  top-14 with 0.25 ns tighter core-clock input budgets in the      per_corner_parasitics.rst
+         third ECO round (trial, not kept)
 =======  ================================================================  ==========================
 
 The flow's bring-up faults are in ``flow_bring_up.rst``, the functional items

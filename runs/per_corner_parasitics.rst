@@ -64,3 +64,11 @@ reads hold of at least +0.052 ns in both modes at both corners. Its setup at
 the slow corner in the functional mode misses by 0.062 ns on the report
 stream's ``rpt_ready`` input, which the top's own sign-off meets by
 0.172 ns (listed in the pending file with its cause).
+
+Trial top-15t took top-14's second ECO round again through the third with
+the core-clock input budgets (``rpt_ready``, ``shot_trig``) 0.25 ns tighter,
+so that repair would see the flat check's reference. Repair stopped at
+-0.071 ns against the tighter budget (four resizes), and the flat check read
+-0.059 ns: the path is ten gates of the report FIFO's level and ready logic
+after ``rpt_ready``, so sizing cannot recover it. The change was not kept;
+the fix is in the RTL.

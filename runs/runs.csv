@@ -120,3 +120,4 @@ top-14,lrx_top,6_3_eco_1,,,,0,0,632738
 top-14,lrx_top,6_3_eco_2,,,,0,0,632912
 top-14,lrx_top,6_3_eco,,,,0,0,632972
 top-14,lrx_top,final,0.056,0.000,0.052,0,0,632972
+top-15t,lrx_top,final,0.045,0.000,0.052,0,0,633024

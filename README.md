@@ -10,83 +10,99 @@ fitter resolves up to four Gaussian echoes in each window and sends one
 64-bit report per echo on a valid/ready stream. The lane partition
 `lrx_lane` is hardened once and placed four times in the top `lrx_top`.
 
-![Placed top: four lanes on the west edge, the top's logic and SRAMs in the east column, the keep-out at the northeast corner](doc/layout_top.png)
+![Routed top (run top-14): four lanes on the west edge, the fitter and the top's logic in the east column, the report FIFO's two SRAMs and the template SRAM, the keep-out at the northeast corner](doc/layout_top.png)
 
-The design is **not signed off**. The lane, rebuilt from the frozen RTL to
-GDS (run lane-17), reads **SIGNOFF PASS** with all 28 checks passed. The top,
-rebuilt around it (run top-12), reads SIGNOFF OPEN: 29 checks pass (DRC, LVS,
-antennas, IR drop, equivalence, electrical, clocks, levels and the rest) and
-one is open, setup in the functional mode at the slow corner, missed by
-0.657 ns on 78 fitter endpoints. The picture shows the top of top-12 after its
-clock trees.
+Both levels are signed off by the sign-off command. The lane, rebuilt from the
+current RTL to GDS (run lane-18), reads **SIGNOFF PASS** with 30 checks
+passed. The top, rebuilt around it (run top-14), reads **SIGNOFF PASS** with
+31 checks passed, from the same commit. The design is **not fully
+closed**: the project's own flat timing check, which times both levels'
+netlists together, misses setup by 0.062 ns at the slow corner on the report
+stream's `rpt_ready` input, which the top's own sign-off meets by 0.172 ns
+(see below). The routed lane is in [doc/layout_lane.png](doc/layout_lane.png),
+and the fitter's cells in the routed top in
+[doc/top_fitter_final.png](doc/top_fitter_final.png).
 
 ## Targets and results
 
-All figures come from the full sign-off runs of lane-17 and top-12 and the
+All figures come from the full sign-off runs of lane-18 and top-14 and the
 project's own checks on them (`make checks`), built by the flow of commit
-`30db176` from the RTL of commit `f1e3f7b`; the runs are listed in
-[runs/runs.csv](runs/runs.csv) and [runs/eco_rounds.rst](runs/eco_rounds.rst).
+`e16f6d8` from the RTL of commit `8197c14`, and judged at commit
+`11d5ab6`; the runs are listed in [runs/runs.csv](runs/runs.csv).
 Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, the setup
-uncertainty and extracted parasitics, and the top is timed with the lane's
-Liberty views; the flat check times both netlists together.
+uncertainty and extracted parasitics of each corner, and the top is timed
+with the lane's Liberty views; the flat check times both netlists together.
 
 | target | limit | result | status |
 |---|---|---|---|
-| core_clk, lane | 140 MHz | setup +0.657 ns, hold +0.072 ns (fast corner), lane-17 | met |
-| core_clk, top | 140 MHz | setup -0.657 ns on 78 endpoints (fitter M-step), hold +0.019 ns (fast corner), top-12 | open |
-| core_clk, flat across the hierarchy | 140 MHz | setup -0.852 ns (same fitter paths), hold +0.007 ns (own script `flat_timing`) | open |
-| shift mode, 25 MHz | both levels | setup +1.19 ns (lane-17), +5.66 ns (top-12) | met |
-| clock slew at registers | 150 ps (typical) | within the limit at both levels (sign-off `clocks`) | met |
-| slew and capacitance | Liberty limits | clean at both levels | met |
-| core skew | 0.6 ns in a partition, 0.8 ns across the hierarchy | 0.366 ns in a lane, 0.760 ns across the hierarchy, insertion at most 3.72 ns (own script `clock_tree`) | met |
-| rx insertion and skew | 4.6 ns, 0.5 ns | 1.434 ns, 0.122 ns (own script `clock_tree`) | met |
-| Gray bus spread | 1.0 ns | 0.400 ns worst, datapath 0.594 ns (own script `gray_spread`) | met |
-| static IR drop | 1.5% a level | 0.092% (lane-17), 0.124% (top-12) | met |
+| core_clk, lane | 140 MHz | setup +0.644 ns, hold +0.073 ns (fast corner), lane-18 | met |
+| core_clk, top | 140 MHz | setup +0.172 ns, hold +0.065 ns (fast corner), top-14 | met |
+| core_clk, flat across the hierarchy | 140 MHz | setup -0.062 ns on `rpt_ready` at the slow corner, hold +0.052 ns (own script `flat_timing`) | open |
+| shift mode, 25 MHz | both levels | setup +1.12 ns (lane-18), +5.84 ns (top-14), hold +0.065 ns | met |
+| clock slew at registers | 150 ps (typical) | 88 ps (lane-18), 59 ps (top-14) | met |
+| slew, capacitance, fanout | Liberty limits | clean at both levels | met |
+| core skew | 0.6 ns in a partition, 0.8 ns across the hierarchy | @CLOCKS@ | @CLOCKS_STATUS@ |
+| Gray bus spread | 1.0 ns | 0.577 ns worst of 24 bus measurements, datapath 0.574 ns (own script `gray_spread`, report in `build/ownchecks/gray_spread/report.txt`) | met |
+| static IR drop | 1.5% a level | 0.093% (lane-18), 0.176% (top-14) | met |
 | DRC, LVS, antennas, routing | clean | clean at both levels | met |
 | fit throughput | at most 965 cycles a fit | 960 (bench `workload`) | met |
 | EM iteration | at most 160 cycles | 160 (bench `workload`) | met |
-| lane-clock run: no slip, loss or misaligned shot | clean | clean (bench `workload`) | met |
-| cells, lane | about 16,000 | 15,560 synthesized (threshold window 128) | met |
-| cells, top alone | about 14,000 | 23,977 synthesized | over the estimate (fitter) |
-| utilization | 52% | 51.7% (own script `utilization`, routed levels) | met |
-| outline | about 1.3:1 | 2,287.20 x 2,974.86 um (1.30:1) | met |
+| lane-clock run: no slip, loss or misaligned shot | clean | clean over 1,025 shots, lanes 0 to 200 ppm apart, 41 words of drift (bench `lane_clock`, [runs/lane_clock_run.rst](runs/lane_clock_run.rst)) | met |
+| cells, lane | about 16,000 | 14,840 synthesized (threshold window 128, the largest accepted) | under the estimate |
+| cells, top alone | about 14,000 | 24,748 synthesized | over the estimate (fitter) |
+| cells, all levels | about 78,000 placed | 83,720 logic cells synthesized (the top and four lanes); 112,202 standard cells placed (32,186 in the top, 20,004 in each lane; buffers, clock cells, ties and taps in, fill and decap out) | over the estimate (fitter) |
+| utilization | 52% | @UTIL@ | @UTIL_STATUS@ |
+| outline | about 1.3:1 | 2,287.20 x 2,974.86 um (1.30:1), 6.806 mm2 | met |
 
-## RTL freeze
+## RTL freeze and the changes after it
 
-The RTL is frozen at commit `f1e3f7b`. The outline follows from the routed
-areas of the first pass at 52% utilization and about 1.3:1
-(doc/floorplan.rst, Top, Outline): the die is 2,287.20 um by 2,974.86 um,
-or 6.804 mm2. A later RTL change needs a reason from a report, a review or
-a failing test.
+The RTL was frozen at commit `f1e3f7b`, with the outline that follows from
+the routed areas of the first pass at 52% utilization and about 1.3:1
+(doc/floorplan.rst, Top, Outline). Three changes came after the freeze, each
+with its reason in the review table (doc/design_review.rst, later changes)
+and its record in `runs/`:
+
+- `MARKERS_NO_SHOT` counts each lane marker that is dropped with no shot
+  queued, where it counted cycles (`runs/functional_items.rst`).
+- The window header's peak fields, which nothing read, are removed; the
+  lane lost 720 cells.
+- The fitter's M-step variance log, E-step sum and operand paths are split
+  at their causes, bit-exact and within the 160-cycle iteration, because
+  three flows had missed setup on them (`runs/fitter_path_split.rst`).
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the bit-exact reference
-model (`model/`), the whole RTL at full size and frozen, the top-level
-testbench with ten runs that all pass, coverage and mutants at both levels
-(in CI), the constraints of both modes at both levels, the flow from RTL to
-GDS at both levels with two ECO rounds on extracted parasitics, the hand-off
-views (`make views`), and the lane's sign-off (SIGNOFF PASS, lane-17).
+model (`model/`), the RTL at full size, the top-level testbench with twelve
+runs that all pass (the lane-clock run among them), coverage and mutants at
+both levels (in CI), the constraints of both modes at both levels, the flow
+from RTL to GDS at both levels with ECO rounds on each corner's own
+parasitics, the hand-off views (`make views`, read back by
+`make views-check`), and the sign-off of both levels (SIGNOFF PASS for
+lane-18 and top-14, both from commit `11d5ab6`).
 
-Open, each listed in `signoff/pending` with its figure and cause:
+Open, listed in `signoff/pending` with its figure and cause:
 
-- top `slack`: setup at the slow corner, -0.657 ns on 78 endpoints in
-  top-12, all in the fitter's M-step: from `step13_variance` through the
-  leading-one search, the normalising shift and the log lookup to
-  `log_p_file` and `step14_*`, about 40 gates and 6.9 ns of data path in one
-  cycle. Three flows (top-10, top-11, top-12) have missed it. The ECO stage
-  now removes the buffer chains that setup repair strung on these paths and
-  buffers weak gates; on top-11's database it reached -0.211 ns, on top-12's
-  -0.657 ns, so the path has no margin for placement noise. A register stage
-  in that path, within the EM iteration's 160 cycles, is the change that the
-  reports call for; it is an RTL change after the freeze and has not been made.
-- the project's own check `flat_timing` (`make checks`): the same fitter
-  paths, -0.852 ns flat at the slow corner; the other three mode and corner
-  runs pass.
-- the EM fitter makes the top about 10,000 cells larger than its estimate,
-  and its cells spread along the lanes' east edges.
-- the window header's peak fields are written by the lanes but read by
-  nothing, so mutants there are not visible at the ports.
+- the project's own check `flat_timing`: in the functional mode at the slow
+  corner the report stream's `rpt_ready` input misses by 0.062 ns into
+  `u_report_fifo.wr_ready` when both levels are timed flat. The top's own
+  sign-off meets the same path by 0.172 ns. Flat, the input budget is taken
+  from the mean clock arrival of every core flip-flop, the lanes' included,
+  which lies about 0.15 ns later. An ECO round with 0.25 ns tighter budgets
+  only reached -0.059 ns, because the path is ten gates of the FIFO's level
+  and ready logic after `rpt_ready`; the fix is in the RTL (ready computed
+  for both outcomes of the pop and selected by `rpt_ready`), which would
+  need another full run.
+
+Not done: release 1.0. The README's figures have not yet been checked
+against a `make signoff` from a clean clone, and no `--release` run was made.
+
+Known weaknesses: a mutant of the fitter (`acc_p[1]` bit 24 stuck at 0 in
+the carry of the M-step's P sum) survives every bench run; the top's
+criterion at global routing (-0.36 ns) was missed by 0.29 ns before detailed
+routing (`runs/fitter_path_split.rst`); the hand-off SDC reads a helper
+file of the sign-off tool; the top is about 10,000 cells over its estimate
+because of the fitter.
 
 ## Use
 
@@ -97,9 +113,12 @@ KLayout, Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage of both levels, then the flow of both levels through placement with the floorplan check and `signoff run --early` of both levels |
-| `make` | the flow of both levels from RTL to GDS, and the hand-off views |
-| `make views` | the hand-off views in `build/views/LEVEL/`: GDS, abstract LEF, Liberty at each corner, final netlist, extracted SPEF (its C_UNIT carries the slow corner's factor of 1.12) and the SDC of both modes |
-| `make signoff` | the sign-off command on both levels, then the project's own checks |
+| `make` | the flow of both levels from RTL to GDS, and the hand-off views (about two hours with FLOW_THREADS=4 and ROUTE_THREADS=8) |
+| `make views` | the hand-off views in `build/views/LEVEL/`: GDS, abstract LEF, final netlist, the SDC of both modes, and Liberty and extracted SPEF at each corner (C_UNIT 1.12, 1 and 0.88) |
+| `make views-check` | reads every hand-off view back with OpenROAD, OpenSTA and KLayout, and writes `build/views/MANIFEST.txt` |
+| `make cases` | generates the lane-clock run's cases (about 10 MB, not committed); `make ci` and `make signoff` run it first |
+| `make picture`, `make picture-fitter` | the layout pictures in `doc/` from the routed databases |
+| `make signoff` | the sign-off command on both levels, then the project's own checks (about 45 minutes on 8 cores after `make`) |
 | `make checks` | the project's own checks alone (scan shift, four-state, Gray spread, flat timing, clock tree, utilization) |
 | `python3 model/gen_cases.py` | writes the bench's cases into `tests/cases/` |
 | `signoff run signoff/lrx_top.toml --only bench` | the top-level testbench alone |
@@ -117,6 +136,7 @@ KLayout, Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `constraints/` | SDC of both levels in the modes `func` and `shift` |
 | `flow/` | the Tcl flow, shared procedures in `flow/lib/` and one folder a level |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `views/` | the committed abstract LEF and Liberty views of both levels, which sign-off compares with the rebuilt ones |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, floorplan, verification, review, integration |
 | `runs/` | the runs table and the records of runs that decided something |
