@@ -5,13 +5,15 @@ Integration notes
 processor: a hard block of 2,287.68 um by 2,974.86 um with four ``lrx_lane``
 partitions along its west edge and a 400 um keep-out at its northeast corner.
 These notes give what the parent must meet. The figures come from the routed
-runs lane-17 (``lrx_lane``) and top-12 (``lrx_top``), queried from their final
+runs lane-18 (``lrx_lane``) and top-14 (``lrx_top``), queried from their final
 databases and timed flat with sign-off's parasitics, unless a line says
 otherwise. The ports and registers are specified in the interface
 specification, and the floorplan is derived in the floorplan and clocking
 document.
 
-The block is not signed off. Its open items are listed at the end.
+Both levels read SIGNOFF PASS (lane-18 and top-14). The block is still not
+signed off, because the project's own flat timing of both levels misses by
+0.062 ns (see Open items, listed at the end).
 
 Views
 -----
@@ -37,10 +39,11 @@ file                                      contents
 
 The views of the lane are included so that the parent can time across the
 hierarchy, which the top's own Liberty view cannot show. Read the lane's
-netlist and SPEF under each ``u_laneN``. The views of lane-17 and top-12 were
-written before the SPEF was split by corner. They carry one ``LEVEL.spef``
-scaled for the slow corner, and their Liberty views were written from it at
-every corner.
+netlist and the SPEF of each corner under each ``u_laneN``. Every Liberty
+view is written in a session of its own from its own corner's SPEF. The
+views of lane-18 and top-14 were read back by ``make views-check``, which
+passed; their manifest is committed as ``views/MANIFEST.txt``, and the LEF
+and Liberty views themselves under ``views/LEVEL/``.
 
 Pins
 ----
@@ -83,21 +86,21 @@ flip-flops and SRAMs, late arrivals. The limits are the specification's.
 =========================  ======  ==================  ==================  ======
 clock and sinks            period  slow, 1.08 V 125 C  fast, 1.32 V -40 C  limit
 =========================  ======  ==================  ==================  ======
-core_clk, lane flip-flops  7.1428  3.14 to 3.72 ns     1.36 to 1.60 ns     5.1 ns
-core_clk, top flip-flops           2.96 to 3.28 ns     1.29 to 1.44 ns
-core_clk, top SRAMs                3.13 to 3.18 ns     1.36 to 1.38 ns
-core_clk, all levels               skew 0.760 ns       skew 0.313 ns       0.8 ns
-rx_clkN                    8.0     1.31 to 1.43 ns     0.57 to 0.61 ns     4.6 ns
-pclk                       20.0    0.62 ns (mean)      0.26 ns (mean)
+core_clk, lane flip-flops  7.1428  2.92 to 3.65 ns     1.26 to 1.56 ns     5.1 ns
+core_clk, top flip-flops           3.07 to 3.39 ns     1.33 to 1.48 ns
+core_clk, top SRAMs                3.21 to 3.25 ns     1.39 to 1.41 ns
+core_clk, all levels               skew 0.731 ns       skew 0.295 ns       0.8 ns
+rx_clkN                    8.0     1.32 to 1.49 ns     0.58 to 0.63 ns     4.6 ns
+pclk                       20.0    0.61 ns (mean)      0.26 ns (mean)
 =========================  ======  ==================  ==================  ======
 
-The skew within a lane is 0.366 ns at the slow corner (limit 0.6 ns) and
-within each ``rx_clkN`` tree 0.122 ns (limit 0.5 ns). The core tree
-is 1.38 ns inside its insertion limit and 0.04 ns inside its skew limit
-across the hierarchy at the slow corner. The parent's tree must deliver ``core_clk`` to
+The skew within a lane is 0.506 ns at the slow corner (limit 0.6 ns) and
+within each ``rx_clkN`` tree 0.161 ns (limit 0.5 ns). The core tree is
+1.45 ns inside its insertion limit and 0.069 ns inside its skew limit across
+the hierarchy at the slow corner. The parent's tree must deliver ``core_clk`` to
 the one pin, so any skew that it adds is outside the block and counts against
 the parent's own budget. Port timing counts from the mean arrival at the
-registers, 2.96 ns for ``core_clk`` at the slow corner in top-12.
+registers, 3.06 ns for ``core_clk`` at the slow corner in top-14.
 
 Port budgets
 ------------
@@ -155,7 +158,7 @@ are joined from the top's TopMetal2 straps, and their own supply pins are on
 TopMetal1.
 
 The static IR drop limit of 3% a rail is shared as 1.5% in the lane and 1.5%
-at the top. Sign-off measured 0.092% in lane-17 and 0.124% in top-12, with the
+at the top. Sign-off measured 0.093% in lane-18 and 0.176% in top-14, with the
 supply applied at every TopMetal2 strap. The parent must therefore connect
 every strap of both nets, and its own drop adds to these.
 
@@ -188,26 +191,29 @@ pin            at 1
 
 Both pins are 0 in the functional mode. There are 25 chains, each within one
 clock domain and one level, so no lockup latch is needed. Their lengths were
-traced and shifted on the routed databases.
+traced and shifted on the routed databases of lane-18 and top-14.
 
 ==================  ============  ====================================
 chains              clock         length (flip-flops)
 ==================  ============  ====================================
-0 to 3              ``core_clk``  1,265, 1,266, 1,265, 1,266 (top)
+0 to 3              ``core_clk``  1,284 each (top)
 4                   ``pclk``      304 (top)
-5N+5 to 5N+7        ``core_clk``  1,211, 1,212, 1,212 (lane N)
+5N+5 to 5N+7        ``core_clk``  1,182, 1,182, 1,183 (lane N)
 5N+8, 5N+9          ``rx_clkN``   697, 697 (lane N)
 ==================  ============  ====================================
 
-In all, 25,482 flip-flops are on the chains. No test patterns are delivered.
+In all, 25,204 flip-flops are on the chains. No test patterns are delivered.
 
 Open items
 ----------
 
-- Setup at the slow corner in the functional mode misses by 0.657 ns on 78
-  endpoints in top-12, all in the fitter's M-step, and by 0.852 ns when both
-  levels are timed flat. Every other mode and corner meets, and the lane
-  (lane-17) reads SIGNOFF PASS.
+- Timed flat across both levels (lane-18 and top-14), setup at the slow
+  corner in the functional mode misses by 0.062 ns (TNS -0.070 ns) from
+  ``rpt_ready`` to ``u_report_fifo.wr_ready`` and ``level[8]``. The top's
+  own sign-off meets that path by 0.172 ns. Its input budget counts from
+  the mean arrival of the top's core flip-flops, while flat the mean
+  includes the lanes' flip-flops and lies about 0.15 ns later. Every other
+  mode and corner meets flat, hold by 0.052 ns at least.
 - The SDCs source the sign-off command's ``sdc.tcl`` for
   ``at_mean_arrival``, which sets each budget against the mean clock arrival.
   A parent without that file must replace it by ``-clock`` with a
@@ -215,9 +221,5 @@ Open items
 - In the SDCs, ``core_rst_n`` and ``presetn`` (``rx_rst_n`` in the lane) are
   bounded by ``set_max_delay`` only and have no input delay, which OpenSTA's
   ``check_setup`` reports as warnings.
-- The Liberty views of lane-17 and top-12 were written from the one SPEF
-  scaled for the slow corner, so the fast view's wire delays are slightly
-  long, which is optimistic for hold one level up. The next views are
-  written from a SPEF a corner.
 - The LEF obstruction covers the keep-out (see Keep-out).
 - The IR drop figures assume the supply at every TopMetal2 strap (see Power).

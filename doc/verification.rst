@@ -370,23 +370,24 @@ places. The bar is 26 of the 30 and 14 of the 20.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 18 18 24
+   :widths: 14 12 18 18 38
 
    * - check
+     - run
      - all modules
      - control
      - replaced
-     - time on 4 cores
    * - ``lrx_top``
-     - 26 of 30
-     - 19 of 20
+     - top-14
+     - 27 of 30 (90%)
+     - 20 of 20 (100%)
      - 4 proved equivalent
-     - 8 min
    * - ``lrx_lane``
-     - 26 of 30
-     - 17 of 20
-     - 2 proved equivalent, 1 set aside
-     - 5 min
+     - lane-18
+     - 29 of 30 (96.7%)
+     - 17 of 20 (85%)
+     - 2 proved equivalent and 1 set aside over all modules, 1 proved
+       equivalent in control
 
 Three of the lane's mutants needed a case of their own. Bit 0 of the
 threshold offset is caught by the odd offset of lane 0 in ``config``. Bit 2
@@ -407,30 +408,27 @@ leaves the reset one pclk cycle early, and a core reset that starts in the
 cycle before the third pclk edge after ``presetn`` rises sets
 ``IRQ_STATUS.CORE_RESET``.
 
-The survivors below change nothing that the ports of ``lrx_top`` show, so
-no run can catch them.
+The survivors of top-14 and lane-18 are listed below. All but the last
+change nothing that the ports of ``lrx_top`` show, so no run can catch them.
+The last one is not caught by any run yet.
 
 .. list-table::
    :header-rows: 1
    :widths: 36 64
 
    * - mutant
-     - why the ports show nothing
+     - why no run catches it
    * - ``back_baseline`` bit 0 stuck at 0 in the capture of lane 2 (top)
      - The fitter rounds the header baseline (10.2) to whole codes as
        (b + 2) >> 2. Adding 2 carries into bit 2 only through bit 1, so
        bit 0 never changes the result.
-   * - the offset gate's enable inverted in lane 2's correlator (top), and
-       ``offset_load`` never reset (lane)
+   * - the offset gate's enable inverted in lane 2's correlator (top)
      - With the enable inverted, the offset follows the lane's record copy
        a cycle late instead of loading at the record start. That copy
        changes when word 0 of the next record leaves the marker alignment,
        at least 13 padding words after the last word of the previous
        record. By then that word has been compared, and padding words
-       raise no hits. Without its reset, ``offset_load`` differs only in
-       the cycle in which a core reset is asserted, and the offset is
-       loaded again at the next record start before any word is compared
-       with it.
+       raise no hits.
    * - ``input_valid`` of the elastic buffer never reset (lane)
      - The write side's copy of the core reset is cleared by the rx reset
        too, and it blocks every write and slip until two ``rx_clk`` edges
@@ -455,6 +453,10 @@ no run can catch them.
      - The correlator then emits the word before word 0 once more. That
        word is always a padding word of the previous record, the capture
        opens no window on padding, and word 0 refills its history.
+   * - bit 24 of ``acc_p[1]`` stuck at 0 in the logic of
+       ``high_p_carried`` in the fitter's M-step (``rtl/lrx_fit_em.sv``, top)
+     - Not caught by any run yet, and not proved equivalent either. This
+       is a weakness of the bench, which needs a case for it.
 
 Not checked by the bench: an rx reset while words with echoes are still in
 the elastic buffer (the swept resets meet flat samples only), the 3-pclk

@@ -58,42 +58,85 @@ the tree databases for an estimate.
 Results
 -------
 
-Run at 07:55 to 08:09 UTC on the databases then in ``build/flow``, while the
-lane was being routed again: the lane's tree database of 07:54 and its routed
-``final.odb`` of 08:05, and the top's ``5_cts.odb`` of 07:43. The top is not
-routed.
+``make checks`` was run on lane-18 and top-14 from 00:11 to 00:22 UTC. The
+flat checks read sign-off's final netlists of both runs and its SPEF of each
+corner (``C_UNIT`` 1.12 slow, 0.88 fast), and ``scan_shift`` and
+``utilization`` read the flow's ``final.odb`` of each level. Five checks
+pass and ``flat_timing`` fails.
 
 ===============  ========  =====================================================================
 check            result    figures
 ===============  ========  =====================================================================
-``scan_shift``   PASS      lane 5 chains (1,211, 1,212, 1,212, 697, 697) on its routed database,
-                           top 25 chains, 25,441 flip-flops with the lanes, every length as
-                           traced
-``four_state``   PASS      the four outputs known from reset release to the end
-``gray_spread``  PASS      3 buses in the lane, none at the top, worst spread 0.378 ns with
-                           OCV, datapath 0.548 ns (routed lane, the flow's extraction at both
-                           corners)
-``flat_timing``  FAIL      not run: no routed netlist of lrx_top
-``clock_tree``   FAIL      not run: no routed netlist of lrx_top
-``utilization``  FAIL      55.5% after the trees, 52% planned (51.8% at placement)
+``scan_shift``   PASS      lane 5 chains of 1,182, 1,182, 1,183, 697 and 697 flip-flops, top
+                           25 chains, 25,204 flip-flops with the lanes, every length as traced
+``four_state``   PASS      the four outputs known for 20 us after reset
+``gray_spread``  PASS      12 buses in the four lanes, none at the top, worst spread 0.577 ns
+                           and datapath 0.574 ns (read pointer, slow corner)
+``flat_timing``  FAIL      setup -0.062 ns (TNS -0.070 ns) in ``func`` at the slow corner,
+                           ``rpt_ready`` into ``u_report_fifo.wr_ready``, the other three runs
+                           met, hold +0.052 ns at worst
+``clock_tree``   PASS      core insertion at most 3.651 ns, skew 0.506 ns in a lane and
+                           0.731 ns across the hierarchy, rx insertion at most 1.485 ns and skew
+                           0.161 ns (worst of both corners)
+``utilization``  PASS      51.2%, 52% planned
 ===============  ========  =====================================================================
 
-The Gray buses are the write pointer and the slip count into ``core_clk``
-and the read pointer into ``rx_clk``:
+The flat timing of both levels fails at the slow corner in the functional
+mode by 62 ps, on the report stream's ready input:
 
-==========================  ====  ========  ==================  ==================
-bus                         bits  clock     slow: datapath,     fast: datapath,
-                                            spread with OCV     spread with OCV
-                                            (ns)                (ns)
-==========================  ====  ========  ==================  ==================
-``u_write_pointer_sync``    6     core_clk  0.464, 0.242        0.200, 0.110
-``u_read_pointer_sync``     6     rx_clk    0.496, 0.324        0.214, 0.145
-``u_slip_count_sync``       4     core_clk  0.425, 0.248        0.184, 0.113
-==========================  ====  ========  ==================  ==================
+===============  ===============  ===============  ===============
+flat timing      setup WNS (ns)   TNS (ns)         hold WNS (ns)
+===============  ===============  ===============  ===============
+func, slow       -0.062           -0.070           +0.117
+func, fast       +1.885           0.000            +0.052
+shift, slow      +4.243           0.000            +0.117
+shift, fast      +6.101           0.000            +0.052
+===============  ===============  ===============  ===============
 
-These figures come from the lane's tree database of 07:35 with placement
-parasitics. The routed lane gave at most 0.548 ns of datapath and 0.378 ns of
-spread.
+::
+
+    Startpoint: rpt_ready (input port clocked by core_clk)
+    Endpoint: u_report_fifo.wr_ready$_DFF_PN0_
+                              3.36    3.36   clock network delay (propagated)
+                              3.60    6.96 v input external delay
+                              ...
+                                      9.59 ^ u_report_fifo.wr_ready$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+                                      9.53   data required time
+                                     -0.06   slack (VIOLATED)
+
+The second endpoint is ``u_report_fifo.level[8]`` at -0.01 ns. The path is
+ten gates of the FIFO's level and ready logic after ``rpt_ready``. The top's
+own sign-off meets it by 0.172 ns, because there the input budget counts from
+the mean arrival of the top's core flip-flops. Flat, that mean includes the
+lanes' flip-flops and lies about 0.15 ns later, so the budget starts at
+3.36 ns instead of 3.21 ns. A trial ECO round with core-clock input budgets
+0.25 ns tighter (top-15t) reached only -0.059 ns. The miss stays in
+``signoff/pending`` under ``flat_timing``.
+
+The Gray buses are the same in every lane, apart from the read pointer's
+spread (0.555 to 0.577 ns slow, 0.245 to 0.253 ns fast):
+
+=====================================  =====  ===================  ===================
+bus (each lane)                        bits   slow: datapath,      fast: datapath,
+                                              spread (ns)          spread (ns)
+=====================================  =====  ===================  ===================
+``u_write_pointer_sync`` (rx to core)  6      0.504, 0.268         0.209, 0.120
+``u_slip_count_sync`` (rx to core)     4      0.485, 0.321         0.199, 0.140
+``u_read_pointer_sync`` (core to rx)   6      0.574, 0.555-0.577   0.232, 0.245-0.253
+=====================================  =====  ===================  ===================
+
+=====================  ======================  ======================  ===========
+clock tree             slow (ns)               fast (ns)               limit (ns)
+=====================  ======================  ======================  ===========
+core, lane flip-flops  2.920 to 3.651, 0.506   1.262 to 1.556, 0.216   5.1, 0.6
+core, top flip-flops   3.065 to 3.386          1.334 to 1.480
+core, top SRAM pins    3.210 to 3.247          1.392 to 1.406
+core, all levels       skew 0.731              skew 0.295              0.8
+rx, each lane          1.323 to 1.485, 0.161   0.578 to 0.628, 0.049   4.6, 0.5
+=====================  ======================  ======================  ===========
+
+The utilization counts 3,389,309 um2 of cells and SRAMs over the core of
+6,782,536 um2 less the keep-out's 158,108 um2.
 
 Estimates on the tree databases
 -------------------------------

@@ -41,7 +41,7 @@ with the lane's Liberty views; the flat check times both netlists together.
 | shift mode, 25 MHz | both levels | setup +1.12 ns (lane-18), +5.84 ns (top-14), hold +0.065 ns | met |
 | clock slew at registers | 150 ps (typical) | 88 ps (lane-18), 59 ps (top-14) | met |
 | slew, capacitance, fanout | Liberty limits | clean at both levels | met |
-| core skew | 0.6 ns in a partition, 0.8 ns across the hierarchy | @CLOCKS@ | @CLOCKS_STATUS@ |
+| core skew | 0.6 ns in a partition, 0.8 ns across the hierarchy | core insertion at most 3.651 ns, skew 0.506 ns in a lane and 0.731 ns across the hierarchy; rx insertion 1.485 ns, skew 0.161 ns; worst of both corners (own script `clock_tree`) | met |
 | Gray bus spread | 1.0 ns | 0.577 ns worst of 24 bus measurements, datapath 0.574 ns (own script `gray_spread`, report in `build/ownchecks/gray_spread/report.txt`) | met |
 | static IR drop | 1.5% a level | 0.093% (lane-18), 0.176% (top-14) | met |
 | DRC, LVS, antennas, routing | clean | clean at both levels | met |
@@ -51,7 +51,7 @@ with the lane's Liberty views; the flat check times both netlists together.
 | cells, lane | about 16,000 | 14,840 synthesized (threshold window 128, the largest accepted) | under the estimate |
 | cells, top alone | about 14,000 | 24,748 synthesized | over the estimate (fitter) |
 | cells, all levels | about 78,000 placed | 83,720 logic cells synthesized (the top and four lanes); 112,202 standard cells placed (32,186 in the top, 20,004 in each lane; buffers, clock cells, ties and taps in, fill and decap out) | over the estimate (fitter) |
-| utilization | 52% | @UTIL@ | @UTIL_STATUS@ |
+| utilization | 52% | 51.2% (own script `utilization`, routed levels) | met |
 | outline | about 1.3:1 | 2,287.20 x 2,974.86 um (1.30:1), 6.806 mm2 | met |
 
 ## RTL freeze and the changes after it
