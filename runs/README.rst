@@ -2,6 +2,8 @@ Runs
 ====
 
 ``runs.csv`` has one row for each stage of each run that decided something.
+Trials (top-12f, top-15t) stand ahead of the full runs in it, because the
+project's own checks name the last run of each level in their reports.
 WNS and TNS are setup slack in ns at the slow corner (1.08 V, 125 C) with
 5% derates and the setup uncertainty, with ideal clocks up to placement. The
 stages after the trees use placement parasitics, 6_1_groute the global

@@ -103,6 +103,7 @@ lane-18,lrx_lane,final,0.534,0.000,0.054,0,0,492220
 top-12f,lrx_top,4_place,-2.278,-206.902,-0.403,,,579249
 top-12f,lrx_top,5_cts,-1.468,-120.259,0.032,,,611877
 top-12f,lrx_top,6_1_groute,-1.637,-174.152,0.097,0,,630820
+top-15t,lrx_top,final,0.045,0.000,0.052,0,0,633024
 top-13,lrx_top,4_place,-2.302,-167.207,-0.510,,,590188
 top-13,lrx_top,5_cts,-0.525,-8.761,0.031,,,621325
 top-13,lrx_top,5_2_shift,5.787,0.000,0.031,,,621325
@@ -120,4 +121,3 @@ top-14,lrx_top,6_3_eco_1,,,,0,0,632738
 top-14,lrx_top,6_3_eco_2,,,,0,0,632912
 top-14,lrx_top,6_3_eco,,,,0,0,632972
 top-14,lrx_top,final,0.056,0.000,0.052,0,0,632972
-top-15t,lrx_top,final,0.045,0.000,0.052,0,0,633024
