@@ -63,7 +63,8 @@ top-15t  top-14 with 0.25 ns tighter core-clock input budgets in the      per_co
 The Gray bus report and the clock-tree report of lane-18 and top-14, as
 ``make checks`` wrote them, are ``gray_spread_report.txt`` and
 ``clock_tree_report.txt``, and the clock trees' record is
-``clock_trees_hierarchy.rst``. The flow's bring-up faults are in ``flow_bring_up.rst``, the functional items
+``clock_trees_hierarchy.rst``. The worst setup and hold paths of the two
+sign-off runs are in ``lane18_paths.rst`` and ``top14_paths.rst``. The flow's bring-up faults are in ``flow_bring_up.rst``, the functional items
 that got their tests after the freeze in ``functional_items.rst``, the
 lane-clock run in ``lane_clock_run.rst``, and the floorplan
 check's failure on a bad input in ``floorplan_check.rst``.

@@ -21,7 +21,9 @@ netlists together, misses setup by 0.062 ns at the slow corner on the report
 stream's `rpt_ready` input, which the top's own sign-off meets by 0.172 ns
 (see below). The routed lane is in [doc/layout_lane.png](doc/layout_lane.png),
 and the fitter's cells in the routed top in
-[doc/top_fitter_final.png](doc/top_fitter_final.png).
+[doc/top_fitter_final.png](doc/top_fitter_final.png). The worst setup and hold
+paths of both runs are in [runs/lane18_paths.rst](runs/lane18_paths.rst) and
+[runs/top14_paths.rst](runs/top14_paths.rst).
 
 ## Targets and results
 
