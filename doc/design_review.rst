@@ -209,7 +209,7 @@ adopted, and it was not taken.
 Later changes after RTL freeze
 ------------------------------
 
-Two RTL changes were made after the freeze. Neither changes the
+Three RTL changes were made after the freeze. None changes the
 architecture, and each is kept here with the case that called for it.
 
 .. list-table::
@@ -243,3 +243,17 @@ architecture, and each is kept here with the case that called for it.
        change.
      - every bench run of both levels, with the test cases regenerated
        unchanged
+   * - F3
+     - The top's sign-off missed setup by 0.657 ns (run top-12, 78
+       endpoints) on the fitter's M-step: ``step13_variance`` through the
+       leading-one search, the normalising shift and a log table shared
+       with offset 1 to ``log_p_file`` and ``step14_*``, about 40 gates in
+       one cycle. Three flows missed it.
+     - high
+     - The variance's leading one and shift get a register of their own,
+       and the log lookup a table of its own; the cycle is made up after q
+       within the 160-cycle iteration. The E-step sum, the P normalisation,
+       ``issue``, the keep level and the deskew age lose their slowest
+       logic too. Results stay bit-exact.
+     - every bench run (160 cycles an iteration, 960 a fit), sign-off of
+       top-14

@@ -44,7 +44,7 @@ with the lane's Liberty views; the flat check times both netlists together.
 | clock slew at registers | 150 ps (typical) | 88 ps (lane-18), 59 ps (top-14) | met |
 | slew, capacitance, fanout | Liberty limits | clean at both levels | met |
 | core skew | 0.6 ns in a partition, 0.8 ns across the hierarchy | core insertion at most 3.651 ns, skew 0.506 ns in a lane and 0.731 ns across the hierarchy; rx insertion 1.485 ns, skew 0.161 ns; worst of both corners (own script `clock_tree`) | met |
-| Gray bus spread | 1.0 ns | 0.577 ns worst of 24 bus measurements, datapath 0.574 ns (own script `gray_spread`, report in `build/ownchecks/gray_spread/report.txt`) | met |
+| Gray bus spread | 1.0 ns | 0.577 ns worst of 24 bus measurements, datapath 0.574 ns (own script `gray_spread`, report in [runs/gray_spread_report.txt](runs/gray_spread_report.txt)) | met |
 | static IR drop | 1.5% a level | 0.093% (lane-18), 0.176% (top-14) | met |
 | DRC, LVS, antennas, routing | clean | clean at both levels | met |
 | fit throughput | at most 965 cycles a fit | 960 (bench `workload`) | met |
