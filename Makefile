@@ -288,10 +288,12 @@ ci-flow: check-floorplan early
 
 # Sign-off of both levels on their final databases, the lane first, because the top's check of levels
 # reads the lane's verdict.
+# A release passes SIGNOFF_FLAGS="--release --record".
+SIGNOFF_FLAGS ?=
 signoff: cases final-lane final-top
 	@failed=0; \
-	signoff run signoff/lrx_lane.toml || failed=1; \
-	signoff run signoff/lrx_top.toml || failed=1; \
+	signoff run signoff/lrx_lane.toml $(SIGNOFF_FLAGS) || failed=1; \
+	signoff run signoff/lrx_top.toml $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) checks || failed=1; \
 	[ $$failed -eq 0 ]
 

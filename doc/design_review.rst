@@ -209,7 +209,7 @@ adopted, and it was not taken.
 Later changes after RTL freeze
 ------------------------------
 
-Three RTL changes were made after the freeze. None changes the
+Four RTL changes were made after the freeze. None changes the
 architecture, and each is kept here with the case that called for it.
 
 .. list-table::
@@ -257,3 +257,17 @@ architecture, and each is kept here with the case that called for it.
        logic too. Results stay bit-exact.
      - every bench run (160 cycles an iteration, 960 a fit), sign-off of
        top-14
+   * - F4
+     - The project's flat timing check missed setup by 0.062 ns (routed
+       lane-18 and top-14, func at the slow corner) from the report
+       stream's ``rpt_ready`` input to the report FIFO's ``wr_ready`` and
+       ``level[8]``. Synthesis had folded the pop into the carry chain of
+       ``level + 1`` and ``level - 1``, so ten gates followed the port. The
+       top's own sign-off met the path by 0.172 ns, and the flat check
+       times inputs against a later clock reference.
+     - medium
+     - The FIFO keeps ``level + 1`` and ``level - 1`` in registers of their
+       own, so ``rpt_ready`` only drives the final selects. The ports do
+       not change, and the new module was proven sequentially equivalent
+       to the old one.
+     - every bench run of the top, flat timing and sign-off of top-16

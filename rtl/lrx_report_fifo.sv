@@ -25,36 +25,51 @@ module lrx_report_fifo (
   logic [63:0] write_data_q;
   logic [8:0]  write_ptr;
   logic        pop;
-  logic [8:0]  level_next;
+  logic        level_inc;
+  logic        level_dec;
   logic [8:0]  level_up;
   logic [8:0]  level_down;
+  logic [8:0]  level_next;
 
-  assign accept     = wr_valid && wr_ready;
-  assign pop        = rpt_valid && rpt_ready;
-  assign level_up   = level + 9'd1;
-  assign level_down = level - 9'd1;
+  assign accept    = wr_valid && wr_ready;
+  assign pop       = rpt_valid && rpt_ready;
+  assign level_inc = accept && !pop;
+  assign level_dec = pop && !accept;
 
-  // Both neighbours of level are formed ahead, so rpt_ready only selects.
+  // level_up and level_down are registers that always hold level + 1 and
+  // level - 1. rpt_ready arrives late from the port, and with the neighbours
+  // formed by adders from level, synthesis folded pop into the adders' carry
+  // chain. With registered neighbours it only drives the final selects.
   always_comb begin
     level_next = level;
-    if (accept && !pop) begin
+    if (level_inc) begin
       level_next = level_up;
     end
-    if (pop && !accept) begin
+    if (level_dec) begin
       level_next = level_down;
     end
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      write_q   <= 1'b0;
-      write_ptr <= '0;
-      level     <= '0;
-      wr_ready  <= 1'b0;
+      write_q    <= 1'b0;
+      write_ptr  <= '0;
+      level      <= '0;
+      level_up   <= 9'd1;
+      level_down <= 9'h1ff;
+      wr_ready   <= 1'b0;
     end else begin
       write_q  <= accept;
       level    <= level_next;
       wr_ready <= !level_next[8];
+      if (level_inc) begin
+        level_up   <= level_up + 9'd1;
+        level_down <= level;
+      end
+      if (level_dec) begin
+        level_up   <= level;
+        level_down <= level_down - 9'd1;
+      end
       if (write_q) begin
         write_ptr <= write_ptr + 9'd1;
       end
