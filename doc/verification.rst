@@ -408,9 +408,8 @@ leaves the reset one pclk cycle early, and a core reset that starts in the
 cycle before the third pclk edge after ``presetn`` rises sets
 ``IRQ_STATUS.CORE_RESET``.
 
-The survivors of top-14 and lane-18 are listed below. All but the last
-change nothing that the ports of ``lrx_top`` show, so no run can catch them.
-The last one is not caught by any run yet.
+The survivors of top-14 and lane-18 are listed below. None of them changes
+anything that the ports of ``lrx_top`` show, so no run can catch them.
 
 .. list-table::
    :header-rows: 1
@@ -455,8 +454,39 @@ The last one is not caught by any run yet.
        opens no window on padding, and word 0 refills its history.
    * - bit 24 of ``acc_p[1]`` stuck at 0 in the logic of
        ``high_p_carried`` in the fitter's M-step (``rtl/lrx_fit_em.sv``, top)
-     - Not caught by any run yet, and not proved equivalent either. This
-       is a weakness of the bench, which needs a case for it.
+     - The increment changes only bits 24 to 31 of the sum that it
+       selects. Bits 22 to 31 of every ``acc_p`` stage feed nothing but
+       that increment, which writes them back, so they never reach an
+       output, whatever P holds. ``yosys -c tb/lrx_fit_p_cone.tcl`` proves
+       this on ``lrx_fit_em`` from a start of zeros. It frees those 40 bits
+       in a copy of the module and shows by induction that every other net,
+       the outputs included, equals the original's. With the cut lowered to
+       bit 21, which ``u_centre_q`` reads, the same script fails on that
+       adder's operand. The M-step itself reads P below 2^21, because it
+       takes the sum of 32 weights of 16 bits each.
+
+Two changes to ``rtl/lrx_fit_em.sv`` were also tried on a copy of the
+RTL. Taking the height log from ``height_delay[1]`` or ``height_delay[3]``
+instead of ``height_delay[2]`` gives each component the log height of its
+neighbour in the pipeline, and every run fails (all 402 reports of
+``workload`` mismatch).
+Ending the M-step window of ``select_estep`` at ``mtime`` 20 instead of 21
+leaves the multipliers on the E-step in the cycle in which component 3's
+a u is formed, so that component keeps a stale slope and every run fails
+as well. Ending the window at 22 is harmless, and every run passes. The only
+difference is one more valid multiply at ``mtime`` 23 (cycle 1 of the next
+iteration) with every operand select at 0, so both products read 0 from
+cycle 3 instead of holding their last M-step values. Nothing reads them
+then. The M-step stages take products only inside their own windows, which
+end with the injection at ``mtime`` 24, and the next M-step forms fresh
+products from ``mtime`` 2 on. The E-step first reads the second
+multiplier's product in cycle 10, from the operands of cycle 8, and the
+moment accumulators, which add the first multiplier's product freely, are
+cleared in cycles 8 to 11 before the first weight arrives in cycle 12.
+After the last iteration the next reads are those of a new fit, which come
+at least as late. The window ending at 21 already gives the first
+multiplier such a zero multiply at ``mtime`` 22, so P does not grow while
+the fitter is idle after a fit.
 
 Not checked by the bench: an rx reset while words with echoes are still in
 the elastic buffer (the swept resets meet flat samples only), the 3-pclk
