@@ -189,7 +189,7 @@ TOP_MACROS := RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 stream = klayout -zz -r flow/lib/stream.py -rd def_file=$(1)/final.def -rd top_cell=$(2) -rd layer_map=$(KIT_MAP) \
 	-rd "lefs=$(3)" -rd "gds=$(4)" -rd out_file=$(1)/final.gds > $(1)/stream.log 2>&1 || { tail $(1)/stream.log; exit 1; }
 
-# repair on the routed wires' extracted parasitics, then incremental routing, in two rounds
+# repair on the routed wires' extracted parasitics, then incremental routing, in three rounds
 eco-lane: $(LANE)/6_3_eco.odb
 $(LANE)/6_3_eco.sum: $(LANE)/6_2_route.odb $(LIB_TCL) flow/lib/parasitics.tcl flow/lib/extract.tcl flow/lib/eco.tcl \
 		flow/lrx_lane/setup.tcl constraints/lrx_lane.func.sdc FORCE
@@ -241,19 +241,24 @@ $(TOP)/6_2_route.sum: $(TOP)/6_1_groute.odb $(LANE_ROUTED_VIEWS) $(LIB_TCL) flow
 $(TOP)/6_2_route.odb: $(TOP)/6_2_route.sum
 	BLOCK=lrx_top FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/lib/route.tcl 2>&1 | tee $(TOP)/6_2_route.log
 
-# repair on the routed wires' extracted parasitics, then incremental routing, in two rounds
+# repair on the routed wires' extracted parasitics, then incremental routing, in three rounds
 eco-top: $(TOP)/6_3_eco.odb
-# The top takes a third round, which buffers weak drivers before its setup repair (flow/lib/eco_fix.tcl).
-$(TOP)/6_3_eco.sum: $(TOP)/6_2_route.odb $(LANE_ROUTED_VIEWS) $(LIB_TCL) flow/lib/parasitics.tcl flow/lib/extract.tcl \
-		flow/lib/eco.tcl flow/lib/eco_fix.tcl flow/lrx_top/setup.tcl constraints/lrx_top.func.sdc FORCE
-	$(call checksum,three rounds)
-$(TOP)/6_3_eco.odb: $(TOP)/6_3_eco.sum
+$(TOP)/6_3_eco_2.sum: $(TOP)/6_2_route.odb $(LANE_ROUTED_VIEWS) $(LIB_TCL) flow/lib/parasitics.tcl flow/lib/extract.tcl \
+		flow/lib/eco.tcl flow/lrx_top/setup.tcl constraints/lrx_top.func.sdc FORCE
+	$(call checksum,two rounds)
+$(TOP)/6_3_eco_2.odb: $(TOP)/6_3_eco_2.sum
 	BLOCK=lrx_top STAGE=6_2_route $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee $(TOP)/6_2_route_extract.log
 	BLOCK=lrx_top ECO_IN=6_2_route ECO_OUT=6_3_eco_1 FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/lib/eco.tcl 2>&1 \
 		| tee $(TOP)/6_3_eco_1.log
 	BLOCK=lrx_top STAGE=6_3_eco_1 $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee $(TOP)/6_3_eco_1_extract.log
 	BLOCK=lrx_top ECO_IN=6_3_eco_1 ECO_OUT=6_3_eco_2 FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/lib/eco.tcl 2>&1 \
 		| tee $(TOP)/6_3_eco_2.log
+
+# The top takes a third round, which buffers weak drivers before its setup repair (flow/lib/eco_fix.tcl).
+$(TOP)/6_3_eco.sum: $(TOP)/6_3_eco_2.odb $(LANE_ROUTED_VIEWS) $(LIB_TCL) flow/lib/parasitics.tcl flow/lib/extract.tcl \
+		flow/lib/eco_fix.tcl flow/lrx_top/setup.tcl constraints/lrx_top.func.sdc FORCE
+	$(call checksum,third round)
+$(TOP)/6_3_eco.odb: $(TOP)/6_3_eco.sum
 	BLOCK=lrx_top STAGE=6_3_eco_2 $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee $(TOP)/6_3_eco_2_extract.log
 	BLOCK=lrx_top ECO_IN=6_3_eco_2 ECO_OUT=6_3_eco FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/lib/eco_fix.tcl 2>&1 \
 		| tee $(TOP)/6_3_eco.log

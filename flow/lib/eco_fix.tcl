@@ -47,15 +47,23 @@ proc buffer_weak_drivers {{least_pf 0.030}} {
                 -> cap pin cell]} {
             continue
         }
-        if {$cap < $least_pf || ![string match *_1 $cell] || [regexp {df|dl|clk|buf} $cell]} {
+        if {$cap < $least_pf || ![string match *_1 $cell] || [regexp {df|dl|clk} $cell]} {
             continue
         }
         dict set pins $pin $cell
     }
     set count 0
+    set resized 0
     dict for {pin cell} $pins {
         set inst [$block findInst [file dirname $pin]]
         if {$inst eq "NULL"} {
+            continue
+        }
+        # A size-1 buffer is made an sg13g2_buf_8 in place. In top-16 a fanout buffer of size 1 that
+        # repair_design had placed drove 120 fF on the fitter's sample path (0.66 ns with a 0.79 ns slew).
+        if {$cell eq "sg13g2_buf_1"} {
+            replace_cell [$inst getName] sg13g2_buf_8
+            incr resized
             continue
         }
         lassign [$inst getLocation] x y
@@ -66,7 +74,7 @@ proc buffer_weak_drivers {{least_pf 0.030}} {
             -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
         incr count
     }
-    puts "weak drivers: $count buffered"
+    puts "weak drivers: $count buffered, $resized buffers resized"
 }
 
 set merged_nets {}
