@@ -59,8 +59,7 @@ proc buffer_weak_drivers {{least_pf 0.030}} {
         if {$inst eq "NULL"} {
             continue
         }
-        # A size-1 buffer is made an sg13g2_buf_8 in place. In top-16 a fanout buffer of size 1 that
-        # repair_design had placed drove 120 fF on the fitter's sample path (0.66 ns with a 0.79 ns slew).
+        # A size-1 buffer left by an earlier round is made an sg13g2_buf_8 in place.
         if {$cell eq "sg13g2_buf_1"} {
             replace_cell [$inst getName] sg13g2_buf_8
             incr resized
@@ -81,6 +80,10 @@ set merged_nets {}
 remove_fillers
 global_route -start_incremental
 free_test_mode
+# New nets have no extracted parasitics, so repair_design sizes its buffers on wire-load estimates and
+# took sg13g2_buf_1 for a fanout buffer that then drove 120 fF on the fitter's sample path in top-16.
+# No later round sees this one's buffers, so the two smallest sizes are kept out of it.
+set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
 repair_design -slew_margin 20 -cap_margin 20
 hold_test_mode
 buffer_weak_drivers
