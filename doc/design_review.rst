@@ -270,4 +270,5 @@ architecture, and each is kept here with the case that called for it.
        own, so ``rpt_ready`` only drives the final selects. The ports do
        not change, and the new module was proven sequentially equivalent
        to the old one.
-     - every bench run of the top, flat timing and sign-off of top-16
+     - every bench run of the top, flat timing and sign-off of top-16 and
+       top-17

@@ -5,15 +5,17 @@ Integration notes
 processor: a hard block of 2,287.68 um by 2,974.86 um with four ``lrx_lane``
 partitions along its west edge and a 400 um keep-out at its northeast corner.
 These notes give what the parent must meet. The figures come from the routed
-runs lane-18 (``lrx_lane``) and top-14 (``lrx_top``), queried from their final
+runs lane-18 (``lrx_lane``) and top-17 (``lrx_top``), queried from their final
 databases and timed flat with sign-off's parasitics, unless a line says
 otherwise. The ports and registers are specified in the interface
 specification, and the floorplan is derived in the floorplan and clocking
 document.
 
-Both levels read SIGNOFF PASS (lane-18 and top-14). The block is still not
-signed off, because the project's own flat timing of both levels misses by
-0.062 ns (see Open items, listed at the end).
+The lane reads SIGNOFF PASS (lane-18), and the top passed every sign-off
+check in top-17 but the comparison of its committed views, which were
+replaced by top-17's afterwards. The block is still not signed off, because
+the project's own flat timing of both levels misses by 0.116 ns (see Open
+items, listed at the end).
 
 Views
 -----
@@ -41,7 +43,7 @@ The views of the lane are included so that the parent can time across the
 hierarchy, which the top's own Liberty view cannot show. Read the lane's
 netlist and the SPEF of each corner under each ``u_laneN``. Every Liberty
 view is written in a session of its own from its own corner's SPEF. The
-views of lane-18 and top-14 were read back by ``make views-check``, which
+views of lane-18 and top-17 were read back by ``make views-check``, which
 passed; their manifest is committed as ``views/MANIFEST.txt``, and the LEF
 and Liberty views themselves under ``views/LEVEL/``.
 
@@ -86,21 +88,21 @@ flip-flops and SRAMs, late arrivals. The limits are the specification's.
 =========================  ======  ==================  ==================  ======
 clock and sinks            period  slow, 1.08 V 125 C  fast, 1.32 V -40 C  limit
 =========================  ======  ==================  ==================  ======
-core_clk, lane flip-flops  7.1428  2.92 to 3.65 ns     1.26 to 1.56 ns     5.1 ns
-core_clk, top flip-flops           3.07 to 3.39 ns     1.33 to 1.48 ns
-core_clk, top SRAMs                3.21 to 3.25 ns     1.39 to 1.41 ns
-core_clk, all levels               skew 0.731 ns       skew 0.295 ns       0.8 ns
+core_clk, lane flip-flops  7.1428  2.96 to 3.68 ns     1.27 to 1.56 ns     5.1 ns
+core_clk, top flip-flops           3.06 to 3.42 ns     1.33 to 1.50 ns
+core_clk, top SRAMs                3.28 to 3.30 ns     1.42 ns
+core_clk, all levels               skew 0.716 ns       skew 0.293 ns       0.8 ns
 rx_clkN                    8.0     1.32 to 1.49 ns     0.58 to 0.63 ns     4.6 ns
 pclk                       20.0    0.61 ns (mean)      0.26 ns (mean)
 =========================  ======  ==================  ==================  ======
 
 The skew within a lane is 0.506 ns at the slow corner (limit 0.6 ns) and
 within each ``rx_clkN`` tree 0.161 ns (limit 0.5 ns). The core tree is
-1.45 ns inside its insertion limit and 0.069 ns inside its skew limit across
+1.42 ns inside its insertion limit and 0.084 ns inside its skew limit across
 the hierarchy at the slow corner. The parent's tree must deliver ``core_clk`` to
 the one pin, so any skew that it adds is outside the block and counts against
 the parent's own budget. Port timing counts from the mean arrival at the
-registers, 3.06 ns for ``core_clk`` at the slow corner in top-14.
+registers, 3.08 ns for ``core_clk`` at the slow corner in top-17.
 
 Port budgets
 ------------
@@ -158,7 +160,7 @@ are joined from the top's TopMetal2 straps, and their own supply pins are on
 TopMetal1.
 
 The static IR drop limit of 3% a rail is shared as 1.5% in the lane and 1.5%
-at the top. Sign-off measured 0.093% in lane-18 and 0.176% in top-14, with the
+at the top. Sign-off measured 0.093% in lane-18 and 0.168% in top-17, with the
 supply applied at every TopMetal2 strap. The parent must therefore connect
 every strap of both nets, and its own drop adds to these.
 
@@ -191,29 +193,29 @@ pin            at 1
 
 Both pins are 0 in the functional mode. There are 25 chains, each within one
 clock domain and one level, so no lockup latch is needed. Their lengths were
-traced and shifted on the routed databases of lane-18 and top-14.
+traced and shifted on the routed databases of lane-18 and top-17.
 
 ==================  ============  ====================================
 chains              clock         length (flip-flops)
 ==================  ============  ====================================
-0 to 3              ``core_clk``  1,284 each (top)
+0 to 3              ``core_clk``  1,288, 1,289, 1,288, 1,289 (top)
 4                   ``pclk``      304 (top)
 5N+5 to 5N+7        ``core_clk``  1,182, 1,182, 1,183 (lane N)
 5N+8, 5N+9          ``rx_clkN``   697, 697 (lane N)
 ==================  ============  ====================================
 
-In all, 25,204 flip-flops are on the chains. No test patterns are delivered.
+In all, 25,222 flip-flops are on the chains. No test patterns are delivered.
 
 Open items
 ----------
 
-- Timed flat across both levels (lane-18 and top-14), setup at the slow
-  corner in the functional mode misses by 0.062 ns (TNS -0.070 ns) from
-  ``rpt_ready`` to ``u_report_fifo.wr_ready`` and ``level[8]``. The top's
-  own sign-off meets that path by 0.172 ns. Its input budget counts from
-  the mean arrival of the top's core flip-flops, while flat the mean
-  includes the lanes' flip-flops and lies about 0.15 ns later. Every other
-  mode and corner meets flat, hold by 0.052 ns at least.
+- Timed flat across both levels (lane-18 and top-17) with the PDK's
+  standard-cell Liberty (revision 0.1.4), setup at the slow corner in the
+  functional mode misses by 0.116 ns (TNS -0.197 ns) on three endpoints of
+  the fitter's multipliers. The top's own sign-off, which reads the flow
+  platform's copy of that Liberty (revision 0.1.3), meets them by
+  0.070 ns. Every other mode and corner meets flat, hold by 0.055 ns at
+  least.
 - The SDCs source the sign-off command's ``sdc.tcl`` for
   ``at_mean_arrival``, which sets each budget against the mean clock arrival.
   A parent without that file must replace it by ``-clock`` with a

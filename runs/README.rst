@@ -9,7 +9,7 @@ WNS and TNS are setup slack in ns at the slow corner (1.08 V, 125 C) with
 stages after the trees use placement parasitics, 6_1_groute the global
 routes' estimates, and final the parasitics extracted from the routed
 database with the kit's rules. 5_2_shift gives the shift mode's figures,
-and 6_2_route, 6_3_eco_1 and 6_3_eco only the router's. Hold is the worst hold slack, before any
+and 6_2_route and the ECO rounds (6_3_eco_1, 6_3_eco_2, 6_3_eco) only the router's. Hold is the worst hold slack, before any
 hold repair up to placement and after it later. Area is the level's own
 standard cells in um2, fill and decap aside. Overflow and DRC count stay
 empty until a run is routed.
@@ -58,13 +58,17 @@ top-14   top-13 with a third ECO round that buffers weak drivers before    fitte
          its setup repair
 top-15t  top-14 with 0.25 ns tighter core-clock input budgets in the      per_corner_parasitics.rst
          third ECO round (trial, not kept)
+top-16   report FIFO level kept with registered neighbours (F4), top      top17_closure.rst
+         rebuilt from synthesis around lane-18
+top-17   top-16 from 6_3_eco_2, its last ECO round without size-1 and      top17_closure.rst
+         size-2 buffers
 =======  ================================================================  ==========================
 
-The Gray bus report and the clock-tree report of lane-18 and top-14, as
-``make checks`` wrote them, are ``gray_spread_report.txt`` and
-``clock_tree_report.txt``, and the clock trees' record is
-``clock_trees_hierarchy.rst``. The worst setup and hold paths of the two
-sign-off runs are in ``lane18_paths.rst`` and ``top14_paths.rst``. The flow's bring-up faults are in ``flow_bring_up.rst``, the functional items
+The Gray bus report and the clock-tree report, as ``make checks`` wrote
+them, are ``gray_spread_report.txt`` and ``clock_tree_report.txt``, and the
+clock trees' record is ``clock_trees_hierarchy.rst``. The worst setup and
+hold paths of the sign-off runs are in ``lane18_paths.rst``,
+``top14_paths.rst`` and ``top17_paths.rst``. The flow's bring-up faults are in ``flow_bring_up.rst``, the functional items
 that got their tests after the freeze in ``functional_items.rst``, the
 lane-clock run in ``lane_clock_run.rst``, and the floorplan
 check's failure on a bad input in ``floorplan_check.rst``.

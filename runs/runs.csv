@@ -121,3 +121,16 @@ top-14,lrx_top,6_3_eco_1,,,,0,0,632738
 top-14,lrx_top,6_3_eco_2,,,,0,0,632912
 top-14,lrx_top,6_3_eco,,,,0,0,632972
 top-14,lrx_top,final,0.056,0.000,0.052,0,0,632972
+top-16,lrx_top,2_floorplan,-31.383,-37842.424,-0.712,,,551235
+top-16,lrx_top,4_1_global,-31.400,-189125.791,-0.682,,,551235
+top-16,lrx_top,4_place,-1.659,-83.255,-0.372,,,592022
+top-16,lrx_top,5_cts,-0.679,-8.275,0.041,,,623629
+top-16,lrx_top,5_2_shift,5.644,0.000,0.041,,,623629
+top-16,lrx_top,6_1_groute,-0.710,-19.085,0.097,0,,635472
+top-16,lrx_top,6_2_route,,,,0,0,635793
+top-16,lrx_top,6_3_eco_1,,,,0,0,636352
+top-16,lrx_top,6_3_eco_2,,,,0,0,636546
+top-16,lrx_top,6_3_eco,,,,0,0,636765
+top-16,lrx_top,final,-0.235,-1.472,0.055,0,0,636765
+top-17,lrx_top,6_3_eco,,,,0,0,636858
+top-17,lrx_top,final,-0.116,-0.197,0.055,0,0,636858

@@ -12,47 +12,51 @@ fitter resolves up to four Gaussian echoes in each window and sends one
 
 ![Routed top (run top-14): four lanes on the west edge, the fitter and the top's logic in the east column, the report FIFO's two SRAMs and the template SRAM, the keep-out at the northeast corner](doc/layout_top.png)
 
-Both levels are signed off by the sign-off command. The lane, rebuilt from the
-current RTL to GDS (run lane-18), reads **SIGNOFF PASS** with 30 checks
-passed. The top, rebuilt around it (run top-14), reads **SIGNOFF PASS** with
-31 checks passed, from the same commit. The design is **not fully
-closed**: the project's own flat timing check, which times both levels'
-netlists together, misses setup by 0.062 ns at the slow corner on the report
-stream's `rpt_ready` input, which the top's own sign-off meets by 0.172 ns
-(see below). The routed lane is in [doc/layout_lane.png](doc/layout_lane.png),
-and the fitter's cells in the routed top in
-[doc/top_fitter_final.png](doc/top_fitter_final.png). The worst setup and hold
-paths of both runs are in [runs/lane18_paths.rst](runs/lane18_paths.rst) and
-[runs/top14_paths.rst](runs/top14_paths.rst).
+The lane, rebuilt from the current RTL to GDS (run lane-18), reads
+**SIGNOFF PASS** with 29 checks passed. The top, rebuilt around it (run
+top-17, flow of commit `ab5b608`), passed 30 sign-off checks. The 31st,
+`rebuilt`, failed only because the committed views of the top were still
+those of top-14, and they are now top-17's. The release run of both levels
+is described under Release 1.0 below. The design is **not fully closed**:
+the project's own flat timing check, which uses the PDK's standard-cell
+Liberty (revision 0.1.4) as the flow does, misses setup by 0.116 ns on
+three endpoints of the fitter's multipliers, which sign-off, reading the
+flow platform's copy (revision 0.1.3), meets by 0.070 ns (see below). The
+routed lane is in [doc/layout_lane.png](doc/layout_lane.png), and the
+fitter's cells in the routed top in
+[doc/top_fitter_final.png](doc/top_fitter_final.png); both pictures are of
+lane-18 and top-14. The worst setup and hold paths are in
+[runs/lane18_paths.rst](runs/lane18_paths.rst) and
+[runs/top17_paths.rst](runs/top17_paths.rst).
 
 ## Targets and results
 
-All figures come from the full sign-off runs of lane-18 and top-14 and the
-project's own checks on them (`make checks`), built by the flow of commit
-`e16f6d8` from the RTL of commit `8197c14`, and judged at commit
-`11d5ab6`; the runs are listed in [runs/runs.csv](runs/runs.csv).
-Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, the setup
-uncertainty and extracted parasitics of each corner, and the top is timed
-with the lane's Liberty views; the flat check times both netlists together.
+All figures come from the sign-off runs of lane-18 and top-17 and the
+project's own checks on them (`make signoff` in a checkout of commit
+`ab5b608`), with the RTL of commit `39be6f8`; the runs are listed in
+[runs/runs.csv](runs/runs.csv). Timing is at the slow corner (1.08 V,
+125 C) with 5% OCV, the setup uncertainty and extracted parasitics of each
+corner, and the top is timed with the lane's Liberty views; the flat check
+times both netlists together.
 
 | target | limit | result | status |
 |---|---|---|---|
 | core_clk, lane | 140 MHz | setup +0.644 ns, hold +0.073 ns (fast corner), lane-18 | met |
-| core_clk, top | 140 MHz | setup +0.172 ns, hold +0.065 ns (fast corner), top-14 | met |
-| core_clk, flat across the hierarchy | 140 MHz | setup -0.062 ns on `rpt_ready` at the slow corner, hold +0.052 ns (own script `flat_timing`) | open |
-| shift mode, 25 MHz | both levels | setup +1.12 ns (lane-18), +5.84 ns (top-14), hold +0.065 ns | met |
-| clock slew at registers | 150 ps (typical) | 88 ps (lane-18), 59 ps (top-14) | met |
+| core_clk, top | 140 MHz | setup +0.070 ns, hold +0.064 ns (fast corner), top-17 | met |
+| core_clk, flat across the hierarchy | 140 MHz | setup -0.116 ns on `u_fitter.u_em.u_mult_2.sum_row[18]` at the slow corner with the PDK's Liberty revision 0.1.4, hold +0.055 ns (own script `flat_timing`) | open |
+| shift mode, 25 MHz | both levels | setup +1.12 ns (lane-18), +5.69 ns (top-17), hold +0.064 ns | met |
+| clock slew at registers | 150 ps (typical) | 88 ps (lane-18), 100 ps (top-17) | met |
 | slew, capacitance, fanout | Liberty limits | clean at both levels | met |
-| core skew | 0.6 ns in a partition, 0.8 ns across the hierarchy | core insertion at most 3.651 ns, skew 0.506 ns in a lane and 0.731 ns across the hierarchy; rx insertion 1.485 ns, skew 0.161 ns; worst of both corners (own script `clock_tree`) | met |
-| Gray bus spread | 1.0 ns | 0.577 ns worst of 24 bus measurements, datapath 0.574 ns (own script `gray_spread`, report in [runs/gray_spread_report.txt](runs/gray_spread_report.txt)) | met |
-| static IR drop | 1.5% a level | 0.093% (lane-18), 0.176% (top-14) | met |
+| core skew | 0.6 ns in a partition, 0.8 ns across the hierarchy | core insertion at most 3.677 ns, skew 0.506 ns in a lane and 0.716 ns across the hierarchy; rx insertion 1.485 ns, skew 0.161 ns; worst of both corners (own script `clock_tree`) | met |
+| Gray bus spread | 1.0 ns | 0.579 ns worst of 24 bus measurements, datapath 0.574 ns (own script `gray_spread`, report in [runs/gray_spread_report.txt](runs/gray_spread_report.txt)) | met |
+| static IR drop | 1.5% a level | 0.093% (lane-18), 0.168% (top-17) | met |
 | DRC, LVS, antennas, routing | clean | clean at both levels | met |
 | fit throughput | at most 965 cycles a fit | 960 (bench `workload`) | met |
 | EM iteration | at most 160 cycles | 160 (bench `workload`) | met |
 | lane-clock run: no slip, loss or misaligned shot | clean | clean over 1,025 shots, lanes 0 to 200 ppm apart, 41 words of drift (bench `lane_clock`, [runs/lane_clock_run.rst](runs/lane_clock_run.rst)) | met |
 | cells, lane | about 16,000 | 14,840 synthesized (threshold window 128, the largest accepted) | under the estimate |
-| cells, top alone | about 14,000 | 24,748 synthesized | over the estimate (fitter) |
-| cells, all levels | about 78,000 placed | 83,720 logic cells synthesized (the top and four lanes); 112,202 standard cells placed (32,186 in the top, 20,004 in each lane; buffers, clock cells, ties and taps in, fill and decap out) | over the estimate (fitter) |
+| cells, top alone | about 14,000 | 24,879 synthesized | over the estimate (fitter) |
+| cells, all levels | about 78,000 placed | 84,239 synthesized (the top and four lanes); 112,558 standard cells placed (32,542 in the top, 20,004 in each lane; buffers, clock cells, ties and taps in, fill and decap out) | over the estimate (fitter) |
 | utilization | 52% | 51.2% (own script `utilization`, routed levels) | met |
 | outline | about 1.3:1 | 2,287.20 x 2,974.86 um (1.30:1), 6.806 mm2 | met |
 
@@ -60,7 +64,7 @@ with the lane's Liberty views; the flat check times both netlists together.
 
 The RTL was frozen at commit `f1e3f7b`, with the outline that follows from
 the routed areas of the first pass at 52% utilization and about 1.3:1
-(doc/floorplan.rst, Top, Outline). Three changes came after the freeze, each
+(doc/floorplan.rst, Top, Outline). Four changes came after the freeze, each
 with its reason in the review table (doc/design_review.rst, later changes)
 and its record in `runs/`:
 
@@ -71,6 +75,9 @@ and its record in `runs/`:
 - The fitter's M-step variance log, E-step sum and operand paths are split
   at their causes, bit-exact and within the 160-cycle iteration, because
   three flows had missed setup on them (`runs/fitter_path_split.rst`).
+- The report FIFO keeps `level + 1` and `level - 1` in registers, so that
+  the stream's `rpt_ready` input only drives the final selects, because the
+  flat check missed 0.062 ns on it in top-14 (`runs/top17_closure.rst`).
 
 ## What is closed and what is open
 
@@ -80,31 +87,36 @@ runs that all pass (the lane-clock run among them), coverage and mutants at
 both levels (in CI), the constraints of both modes at both levels, the flow
 from RTL to GDS at both levels with ECO rounds on each corner's own
 parasitics, the hand-off views (`make views`, read back by
-`make views-check`), and the sign-off of both levels (SIGNOFF PASS for
-lane-18 and top-14, both from commit `11d5ab6`).
+`make views-check`), and the sign-off of the lane (SIGNOFF PASS, lane-18)
+and of the top in every check but `rebuilt` (top-17, whose views are now
+committed).
 
 Open, listed in `signoff/pending` with its figure and cause:
 
 - the project's own check `flat_timing`: in the functional mode at the slow
-  corner the report stream's `rpt_ready` input misses by 0.062 ns into
-  `u_report_fifo.wr_ready` when both levels are timed flat. The top's own
-  sign-off meets the same path by 0.172 ns. Flat, the input budget is taken
-  from the mean clock arrival of every core flip-flop, the lanes' included,
-  which lies about 0.15 ns later. An ECO round with 0.25 ns tighter budgets
-  only reached -0.059 ns, because the path is ten gates of the FIFO's level
-  and ready logic after `rpt_ready`; the fix is in the RTL (ready computed
-  for both outcomes of the pop and selected by `rpt_ready`), which would
-  need another full run.
+  corner three endpoints of the fitter's multipliers miss by up to
+  0.116 ns (`u_fitter.u_em.select_10` to `u_mult_2.sum_row[18]`). Sign-off
+  meets the same paths by 0.070 ns. The difference is the standard-cell
+  Liberty and not the hierarchy: the flow and the project's checks read the
+  PDK's revision 0.1.4, sign-off reads the flow platform's revision 0.1.3,
+  and on top-16 the flat check with revision 0.1.3 read within 0.01 ns of
+  sign-off (`runs/top17_closure.rst`). The paths carry size-1 and size-2
+  fanout buffers from the placement stage's repair. The `rpt_ready` miss of
+  top-14 is gone.
 
-Not done: release 1.0. The README's figures have not yet been checked
-against a `make signoff` from a clean clone, and no `--release` run was made.
+Known weaknesses: sign-off is not configured with the PDK's Liberty
+revision 0.1.4, with which the top misses as the flat check does; the
+top's criterion at global routing (-0.36 ns) was missed (-0.710 ns in
+top-16); the hand-off SDC reads a helper file of the sign-off tool; the
+top is about 10,000 cells over its estimate because of the fitter; the
+layout pictures are of top-14, not top-17.
 
-Known weaknesses: a mutant of the fitter (`acc_p[1]` bit 24 stuck at 0 in
-the carry of the M-step's P sum) survives every bench run; the top's
-criterion at global routing (-0.36 ns) was missed by 0.29 ns before detailed
-routing (`runs/fitter_path_split.rst`); the hand-off SDC reads a helper
-file of the sign-off tool; the top is about 10,000 cells over its estimate
-because of the fitter.
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its release run,
+`make signoff SIGNOFF_FLAGS="--release --record"` from a clean clone of that
+commit with no build folder, had not finished when this text was written,
+so its verdicts are not given here yet.
 
 ## Use
 
@@ -122,6 +134,7 @@ KLayout, Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make picture`, `make picture-fitter` | the layout pictures in `doc/` from the routed databases |
 | `make signoff` | the sign-off command on both levels, then the project's own checks (about 45 minutes on 8 cores after `make`) |
 | `make checks` | the project's own checks alone (scan shift, four-state, Gray spread, flat timing, clock tree, utilization) |
+| `make proofs` | the proof that the upper bits of the fitter's P accumulators reach no output (Yosys, about 30 s) |
 | `python3 model/gen_cases.py` | writes the bench's cases into `tests/cases/` |
 | `signoff run signoff/lrx_top.toml --only bench` | the top-level testbench alone |
 
