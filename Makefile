@@ -293,7 +293,8 @@ ci-flow: check-floorplan early
 
 # Sign-off of both levels on their final databases, the lane first, because the top's check of levels
 # reads the lane's verdict.
-# A release passes SIGNOFF_FLAGS="--release --record".
+# A release passes SIGNOFF_FLAGS=--release, which compares the figures with runs/signoff.csv; the figures are
+# recorded beforehand by a run with SIGNOFF_FLAGS=--record, since the command refuses both together.
 SIGNOFF_FLAGS ?=
 signoff: cases final-lane final-top
 	@failed=0; \

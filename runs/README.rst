@@ -2,7 +2,7 @@ Runs
 ====
 
 ``runs.csv`` has one row for each stage of each run that decided something.
-Trials (top-12f, top-15t) stand ahead of the full runs in it, because the
+Trials (top-12f, top-15t, top-18t) stand ahead of the full runs in it, because the
 project's own checks name the last run of each level in their reports.
 WNS and TNS are setup slack in ns at the slow corner (1.08 V, 125 C) with
 5% derates and the setup uncertainty, with ideal clocks up to placement. The
@@ -62,6 +62,8 @@ top-16   report FIFO level kept with registered neighbours (F4), top      top17_
          rebuilt from synthesis around lane-18
 top-17   top-16 from 6_3_eco_2, its last ECO round without size-1 and      top17_closure.rst
          size-2 buffers
+top-18t  top-17 with no ``sg13g2_buf_1`` in any repair of the top         top17_closure.rst
+         (trial, not kept)
 =======  ================================================================  ==========================
 
 The Gray bus report and the clock-tree report, as ``make checks`` wrote

@@ -121,6 +121,17 @@ top-14,lrx_top,6_3_eco_1,,,,0,0,632738
 top-14,lrx_top,6_3_eco_2,,,,0,0,632912
 top-14,lrx_top,6_3_eco,,,,0,0,632972
 top-14,lrx_top,final,0.056,0.000,0.052,0,0,632972
+top-18t,lrx_top,2_floorplan,-31.383,-37842.424,-0.712,,,551235
+top-18t,lrx_top,4_1_global,-31.400,-189125.791,-0.682,,,551235
+top-18t,lrx_top,4_place,-1.453,-61.957,-0.458,,,601755
+top-18t,lrx_top,5_cts,-0.673,-11.142,0.034,,,632904
+top-18t,lrx_top,5_2_shift,5.628,0.000,0.034,,,632904
+top-18t,lrx_top,6_1_groute,-0.915,-21.257,0.100,0,,645916
+top-18t,lrx_top,6_2_route,,,,0,0,646171
+top-18t,lrx_top,6_3_eco_1,,,,0,0,647273
+top-18t,lrx_top,6_3_eco_2,,,,0,0,647467
+top-18t,lrx_top,6_3_eco,,,,0,0,647619
+top-18t,lrx_top,final,-0.084,-0.084,0.050,0,0,647619
 top-16,lrx_top,2_floorplan,-31.383,-37842.424,-0.712,,,551235
 top-16,lrx_top,4_1_global,-31.400,-189125.791,-0.682,,,551235
 top-16,lrx_top,4_place,-1.659,-83.255,-0.372,,,592022

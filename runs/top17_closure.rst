@@ -121,6 +121,16 @@ placement stage's repair placed (``fanout2571``, ``sg13g2_buf_1``, 0.34 ns;
 not switched to revision 0.1.4, which would make sign-off fail by the same
 amount.
 
+Trial top-18t kept ``sg13g2_buf_1`` out of every repair of the top, from
+placement to the ECO rounds (flow of commit ``ab5b608`` with that setting,
+not committed). Placement read -1.453 ns against -1.659 ns, but global
+routing -0.915 ns against -0.710 ns, and the cell area grew by 10,761 um2
+(1.7%). The flow's final stage read -0.084 ns on ``u_mult_2.sum_row[18]``
+alone (TNS -0.084 ns), against -0.116 ns in top-17, so the flat check
+would still fail with revision 0.1.4. The trial was not signed off and is
+not kept. The next step is in the RTL: the multipliers' operand selects
+and first adder rows share one cycle.
+
 A clean clone of commit ``39be6f8`` built the same top-16 in parallel
 (``make`` from an empty build folder). Its figures equalled top-16's at
 every stage up to 6_3_eco_1, where it was stopped to free the cores.

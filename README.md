@@ -10,23 +10,20 @@ fitter resolves up to four Gaussian echoes in each window and sends one
 64-bit report per echo on a valid/ready stream. The lane partition
 `lrx_lane` is hardened once and placed four times in the top `lrx_top`.
 
-![Routed top (run top-14): four lanes on the west edge, the fitter and the top's logic in the east column, the report FIFO's two SRAMs and the template SRAM, the keep-out at the northeast corner](doc/layout_top.png)
+![Routed top (run top-17): four lanes on the west edge, the fitter and the top's logic in the east column, the report FIFO's two SRAMs and the template SRAM, the keep-out at the northeast corner](doc/layout_top.png)
 
-The lane, rebuilt from the current RTL to GDS (run lane-18), reads
-**SIGNOFF PASS** with 29 checks passed. The top, rebuilt around it (run
-top-17, flow of commit `ab5b608`), passed 30 sign-off checks. The 31st,
-`rebuilt`, failed only because the committed views of the top were still
-those of top-14, and they are now top-17's. The release run of both levels
-is described under Release 1.0 below. The design is **not fully closed**:
-the project's own flat timing check, which uses the PDK's standard-cell
-Liberty (revision 0.1.4) as the flow does, misses setup by 0.116 ns on
-three endpoints of the fitter's multipliers, which sign-off, reading the
-flow platform's copy (revision 0.1.3), meets by 0.070 ns (see below). The
+Release 1.0 (commit `d30d916`, tag `v1.0`) was rebuilt from a clean clone
+and signed off with `--release`: **SIGNOFF PASS** for the lane (30 checks)
+and for the top (32 checks). Its figures equal those of the runs lane-18
+and top-17 below. The design is **not fully closed**: the project's own
+flat timing check, which uses the PDK's standard-cell Liberty
+(revision 0.1.4) as the flow does, misses setup by 0.116 ns on three
+endpoints of the fitter's multipliers, which sign-off, reading the flow
+platform's copy (revision 0.1.3), meets by 0.070 ns (see below). The
 routed lane is in [doc/layout_lane.png](doc/layout_lane.png), and the
 fitter's cells in the routed top in
-[doc/top_fitter_final.png](doc/top_fitter_final.png); both pictures are of
-lane-18 and top-14. The worst setup and hold paths are in
-[runs/lane18_paths.rst](runs/lane18_paths.rst) and
+[doc/top_fitter_final.png](doc/top_fitter_final.png). The worst setup and
+hold paths are in [runs/lane18_paths.rst](runs/lane18_paths.rst) and
 [runs/top17_paths.rst](runs/top17_paths.rst).
 
 ## Targets and results
@@ -88,8 +85,7 @@ both levels (in CI), the constraints of both modes at both levels, the flow
 from RTL to GDS at both levels with ECO rounds on each corner's own
 parasitics, the hand-off views (`make views`, read back by
 `make views-check`), and the sign-off of the lane (SIGNOFF PASS, lane-18)
-and of the top in every check but `rebuilt` (top-17, whose views are now
-committed).
+and of the top (SIGNOFF PASS in the release run of top-17's commit).
 
 Open, listed in `signoff/pending` with its figure and cause:
 
@@ -108,15 +104,30 @@ Known weaknesses: sign-off is not configured with the PDK's Liberty
 revision 0.1.4, with which the top misses as the flat check does; the
 top's criterion at global routing (-0.36 ns) was missed (-0.710 ns in
 top-16); the hand-off SDC reads a helper file of the sign-off tool; the
-top is about 10,000 cells over its estimate because of the fitter; the
-layout pictures are of top-14, not top-17.
+top is about 10,000 cells over its estimate because of the fitter; trial
+top-18t, with no size-1 buffer in any repair of the top, still read
+-0.084 ns in the flow and was not kept.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its release run,
-`make signoff SIGNOFF_FLAGS="--release --record"` from a clean clone of that
-commit with no build folder, had not finished when this text was written,
-so its verdicts are not given here yet.
+Release 1.0 is commit `d30d916`, tagged `v1.0`: the RTL of `39be6f8` with
+the flow of `ab5b608` and top-17's views and sign-off record. It was built
+and signed off from a clean clone of that commit, with no build folder and
+an empty home directory, on a machine of 15 cores at the Makefile's thread
+counts (FLOW_THREADS=4, ROUTE_THREADS=8). The record is
+[runs/release_1_0.rst](runs/release_1_0.rst).
+
+| step | time | result |
+|---|---|---|
+| `make` | 75 min (other runs shared the machine) | both levels to GDS, and the hand-off views |
+| `make signoff SIGNOFF_FLAGS=--release` | 21 min | lrx_lane SIGNOFF PASS (30 checks), lrx_top SIGNOFF PASS (32 checks); own checks 5 passed, `flat_timing` failed (-0.116 ns) |
+| `make views-check` | 2 min | every view read back, manifest in `views/MANIFEST.txt` |
+
+Every figure of the targets table above came out the same in this run, and
+the command's `record` check passed at both levels. Closed in this release
+is every target that the table marks met. Open is the flat timing check,
+listed in `signoff/pending` with its figure and cause, so the block is
+released as not fully closed.
 
 ## Use
 
@@ -127,12 +138,12 @@ KLayout, Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage of both levels, then the flow of both levels through placement with the floorplan check and `signoff run --early` of both levels |
-| `make` | the flow of both levels from RTL to GDS, and the hand-off views (about two hours with FLOW_THREADS=4 and ROUTE_THREADS=8) |
+| `make` | the flow of both levels from RTL to GDS, and the hand-off views (75 minutes from a clean clone with FLOW_THREADS=4 and ROUTE_THREADS=8) |
 | `make views` | the hand-off views in `build/views/LEVEL/`: GDS, abstract LEF, final netlist, the SDC of both modes, and Liberty and extracted SPEF at each corner (C_UNIT 1.12, 1 and 0.88) |
 | `make views-check` | reads every hand-off view back with OpenROAD, OpenSTA and KLayout, and writes `build/views/MANIFEST.txt` |
 | `make cases` | generates the lane-clock run's cases (about 10 MB, not committed); `make ci` and `make signoff` run it first |
 | `make picture`, `make picture-fitter` | the layout pictures in `doc/` from the routed databases |
-| `make signoff` | the sign-off command on both levels, then the project's own checks (about 45 minutes on 8 cores after `make`) |
+| `make signoff` | the sign-off command on both levels, then the project's own checks (21 minutes after `make`); a release passes `SIGNOFF_FLAGS=--release` |
 | `make checks` | the project's own checks alone (scan shift, four-state, Gray spread, flat timing, clock tree, utilization) |
 | `make proofs` | the proof that the upper bits of the fitter's P accumulators reach no output (Yosys, about 30 s) |
 | `python3 model/gen_cases.py` | writes the bench's cases into `tests/cases/` |
