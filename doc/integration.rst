@@ -11,11 +11,10 @@ otherwise. The ports and registers are specified in the interface
 specification, and the floorplan is derived in the floorplan and clocking
 document.
 
-The lane reads SIGNOFF PASS (lane-18), and the top passed every sign-off
-check in top-17 but the comparison of its committed views, which were
-replaced by top-17's afterwards. The block is still not signed off, because
-the project's own flat timing of both levels misses by 0.116 ns (see Open
-items, listed at the end).
+Both levels read SIGNOFF PASS in the release run of release 1.0, which
+rebuilt lane-18 and top-17 from a clean clone. The block is still not
+signed off, because the project's own flat timing of both levels misses by
+0.116 ns (see Open items, listed at the end).
 
 Views
 -----
