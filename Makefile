@@ -354,12 +354,14 @@ cases: tests/cases/lane_clock.expect3.hex
 tests/cases/lane_clock.expect3.hex: $(MODEL)
 	python3 model/gen_cases.py lane_clock
 
-# Proof that the upper bits of the fitter's P accumulators reach no output, outside CI.
+# Proofs outside CI: the upper bits of the fitter's P accumulators reach no output, and the fitter with its
+# multiplier operands registered after their selects equals that of release 1.0 (which needs that commit).
 .PHONY: proofs
 proofs:
 	@mkdir -p build
 	yosys -q -c tb/lrx_fit_p_cone.tcl > build/formal_p_cone.log 2>&1 || { tail -20 build/formal_p_cone.log; exit 1; }
-	@echo "proofs: 1 passed"
+	yosys -q -c tb/lrx_fit_operands.tcl > build/formal_operands.log 2>&1 || { tail -20 build/formal_operands.log; exit 1; }
+	@echo "proofs: 2 passed"
 
 ci-function: cases
 	signoff run signoff/lrx_lane.toml --only lock,design,bench,mutants,coverage --out build/ci/lrx_lane

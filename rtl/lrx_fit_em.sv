@@ -187,6 +187,7 @@ module lrx_fit_em (
     // products are truncated to the fraction that each step keeps
     /* verilator lint_off UNUSEDSIGNAL */
     logic [31:0] m2_product;
+    logic [31:0] m2_product_next;
     /* verilator lint_on UNUSEDSIGNAL */
 
     lrx_fit_exp_rom u_exp_rom (
@@ -208,7 +209,10 @@ module lrx_fit_em (
         .valid      (m1_valid),
         .operand_a  (m1_a),
         .operand_b  (m1_b),
-        .product    (m1_product)
+        .product    (m1_product),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .product_next ()
+        /* verilator lint_on PINCONNECTEMPTY */
     );
 
     lrx_fit_mult u_mult_2 (
@@ -217,7 +221,8 @@ module lrx_fit_em (
         .valid      (m2_valid),
         .operand_a  (m2_a),
         .operand_b  (m2_b),
-        .product    (m2_product)
+        .product    (m2_product),
+        .product_next (m2_product_next)
     );
 
     // exponent ring, component cycle[1:0] at the head
@@ -380,8 +385,12 @@ module lrx_fit_em (
     logic signed [16:0] deviation;
     logic [15:0]        scaled_hold;
     logic [8:0]         correction;
+    logic [15:0]        scaled_hold_next;
+    logic [8:0]         correction_next;
 
     assign deviation = -17'(signed'(estimate));
+    assign scaled_hold_next = correct_phase ? 16'((20'(scaled_low) + (20'(scaled_high) << 5)) >> 4) : scaled_hold;
+    assign correction_next = correct_phase ? 9'(deviation >>> 6) : correction;
 
     always_ff @(posedge core_clk) begin
         if (seed_phase) begin
@@ -394,15 +403,13 @@ module lrx_fit_em (
             scaled_high <= 15'(level) * 15'(sum_seed[9:5]);
             estimate <= 16'(seed_norm) * 16'(sum_seed);
         end
-        if (correct_phase) begin
-            scaled_hold <= 16'((20'(scaled_low) + (20'(scaled_high) << 5)) >> 4);
-            correction <= 9'(deviation >>> 6);
-        end
+        scaled_hold <= scaled_hold_next;
+        correction <= correction_next;
     end
 
     // densities scaled by the exponent of the sum
     logic [15:0] density_delay [5];
-    logic [15:0] share_delay [4];
+    logic [15:0] share_delay [3];
 
     always_ff @(posedge core_clk) begin
         density_delay[0] <= density_reg;
@@ -410,7 +417,7 @@ module lrx_fit_em (
             density_delay[stage] <= density_delay[stage - 1];
         end
         share_delay[0] <= 16'((32'(density_delay[4]) << 15) >> sum_point_reg);
-        for (int stage = 1; stage < 4; stage++) begin
+        for (int stage = 1; stage < 3; stage++) begin
             share_delay[stage] <= share_delay[stage - 1];
         end
     end
@@ -577,23 +584,19 @@ module lrx_fit_em (
     assign result_enable = keep;
 
     // offset 1: Q and R normalized by the leading one of P, its seed and log2 P
-    logic [15:0]        step2_p;
-    logic [15:0]        step2_q;
     logic [15:0]        step2_r;
     logic [9:0]         step2_seed;
     logic signed [17:0] log_p;
     logic signed [17:0] log_p_file [4];
     logic [1:0]         component_1;
-    logic [15:0]        r_delay [4];
-    logic [9:0]         seed_delay [4];
+    logic [15:0]        r_delay [3];
+    logic [9:0]         seed_delay [3];
     logic [10:0]        negative_delay;
 
     assign component_1 = 2'(mtime - 5'd1);
     assign log_p = 18'((18'(step1_point) - 18'd6) << 12) + 18'(log_mantissa);
 
     always_ff @(posedge core_clk) begin
-        step2_p <= step1_p_norm;
-        step2_q <= 16'((36'(step1_q) << 11) >> step1_point);
         step2_r <= 16'((36'(step1_r) << 7) >> step1_point);
         step2_seed <= seed;
         if (mstep_1) begin
@@ -601,7 +604,7 @@ module lrx_fit_em (
         end
         r_delay[0] <= step2_r;
         seed_delay[0] <= step2_seed;
-        for (int stage = 1; stage < 4; stage++) begin
+        for (int stage = 1; stage < 3; stage++) begin
             r_delay[stage] <= r_delay[stage - 1];
             seed_delay[stage] <= seed_delay[stage - 1];
         end
@@ -613,14 +616,12 @@ module lrx_fit_em (
     logic [8:0]  step5_correction;
     logic [15:0] step5_q;
     logic [8:0]  step6_correction;
-    logic [15:0] step6_q;
-    logic [8:0]  correction_delay [4];
+    logic [8:0]  correction_delay [3];
     logic [15:0] offset_raw;
     logic [15:0] offset_limit;
     logic [15:0] step9_offset;
     logic [15:0] step9_r;
     logic [15:0] step10_offset;
-    logic [15:0] step10_r;
     logic [15:0] step11_offset;
     logic [15:0] step12_offset;
 
@@ -634,15 +635,13 @@ module lrx_fit_em (
         step5_correction <= 9'(t_deviation >>> 10);
         step5_q <= m2_product[25:10];
         step6_correction <= step5_correction;
-        step6_q <= step5_q;
         correction_delay[0] <= step6_correction;
-        for (int stage = 1; stage < 4; stage++) begin
+        for (int stage = 1; stage < 3; stage++) begin
             correction_delay[stage] <= correction_delay[stage - 1];
         end
         step9_offset <= (m1_product[31:15] > 17'(offset_limit)) ? offset_limit : offset_raw;
         step9_r <= m2_product[25:10];
         step10_offset <= step9_offset;
-        step10_r <= step9_r;
         step11_offset <= step10_offset;
         step12_offset <= step11_offset;
     end
@@ -735,9 +734,7 @@ module lrx_fit_em (
     logic [14:0]        k_seed_sq;
     logic [11:0]        v_log_mantissa;
     logic signed [15:0] log_v;
-    logic [15:0]        step15_v;
     logic [11:0]        step15_k_seed;
-    logic [14:0]        step15_k_seed_sq;
     logic [4:0]         step15_point;
     logic signed [15:0] step15_log_v;
     logic signed [17:0] step15_log_p;
@@ -754,9 +751,7 @@ module lrx_fit_em (
     );
 
     always_ff @(posedge core_clk) begin
-        step15_v <= step14_v;
         step15_k_seed <= k_seed;
-        step15_k_seed_sq <= k_seed_sq;
         step15_point <= step14_point;
         step15_log_v <= log_v;
         step15_log_p <= log_p_file[component_14];
@@ -886,80 +881,85 @@ module lrx_fit_em (
         recip_index = step1_p_norm[14:8];
     end
 
-    // table and multiplier selects, registered a cycle ahead
-    logic [1:0]  component_17;
-    logic [15:0] distance;
-    logic [15:0] distance_square;
-    logic       select_2;
-    logic       select_6;
-    logic       select_10;
-    logic       select_19;
+    // multiplier selects and operands
+    // Each operand is registered after its select: the AND-OR of the one-hot
+    // selects is formed a cycle ahead, from the values that the stage
+    // registers of the old schedule would load, so that a multiplier's
+    // partial products start from a register. The selects are the terms of
+    // the offset windows one cycle early, and the products keep their cycles.
+    logic [1:0] component_17;
+    logic       select_2_next;
+    logic       select_6_next;
+    logic       select_10_next;
+    logic       select_15_next;
+    logic       select_18_next;
+    logic       select_19_next;
+    logic       select_estep_next;
     logic       select_weight;
     logic       select_share;
     logic       select_estep;
 
     assign component_17 = 2'(mtime - 5'd17);
-
-    // distance from sample 31 to the mean in U5.11, a cycle after its square
-    always_ff @(posedge core_clk) begin
-        distance_square <= distance_sq_file[component_17];
-        distance <= 16'd63488 - mean_file[component_18];
-    end
+    assign select_2_next = mstep_run && window(mtime, 1);
+    assign select_6_next = mstep_run && window(mtime, 5);
+    assign select_10_next = mstep_run && window(mtime, 9);
+    assign select_15_next = mstep_run && window(mtime, 14);
+    assign select_18_next = mstep_run && window(mtime, 17);
+    assign select_19_next = mstep_run && window(mtime, 18);
+    assign select_estep_next = !(mstep_run && mtime >= 5'd1 && mtime <= 5'd21);
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             mstep_1 <= 1'b0;
             mstep_15 <= 1'b0;
             mstep_18 <= 1'b0;
-            select_2 <= 1'b0;
-            select_6 <= 1'b0;
-            select_10 <= 1'b0;
-            select_19 <= 1'b0;
             select_weight <= 1'b0;
             select_share <= 1'b0;
             select_estep <= 1'b1;
         end else begin
             mstep_1 <= mstep_run && window(mtime, 0);
-            mstep_15 <= mstep_run && window(mtime, 14);
-            mstep_18 <= mstep_run && window(mtime, 17);
-            select_2 <= mstep_run && window(mtime, 1);
-            select_6 <= mstep_run && window(mtime, 5);
-            select_10 <= mstep_run && window(mtime, 9);
-            select_19 <= mstep_run && window(mtime, 18);
+            mstep_15 <= select_15_next;
+            mstep_18 <= select_18_next;
             select_weight <= estep && in_range(cycle, 9, 136);
             select_share <= estep && in_range(cycle, 7, 131) && cycle[1:0] == 2'd3;
-            select_estep <= !(mstep_run && mtime >= 5'd1 && mtime <= 5'd21);
+            select_estep <= select_estep_next;
         end
     end
 
-    // The M-step windows and the E-step never overlap, so the operands are an AND-OR of
-    // one-hot selects, which keeps the selects off a priority chain ahead of the multipliers.
-    always_comb begin
-        m1_a = ({16{select_2}} & step2_p)
-             | ({16{select_6}} & step6_q)
-             | ({16{select_10}} & step10_offset)
-             | ({16{mstep_18}} & a_delay[0])
-             | ({16{select_estep}} & m2_product[30:15]);
-        m1_b = ({16{select_2}} & 16'(step2_seed))
-             | ({16{select_6}} & correction_value(step6_correction))
-             | ({16{select_10}} & step10_offset)
-             | ({16{mstep_18}} & distance_square)
-             | ({16{select_estep}} & share_delay[3]);
-        m2_a = ({16{select_2}} & step2_q)
-             | ({16{select_6}} & r_delay[3])
-             | ({16{select_10}} & step10_r)
-             | ({16{mstep_15}} & 16'(step15_k_seed_sq))
-             | ({16{select_19}} & a_delay[1])
-             | ({16{select_estep}} & scaled_hold);
-        m2_b = ({16{select_2}} & 16'(step2_seed))
-             | ({16{select_6}} & 16'(seed_delay[3]))
-             | ({16{select_10}} & correction_value(correction_delay[3]))
-             | ({16{mstep_15}} & step15_v)
-             | ({16{select_19}} & distance)
-             | ({16{select_estep}} & correction_value(correction));
-        m1_valid = !select_estep || select_weight;
-        m2_valid = !select_estep || select_share;
+    // The M-step windows and the E-step never overlap, so each operand is an
+    // AND-OR of one-hot selects. The terms, by window: P and its seed (offset
+    // 2), Q and the correction of t, R and its seed (6), the mean offset and
+    // the correction of u (10), K y0^2 and v (15), a and the square of the
+    // distance from sample 31 (18), a and that distance in U5.11 (19), and
+    // in the E-step the weight's product, its share, the scaled level and
+    // the correction of the sum's reciprocal.
+    always_ff @(posedge core_clk) begin
+        m1_a <= ({16{select_2_next}} & step1_p_norm)
+              | ({16{select_6_next}} & step5_q)
+              | ({16{select_10_next}} & step9_offset)
+              | ({16{select_18_next}} & a_value)
+              | ({16{select_estep_next}} & m2_product_next[30:15]);
+        m1_b <= ({16{select_2_next}} & 16'(seed))
+              | ({16{select_6_next}} & correction_value(step5_correction))
+              | ({16{select_10_next}} & step9_offset)
+              | ({16{select_18_next}} & distance_sq_file[component_17])
+              | ({16{select_estep_next}} & share_delay[2]);
+        m2_a <= ({16{select_2_next}} & 16'((36'(step1_q) << 11) >> step1_point))
+              | ({16{select_6_next}} & r_delay[2])
+              | ({16{select_10_next}} & step9_r)
+              | ({16{select_15_next}} & 16'(k_seed_sq))
+              | ({16{select_19_next}} & a_delay[0])
+              | ({16{select_estep_next}} & scaled_hold_next);
+        m2_b <= ({16{select_2_next}} & 16'(seed))
+              | ({16{select_6_next}} & 16'(seed_delay[2]))
+              | ({16{select_10_next}} & correction_value(correction_delay[2]))
+              | ({16{select_15_next}} & step14_v)
+              | ({16{select_19_next}} & (16'd63488 - mean_file[component_18]))
+              | ({16{select_estep_next}} & correction_value(correction_next));
     end
+
+    assign m1_valid = !select_estep || select_weight;
+    assign m2_valid = !select_estep || select_share;
 
     // results
     always_comb begin

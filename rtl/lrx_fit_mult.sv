@@ -1,11 +1,14 @@
 // Unsigned 16 x 16 multiplier in two pipeline stages
+// The product's next value is an output too, so that a user can register a
+// select of it with the product's own timing.
 module lrx_fit_mult (
     input  logic        core_clk,
     input  logic        core_rst_n,
     input  logic        valid,
     input  logic [15:0] operand_a,
     input  logic [15:0] operand_b,
-    output logic [31:0] product
+    output logic [31:0] product,
+    output logic [31:0] product_next
 );
 
     // partial products and carry-save tree
@@ -52,10 +55,10 @@ module lrx_fit_mult (
         .sum      (total)
     );
 
+    assign product_next = rows_valid ? total : product;
+
     always_ff @(posedge core_clk) begin
-        if (rows_valid) begin
-            product <= total;
-        end
+        product <= product_next;
     end
 
 endmodule
