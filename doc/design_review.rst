@@ -272,3 +272,19 @@ architecture, and each is kept here with the case that called for it.
        to the old one.
      - every bench run of the top, flat timing and sign-off of top-16 and
        top-17
+   * - F5
+     - The project's flat timing check missed setup by 0.116 ns (routed
+       lane-18 and top-17, func at the slow corner) from the registered
+       operand selects ``select_10`` and ``select_6`` through their fanout
+       buffers and the operand AND-OR into both multipliers' carry-save
+       trees. Each select drove 64 operand gates. The top's sign-off met the
+       same paths by 0.070 ns with an older standard-cell Liberty revision.
+     - medium
+     - Each multiplier operand is a register of its own, loaded with the
+       AND-OR of the selects' next values and the values that the stage
+       registers of the old schedule would load, so the partial products
+       start from a register. Products keep their cycles; the model and the
+       cases do not change. The module was proven equivalent to the old one
+       with the reset released.
+     - every bench run of the top, the proof ``tb/lrx_fit_operands.tcl``,
+       flat timing and sign-off of top-19

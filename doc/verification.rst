@@ -488,6 +488,33 @@ at least as late. The window ending at 21 already gives the first
 multiplier such a zero multiply at ``mtime`` 22, so P does not grow while
 the fitter is idle after a fit.
 
+Equivalence of the registered multiplier operands
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fitter's multiplier operands became registers of their own after
+release 1.0 (design review F5), with the products in the same cycles.
+``yosys -c tb/lrx_fit_operands.tcl`` (in ``make proofs``) reads
+``rtl/lrx_fit_em.sv`` and ``rtl/lrx_fit_mult.sv`` of release 1.0 from the
+repository's history beside the current ones, ties the reset of both to
+its released level, and proves every output and every flip-flop that both
+share equal by induction over six cycles: 12,803 of 12,803 equivalences,
+the operands of both multipliers among them. The four delay lines that lost
+their last stage are left out of the matching by name and are reached
+through the values that they feed. A copy in which offset 10's term of M1's
+first operand reads ``step10_offset`` instead of ``step9_offset``
+(``BREAK=1``) leaves 32 equivalences unproven and fails.
+
+The proof does not cover the reset itself. While the reset is low, the old
+selects took their reset values at once, whereas the new operand registers
+take them at the next clock edge. After a reset that spans one edge, both
+forms hold the same operands: the E-step's selects, the second product, the
+share, the scaled level and the correction all hold while the fitter is in
+reset. In the functional mode the fitter's reset comes through the core
+reset synchroniser and the pipeline register after it, which release it
+three core clock edges after the pin at the earliest, so every reset spans
+an edge. The bench's core reset runs (``resets_core``, ``resets_random``)
+exercise it.
+
 Not checked by the bench: an rx reset while words with echoes are still in
 the elastic buffer (the swept resets meet flat samples only), the 3-pclk
 bound on ``pslverr`` for a core reset during a handshake (only that the

@@ -22,7 +22,7 @@ check            what it measures                                             in
                                                                               parasitics of both levels
 ``clock_tree``   core and rx insertion and skew, in each lane and across      as ``flat_timing``
                  the hierarchy
-``utilization``  cells of every level and SRAMs over the core less the        newest database of each level
+``utilization``  cells of every level and SRAMs over the core less the        routed database of each level
                  keep-out
 ``views_check``  every hand-off view read back by OpenROAD (LEF, Liberty),     ``build/views/``
                  OpenSTA (netlist, SPEF, SDC) and KLayout (GDS), with a

@@ -14,15 +14,11 @@ fail() {
     exit 1
 }
 
-# The newest database of a level, since a later stage left from an earlier run can be stale.
-latest() {
-    ls -t build/flow/$1/{final,6_3_eco,6_2_route,6_1_groute,5_cts,4_place}.odb 2>/dev/null | head -1 || true
-}
-
-lane_odb=${LANE_ODB:-$(latest lrx_lane)}
-top_odb=${TOP_ODB:-$(latest lrx_top)}
-[ -f "$lane_odb" ] || fail "no placed database of lrx_lane"
-[ -f "$top_odb" ] || fail "no placed database of lrx_top"
+# The routed database of each level, the one that sign-off reads; LANE_ODB and TOP_ODB name another stage.
+lane_odb=${LANE_ODB:-build/flow/lrx_lane/final.odb}
+top_odb=${TOP_ODB:-build/flow/lrx_top/final.odb}
+[ -f "$lane_odb" ] || fail "not run: no database $lane_odb"
+[ -f "$top_odb" ] || fail "not run: no database $top_odb"
 rm -rf $work
 mkdir -p $work/lrx_lane $work/lrx_top
 cp "$lane_odb" $work/lrx_lane/level.odb

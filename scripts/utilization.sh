@@ -1,5 +1,5 @@
 #!/bin/bash
-# utilization of the receiver from the latest databases of the lane and the top
+# utilization of the receiver from the routed databases of the lane and the top
 
 set -eo pipefail
 trap 'echo "utilization: FAIL, stopped at line $LINENO"' ERR
@@ -7,15 +7,11 @@ cd "$(dirname "$0")/.."
 work=build/ownchecks/utilization
 mkdir -p $work
 
-# The newest database of a level, since a later stage left from an earlier run can be stale.
-latest() {
-    ls -t build/flow/$1/{final,6_3_eco,6_2_route,6_1_groute,5_cts,4_place}.odb 2>/dev/null | head -1 || true
-}
-
-lane_odb=${LANE_ODB:-$(latest lrx_lane)}
-top_odb=${TOP_ODB:-$(latest lrx_top)}
+# The routed database of each level, the one that sign-off reads; LANE_ODB and TOP_ODB name another stage.
+lane_odb=${LANE_ODB:-build/flow/lrx_lane/final.odb}
+top_odb=${TOP_ODB:-build/flow/lrx_top/final.odb}
 if [ ! -f "$lane_odb" ] || [ ! -f "$top_odb" ]; then
-    echo "utilization: FAIL, no placed database of lrx_lane or lrx_top"
+    echo "utilization: FAIL, not run: no database $lane_odb or $top_odb"
     exit 1
 fi
 cp "$lane_odb" $work/lrx_lane.odb

@@ -231,10 +231,12 @@ which is cycle 0 of the next iteration, and the E-step issues its first
 product in cycle 8.
 Each is a 16 by 16 unsigned multiplier in two stages: the partial products
 are reduced by a carry-save tree of six levels into two rows, which are
-registered and added by a prefix adder. The operand selects come from
-registers set a cycle ahead. The M-step windows and the E-step never
-overlap, so the selects are one-hot and each operand is a single AND-OR
-level ahead of the partial products. Each M-step product occupies its
+registered and added by a prefix adder. The M-step windows and the E-step
+never overlap, so the operand selects are one-hot and each operand is one
+AND-OR of the selects' terms. That AND-OR is formed a cycle ahead, from
+the selects' next values and the values that the stage registers would
+load, and each operand is a register of its own, so the partial products
+start from a register and the products keep their cycles. Each M-step product occupies its
 multiplier for four cycles, one for each component, so M1 and M2 are each
 used at offsets spaced four apart. The last component enters the ring head
 in cycle 162 and is first used in cycle 163, so the next iteration starts
