@@ -354,14 +354,20 @@ cases: tests/cases/lane_clock.expect3.hex
 tests/cases/lane_clock.expect3.hex: $(MODEL)
 	python3 model/gen_cases.py lane_clock
 
-# Proofs outside CI: the upper bits of the fitter's P accumulators reach no output, and the fitter with its
-# multiplier operands registered after their selects equals that of release 1.0 (which needs that commit).
+# Proofs outside CI: the upper bits of the fitter's P accumulators reach no output; the fitter with its
+# multiplier operands registered after their selects equals that of release 1.0; the report FIFO with its
+# pop-lagged count, and that of release 1.0, each equal the FIFO before the review's finding F4. The last
+# three read older commits from the repository's history.
 .PHONY: proofs
 proofs:
 	@mkdir -p build
 	yosys -q -c tb/lrx_fit_p_cone.tcl > build/formal_p_cone.log 2>&1 || { tail -20 build/formal_p_cone.log; exit 1; }
 	yosys -q -c tb/lrx_fit_operands.tcl > build/formal_operands.log 2>&1 || { tail -20 build/formal_operands.log; exit 1; }
-	@echo "proofs: 2 passed"
+	yosys -q -c tb/lrx_report_fifo_count.tcl > build/formal_fifo_count.log 2>&1 \
+		|| { tail -20 build/formal_fifo_count.log; exit 1; }
+	GATE_REFERENCE=d30d916 yosys -q -c tb/lrx_report_fifo_count.tcl > build/formal_fifo_release.log 2>&1 \
+		|| { tail -20 build/formal_fifo_release.log; exit 1; }
+	@echo "proofs: 4 passed"
 
 ci-function: cases
 	signoff run signoff/lrx_lane.toml --only lock,design,bench,mutants,coverage --out build/ci/lrx_lane

@@ -25,51 +25,39 @@ module lrx_report_fifo (
   logic [63:0] write_data_q;
   logic [8:0]  write_ptr;
   logic        pop;
-  logic        level_inc;
-  logic        level_dec;
-  logic [8:0]  level_up;
-  logic [8:0]  level_down;
-  logic [8:0]  level_next;
+  logic        pop_q;
+  logic [8:0]  count;
+  logic [8:0]  count_next;
+  logic        full_kept;
+  logic        full_popped;
 
-  assign accept    = wr_valid && wr_ready;
-  assign pop       = rpt_valid && rpt_ready;
-  assign level_inc = accept && !pop;
-  assign level_dec = pop && !accept;
+  assign accept = wr_valid && wr_ready;
+  assign pop    = rpt_valid && rpt_ready;
 
-  // level_up and level_down are registers that always hold level + 1 and
-  // level - 1. rpt_ready arrives late from the port, and with the neighbours
-  // formed by adders from level, synthesis folded pop into the adders' carry
-  // chain. With registered neighbours it only drives the final selects.
-  always_comb begin
-    level_next = level;
-    if (level_inc) begin
-      level_next = level_up;
-    end
-    if (level_dec) begin
-      level_next = level_down;
-    end
-  end
+  // The count takes each pop a cycle late: count is the level plus the last
+  // cycle's pop, which pop_q holds. rpt_ready arrives late from the port, and
+  // wherever pop selected an adder's result, synthesis could fold it into the
+  // adder's carry chain. Here it reaches no adder: it only drives pop_q, the
+  // select of wr_ready and the output stage. The level after this cycle is
+  // count_next less the pop, and bit 8 of it, which wr_ready follows, is
+  // formed from registers for both cases.
+  assign count_next  = count + 9'(accept) - 9'(pop_q);
+  assign level       = count - 9'(pop_q);
+  assign full_kept   = count_next[8];
+  assign full_popped = count_next[8] ^ (count_next[7:0] == 8'd0);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      write_q    <= 1'b0;
-      write_ptr  <= '0;
-      level      <= '0;
-      level_up   <= 9'd1;
-      level_down <= 9'h1ff;
-      wr_ready   <= 1'b0;
+      write_q   <= 1'b0;
+      write_ptr <= '0;
+      count     <= '0;
+      pop_q     <= 1'b0;
+      wr_ready  <= 1'b0;
     end else begin
       write_q  <= accept;
-      level    <= level_next;
-      wr_ready <= !level_next[8];
-      if (level_inc) begin
-        level_up   <= level_up + 9'd1;
-        level_down <= level;
-      end
-      if (level_dec) begin
-        level_up   <= level;
-        level_down <= level_down - 9'd1;
-      end
+      count    <= count_next;
+      pop_q    <= pop;
+      wr_ready <= !(pop ? full_popped : full_kept);
       if (write_q) begin
         write_ptr <= write_ptr + 9'd1;
       end
