@@ -145,3 +145,25 @@ top-16,lrx_top,6_3_eco,,,,0,0,636765
 top-16,lrx_top,final,-0.235,-1.472,0.055,0,0,636765
 top-17,lrx_top,6_3_eco,,,,0,0,636858
 top-17,lrx_top,final,-0.116,-0.197,0.055,0,0,636858
+top-19,lrx_top,2_floorplan,-31.232,-36473.471,-0.712,,,544837
+top-19,lrx_top,4_1_global,-31.250,-181492.336,-0.682,,,544837
+top-19,lrx_top,4_place,-1.202,-43.388,-0.428,,,583789
+top-19,lrx_top,5_cts,-0.522,-2.207,0.034,,,612732
+top-19,lrx_top,5_2_shift,5.789,0.000,0.034,,,612732
+top-19,lrx_top,6_1_groute,-0.483,-2.654,0.098,0,,622836
+top-19,lrx_top,6_2_route,-0.410,-1.558,0.076,0,0,623212
+top-19,lrx_top,6_3_eco_1,-0.419,-1.615,0.076,0,0,623718
+top-19,lrx_top,6_3_eco_2,-0.410,-1.608,0.076,0,0,623847
+top-19,lrx_top,6_3_eco,-0.419,-1.622,0.076,0,0,623878
+top-19,lrx_top,final,-0.216,-0.809,0.053,0,0,623878
+top-20,lrx_top,2_floorplan,-30.592,-35317.485,-0.712,,,545594
+top-20,lrx_top,4_1_global,-30.609,-179286.862,-0.682,,,545594
+top-20,lrx_top,4_place,-1.156,-34.145,-0.573,,,585683
+top-20,lrx_top,5_cts,-0.026,-0.026,0.034,,,613984
+top-20,lrx_top,5_2_shift,5.615,0.000,0.034,,,613984
+top-20,lrx_top,6_1_groute,-0.734,-2.004,0.069,0,,623424
+top-20,lrx_top,6_2_route,-0.229,-0.358,0.044,0,0,623734
+top-20,lrx_top,6_3_eco_1,-0.427,-4.989,0.054,0,0,624192
+top-20,lrx_top,6_3_eco_2,-0.229,-1.832,0.054,0,0,624290
+top-20,lrx_top,6_3_eco,-0.229,-1.832,0.054,0,0,624313
+top-20,lrx_top,final,0.185,0.000,0.051,0,0,624313
