@@ -209,7 +209,7 @@ adopted, and it was not taken.
 Later changes after RTL freeze
 ------------------------------
 
-Four RTL changes were made after the freeze. None changes the
+Six RTL changes were made after the freeze. None changes the
 architecture, and each is kept here with the case that called for it.
 
 .. list-table::
@@ -287,4 +287,22 @@ architecture, and each is kept here with the case that called for it.
        cases do not change. The module was proven equivalent to the old one
        with the reset released.
      - every bench run of the top, the proof ``tb/lrx_fit_operands.tcl``,
-       flat timing and sign-off of top-19
+       flat timing and sign-off of top-20 (top-19 had this change alone)
+   * - F6
+     - Run top-19 missed setup by 0.216 ns in the flow's final timing (and
+       -0.48 ns at global route) from ``rpt_ready`` to the report FIFO's
+       ``level_down[8]``. Synthesis had folded the pop into the borrow chain
+       of ``level_down - 1``, seven AND gates in a row, although F4 had made
+       ``level - 1`` a register: wherever the pop selects an adder's result,
+       synthesis, which does not know that the port arrives late, may fold
+       it into the carry chain.
+     - medium
+     - The FIFO keeps a count that takes each pop a cycle late, and the last
+       pop in a register, so the count's adder sees only registers and the
+       accept. ``level`` is the count less that pop, and ``wr_ready`` follows
+       bit 8 of the level after the cycle, formed from registers with and
+       without a pop and selected by the pop. The ports and their timing
+       do not change; the new FIFO was proven equal to the one before F4,
+       and release 1.0's to that one.
+     - every bench run of the top, the proof
+       ``tb/lrx_report_fifo_count.tcl``, flat timing and sign-off of top-20

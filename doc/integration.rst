@@ -5,16 +5,16 @@ Integration notes
 processor: a hard block of 2,287.68 um by 2,974.86 um with four ``lrx_lane``
 partitions along its west edge and a 400 um keep-out at its northeast corner.
 These notes give what the parent must meet. The figures come from the routed
-runs lane-18 (``lrx_lane``) and top-17 (``lrx_top``), queried from their final
+runs lane-18 (``lrx_lane``) and top-20 (``lrx_top``), queried from their final
 databases and timed flat with sign-off's parasitics, unless a line says
 otherwise. The ports and registers are specified in the interface
 specification, and the floorplan is derived in the floorplan and clocking
 document.
 
-Both levels read SIGNOFF PASS in the release run of release 1.0, which
-rebuilt lane-18 and top-17 from a clean clone. The block is still not
-signed off, because the project's own flat timing of both levels misses by
-0.116 ns (see Open items, listed at the end).
+Both levels read SIGNOFF PASS from one commit (lane-18 and top-20), and
+the project's own checks pass, flat timing of both levels at every mode and
+corner among them (setup +0.185 ns, hold +0.051 ns). The remaining notes
+for the parent are listed at the end.
 
 Views
 -----
@@ -42,7 +42,7 @@ The views of the lane are included so that the parent can time across the
 hierarchy, which the top's own Liberty view cannot show. Read the lane's
 netlist and the SPEF of each corner under each ``u_laneN``. Every Liberty
 view is written in a session of its own from its own corner's SPEF. The
-views of lane-18 and top-17 were read back by ``make views-check``, which
+views of lane-18 and top-20 were read back by ``make views-check``, which
 passed; their manifest is committed as ``views/MANIFEST.txt``, and the LEF
 and Liberty views themselves under ``views/LEVEL/``.
 
@@ -97,11 +97,11 @@ pclk                       20.0    0.61 ns (mean)      0.26 ns (mean)
 
 The skew within a lane is 0.506 ns at the slow corner (limit 0.6 ns) and
 within each ``rx_clkN`` tree 0.161 ns (limit 0.5 ns). The core tree is
-1.42 ns inside its insertion limit and 0.084 ns inside its skew limit across
+1.44 ns inside its insertion limit and 0.086 ns inside its skew limit across
 the hierarchy at the slow corner. The parent's tree must deliver ``core_clk`` to
 the one pin, so any skew that it adds is outside the block and counts against
 the parent's own budget. Port timing counts from the mean arrival at the
-registers, 3.08 ns for ``core_clk`` at the slow corner in top-17.
+registers, 3.10 ns for ``core_clk`` at the slow corner in top-20.
 
 Port budgets
 ------------
@@ -159,7 +159,7 @@ are joined from the top's TopMetal2 straps, and their own supply pins are on
 TopMetal1.
 
 The static IR drop limit of 3% a rail is shared as 1.5% in the lane and 1.5%
-at the top. Sign-off measured 0.093% in lane-18 and 0.168% in top-17, with the
+at the top. Sign-off measured 0.093% in lane-18 and 0.137% in top-20, with the
 supply applied at every TopMetal2 strap. The parent must therefore connect
 every strap of both nets, and its own drop adds to these.
 
@@ -192,29 +192,27 @@ pin            at 1
 
 Both pins are 0 in the functional mode. There are 25 chains, each within one
 clock domain and one level, so no lockup latch is needed. Their lengths were
-traced and shifted on the routed databases of lane-18 and top-17.
+traced and shifted on the routed databases of lane-18 and top-20.
 
 ==================  ============  ====================================
 chains              clock         length (flip-flops)
 ==================  ============  ====================================
-0 to 3              ``core_clk``  1,288, 1,289, 1,288, 1,289 (top)
+0 to 3              ``core_clk``  1,259, 1,259, 1,259, 1,260 (top)
 4                   ``pclk``      304 (top)
 5N+5 to 5N+7        ``core_clk``  1,182, 1,182, 1,183 (lane N)
 5N+8, 5N+9          ``rx_clkN``   697, 697 (lane N)
 ==================  ============  ====================================
 
-In all, 25,222 flip-flops are on the chains. No test patterns are delivered.
+In all, 25,105 flip-flops are on the chains. No test patterns are delivered.
 
 Open items
 ----------
 
-- Timed flat across both levels (lane-18 and top-17) with the PDK's
-  standard-cell Liberty (revision 0.1.4), setup at the slow corner in the
-  functional mode misses by 0.116 ns (TNS -0.197 ns) on three endpoints of
-  the fitter's multipliers. The top's own sign-off, which reads the flow
-  platform's copy of that Liberty (revision 0.1.3), meets them by
-  0.070 ns. Every other mode and corner meets flat, hold by 0.055 ns at
-  least.
+- Timed flat across both levels (lane-18 and top-20) with the PDK's
+  standard-cell Liberty (revision 0.1.4), every mode and corner meets:
+  setup by 0.185 ns at the slow corner in the functional mode, hold by
+  0.051 ns. The top's own sign-off reads the flow platform's copy of that
+  Liberty (revision 0.1.3), about 3% faster on long paths.
 - The SDCs source the sign-off command's ``sdc.tcl`` for
   ``at_mean_arrival``, which sets each budget against the mean clock arrival.
   A parent without that file must replace it by ``-clock`` with a

@@ -234,7 +234,7 @@ The window is set to 128 samples, the largest accepted, and the planned
 sizes are corrected to what the design needs. The lane synthesizes to about
 14,800 cells (14,840 in run lane-18, after the window header's unread peak
 fields were removed), below the estimate of 16,000. The top synthesizes to
-about 24,900 cells (24,879 in run top-17) against 14,000, because the EM
+about 24,900 cells (24,870 in run top-20) against 14,000, because the EM
 fitter, with its two 16-bit multipliers, its reciprocal and exponential
 tables and the pipeline registers that hold the 160-cycle iteration, is
 about 18,000 cells on its own. Placed, the levels hold 112,558 standard

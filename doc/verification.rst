@@ -378,7 +378,7 @@ places. The bar is 26 of the 30 and 14 of the 20.
      - control
      - replaced
    * - ``lrx_top``
-     - top-17
+     - top-20
      - 27 of 30 (90%)
      - 20 of 20 (100%)
      - 4 proved equivalent
@@ -408,7 +408,7 @@ leaves the reset one pclk cycle early, and a core reset that starts in the
 cycle before the third pclk edge after ``presetn`` rises sets
 ``IRQ_STATUS.CORE_RESET``.
 
-The survivors of top-17 and lane-18 are listed below. None of them changes
+The survivors of top-20 and lane-18 are listed below. None of them changes
 anything that the ports of ``lrx_top`` show, so no run can catch them.
 
 .. list-table::

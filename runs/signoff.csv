@@ -16,16 +16,16 @@ lrx_lane,timed_endpoints,20683
 lrx_lane,wire_length_um,1.13028e+06
 lrx_top,bench_em_iteration_cycles,160
 lrx_top,bench_fit_cycles,960
-lrx_top,cell_area_um2,636858
+lrx_top,cell_area_um2,624313
 lrx_top,core_area_um2,6.78254e+06
 lrx_top,die_area_um2,6.80553e+06
-lrx_top,excepted_endpoints,2892
+lrx_top,excepted_endpoints,2848
 lrx_top,exceptions,24
-lrx_top,hold_slack_ns,0.064259
+lrx_top,hold_slack_ns,0.06451
 lrx_top,max_delays_ns,35.1428
 lrx_top,period_ns,7.1428
-lrx_top,power_mw,156.77
-lrx_top,setup_slack_ns,0.06997
-lrx_top,synth_cells,24879
-lrx_top,timed_endpoints,25876
-lrx_top,wire_length_um,2.45081e+06
+lrx_top,power_mw,155.571
+lrx_top,setup_slack_ns,0.302084
+lrx_top,synth_cells,24870
+lrx_top,timed_endpoints,25365
+lrx_top,wire_length_um,2.4485e+06

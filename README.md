@@ -10,58 +10,62 @@ fitter resolves up to four Gaussian echoes in each window and sends one
 64-bit report per echo on a valid/ready stream. The lane partition
 `lrx_lane` is hardened once and placed four times in the top `lrx_top`.
 
-![Routed top (run top-17): four lanes on the west edge, the fitter and the top's logic in the east column, the report FIFO's two SRAMs and the template SRAM, the keep-out at the northeast corner](doc/layout_top.png)
+![Routed top (run top-20): four lanes on the west edge, the fitter and the top's logic in the east column, the report FIFO's two SRAMs and the template SRAM, the keep-out at the northeast corner](doc/layout_top.png)
 
-Release 1.0 (commit `d30d916`, tag `v1.0`) was rebuilt from a clean clone
-and signed off with `--release`: **SIGNOFF PASS** for the lane (30 checks)
-and for the top (32 checks). Its figures equal those of the runs lane-18
-and top-17 below. The design is **not fully closed**: the project's own
-flat timing check, which uses the PDK's standard-cell Liberty
-(revision 0.1.4) as the flow does, misses setup by 0.116 ns on three
-endpoints of the fitter's multipliers, which sign-off, reading the flow
-platform's copy (revision 0.1.3), meets by 0.070 ns (see below). The
-routed lane is in [doc/layout_lane.png](doc/layout_lane.png), and the
-fitter's cells in the routed top in
-[doc/top_fitter_final.png](doc/top_fitter_final.png). The worst setup and
-hold paths are in [runs/lane18_paths.rst](runs/lane18_paths.rst) and
-[runs/top17_paths.rst](runs/top17_paths.rst).
+Both levels are signed off from one commit: **SIGNOFF PASS** for the lane
+(run lane-18, 29 checks passed) and for the top (run top-20, 31 checks
+passed), every one of the project's own checks passes (`make checks`: scan
+shift, four-state, Gray spread, flat timing at every mode and corner, clock
+trees, utilization), and `signoff/pending` is empty. The flat timing miss
+of release 1.0 (-0.116 ns on the fitter's multipliers) is gone after two
+RTL changes with equivalence proofs (below); flat timing now meets by
++0.185 ns (setup) and +0.051 ns (hold). The routed lane is in
+[doc/layout_lane.png](doc/layout_lane.png), and the fitter's cells in the
+routed top in [doc/top_fitter_final.png](doc/top_fitter_final.png). The
+worst setup and hold paths are in
+[runs/lane18_paths.rst](runs/lane18_paths.rst) and
+[runs/top20_paths.rst](runs/top20_paths.rst), and the record of the two
+changes in [runs/top20_closure.rst](runs/top20_closure.rst).
 
 ## Targets and results
 
-All figures come from the sign-off runs of lane-18 and top-17 and the
-project's own checks on them (`make signoff` in a checkout of commit
-`ab5b608`), with the RTL of commit `39be6f8`; the runs are listed in
-[runs/runs.csv](runs/runs.csv). Timing is at the slow corner (1.08 V,
-125 C) with 5% OCV, the setup uncertainty and extracted parasitics of each
-corner, and the top is timed with the lane's Liberty views; the flat check
-times both netlists together.
+All figures come from the sign-off runs of lane-18 and top-20 and the
+project's own checks on them (`signoff run` with `--record` and
+`make checks` in a checkout of commit `faf628c`, with the RTL and flow of
+commit `2586a02`); the runs are listed in [runs/runs.csv](runs/runs.csv).
+The lane's RTL and flow did not change after lane-18, and it was signed
+off again from the same commit as the top. Timing is at the slow corner
+(1.08 V, 125 C) with 5% OCV, the setup uncertainty and extracted
+parasitics of each corner, and the top is timed with the lane's Liberty
+views; the flat check times both netlists together with the PDK's
+standard-cell Liberty.
 
 | target | limit | result | status |
 |---|---|---|---|
 | core_clk, lane | 140 MHz | setup +0.644 ns, hold +0.073 ns (fast corner), lane-18 | met |
-| core_clk, top | 140 MHz | setup +0.070 ns, hold +0.064 ns (fast corner), top-17 | met |
-| core_clk, flat across the hierarchy | 140 MHz | setup -0.116 ns on `u_fitter.u_em.u_mult_2.sum_row[18]` at the slow corner with the PDK's Liberty revision 0.1.4, hold +0.055 ns (own script `flat_timing`) | open |
-| shift mode, 25 MHz | both levels | setup +1.12 ns (lane-18), +5.69 ns (top-17), hold +0.064 ns | met |
-| clock slew at registers | 150 ps (typical) | 88 ps (lane-18), 100 ps (top-17) | met |
+| core_clk, top | 140 MHz | setup +0.302 ns, hold +0.065 ns (fast corner), top-20 | met |
+| core_clk, flat across the hierarchy | 140 MHz | setup +0.185 ns, hold +0.051 ns, worst of func and shift at the slow and fast corners (own script `flat_timing`) | met |
+| shift mode, 25 MHz | both levels | setup +1.12 ns (lane-18), +5.85 ns (top-20), hold +0.065 ns | met |
+| clock slew at registers | 150 ps (typical) | 88 ps (lane-18), 99 ps (top-20) | met |
 | slew, capacitance, fanout | Liberty limits | clean at both levels | met |
-| core skew | 0.6 ns in a partition, 0.8 ns across the hierarchy | core insertion at most 3.677 ns, skew 0.506 ns in a lane and 0.716 ns across the hierarchy; rx insertion 1.485 ns, skew 0.161 ns; worst of both corners (own script `clock_tree`) | met |
-| Gray bus spread | 1.0 ns | 0.579 ns worst of 24 bus measurements, datapath 0.574 ns (own script `gray_spread`, report in [runs/gray_spread_report.txt](runs/gray_spread_report.txt)) | met |
-| static IR drop | 1.5% a level | 0.093% (lane-18), 0.168% (top-17) | met |
+| core skew | 0.6 ns in a partition, 0.8 ns across the hierarchy | core insertion at most 3.658 ns, skew 0.506 ns in a lane and 0.714 ns across the hierarchy; rx insertion 1.485 ns, skew 0.161 ns; worst of both corners (own script `clock_tree`, report in [runs/clock_tree_report.txt](runs/clock_tree_report.txt)) | met |
+| Gray bus spread | 1.0 ns | 0.577 ns worst of 24 bus measurements, datapath 0.574 ns (own script `gray_spread`, report in [runs/gray_spread_report.txt](runs/gray_spread_report.txt)) | met |
+| static IR drop | 1.5% a level | 0.093% (lane-18), 0.137% (top-20) | met |
 | DRC, LVS, antennas, routing | clean | clean at both levels | met |
 | fit throughput | at most 965 cycles a fit | 960 (bench `workload`) | met |
 | EM iteration | at most 160 cycles | 160 (bench `workload`) | met |
 | lane-clock run: no slip, loss or misaligned shot | clean | clean over 1,025 shots, lanes 0 to 200 ppm apart, 41 words of drift (bench `lane_clock`, [runs/lane_clock_run.rst](runs/lane_clock_run.rst)) | met |
 | cells, lane | about 16,000 | 14,840 synthesized (threshold window 128, the largest accepted) | under the estimate |
-| cells, top alone | about 14,000 | 24,879 synthesized | over the estimate (fitter) |
-| cells, all levels | about 78,000 placed | 84,239 synthesized (the top and four lanes); 112,558 standard cells placed (32,542 in the top, 20,004 in each lane; buffers, clock cells, ties and taps in, fill and decap out) | over the estimate (fitter) |
-| utilization | 52% | 51.2% (own script `utilization`, routed levels) | met |
+| cells, top alone | about 14,000 | 24,870 synthesized | over the estimate (fitter) |
+| cells, all levels | about 78,000 placed | 84,230 synthesized (the top and four lanes); 112,178 standard cells placed (32,162 in the top, 20,004 in each lane; buffers, clock cells, ties, taps and antenna diodes in, fill and decap out) | over the estimate (fitter) |
+| utilization | 52% | 51.0% (own script `utilization`, routed levels) | met |
 | outline | about 1.3:1 | 2,287.20 x 2,974.86 um (1.30:1), 6.806 mm2 | met |
 
 ## RTL freeze and the changes after it
 
 The RTL was frozen at commit `f1e3f7b`, with the outline that follows from
 the routed areas of the first pass at 52% utilization and about 1.3:1
-(doc/floorplan.rst, Top, Outline). Four changes came after the freeze, each
+(doc/floorplan.rst, Top, Outline). Six changes came after the freeze, each
 with its reason in the review table (doc/design_review.rst, later changes)
 and its record in `runs/`:
 
@@ -75,6 +79,20 @@ and its record in `runs/`:
 - The report FIFO keeps `level + 1` and `level - 1` in registers, so that
   the stream's `rpt_ready` input only drives the final selects, because the
   flat check missed 0.062 ns on it in top-14 (`runs/top17_closure.rst`).
+- The fitter's multiplier operands are registers of their own, loaded with
+  the AND-OR of the selects a cycle ahead, because the flat check missed
+  0.116 ns from the operand selects into the multipliers in top-17. The
+  products keep their cycles; `tb/lrx_fit_operands.tcl` proves the module
+  equal to release 1.0's (`runs/top20_closure.rst`).
+- The report FIFO counts each pop a cycle late, so `rpt_ready` reaches no
+  adder, because top-19 missed 0.216 ns where synthesis had folded the pop
+  into the borrow chain of `level - 1`; `tb/lrx_report_fifo_count.tcl`
+  proves it equal to the FIFO before the fourth change, and release 1.0's
+  FIFO equal to that one (`runs/top20_closure.rst`).
+
+The proofs run in `make proofs` (outside CI, since they read older
+commits from the repository's history), and each was seen to fail on a
+deliberately wrong copy.
 
 ## What is closed and what is open
 
@@ -84,50 +102,34 @@ runs that all pass (the lane-clock run among them), coverage and mutants at
 both levels (in CI), the constraints of both modes at both levels, the flow
 from RTL to GDS at both levels with ECO rounds on each corner's own
 parasitics, the hand-off views (`make views`, read back by
-`make views-check`), and the sign-off of the lane (SIGNOFF PASS, lane-18)
-and of the top (SIGNOFF PASS in the release run of top-17's commit).
+`make views-check`), the sign-off of the lane (SIGNOFF PASS, lane-18) and
+of the top (SIGNOFF PASS, top-20) from one commit, and every own check.
 
-Open, listed in `signoff/pending` with its figure and cause:
+Open: nothing is listed in `signoff/pending`.
 
-- the project's own check `flat_timing`: in the functional mode at the slow
-  corner three endpoints of the fitter's multipliers miss by up to
-  0.116 ns (`u_fitter.u_em.select_10` to `u_mult_2.sum_row[18]`). Sign-off
-  meets the same paths by 0.070 ns. The difference is the standard-cell
-  Liberty and not the hierarchy: the flow and the project's checks read the
-  PDK's revision 0.1.4, sign-off reads the flow platform's revision 0.1.3,
-  and on top-16 the flat check with revision 0.1.3 read within 0.01 ns of
-  sign-off (`runs/top17_closure.rst`). The paths carry size-1 and size-2
-  fanout buffers from the placement stage's repair. The `rpt_ready` miss of
-  top-14 is gone.
+Known weaknesses:
 
-Known weaknesses: sign-off is not configured with the PDK's Liberty
-revision 0.1.4, with which the top misses as the flat check does; the
-top's criterion at global routing (-0.36 ns) was missed (-0.710 ns in
-top-16); the hand-off SDC reads a helper file of the sign-off tool; the
-top is about 10,000 cells over its estimate because of the fitter; trial
-top-18t, with no size-1 buffer in any repair of the top, still read
--0.084 ns in the flow and was not kept.
+- The top's criterion at global routing (-0.36 ns) is missed: top-20 read
+  -0.734 ns there. The cause is the global-route stage's own repair, which
+  strung a chain of `rebuffer` cells (38 long) on the E-step's ring step;
+  the first ECO round removes such chains, and the stage does not.
+- Sign-off reads the flow platform's standard-cell Liberty (revision
+  0.1.3), while the flow and the project's checks read the PDK's revision
+  0.1.4, about 3% slower on long paths. The flat check, with 0.1.4, is the
+  stricter of the two and passes.
+- The lane's core skew is 0.506 ns of 0.6: the registers behind the
+  threshold's and correlator's clock gates are clocked 0.2 to 0.3 ns before
+  those on the free register tree, whose branch the tree builder gave more
+  levels and a delay buffer. The lane was not rebuilt for it.
+- The hand-off SDC reads a helper file of the sign-off tool.
+- The top is about 10,000 cells over its estimate because of the fitter.
+- The clock-tree and Gray reports in `runs/` name their commit as a dirty
+  tree: the sign-off runs' `--record` had rewritten `runs/signoff.csv` in
+  that checkout, which is the file committed with them.
 
-## Release 1.0
-
-Release 1.0 is commit `d30d916`, tagged `v1.0`: the RTL of `39be6f8` with
-the flow of `ab5b608` and top-17's views and sign-off record. It was built
-and signed off from a clean clone of that commit, with no build folder and
-an empty home directory, on a machine of 15 cores at the Makefile's thread
-counts (FLOW_THREADS=4, ROUTE_THREADS=8). The record is
-[runs/release_1_0.rst](runs/release_1_0.rst).
-
-| step | time | result |
-|---|---|---|
-| `make` | 75 min (other runs shared the machine) | both levels to GDS, and the hand-off views |
-| `make signoff SIGNOFF_FLAGS=--release` | 21 min | lrx_lane SIGNOFF PASS (30 checks), lrx_top SIGNOFF PASS (32 checks); own checks 5 passed, `flat_timing` failed (-0.116 ns) |
-| `make views-check` | 2 min | every view read back, manifest in `views/MANIFEST.txt` |
-
-Every figure of the targets table above came out the same in this run, and
-the command's `record` check passed at both levels. Closed in this release
-is every target that the table marks met. Open is the flat timing check,
-listed in `signoff/pending` with its figure and cause, so the block is
-released as not fully closed.
+Release 1.0 (commit `d30d916`, tag `v1.0`) is described in
+[runs/release_1_0.rst](runs/release_1_0.rst); it was signed off at both
+levels with the flat check open.
 
 ## Use
 
@@ -145,7 +147,7 @@ KLayout, Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make picture`, `make picture-fitter` | the layout pictures in `doc/` from the routed databases |
 | `make signoff` | the sign-off command on both levels, then the project's own checks (21 minutes after `make`); a release passes `SIGNOFF_FLAGS=--release` |
 | `make checks` | the project's own checks alone (scan shift, four-state, Gray spread, flat timing, clock tree, utilization) |
-| `make proofs` | the proof that the upper bits of the fitter's P accumulators reach no output (Yosys, about 30 s) |
+| `make proofs` | four Yosys proofs: the upper bits of the fitter's P accumulators reach no output, the fitter's registered operands equal release 1.0's, and the report FIFO's count equals the FIFO before the review's finding F4, as does release 1.0's (about 1 minute; reads older commits, so it needs the full history) |
 | `python3 model/gen_cases.py` | writes the bench's cases into `tests/cases/` |
 | `signoff run signoff/lrx_top.toml --only bench` | the top-level testbench alone |
 
@@ -156,12 +158,12 @@ KLayout, Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the top-level testbench |
+| `tb/` | the top-level testbench and the Yosys proofs |
 | `model/` | the reference model and the case generator |
 | `tests/cases/` | generated stimulus and expected reports |
 | `constraints/` | SDC of both levels in the modes `func` and `shift` |
 | `flow/` | the Tcl flow, shared procedures in `flow/lib/` and one folder a level |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `signoff/` | sign-off configurations and the locked limits; a pending list when anything is open |
 | `views/` | the committed abstract LEF and Liberty views of both levels, which sign-off compares with the rebuilt ones |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, floorplan, verification, review, integration |
