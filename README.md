@@ -123,9 +123,22 @@ Known weaknesses:
   levels and a delay buffer. The lane was not rebuilt for it.
 - The hand-off SDC reads a helper file of the sign-off tool.
 - The top is about 10,000 cells over its estimate because of the fitter.
-- The clock-tree and Gray reports in `runs/` name their commit as a dirty
-  tree: the sign-off runs' `--record` had rewritten `runs/signoff.csv` in
-  that checkout, which is the file committed with them.
+
+## Release 1.1
+
+Release 1.1 is commit `9d182bf`, tagged `v1.1`: the RTL and flow of
+`2586a02` with top-20's views, record and documents. It was built with
+`make` in a clean clone (75 min, on a machine shared with other runs; the
+build started at `faf628c`, whose make inputs are the same) and signed off
+there with `make signoff SIGNOFF_FLAGS=--release` (24 min): lrx_lane
+SIGNOFF PASS (29 passed), lrx_top SIGNOFF PASS (31 passed, record
+compared), own checks 6 passed, `make views-check` PASS. The locked limits
+were not beside that clone, so both levels were signed off once more with
+`--release` and the limits in place: lrx_lane SIGNOFF PASS (30 passed) and lrx_top SIGNOFF PASS
+(32 passed), `lock` included. Every figure equals
+top-20's and lane-18's; the record is
+[runs/release_1_1.rst](runs/release_1_1.rst), and the Gray, clock-tree and
+views reports in `runs/` and `views/` come from this clean build.
 
 Release 1.0 (commit `d30d916`, tag `v1.0`) is described in
 [runs/release_1_0.rst](runs/release_1_0.rst); it was signed off at both
@@ -145,7 +158,7 @@ KLayout, Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make views-check` | reads every hand-off view back with OpenROAD, OpenSTA and KLayout, and writes `build/views/MANIFEST.txt` |
 | `make cases` | generates the lane-clock run's cases (about 10 MB, not committed); `make ci` and `make signoff` run it first |
 | `make picture`, `make picture-fitter` | the layout pictures in `doc/` from the routed databases |
-| `make signoff` | the sign-off command on both levels, then the project's own checks (21 minutes after `make`); a release passes `SIGNOFF_FLAGS=--release` |
+| `make signoff` | the sign-off command on both levels, then the project's own checks (24 minutes after `make`); a release passes `SIGNOFF_FLAGS=--release` |
 | `make checks` | the project's own checks alone (scan shift, four-state, Gray spread, flat timing, clock tree, utilization) |
 | `make proofs` | four Yosys proofs: the upper bits of the fitter's P accumulators reach no output, the fitter's registered operands equal release 1.0's, and the report FIFO's count equals the FIFO before the review's finding F4, as does release 1.0's (about 1 minute; reads older commits, so it needs the full history) |
 | `python3 model/gen_cases.py` | writes the bench's cases into `tests/cases/` |
