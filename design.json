@@ -13,6 +13,7 @@
     "rtl/lrx_capture.sv",
     "rtl/lrx_readout.sv",
     "rtl/lrx_lane.sv",
+    "rtl/lrx_tie_bit.sv",
     "rtl/lrx_apb_regs.sv",
     "rtl/lrx_deskew.sv",
     "rtl/lrx_event_counter.sv",

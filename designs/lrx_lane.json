@@ -42,6 +42,7 @@
   "bench": {
     "top": "lrx_tb",
     "files": [
+      "rtl/lrx_tie_bit.sv",
       "rtl/lrx_apb_regs.sv",
       "rtl/lrx_deskew.sv",
       "rtl/lrx_event_counter.sv",

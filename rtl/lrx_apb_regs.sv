@@ -73,6 +73,7 @@ module lrx_apb_regs (
   localparam logic [6:0] INDEX_PERF_ITER    = 7'd101;
   localparam logic [6:0] INDEX_PERF_FIT     = 7'd102;
   localparam logic [6:0] INDEX_LEVEL        = 7'd103;
+  localparam logic [6:0] INDEX_ID           = 7'd127;
 
   // The commit travels as a write to the STATUS index, which the APB side
   // never sends to the core.
@@ -89,6 +90,10 @@ module lrx_apb_regs (
   localparam logic [2:0]  RESET_PRE_WORDS   = 3'd2;
   localparam logic [7:0]  RESET_THR_SCALE   = 8'h40;
   localparam logic [15:0] RESET_THR_OFFSET  = 16'h0100;
+
+  // block identifier and metal revision
+  localparam logic [15:0] BLOCK_ID          = 16'h4C52;
+  localparam logic [7:0]  REVISION          = 8'h00;
 
   // pclk side
 
@@ -180,7 +185,7 @@ module lrx_apb_regs (
   assign index    = paddr[8:2];
   assign in_range = (paddr[11:9] == 3'd0);
 
-  assign is_pclk_reg = in_range && (index <= INDEX_TPL_ADDR);
+  assign is_pclk_reg = in_range && (index <= INDEX_TPL_ADDR || index == INDEX_ID);
   assign is_core_rw  = in_range && ((index >= INDEX_TPL_DATA && index <= INDEX_MIN_AMP) || index[6:3] == 4'b0010);
   assign is_core_ro  = in_range && ((index[6:5] == 2'b10 && index[2:0] <= 3'd4) || index[6:3] == 4'b1100);
   assign is_record   = in_range && index[6:3] == 4'b0010 && !index[0];
@@ -192,7 +197,7 @@ module lrx_apb_regs (
     if (!(is_pclk_reg || is_core_rw || is_core_ro)) begin
       error_now = 1'b1;
     end
-    if (pwrite && (is_core_ro || (is_pclk_reg && index == INDEX_STATUS))) begin
+    if (pwrite && (is_core_ro || (is_pclk_reg && (index == INDEX_STATUS || index == INDEX_ID)))) begin
       error_now = 1'b1;
     end
     if (pwrite && is_record && bad_shot_words) begin
@@ -201,6 +206,16 @@ module lrx_apb_regs (
     if ((is_core_rw || is_core_ro) && !core_run) begin
       error_now = 1'b1;
     end
+  end
+
+  // Each revision bit comes from its own pair of tie cells, so that a metal
+  // revision changes only the wire from one cell of each pair.
+  logic [7:0] revision;
+
+  for (genvar i = 0; i < 8; i++) begin : g_revision
+    lrx_tie_bit #(.VALUE(REVISION[i])) u_bit (
+      .value (revision[i])
+    );
   end
 
   logic [31:0] pclk_read_value;
@@ -213,6 +228,9 @@ module lrx_apb_regs (
       2'd2: pclk_read_value = {24'd0, irq_enable_q};
       default: pclk_read_value = {24'd0, tpl_addr_q};
     endcase
+    if (index == INDEX_ID) begin
+      pclk_read_value = {8'd0, BLOCK_ID, revision};
+    end
   end
 
   // handshake launch and completion
