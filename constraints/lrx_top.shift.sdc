@@ -84,6 +84,7 @@ set_max_delay 20.0 -ignore_clock_latency -from [get_ports core_rst_n]
 # The tester holds core_rst_n high through shift, so the asynchronous reset has no hold requirement.
 set_false_path -hold -from [get_ports core_rst_n]
 # presetn is asynchronous to every clock and keeps its functional bound of one pclk period.
+set_input_delay -clock pclk 0.0 [get_ports presetn]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports presetn]
 # The tester holds presetn high through shift, so the asynchronous reset has no hold requirement.
 set_false_path -hold -from [get_ports presetn]
