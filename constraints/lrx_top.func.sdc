@@ -50,11 +50,11 @@ foreach lane $lanes {
 
 # core reset
 # core_rst_n is asserted asynchronously and released through the top's synchronizer, so its delay is bounded to one core_clk period.
-# The input delay on its clock lets check_setup count the port as constrained, as for rx_rst_nN.
-set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
 set_max_delay 7.1428 -ignore_clock_latency -from [get_ports core_rst_n]
 # The synchronizer takes care of the release, so the asynchronous reset has no hold requirement.
 set_false_path -hold -from [get_ports core_rst_n]
+# An input delay on its clock lets check_setup count the port as constrained, as for rx_rst_nN.
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
 
 # shot trigger and report stream
 set core_outside [at_mean_arrival core_clk]
@@ -76,10 +76,11 @@ set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
 # APB reset
 # presetn is asserted asynchronously and released through the pclk synchronizer, so its delay is bounded to one pclk period.
-set_input_delay -clock pclk 0.0 [get_ports presetn]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports presetn]
 # The synchronizer takes care of the release, so the asynchronous reset has no hold requirement.
 set_false_path -hold -from [get_ports presetn]
+# An input delay on its clock lets check_setup count the port as constrained, as for rx_rst_nN.
+set_input_delay -clock pclk 0.0 [get_ports presetn]
 
 # scan chains: 0 to 3 on core_clk and 4 on pclk at the top, then five for each lane (three on core_clk, two on its rx_clk)
 # The scan pins sit on the south edge, up to 2.5 mm from a lane's test pins, and carry nothing in this mode, so their budget is 1 ns.

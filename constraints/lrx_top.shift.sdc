@@ -84,10 +84,11 @@ set_max_delay 20.0 -ignore_clock_latency -from [get_ports core_rst_n]
 # The tester holds core_rst_n high through shift, so the asynchronous reset has no hold requirement.
 set_false_path -hold -from [get_ports core_rst_n]
 # presetn is asynchronous to every clock and keeps its functional bound of one pclk period.
-set_input_delay -clock pclk 0.0 [get_ports presetn]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports presetn]
 # The tester holds presetn high through shift, so the asynchronous reset has no hold requirement.
 set_false_path -hold -from [get_ports presetn]
+# An input delay on its clock lets check_setup count the port as constrained, as for rx_rst_nN.
+set_input_delay -clock pclk 0.0 [get_ports presetn]
 
 # crossings between pclk and core_clk
 # The scan flops check their D pins whatever scan_en is, so the crossings keep their functional bounds here too (huntite-lrx design review, B3).
