@@ -84,8 +84,18 @@ if {$overflow == 0} {
     detailed_placement
     global_route -end_incremental -congestion_report_file $congestion
 
+    # Setup repair strings rebuffer chains here as after the trees (38 in series on an E-step ring step in
+    # run top-20). The chains are removed and every net is routed again, since removing them inside the
+    # incremental bracket ran the router out of memory. Setup repair then runs without buffering.
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin 0.0
+    set merged_nets [remove_rebuffer_chains]
+    if {$merged_nets ne {}} {
+        detailed_placement
+        global_route -allow_congestion -congestion_report_file $congestion
+        estimate_parasitics -global_routing
+        repair_timing -setup -setup_margin 0.0 -skip_buffering
+    }
     # Hold at the SRAM data inputs came out 0.06 ns worse after extraction than on these estimates.
     repair_timing -hold -hold_margin 0.1
     global_route -start_incremental
@@ -103,5 +113,6 @@ global_connect
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout}
 report_checks -path_delay min -group_path_count 3 -format end
 save_stage 6_1_groute [list overflow $overflow antennas $antennas]
