@@ -127,12 +127,18 @@ proc check_chains {} {
     global block scan_chains sync_first_stage sync_second_stage
     set flops [scan_flops]
     set plain 0
+    set spares 0
     foreach inst [$block getInsts] {
-        if {[string match sg13g2_dfr* [[$inst getMaster] getName]]} {
+        if {![string match sg13g2_dfr* [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {[regexp {^spare_\d+_flop$} [$inst getName]]} {
+            incr spares
+        } else {
             incr plain
         }
     }
-    verdict [expr {$plain == 0}] "scan: every flop replaced" "[llength $flops] scan flops, $plain plain"
+    verdict [expr {$plain == 0}] "scan: every flop replaced" "[llength $flops] scan flops, $plain plain, $spares spare flops apart"
 
     set loose 0
     foreach flop $flops {

@@ -31,4 +31,10 @@ set sync_second_stage sync_stage2
 
 # placement
 set place_density 0.62
+
+# spare cells: one cluster at every point of a grid of this pitch (x, y in um) that falls in the rows
+set spare_pitch {180 170}
+
+# tie pairs kept through the flow, by the name of their lrx_tie_bit instance
+set tie_pairs {}
 set macro_orientations {RM_IHPSG13_1P_256x48_c2_bm_bist {R0 MX}}

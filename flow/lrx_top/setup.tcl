@@ -26,6 +26,12 @@ set sync_second_stage sync_stage2
 
 # placement
 set place_density 0.55
+
+# spare cells: one cluster at every point of a grid of this pitch (x, y in um) that falls in the rows
+set spare_pitch {240 240}
+
+# tie pairs kept through the flow, by the name of their lrx_tie_bit instance
+set tie_pairs {u_apb_regs.g_revision*.u_bit}
 set macro_orientations {
     lrx_lane {R0}
     RM_IHPSG13_2P_256x32_c2_bm_bist {R90 R270}
