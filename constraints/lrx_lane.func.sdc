@@ -36,6 +36,8 @@ set_input_delay -clock rx_clk -min -0.2 $phy_inputs
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports rx_rst_n]
 # The synchronizer takes care of the release, so the asynchronous reset has no hold requirement.
 set_false_path -hold -from [get_ports rx_rst_n]
+# An input delay on its clock lets check_setup count the port as constrained, as at the top.
+set_input_delay -clock rx_clk 0.0 [get_ports rx_rst_n]
 
 # core interface: deskew, configuration, window readout, core reset
 set core_outside [at_mean_arrival core_clk]
