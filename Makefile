@@ -310,19 +310,22 @@ TOP_ROUTED_VIEWS := $(TOP)/routed/lrx_top_slow.lib $(TOP)/routed/lrx_top_typ.lib
 $(TOP_ROUTED_VIEWS): $(TOP_ROUTED)
 views-top: $(TOP_ROUTED)
 $(TOP)/routed.sum: $(TOP)/final.odb $(TOP_SPEFS) $(LANE_ROUTED_VIEWS) $(LIB_TCL) flow/lib/abstract.tcl \
-		flow/lrx_top/setup.tcl constraints/lrx_top.func.sdc FORCE
+		flow/lrx_top/abstract.tcl flow/lrx_top/setup.tcl constraints/lrx_top.func.sdc FORCE
 	$(call checksum)
 $(TOP_ROUTED): $(TOP)/routed.sum
 	BLOCK=lrx_top CORNER=slow STAGE=final $(OPENROAD) flow/lib/abstract.tcl 2>&1 | tee $(TOP)/routed_slow.log
 	BLOCK=lrx_top CORNER=typ STAGE=final $(OPENROAD) flow/lib/abstract.tcl 2>&1 | tee $(TOP)/routed_typ.log
 	BLOCK=lrx_top CORNER=fast STAGE=final $(OPENROAD) flow/lib/abstract.tcl 2>&1 | tee $(TOP)/routed_fast.log
 
-# The hand-off views of both levels in build/views/LEVEL/: GDS, abstract LEF, the final netlist, the SDC of
-# both modes, and at each corner the Liberty (written in a session of its own) and the SPEF (LEVEL_CORNER.spef).
-# The SPEFs come from one extraction with the kit's rules, and their C_UNIT carries the corner's capacitance
-# factor (slow 1.12, typ 1, fast 0.88).
+# The hand-off views of both levels in build/views/LEVEL/: GDS, abstract LEF, the final netlist, and at each
+# corner the Liberty (written in a session of its own), the SPEF (LEVEL_CORNER.spef) and the SDC of both modes
+# (LEVEL_CORNER.MODE.sdc). The SPEFs come from one extraction with the kit's rules, and their C_UNIT carries the
+# corner's capacitance factor (slow 1.12, typ 1, fast 0.88). Each SDC is written by OpenSTA from the committed
+# one on the final database at its corner, with the port budgets' reference pins written out, so that it
+# reads no file of the sign-off command.
 VIEWS := build/views
-views: $(LANE_ROUTED) $(TOP_ROUTED) $(LANE)/final.odb $(TOP)/final.odb $(LANE_SPEFS) $(TOP_SPEFS)
+views: $(LANE_ROUTED) $(TOP_ROUTED) $(LANE)/final.odb $(TOP)/final.odb $(LANE_SPEFS) $(TOP_SPEFS) $(LIB_TCL) \
+		flow/lib/views_sdc.tcl
 	rm -rf $(VIEWS)
 	for level in lrx_lane lrx_top; do \
 		mkdir -p $(VIEWS)/$$level; \
@@ -331,9 +334,13 @@ views: $(LANE_ROUTED) $(TOP_ROUTED) $(LANE)/final.odb $(TOP)/final.odb $(LANE_SP
 		for corner in slow typ fast; do \
 			cp $(FLOW)/$$level/routed/$${level}_$$corner.lib $(VIEWS)/$$level/$${level}_$$corner.lib; \
 			cp $(FLOW)/$$level/final_$$corner.spef $(VIEWS)/$$level/$${level}_$$corner.spef; \
+			for mode in func shift; do \
+				BLOCK=$$level CORNER=$$corner MODE=$$mode OUT=$(VIEWS)/$$level/$${level}_$$corner.$$mode.sdc \
+					$(OPENROAD) flow/lib/views_sdc.tcl > $(FLOW)/$$level/views_sdc_$${corner}_$$mode.log 2>&1 \
+					|| { tail $(FLOW)/$$level/views_sdc_$${corner}_$$mode.log; exit 1; }; \
+			done; \
 		done; \
 		cp $(FLOW)/$$level/final.v $(VIEWS)/$$level/$$level.v; \
-		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(VIEWS)/$$level/; \
 	done
 	@ls -l $(VIEWS)/*
 

@@ -196,8 +196,10 @@ The height is the lane column: four lanes of 695.52 um and three channels of
 edges and a strip of 86.94 um (23 rows) below the lowest lane, or
 2,974.86 um. The width is a strip of 20.16 um at the west edge for the top's
 port buffers, the lane (1,412.16 um), a channel of 30.24 um and the top
-column of 824.64 um, or 2,287.20 um. The outline is 1.30 times as tall as it
-is wide, and 2,287.20 um by 2,974.86 um is the die area. The lanes' size is
+column of 824.64 um, or 2,287.20 um. The floorplan script rounds the width
+up to whole sites of 0.48 um, and in floating point that sum comes to just
+over 4,765 sites, so the die is one site wider. The die area is therefore
+2,287.68 um by 2,974.86 um, 1.30 times as tall as it is wide. The lanes' size is
 set by their own contents, so the extra area goes to the top column and to
 the south strip, where the scan ports enter. With the report FIFO upright, the
 SRAMs no longer set the column's width, and the top's cells fill about a

@@ -2,9 +2,11 @@ Integration notes
 =================
 
 ``lrx_top`` is the four-lane lidar receiver as it is placed in the lidar
-processor: a hard block of 2,287.68 um by 2,974.86 um with four ``lrx_lane``
-partitions along its west edge and a 400 um keep-out at its northeast corner.
-These notes give what the parent must meet. The figures come from the routed
+processor: a hard block with four ``lrx_lane`` partitions along its west edge
+and a 400 um keep-out at its northeast corner. Its die area in the final
+database is 2,287.68 um by 2,974.86 um, and the LEF abstract's ``SIZE`` and
+the GDS top cell have the same extent, with every pin inside it. These notes
+give what the parent must meet. The figures come from the routed
 runs lane-18 (``lrx_lane``) and top-20 (``lrx_top``), queried from their final
 databases and timed flat with sign-off's parasitics, unless a line says
 otherwise. The ports and registers are specified in the interface
@@ -35,7 +37,8 @@ file                                      contents
 ``LEVEL.v``                               final netlist
 ``LEVEL_slow.spef``, ``_typ``, ``_fast``  parasitics from one extraction with the kit's rules,
                                           ``C_UNIT`` scaled 1.12, 1 and 0.88
-``LEVEL.func.sdc``, ``LEVEL.shift.sdc``   constraints of the functional and the scan shift mode
+``LEVEL_CORNER.MODE.sdc``                 constraints of the mode (``func`` or ``shift``) at the
+                                          corner (``slow``, ``typ`` or ``fast``)
 ========================================  =====================================================
 
 The views of the lane are included so that the parent can time across the
@@ -45,6 +48,26 @@ view is written in a session of its own from its own corner's SPEF. The
 views of lane-18 and top-20 were read back by ``make views-check``, which
 passed; their manifest is committed as ``views/MANIFEST.txt``, and the LEF
 and Liberty views themselves under ``views/LEVEL/``.
+
+The port budgets count from the mean clock arrival at the level's registers,
+which depends on the corner. The committed constraints find it with the
+sign-off command's ``at_mean_arrival``, so we do not hand them over. Instead
+``make views`` reads each committed SDC on the final database with the
+clock trees built, one session for each mode and corner, and OpenSTA's
+``write_sdc`` writes it out with the register nearest the mean at that corner
+as the ``-reference_pin`` of each budget. Read the SDC of the corner that you
+time, together with that corner's SPEF. The register differs from corner to
+corner, but at the top the one chosen at either corner arrives within 6 ps
+of the mean at the other. A clock with no register of the level's own
+(``rx_clkN`` at the top) has no reference pin, and its budgets count from the
+clock pin. The SDCs read no other file, and their clocks are propagated.
+
+``make views-check`` reads every SDC in OpenSTA with the netlist and that
+corner's SPEF. It fails on an SDC that holds anything other than
+constraints (``source``, ``set``, ``if`` and the like) or names the sign-off
+command's folder, on any warning while it is read, and on anything that
+``check_setup -verbose`` prints. For lane-18 and top-20 every one of the
+twelve SDCs read back clean.
 
 Pins
 ----
@@ -163,8 +186,9 @@ at the top. Sign-off measured 0.093% in lane-18 and 0.137% in top-20, with the
 supply applied at every TopMetal2 strap. The parent must therefore connect
 every strap of both nets, and its own drop adds to these.
 
-The LEF obstructs Metal1 to TopMetal2 over the whole outline, so the parent
-routes nothing over the block and joins the straps at their ends.
+The LEF obstructs Metal1 to TopMetal2 over the whole outline except the
+keep-out, so the parent routes nothing over the block and joins the straps
+at their ends.
 
 Keep-out
 --------
@@ -172,9 +196,27 @@ Keep-out
 The square from (1,887.68, 2,574.86) to (2,287.68, 2,974.86) um, 400 um on a
 side at the northeast corner, holds no cell and no wire of the block on any
 layer, and a placement blockage covers it. It is left for the die's
-temperature sensor and process monitor. Note that the LEF's obstruction
-covers this square too, so the parent's tools must be told that the sensor
-may be placed inside the block's outline.
+temperature sensor and process monitor, and the parent may place and route
+in it on every layer.
+
+The LEF's obstructions leave the square open, and an ``OVERLAP`` obstruction
+covers the L-shaped rest of the outline. OpenROAD's placer reads that layer
+as the outline of a rectilinear block, so a cell placed in the square does not
+overlap the block. ``SIZE`` is still the full rectangle. The flow finds the
+square as the placement blockage at the database's northeast corner and cuts
+the abstract's obstructions back after ``write_abstract_lef``.
+
+``make views-check`` shows this in a scratch parent. Its die is 100 um larger
+than the block on every side, the block is placed as a macro, and a 400 um
+sensor block, whose LEF is written at run time, is placed on the square with
+its pin at the middle under Metal4. The check fails if the two outlines
+overlap, if any pin or obstruction of the block lies in the square, or if the
+sensor's net does not route globally without overflow. With the LEF of
+top-20 all three pass. With the earlier LEF, which obstructed the whole
+outline, the outlines overlapped over 160,000 um2, each of the seven metal
+layers had an obstruction in the square, and global routing ended with an
+overflow of 44. OpenROAD's ``check_placement`` also runs there, but it
+compares cells with blocks, not two blocks with each other.
 
 Test
 ----
@@ -213,12 +255,4 @@ Open items
   setup by 0.185 ns at the slow corner in the functional mode, hold by
   0.051 ns. The top's own sign-off reads the flow platform's copy of that
   Liberty (revision 0.1.3), about 3% faster on long paths.
-- The SDCs source the sign-off command's ``sdc.tcl`` for
-  ``at_mean_arrival``, which sets each budget against the mean clock arrival.
-  A parent without that file must replace it by ``-clock`` with a
-  ``-reference_pin`` of its own or the figures of the Clocks section.
-- In the SDCs, ``core_rst_n`` and ``presetn`` (``rx_rst_n`` in the lane) are
-  bounded by ``set_max_delay`` only and have no input delay, which OpenSTA's
-  ``check_setup`` reports as warnings.
-- The LEF obstruction covers the keep-out (see Keep-out).
 - The IR drop figures assume the supply at every TopMetal2 strap (see Power).

@@ -41,7 +41,10 @@ for level in lrx_lane lrx_top; do
     # files
     # Parasitics come as one SPEF extracted for the slow corner, or one a corner. Per corner, the slow
     # and fast ones must both be there.
-    files="$level.gds $level.lef ${level}_slow.lib ${level}_typ.lib ${level}_fast.lib $level.v $level.func.sdc $level.shift.sdc"
+    files="$level.gds $level.lef ${level}_slow.lib ${level}_typ.lib ${level}_fast.lib $level.v"
+    for corner in slow typ fast; do
+        files="$files ${level}_$corner.func.sdc ${level}_$corner.shift.sdc"
+    done
     spef_corners=""
     if ls $dir/${level}_*.spef > /dev/null 2>&1; then
         for corner in slow typ fast; do
@@ -85,7 +88,6 @@ for level in lrx_lane lrx_top; do
             corner=$spef_corner
             spef=$dir/${level}_$corner.spef
         fi
-        [ $corner = typ ] && continue
         for mode in func shift; do
             log=$work/$level.$mode.$corner.log
             PART=timing LEVEL=$level VIEWS=$views SPEF=$spef MODE=$mode CORNER=$corner \
@@ -97,7 +99,7 @@ for level in lrx_lane lrx_top; do
                 fault "$level $mode $corner: errors while reading or timing (see $log)"
             fi
             warnings=$(grep -c "^Warning" $log || true)
-            grep "^timing \|^netlist \|^spef \|^sdc \|^fault" $log | sed 's/^/  /' \
+            grep "^timing \|^netlist \|^spef \|^sdc \|^check_setup \|^fault" $log | sed 's/^/  /' \
                 | sed "s/^  sdc .*/&, $warnings warnings in the session/" >> $manifest || true
         done
     done
@@ -131,6 +133,15 @@ EOF
     fi
     echo >> $manifest
 done
+
+# keep-out of the top in a scratch parent
+echo "lrx_top in a parent, with a sensor block in its keep-out" >> $manifest
+log=$work/parent.log
+PART=parent LEVEL=lrx_top VIEWS=$views WORK=$work openroad -no_init -no_splash -exit -threads 1 scripts/views_check.tcl \
+    > $log 2>&1 || fault "lrx_top: the parent with the sensor in the keep-out failed (see $log)"
+grep -q "^views lrx_top: 0 faults" $log || fault "lrx_top: the parent check did not finish clean (see $log)"
+grep "^parent \|^fault" $log | sed 's/^/  /' >> $manifest || true
+echo >> $manifest
 
 if [ $faults -eq 0 ]; then
     echo "PASS, both levels read back" >> $manifest

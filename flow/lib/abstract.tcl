@@ -48,4 +48,10 @@ if {$::env(STAGE) eq "final"} {
 write_timing_model -library_name ${block_name}_$corner $view_dir/${block_name}_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$block_name.lef
+
+    # a level's own changes to its abstract
+    set level_abstract $flow_root/flow/$block_name/abstract.tcl
+    if {[file exists $level_abstract]} {
+        source $level_abstract
+    }
 }
