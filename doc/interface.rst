@@ -281,12 +281,13 @@ Every register is 32 bits wide and is accessed as a whole word, so
 table does not list read as 0 and are ignored on a write.
 
 Registers are of two kinds. The pclk registers (``STATUS``, ``IRQ_STATUS``,
-``IRQ_ENABLE``, ``TPL_ADDR``) live in the pclk domain and always answer with
-no wait state. Every other register is a core register. Its value is held in
-the core domain, and an access goes through a request and acknowledge
-handshake between ``pclk`` and ``core_clk``, with ``pready`` held low until
-the core has answered. With nothing else in progress a core access has
-about 5 to 9 wait states, depending on the phase of the two clocks.
+``IRQ_ENABLE``, ``TPL_ADDR``, ``ID``) live in the pclk domain and always
+answer with no wait state, also while the core is in reset. Every other
+register is a core register. Its value is held in the core domain, and an
+access goes through a request and acknowledge handshake between ``pclk`` and
+``core_clk``, with ``pready`` held low until the core has answered. With
+nothing else in progress a core access has about 5 to 9 wait states,
+depending on the phase of the two clocks.
 
 The configuration registers (``LANE_ENABLE``, ``MARKER_WAIT``, ``MIN_AMP``,
 ``LANEn_RECORD``, ``LANEn_THRESHOLD``) are kept twice: a pclk copy, which is
@@ -426,9 +427,20 @@ The pclk copy is sent to the core again, register by register, after
      - RO
      - core
      - Reports held in the report FIFO.
+   * - 0x1FC
+     - ``ID``
+     - RO
+     - pclk
+     - Block identifier and metal revision.
 
 Access types are RO (read only), RW (read and write), W1C (write 1 to clear)
 and RC (read only, cleared by the read).
+
+``ID`` holds no flip-flop, so at release 1.2 it reads 0x004C5200 whatever
+the reset state. Each ``REVISION`` bit is wired to one cell of its own pair of
+tie cells (one high, one low), and a metal-only fix changes the bit by moving
+that wire to the other cell. A write to ``ID`` ends with ``pslverr`` and has
+no effect, as one to ``STATUS`` does.
 
 Fields
 ~~~~~~
@@ -590,6 +602,16 @@ Fields
      - 0
      - Reports accepted from the fitter and not yet taken on the report
        stream, 0 to 256.
+   * - ``ID``
+     - 23:8
+     - ``BLOCK``
+     - 0x4C52
+     - Identifies huntite-lrx.
+   * - ``ID``
+     - 7:0
+     - ``REVISION``
+     - 0
+     - Metal revision, 0 at the base layout (release 1.2).
 
 Responses
 ~~~~~~~~~

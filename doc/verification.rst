@@ -38,19 +38,22 @@ unchanged on zero-delay netlists.
 
 A run is a program of 96-bit commands in ``tests/cases/NAME.program.hex``,
 chosen by ``+test=NAME``. The commands set the clocks, assert and release
-each reset, make APB accesses with their expected data and ``pslverr``,
-raise ``shot_trig``, start and stop the PHYs, set the back-pressure, wait for
-a PHY word, a number of cycles or the outstanding reports, and print the
-figures. The core clock period comes from ``+period_ns``. Each lane's word
-stream is in ``NAME.laneN.hex`` and its expected reports in
-``NAME.expectN.hex``. A watchdog ends a run at about twice the simulated
-time that it takes when it passes, and every wait has a limit of its own.
+each reset, make APB accesses with their expected data and ``pslverr`` (and
+no wait state where the command asks for it), raise ``shot_trig``, start and
+stop the PHYs, set the back-pressure, wait for a PHY word, a number of cycles
+or the outstanding reports, and print the figures. The core clock period
+comes from ``+period_ns``. Each lane's word stream is in ``NAME.laneN.hex``
+and its expected reports in ``NAME.expectN.hex``. A watchdog ends a run at
+about twice the simulated time that it takes when it passes, and every wait
+has a limit of its own.
 
 The sign-off command builds the bench with Verilator and runs every case
 (``signoff run signoff/lrx_top.toml --only bench``). For one run by hand,
 build ``lrx_tb`` from the RTL, the SRAM models of the PDK (with the define
-``FUNCTIONAL``) and ``tb/*.sv`` with ``verilator --binary --timing``, and
-start it from the project root with ``+test=NAME +period_ns=7.1428``.
+``FUNCTIONAL``), its standard cell models (``sg13g2_udp.v`` and
+``sg13g2_stdcell.v``, for the clock gates and tie cells) and ``tb/*.sv``
+with ``verilator --binary --timing``, and start it from the project root
+with ``+test=NAME +period_ns=7.1428``.
 
 Checks
 ~~~~~~
@@ -162,7 +165,11 @@ Runs
        none. In that shot lane 0 has ``THR_SCALE`` 0 and an odd
        ``THR_OFFSET`` one above the largest correlation of its record
        (599), so it opens no window, and it would open one if the offset
-       were 1 lower.
+       were 1 lower. ``ID`` reads 0x004C5200 with no wait state after the
+       first reset, after a write to it (``pslverr``, no wait state), during
+       a core reset once ``STATUS.CORE_RESET`` is 1, and in the first cycle
+       after that reset ends. In the first cycle after ``presetn`` it reads
+       the same value once the slave takes transfers again.
      - O3, L4
    * - ``markers``
      - A shot whose markers never arrive, three triggers that overflow the
@@ -306,8 +313,8 @@ machine, so wall times vary by about 30% with its load.
      - 98
      - pass, 960 core cycles a fit from one lane
    * - ``config``
-     - 370 us
-     - 1.5 s
+     - 374 us
+     - 1.7 s
      - 132
      - pass
    * - ``markers``
@@ -518,5 +525,6 @@ exercise it.
 Not checked by the bench: an rx reset while words with echoes are still in
 the elastic buffer (the swept resets meet flat samples only), the 3-pclk
 bound on ``pslverr`` for a core reset during a handshake (only that the
-access ends), ``irq`` outside the ``skew`` run, and scan, which has its own
+access ends), ``irq`` outside the ``skew`` run, the absence of wait states
+on accesses other than those to ``ID``, and scan, which has its own
 shift simulation.

@@ -44,6 +44,7 @@ NO_REPLY = 0x08
 NONZERO = 0x10
 RANGE = 0x20
 SHOW = 0x40
+NO_WAIT = 0x80
 
 
 class Program:
@@ -720,6 +721,8 @@ def build_config(amplitude, odd_offset=None):
     lengths = [320, 288, 256, 320, 192, 300, 224]
     case.setup(standard_config(shot_words=lengths[0]), codes)
     program = case.program
+    program.step("ID after reset")
+    program.read(top.ID, top.ID_VALUE, 0xFFFFFFFF, flags=NO_WAIT)
     lead = Case.LEAD_WORDS
     # write start relative to the shot's trigger word; every write belongs to the next record
     phases = [
@@ -761,6 +764,12 @@ def build_config(amplitude, odd_offset=None):
         defaults = top.Config()
         program.read(top.lane_threshold(0), defaults.lanes[0].threshold_value(), 0xFFFFFFFF)
         program.read(top.lane_record(0), defaults.lanes[0].record_value(), 0xFFFFFFFF)
+    # ID is a pclk register, but a transfer in the first cycle after presetn
+    # still waits until the slave takes transfers again
+    case.apb_reset()
+    program.read(top.ID, top.ID_VALUE, 0xFFFFFFFF, comment="first cycle after presetn")
+    case.wait_ready()
+
     # the first access after presetn waits for the register transfer
     program.step("access in the first cycle after presetn")
     program.reset(RESET_APB, 0)
@@ -786,6 +795,8 @@ def build_config(amplitude, odd_offset=None):
     program.read(top.IRQ_ENABLE, 0, 0xFF)
     program.read(top.lane_threshold(0), config.lanes[0].threshold_value(), 0xFFFFFFFF)
     program.write(top.STATUS, 0, flags=ERROR)
+    program.write(top.ID, 0xFFFFFFFF, flags=ERROR | NO_WAIT)
+    program.read(top.ID, top.ID_VALUE, 0xFFFFFFFF, flags=NO_WAIT)
     program.write(top.lane_counter(0, "slips"), 0, flags=ERROR)
     program.write(top.PERF_ITER_MAX, 0, flags=ERROR)
     program.write(top.lane_record(1), 2 << 16, flags=ERROR)
@@ -801,7 +812,20 @@ def build_config(amplitude, odd_offset=None):
     if odd_offset is None:
         return case.last_record_peak(0)
     assert case.window_count(0) < case.window_count(0, odd_offset - 1), "the offset's LSB decides nothing"
-    case.finish()
+
+    # after the checked traffic, because a core reset clears the counters
+    def id_in_core_reset():
+        program.step("ID during and after a core reset")
+        program.reset(RESET_CORE, 0)
+        program.read(top.ID, top.ID_VALUE, 0xFFFFFFFF, flags=NO_WAIT)
+        program.poll(top.STATUS, 1, 0x1)
+        program.read(top.ID, top.ID_VALUE, 0xFFFFFFFF, flags=NO_WAIT)
+        program.read(top.CODE_NEXT, 0, 0, flags=ERROR)
+        program.reset(RESET_CORE, 1)
+        program.read(top.ID, top.ID_VALUE, 0xFFFFFFFF, flags=NO_WAIT, comment="first cycle after core reset")
+        case.wait_ready()
+
+    case.finish(tail=id_in_core_reset)
 
 
 def case_markers():

@@ -33,6 +33,12 @@ FITS = 0x190
 PERF_ITER_MAX = 0x194
 PERF_FIT_MAX = 0x198
 REPORT_LEVEL = 0x19C
+ID = 0x1FC
+
+# ID fields at release 1.2
+BLOCK_ID = 0x4C52
+REVISION = 0
+ID_VALUE = (BLOCK_ID << 8) | REVISION
 
 
 def lane_record(lane):

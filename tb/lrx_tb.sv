@@ -34,6 +34,7 @@ module lrx_tb;
   localparam int FlagNonzero  = 4;
   localparam int FlagRange    = 5;
   localparam int FlagShow     = 6;
+  localparam int FlagNoWait   = 7;
 
   localparam int ProgramDepth = 4096;
   localparam int Clocks = 6;
@@ -188,6 +189,9 @@ module lrx_tb;
     if (!flags[FlagAnyError] && slave_error != flags[FlagError])
       fail($sformatf("apb %s %h: pslverr %0d, expected %0d", write ? "write" : "read", address,
                      slave_error, flags[FlagError]));
+    if (flags[FlagNoWait] && u_apb.wait_states != 0)
+      fail($sformatf("apb %s %h: %0d wait states, expected none", write ? "write" : "read", address,
+                     u_apb.wait_states));
     if (!write && !slave_error && flags[FlagNonzero] && (read_data & mask) == 0)
       fail($sformatf("apb read %h: %h, expected a nonzero value under mask %h", address, read_data,
                      mask));

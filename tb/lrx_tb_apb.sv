@@ -23,6 +23,9 @@ module lrx_tb_apb (
   int unsigned errors = 0;
   bit busy = 0;
 
+  // wait states of the last completed transfer
+  int unsigned wait_states = 0;
+
   initial begin
     paddr = '0;
     psel = 1'b0;
@@ -74,6 +77,7 @@ module lrx_tb_apb (
         if (pready) begin
           read_data = prdata;
           slave_error = pslverr;
+          wait_states = waits;
           break;
         end
         waits++;

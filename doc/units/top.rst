@@ -328,7 +328,7 @@ pclk copy of the core reset has settled. The response (``pready``,
 exactly the one cycle that ends the transfer.
 
 The decode of a taken transfer gives one of three paths. A pclk register
-(``STATUS``, ``IRQ_STATUS``, ``IRQ_ENABLE``, ``TPL_ADDR``) or an error is
+(``STATUS``, ``IRQ_STATUS``, ``IRQ_ENABLE``, ``TPL_ADDR``, ``ID``) or an error is
 answered on the next edge, so ``pready`` is 1 in the first access cycle. A
 core register waits in a pending flag until the request channel is free
 and no register file transfer is running, and is then sent to the core.
