@@ -421,3 +421,33 @@ $(OWN_CHECKS):
 .PHONY: views-check
 views-check:
 	scripts/views_check.sh
+
+# Stricter antenna check of the top's GDS, outside CI (about 15 minutes). The lane's abstract has no antenna
+# areas and the kit's deck counts a driver that only a higher metal joins, so neither sees the nets across the
+# lanes' edges. The copy of the deck, made at each run, counts a layer's metal for as long as no diode or driver
+# is joined at or below it. The edits are checked on the copy, because a deck that no longer matches them would
+# pass the top as the kit's does, and KLayout's log is searched for errors, because it exits with status 0 when
+# it cannot write the report. ANTENNA_GDS, with ANTENNA_DEF that it was streamed from, checks another GDS.
+ANTENNA := build/antenna
+ANTENNA_GDS ?= $(TOP)/final.gds
+ANTENNA_DEF ?= $(TOP)/final.def
+ANTENNA_OUT ?= $(ANTENNA)/lrx_top
+KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+.PHONY: antenna-strict
+antenna-strict: $(TOP)/final.odb $(LANE)/final.odb $(LANE_ROUTED)
+	@mkdir -p $(ANTENNA_OUT)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $(KIT_DECKS)/antenna.drc > $(ANTENNA_OUT)/strict.drc
+	@grep -q "put('has_diode', 0)" $(ANTENNA_OUT)/strict.drc && grep -q '"d" => diode, var =>' $(ANTENNA_OUT)/strict.drc \
+		&& grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $(ANTENNA_OUT)/strict.drc \
+		|| { echo "antenna_strict: FAIL, the kit's antenna deck no longer takes the edits"; exit 1; }
+	rm -f $(ANTENNA_OUT)/antenna.lyrdb
+	nice klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=lrx_top \
+		-rd report=$(abspath $(ANTENNA_OUT))/antenna.lyrdb -rd threads=$(FLOW_THREADS) > $(ANTENNA_OUT)/antenna.log 2>&1 \
+		|| { tail $(ANTENNA_OUT)/antenna.log; echo "antenna_strict: FAIL, the deck stopped"; exit 1; }
+	@! grep -A3 '^ERROR' $(ANTENNA_OUT)/antenna.log || { echo "antenna_strict: FAIL, the deck stopped"; exit 1; }
+	python3 scripts/antenna_strict.py --report $(ANTENNA_OUT)/antenna.lyrdb --def $(ANTENNA_DEF) \
+		--partition lrx_lane=$(LANE)/final.def --lef $(KIT_LEFS) \
+		$(TOP_MACROS:%=$(KIT)/sg13g2_sram/lef/%.lef) $(LANE_MACROS:%=$(KIT)/sg13g2_sram/lef/%.lef) $(LANE_ROUTED) \
+		--gds $(KIT_GDS) $(TOP_MACROS:%=$(KIT)/sg13g2_sram/gds/%.gds) $(LANE_MACROS:%=$(KIT)/sg13g2_sram/gds/%.gds) \
+		| tee $(ANTENNA_OUT)/antenna_strict.rpt
