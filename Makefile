@@ -403,7 +403,7 @@ picture-fitter:
 
 # The project's own checks, which the sign-off command does not make. They read sign-off's
 # extracted parasitics, so they follow the sign-off runs; each one runs even when another fails.
-OWN_CHECKS := scan_shift four_state gray_spread flat_timing clock_tree utilization
+OWN_CHECKS := scan_shift four_state gray_spread flat_timing clock_tree utilization spares
 
 .PHONY: checks $(OWN_CHECKS)
 checks:

@@ -369,3 +369,90 @@ for ``core_rst_n``). The functional constraints never time that path, so a
 stage after the trees reads the shift constraints and repairs it with a
 margin of 0.5 ns for the routed wires. Before that stage the lane's tree
 missed by 0.80 ns and the top's by 1.88 ns.
+
+Spare cells
+-----------
+
+The block must be able to take a metal-only fix after tape-out, so both
+levels carry spare cells, in clusters spread evenly over their standard-cell
+rows. The placement stage adds them after global placement and scan
+stitching, so the spare flip-flops stay off the chains. A cluster holds the
+cells that a small logic fix needs. Every input is tied to one of the
+cluster's two tie cells and every output is left open:
+
+==================  ==================  ==================================
+cell                master              inputs
+==================  ==================  ==================================
+``spare_N_low``     ``sg13g2_tielo``    drives the next four cells (8 pins)
+``spare_N_inv``     ``sg13g2_inv_1``    ``A`` low
+``spare_N_nand2``   ``sg13g2_nand2_1``  ``A``, ``B`` low
+``spare_N_nor2``    ``sg13g2_nor2_1``   ``A``, ``B`` low
+``spare_N_flop``    ``sg13g2_dfrbp_1``  ``D``, ``CLK``, ``RESET_B`` low
+``spare_N_high``    ``sg13g2_tiehi``    drives the last three cells (7 pins)
+``spare_N_a21oi``   ``sg13g2_a21oi_1``  ``A1``, ``A2``, ``B1`` high
+``spare_N_mux2``    ``sg13g2_mux2_1``   ``A0``, ``A1``, ``S`` high
+``spare_N_buf``     ``sg13g2_buf_1``    ``A`` high
+==================  ==================  ==================================
+
+Two tie cells are used because the library's fanout limit is 8. The
+flip-flop is held in reset with its clock pin tied low, so it is no clock
+sink and the tree builder never sees it. A cluster is 32.16 um of one row,
+or 121.6 um2.
+
+Every spare cell and tie net is marked dont_touch, so that no repair sizes,
+buffers or removes them. A dont_touch spare flip-flop can stop OpenROAD's
+tree builder (ODB-0370), but not here, because the flip-flop's clock pin is
+on its tie net and not on a clock net. The lane's tree stage runs with its
+24 dont_touch flip-flops and reports the same sinks as without them.
+
+Size and spacing
+~~~~~~~~~~~~~~~~
+
+We size the spares from what a metal fix is expected to need, about 1% of a
+level's cells. They are not there to fill area.
+
+The lane has about 20,000 placed cells after its trees, so it needs about
+200 spare cells, or 22 clusters. Its rows cover 809,700 um2, which gives one
+cluster for every 36,800 um2, a pitch of about 190 um. We use a grid of
+180 um by 170 um, which puts 8 columns across the core's 1,410 um and 4 rows
+across its 688 um. The SRAMs and their halos take 8 of the 32 points, which
+leaves 24 clusters (216 cells, 2,918 um2 or 0.6% of the lane's cell area).
+After the trees, half of the lane's cells are within 74 um of a cluster's
+centre, 99% within 137 um and all within 174 um.
+
+The top has about 32,000 standard cells of its own, so it needs about 320
+spare cells, or 36 clusters. Nearly all of them lie in the top column east
+of the lanes (31,796 of 32,162 in the routed top-20). The rest are port
+buffers in the west strip and a few cells in the channels between the lanes,
+which are only a few rows deep. We use a grid of 240 um by 240 um over the
+whole core. No point falls in those narrow rows, so every cluster is in the
+top column, 4 across it and 12 from south to north. The report FIFO SRAMs,
+the templates SRAM, their halos and the keep-out take 9 of the 48 points,
+which leaves 39 clusters (351 cells, 4,740 um2). At placement, half of the
+column's cells are within 97 um of a cluster's centre and 95% within 156 um.
+The farthest are the report FIFO's cells in the channel between its two
+SRAMs, up to 344 um away, because the grid has no point in that channel.
+
+The grid starts half a pitch from the core's lower left corner. A point is
+used only where a row under it has room for the whole cluster and no
+placement blockage covers it, so that no cluster lands on an SRAM, its halo,
+a lane or the keep-out. The cluster runs east along the row from the point,
+and the detailed placer then makes it legal. The pitch is set in each level's
+setup as ``spare_pitch``.
+
+Revision tie pairs
+~~~~~~~~~~~~~~~~~~
+
+The revision field of the ``ID`` register comes from eight pairs of tie
+cells, ``u_apb_regs.g_revision[i].u_bit.u_high`` (``sg13g2_tiehi``) and
+``u_apb_regs.g_revision[i].u_bit.u_low`` (``sg13g2_tielo``) for i = 0 to 7.
+Only one cell of each pair drives the register's read logic, and a metal fix
+changes a bit by moving that wire to the other cell. The placement stage
+groups every other tie cell of the design by its loads, but it leaves these
+16 alone. It puts each pair's unused cell on the site beside the used one and
+fixes both (FIRM), so that the change is a short Metal1 and Metal2 edit.
+Global placement puts all pairs on about the same spot, so each pair takes
+the next free sites along its row, one site apart from the one before. Both
+cells and both nets are marked dont_touch and kept through every later
+stage. The pattern of these instances is set in the top's setup as
+``tie_pairs``.

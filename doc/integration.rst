@@ -247,6 +247,49 @@ chains              clock         length (flip-flops)
 
 In all, 25,105 flip-flops are on the chains. No test patterns are delivered.
 
+Metal fixes
+-----------
+
+Both levels carry spare cells for a metal-only fix after tape-out. They are
+placed in clusters on a regular grid over each level's standard-cell rows,
+and each cluster holds one each of ``sg13g2_inv_1``, ``sg13g2_nand2_1``,
+``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_1``
+and ``sg13g2_dfrbp_1``, with a ``sg13g2_tielo`` and a ``sg13g2_tiehi`` that
+hold their inputs. Outputs are open. The floorplan and clocking document
+derives the count and the spacing (section Spare cells).
+
+=========  ========  =====  ==================  ======================
+level      clusters  cells  grid pitch          in the block
+=========  ========  =====  ==================  ======================
+lane       24        216    180 um by 170 um    96 clusters, 864 cells
+top        39        351    240 um by 240 um    39 clusters, 351 cells
+=========  ========  =====  ==================  ======================
+
+A spare is named ``spare_N_KIND``, where N numbers the cluster and KIND is
+``inv``, ``nand2``, ``nor2``, ``a21oi``, ``mux2``, ``buf``, ``flop``, ``low``
+or ``high``. An ECO script finds them by query, for example
+``get_cells spare_*_nand2`` in OpenROAD, and picks the cluster nearest to the
+logic that it changes. ``make spares`` lists every spare of both levels with
+its place and the tie on each input in ``build/ownchecks/spares/LEVEL.txt``.
+Inside a lane, the cell names are those of the lane's own netlist, under
+``u_laneN`` at the top.
+
+Every spare cell and tie net is marked dont_touch, so that no repair changes
+them. OpenROAD refuses to connect a pin of a dont_touch cell or net
+(ODB-0369), so an ECO must first clear the mark (``unset_dont_touch``) on the
+cells and nets that it uses. Each input that the fix needs is then moved from
+its tie net to its new driver, and the unused spares keep their ties.
+
+The revision field of the ``ID`` register (bits 7 to 0 of 0x1FC, beside the
+block identifier 0x4C52 in bits 23 to 8) comes from eight pairs of tie cells,
+``u_apb_regs.g_revision[i].u_bit.u_high`` (``sg13g2_tiehi``) and
+``u_apb_regs.g_revision[i].u_bit.u_low`` (``sg13g2_tielo``). In each pair
+only one cell drives the read logic, and the other stands on the site beside
+it. A metal revision changes bit i by moving the load's wire from one cell of
+the pair to the other, which is a Metal1 and Metal2 change. Both cells and
+their nets are kept through every stage, so the change needs no new cell.
+``make spares`` lists each pair with the cell in use and its load.
+
 Open items
 ----------
 

@@ -63,4 +63,7 @@ simulate lrx_top $work/lrx_top/netlist.v $work/lrx_lane/netlist.v
 
 lane_flops=$(awk '{ n += $2 } END { print n }' $work/lrx_lane/chains.txt)
 top_flops=$(awk '{ n += $2 } END { print n }' $work/lrx_top/chains.txt)
-echo "scan_shift: PASS, lrx_lane $(wc -l < $work/lrx_lane/chains.txt) chains ($lane_flops flops, $(basename $lane_odb)) and lrx_top $(wc -l < $work/lrx_top/chains.txt) chains ($top_flops flops with the lanes, $(basename $top_odb)) shift 0011 and a random stretch intact"
+lane_spares=$(sed -n 's/^trace: .*, \([0-9]*\) spare flops apart$/\1/p' $work/lrx_lane/trace.log)
+top_spares=$(sed -n 's/^trace: .*, \([0-9]*\) spare flops apart$/\1/p' $work/lrx_top/trace.log)
+[ -n "$lane_spares" ] && [ -n "$top_spares" ] || fail "no count of spare flops in the traces"
+echo "scan_shift: PASS, lrx_lane $(wc -l < $work/lrx_lane/chains.txt) chains ($lane_flops flops, $(basename $lane_odb)) and lrx_top $(wc -l < $work/lrx_top/chains.txt) chains ($top_flops flops with the lanes, $(basename $top_odb)) shift 0011 and a random stretch intact; spare flops apart: $lane_spares in the lane, $top_spares at the top"

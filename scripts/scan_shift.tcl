@@ -135,12 +135,16 @@ foreach entry $scan_ins {
     lappend chains [list $chain $length $inverted $end $parts]
 }
 
-# flops left off the chains
+# Flops left off the chains. The spare flops (spare_N_flop) are plain flops with tied inputs, added
+# after stitching, so they are counted apart.
 set scan_flops 0
 set off_chain 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_sdf* $master]} {
+    if {[regexp {^spare_\d+_flop$} [$inst getName]] && [string match sg13g2_df* $master]} {
+        incr spare_flops
+    } elseif {[string match sg13g2_sdf* $master]} {
         incr scan_flops
         if {![dict exists $on_chain [$inst getName]]} {
             incr off_chain
@@ -218,4 +222,4 @@ if {$faults} {
     puts "trace: $faults faults"
     exit 1
 }
-puts "trace: $chain_count chains, $scan_flops scan flops of [$block getName] on them"
+puts "trace: $chain_count chains, $scan_flops scan flops of [$block getName] on them, $spare_flops spare flops apart"

@@ -227,6 +227,9 @@ for {set y [expr {[$core yMin] + $pitch_y / 2}]} {$y < [$core yMax]} {incr y $pi
         incr clusters
     }
 }
+
+# The supplies are joined before the spares are marked, because global_connect skips cells marked
+# dont_touch (ODB-0383).
 global_connect
 foreach inst $spares {
     $inst setDoNotTouch 1

@@ -159,7 +159,7 @@ KLayout, Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make cases` | generates the lane-clock run's cases (about 10 MB, not committed); `make ci` and `make signoff` run it first |
 | `make picture`, `make picture-fitter` | the layout pictures in `doc/` from the routed databases |
 | `make signoff` | the sign-off command on both levels, then the project's own checks (24 minutes after `make`); a release passes `SIGNOFF_FLAGS=--release` |
-| `make checks` | the project's own checks alone (scan shift, four-state, Gray spread, flat timing, clock tree, utilization) |
+| `make checks` | the project's own checks alone (scan shift, four-state, Gray spread, flat timing, clock tree, utilization, spare cells and revision tie pairs) |
 | `make proofs` | four Yosys proofs: the upper bits of the fitter's P accumulators reach no output, the fitter's registered operands equal release 1.0's, and the report FIFO's count equals the FIFO before the review's finding F4, as does release 1.0's (about 1 minute; reads older commits, so it needs the full history) |
 | `python3 model/gen_cases.py` | writes the bench's cases into `tests/cases/` |
 | `signoff run signoff/lrx_top.toml --only bench` | the top-level testbench alone |
