@@ -64,6 +64,12 @@ top-17   top-16 from 6_3_eco_2, its last ECO round without size-1 and      top17
          size-2 buffers
 top-18t  top-17 with no ``sg13g2_buf_1`` in any repair of the top         top17_closure.rst
          (trial, not kept)
+top-19   the fitter's multiplier operands registered (F5), around         top20_closure.rst
+         lane-18
+top-20   the report FIFO's pop-lagged count (F6)                          top20_closure.rst
+lane-19  spare cells, the kit's Liberty at sign-off                        groute_chains.rst
+top-21   ID register, spare cells, rebuffer chains removed at global      groute_chains.rst
+         route, keep-out open in the LEF, around lane-19
 =======  ================================================================  ==========================
 
 The Gray bus report and the clock-tree report, as ``make checks`` wrote
@@ -73,4 +79,5 @@ hold paths of the sign-off runs are in ``lane18_paths.rst``,
 ``top14_paths.rst`` and ``top17_paths.rst``. The flow's bring-up faults are in ``flow_bring_up.rst``, the functional items
 that got their tests after the freeze in ``functional_items.rst``, the
 lane-clock run in ``lane_clock_run.rst``, and the floorplan
-check's failure on a bad input in ``floorplan_check.rst``.
+check's failure on a bad input in ``floorplan_check.rst``. The stricter
+antenna check of the top's GDS is recorded in ``antenna_strict.rst``.

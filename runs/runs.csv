@@ -167,3 +167,24 @@ top-20,lrx_top,6_3_eco_1,-0.427,-4.989,0.054,0,0,624192
 top-20,lrx_top,6_3_eco_2,-0.229,-1.832,0.054,0,0,624290
 top-20,lrx_top,6_3_eco,-0.229,-1.832,0.054,0,0,624313
 top-20,lrx_top,final,0.185,0.000,0.051,0,0,624313
+lane-19,lrx_lane,2_floorplan,-24.103,-1929.280,-0.758,,,422198
+lane-19,lrx_lane,4_1_global,-26.072,-126092.145,-0.729,,,422198
+lane-19,lrx_lane,4_place,-0.462,-1.395,-0.522,,,447836
+lane-19,lrx_lane,5_cts,-0.053,-0.074,0.029,,,489456
+lane-19,lrx_lane,5_2_shift,0.505,0.000,0.029,,,489462
+lane-19,lrx_lane,6_1_groute,-0.323,-0.429,0.073,0,,494903
+lane-19,lrx_lane,6_2_route,0.019,0.000,0.047,0,0,494914
+lane-19,lrx_lane,6_3_eco_1,0.019,0.000,0.047,0,0,495094
+lane-19,lrx_lane,6_3_eco,0.019,0.000,0.047,0,0,495094
+lane-19,lrx_lane,final,0.491,0.000,0.050,0,0,495094
+top-21,lrx_top,2_floorplan,-30.592,-35734.688,-0.712,,,545552
+top-21,lrx_top,4_1_global,-30.609,-179703.847,-0.682,,,545552
+top-21,lrx_top,4_place,-1.820,-125.825,-0.486,,,590330
+top-21,lrx_top,5_cts,-0.554,-0.672,0.042,,,618380
+top-21,lrx_top,5_2_shift,5.462,0.000,0.042,,,618380
+top-21,lrx_top,6_1_groute,-0.248,-5.356,0.099,0,,628185
+top-21,lrx_top,6_2_route,0.000,0.000,0.052,0,0,628566
+top-21,lrx_top,6_3_eco_1,-0.703,-1.866,0.063,0,0,629394
+top-21,lrx_top,6_3_eco_2,-0.373,-0.373,0.063,0,0,629595
+top-21,lrx_top,6_3_eco,-0.373,-0.373,0.063,0,0,629673
+top-21,lrx_top,final,0.226,0.000,0.053,0,0,629673
