@@ -209,8 +209,11 @@ adopted, and it was not taken.
 Later changes after RTL freeze
 ------------------------------
 
-Six RTL changes were made after the freeze. None changes the
-architecture, and each is kept here with the case that called for it.
+Six RTL changes were made after the freeze (F1 to F6). Release 1.2 then
+made the block ready for a metal-only fix and its views usable without this
+project's tools (R1 to R8), with one more RTL change, the ``ID`` register.
+None changes the architecture, and each is kept here with the case that
+called for it.
 
 .. list-table::
    :header-rows: 1
@@ -306,3 +309,77 @@ architecture, and each is kept here with the case that called for it.
        and release 1.0's to that one.
      - every bench run of the top, the proof
        ``tb/lrx_report_fifo_count.tcl``, flat timing and sign-off of top-20
+   * - R1
+     - The hand-off SDCs sourced the sign-off tool's ``sdc.tcl`` for
+       ``at_mean_arrival``, so a parent without that file could not read
+       the constraints as delivered.
+     - medium
+     - ``make views`` reads each committed SDC on the final database at
+       each corner and writes it out with OpenSTA's ``write_sdc``, the
+       reference pins of the port budgets included, so the delivered SDCs
+       read no other file.
+     - ``make views-check`` (``check_setup`` clean on every SDC, fails on
+       an SDC that sources a file)
+   * - R2
+     - Sign-off read the flow platform's copy of the standard-cell Liberty
+       (revision 0.1.3), while the flow, the views and the flat check read
+       the PDK's revision 0.1.4, about 3% slower on long paths.
+     - medium
+     - Both sign-off configurations name the PDK's Liberty at the slow,
+       typical and fast corners.
+     - sign-off of lane-19 and top-21
+   * - R3
+     - The top's abstract LEF obstructed every layer over the whole
+       outline, the keep-out included, so the parent could not place the
+       temperature sensor and process monitor in the square kept for them.
+     - medium
+     - The top's abstract leaves the keep-out open on every layer and
+       carries an L-shaped ``OVERLAP`` outline.
+     - ``make views-check`` (a 400 um block placed in the square of a
+       scratch parent, fails on the old LEF)
+   * - R4
+     - The block had no spare cells and no readable revision, so a
+       metal-only fix had nothing to connect and software could not tell a
+       metal revision from the base.
+     - medium
+     - A read-only ``ID`` register at 0x1FC holds the block identifier and
+       an 8-bit revision, each bit from its own pair of tie cells. Both
+       levels carry clusters of spare cells on a grid (lane 24, top 39).
+     - bench run ``config``, own check ``spares`` (fails on a level with
+       none), scan shift check with the spare flops apart
+   * - R5
+     - The top's global-route stage strung ``rebuffer`` chains (38 long in
+       top-20) and left them, so it read -0.734 ns where the trees read
+       -0.026 ns.
+     - low
+     - The stage removes the chains after its setup repair, routes every
+       net again and repairs without buffering.
+     - ``runs/groute_chains.rst`` (top-21: -0.248 ns at global route)
+   * - R6
+     - ``core_rst_n`` and ``presetn`` (and the lane's ``rx_rst_n``) had a
+       ``set_max_delay`` but no input delay, so OpenSTA's ``check_setup``
+       warned on them.
+     - low
+     - Each gets an input delay of 0 on its clock.
+     - ``make views-check`` (``check_setup`` clean), sign-off's ``sdc``
+       and ``exceptions`` checks
+   * - R7
+     - The README gave the outline as 2,287.20 um wide and the integration
+       notes as 2,287.68 um.
+     - low
+     - 2,287.68 um is the die area in the database and the LEF's
+       ``SIZE``; the floorplan script rounds the planned 2,287.20 um up to
+       whole sites. The documents give that one figure.
+     - the die area and the LEF's ``SIZE`` of top-21, read from its final
+       database and its abstract
+   * - R8
+     - The lane's abstract has no antenna areas, so sign-off does not check
+       the top's nets into the lanes, and the PDK's own antenna deck passes
+       most such nets. No run showed that the diodes at the lane pins are
+       enough.
+     - medium
+     - ``make antenna-strict`` runs a stricter copy of the PDK's deck on
+       the top's GDS and lists the worst ratios on nets into and out of the
+       lanes.
+     - ``runs/antenna_strict.rst`` (fails on the top without its lane-edge
+       diodes)
