@@ -1,31 +1,31 @@
 name,figure,value
 lrx_lane,bench_em_iteration_cycles,160
 lrx_lane,bench_fit_cycles,960
-lrx_lane,cell_area_um2,492220
+lrx_lane,cell_area_um2,495094
 lrx_lane,core_area_um2,970189
 lrx_lane,die_area_um2,982186
 lrx_lane,excepted_endpoints,718
 lrx_lane,exceptions,18
-lrx_lane,hold_slack_ns,0.073004
+lrx_lane,hold_slack_ns,0.050245
 lrx_lane,max_delays_ns,15.1428
 lrx_lane,period_ns,7.1428
-lrx_lane,power_mw,24.9834
-lrx_lane,setup_slack_ns,0.643608
+lrx_lane,power_mw,25.1698
+lrx_lane,setup_slack_ns,0.491071
 lrx_lane,synth_cells,14840
 lrx_lane,timed_endpoints,20683
-lrx_lane,wire_length_um,1.13028e+06
+lrx_lane,wire_length_um,1.13185e+06
 lrx_top,bench_em_iteration_cycles,160
 lrx_top,bench_fit_cycles,960
-lrx_top,cell_area_um2,624313
+lrx_top,cell_area_um2,629673
 lrx_top,core_area_um2,6.78254e+06
 lrx_top,die_area_um2,6.80553e+06
-lrx_top,excepted_endpoints,2848
+lrx_top,excepted_endpoints,2856
 lrx_top,exceptions,24
-lrx_top,hold_slack_ns,0.06451
+lrx_top,hold_slack_ns,0.046318
 lrx_top,max_delays_ns,35.1428
 lrx_top,period_ns,7.1428
-lrx_top,power_mw,155.571
-lrx_top,setup_slack_ns,0.302084
-lrx_top,synth_cells,24870
-lrx_top,timed_endpoints,25365
-lrx_top,wire_length_um,2.4485e+06
+lrx_top,power_mw,156.759
+lrx_top,setup_slack_ns,0.225826
+lrx_top,synth_cells,24838
+lrx_top,timed_endpoints,25369
+lrx_top,wire_length_um,2.45892e+06
