@@ -165,7 +165,7 @@ worst ratio is 218.9 on a report FIFO SRAM's data input::
        201.1  Ant.b_Metal3  lrx_lane/net102            lrx_lane/hold2402/A
     antenna_strict: PASS, 0 nets above the allowed ratio, worst 218.9 on Ant.b_Metal4 against 200 (net1764)
 
-The run took about 17 minutes on two threads. It was not repeated with
+The run took about 18 minutes on two threads. It was not repeated with
 lowered limits, so the margin of the lane nets below 200 is known only for
 top-20.
 
