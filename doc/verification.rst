@@ -385,12 +385,12 @@ places. The bar is 26 of the 30 and 14 of the 20.
      - control
      - replaced
    * - ``lrx_top``
-     - top-20
+     - top-21
      - 27 of 30 (90%)
      - 20 of 20 (100%)
      - 4 proved equivalent
    * - ``lrx_lane``
-     - lane-18
+     - lane-19
      - 29 of 30 (96.7%)
      - 17 of 20 (85%)
      - 2 proved equivalent and 1 set aside over all modules, 1 proved
@@ -415,7 +415,8 @@ leaves the reset one pclk cycle early, and a core reset that starts in the
 cycle before the third pclk edge after ``presetn`` rises sets
 ``IRQ_STATUS.CORE_RESET``.
 
-The survivors of top-20 and lane-18 are listed below. None of them changes
+The survivors of top-21 and lane-19 (the same as in top-20 and lane-18) are
+listed below. None of them changes
 anything that the ports of ``lrx_top`` show, so no run can catch them.
 
 .. list-table::

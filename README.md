@@ -10,64 +10,75 @@ fitter resolves up to four Gaussian echoes in each window and sends one
 64-bit report per echo on a valid/ready stream. The lane partition
 `lrx_lane` is hardened once and placed four times in the top `lrx_top`.
 
-![Routed top (run top-20): four lanes on the west edge, the fitter and the top's logic in the east column, the report FIFO's two SRAMs and the template SRAM, the keep-out at the northeast corner](doc/layout_top.png)
+![Routed top (run top-21): four lanes on the west edge, the fitter and the top's logic in the east column, the report FIFO's two SRAMs and the template SRAM, the keep-out at the northeast corner; the top's spare-cell clusters are marked in red](doc/layout_top.png)
 
-Both levels are signed off from one commit: **SIGNOFF PASS** for the lane
-(run lane-18, 29 checks passed) and for the top (run top-20, 31 checks
-passed), every one of the project's own checks passes (`make checks`: scan
-shift, four-state, Gray spread, flat timing at every mode and corner, clock
-trees, utilization), and `signoff/pending` is empty. The flat timing miss
-of release 1.0 (-0.116 ns on the fitter's multipliers) is gone after two
-RTL changes with equivalence proofs (below); flat timing now meets by
-+0.185 ns (setup) and +0.051 ns (hold). The routed lane is in
-[doc/layout_lane.png](doc/layout_lane.png), and the fitter's cells in the
-routed top in [doc/top_fitter_final.png](doc/top_fitter_final.png). The
-worst setup and hold paths are in
-[runs/lane18_paths.rst](runs/lane18_paths.rst) and
-[runs/top20_paths.rst](runs/top20_paths.rst), and the record of the two
-changes in [runs/top20_closure.rst](runs/top20_closure.rst).
+Release 1.2 makes the block ready for a metal-only fix and its hand-off
+views usable without this machine's tools. Both levels carry spare cells,
+the `ID` register (0x1FC) gives the block identifier and a metal revision
+from tie-cell pairs, and sign-off now reads the PDK's own standard-cell
+Liberty (revision 0.1.4), the one that the flow, the views and the flat
+check read. Both levels are signed off from one commit: **SIGNOFF PASS**
+for the lane (run lane-19, 29 checks passed) and for the top (run top-21,
+31 checks passed), every one of the project's own checks passes
+(`make checks`, 7 of 7), `make views-check` passes, and
+`signoff/pending` is empty. The routed lane with its spares is in
+[doc/layout_lane.png](doc/layout_lane.png).
 
 ## Targets and results
 
-All figures come from the sign-off runs of lane-18 and top-20 and the
-project's own checks on them (`signoff run` with `--record` and
-`make checks` in a checkout of commit `faf628c`, with the RTL and flow of
-commit `2586a02`); the runs are listed in [runs/runs.csv](runs/runs.csv).
-The lane's RTL and flow did not change after lane-18, and it was signed
-off again from the same commit as the top. Timing is at the slow corner
-(1.08 V, 125 C) with 5% OCV, the setup uncertainty and extracted
-parasitics of each corner, and the top is timed with the lane's Liberty
-views; the flat check times both netlists together with the PDK's
-standard-cell Liberty.
+All figures come from the sign-off runs of lane-19 and top-21 and the
+project's own checks on them (`signoff run` with `--record`,
+`make checks` and `make views-check` in a checkout of commit `9798c98`,
+whose make inputs are those of the runs); the runs are listed in
+[runs/runs.csv](runs/runs.csv). Timing is at the slow corner (1.08 V,
+125 C) with 5% OCV, the setup uncertainty and extracted parasitics of each
+corner, with the PDK's standard-cell Liberty revision 0.1.4 at every level
+and check; the top is timed with the lane's Liberty views, and the flat
+check times both netlists together.
 
 | target | limit | result | status |
 |---|---|---|---|
-| core_clk, lane | 140 MHz | setup +0.644 ns, hold +0.073 ns (fast corner), lane-18 | met |
-| core_clk, top | 140 MHz | setup +0.302 ns, hold +0.065 ns (fast corner), top-20 | met |
-| core_clk, flat across the hierarchy | 140 MHz | setup +0.185 ns, hold +0.051 ns, worst of func and shift at the slow and fast corners (own script `flat_timing`) | met |
-| shift mode, 25 MHz | both levels | setup +1.12 ns (lane-18), +5.85 ns (top-20), hold +0.065 ns | met |
-| clock slew at registers | 150 ps (typical) | 88 ps (lane-18), 99 ps (top-20) | met |
+| core_clk, lane | 140 MHz | setup +0.491 ns, hold +0.050 ns (fast corner), lane-19 | met |
+| core_clk, top | 140 MHz | setup +0.226 ns, hold +0.046 ns (fast corner), top-21 | met |
+| core_clk, flat across the hierarchy | 140 MHz | setup +0.226 ns, hold +0.054 ns, worst of func and shift at the slow and fast corners (own script `flat_timing`) | met |
+| shift mode, 25 MHz | both levels | setup +1.14 ns (lane-19), +5.48 ns (top-21), hold +0.046 ns | met |
+| clock slew at registers | 150 ps (typical) | 91 ps (lane-19), 93 ps (top-21) | met |
 | slew, capacitance, fanout | Liberty limits | clean at both levels | met |
-| core skew | 0.6 ns in a partition, 0.8 ns across the hierarchy | core insertion at most 3.658 ns, skew 0.506 ns in a lane and 0.714 ns across the hierarchy; rx insertion 1.485 ns, skew 0.161 ns; worst of both corners (own script `clock_tree`, report in [runs/clock_tree_report.txt](runs/clock_tree_report.txt)) | met |
-| Gray bus spread | 1.0 ns | 0.577 ns worst of 24 bus measurements, datapath 0.574 ns (own script `gray_spread`, report in [runs/gray_spread_report.txt](runs/gray_spread_report.txt)) | met |
-| static IR drop | 1.5% a level | 0.093% (lane-18), 0.137% (top-20) | met |
-| DRC, LVS, antennas, routing | clean | clean at both levels | met |
+| core skew | 0.6 ns in a partition, 0.8 ns across the hierarchy | core insertion at most 3.685 ns, skew 0.523 ns in a lane and 0.760 ns across the hierarchy; rx insertion 1.483 ns, skew 0.162 ns; worst of both corners (own script `clock_tree`, report in [runs/clock_tree_report.txt](runs/clock_tree_report.txt)) | met |
+| Gray bus spread | 1.0 ns | 0.560 ns worst of 24 bus measurements, datapath 0.569 ns (own script `gray_spread`, report in [runs/gray_spread_report.txt](runs/gray_spread_report.txt)) | met |
+| static IR drop | 1.5% a level | 0.094% (lane-19), 0.164% (top-21) | met |
+| DRC, LVS, antennas, routing | clean | clean at both levels; the stricter antenna deck on the top's GDS finds no net into or out of the lanes at the limit of 200, worst ratio 218.9 of the 220 that may stand (`make antenna-strict`, [runs/antenna_strict.rst](runs/antenna_strict.rst)) | met |
 | fit throughput | at most 965 cycles a fit | 960 (bench `workload`) | met |
 | EM iteration | at most 160 cycles | 160 (bench `workload`) | met |
 | lane-clock run: no slip, loss or misaligned shot | clean | clean over 1,025 shots, lanes 0 to 200 ppm apart, 41 words of drift (bench `lane_clock`, [runs/lane_clock_run.rst](runs/lane_clock_run.rst)) | met |
 | cells, lane | about 16,000 | 14,840 synthesized (threshold window 128, the largest accepted) | under the estimate |
-| cells, top alone | about 14,000 | 24,870 synthesized | over the estimate (fitter) |
-| cells, all levels | about 78,000 placed | 84,230 synthesized (the top and four lanes); 112,178 standard cells placed (32,162 in the top, 20,004 in each lane; buffers, clock cells, ties, taps and antenna diodes in, fill and decap out) | over the estimate (fitter) |
-| utilization | 52% | 51.0% (own script `utilization`, routed levels) | met |
-| outline | about 1.3:1 | 2,287.20 x 2,974.86 um (1.30:1), 6.806 mm2 | met |
+| cells, top alone | about 14,000 | 24,838 synthesized | over the estimate (fitter) |
+| cells, all levels | about 78,000 placed | 84,198 synthesized (the top and four lanes); 113,408 standard cells placed (32,540 in the top, 20,217 in each lane; buffers, clock cells, ties, taps and antenna diodes in, fill and decap out), of which 1,215 are spare cells (351 in the top, 216 in each lane) | over the estimate (fitter) |
+| utilization | 52% | 51.3%, spare cells included (own script `utilization`, routed levels) | met |
+| outline | about 1.3:1 | die area 2,287.68 x 2,974.86 um (1.30:1), 6.806 mm2, also the LEF's `SIZE` | met |
+| global route, top | within 5% of the period (-0.36 ns) | -0.248 ns (top-21, [runs/groute_chains.rst](runs/groute_chains.rst)) | met |
+
+## Metal fixes
+
+Each lane carries 24 clusters of spare cells and the top 39, on a grid of
+180 by 170 um in the lane and 240 by 240 um in the top column. A cluster
+holds an inverter, a NAND2, a NOR2, an `a21oi`, a `mux2`, a buffer and a
+flip-flop with reset, with a tie-low and a tie-high cell on their inputs.
+They are named `spare_N_KIND`, kept from every repair, and left off the
+scan chains; `make spares` lists each one with its place and ties. The
+`ID` register's revision field (bits 7 to 0 of 0x1FC, 0 at this release)
+comes from eight pairs of tie cells placed side by side, so changing a bit
+moves one wire on Metal1 and Metal2. The sizing and spacing are derived in
+doc/floorplan.rst (Spare cells), and the ECO use in doc/integration.rst
+(Metal fixes).
 
 ## RTL freeze and the changes after it
 
 The RTL was frozen at commit `f1e3f7b`, with the outline that follows from
 the routed areas of the first pass at 52% utilization and about 1.3:1
-(doc/floorplan.rst, Top, Outline). Six changes came after the freeze, each
-with its reason in the review table (doc/design_review.rst, later changes)
-and its record in `runs/`:
+(doc/floorplan.rst, Top, Outline). Seven changes came after the freeze,
+each with its reason in the review table (doc/design_review.rst, later
+changes) and its record in `runs/`:
 
 - `MARKERS_NO_SHOT` counts each lane marker that is dropped with no shot
   queued, where it counted cycles (`runs/functional_items.rst`).
@@ -89,10 +100,38 @@ and its record in `runs/`:
   into the borrow chain of `level - 1`; `tb/lrx_report_fifo_count.tcl`
   proves it equal to the FIFO before the fourth change, and release 1.0's
   FIFO equal to that one (`runs/top20_closure.rst`).
+- Release 1.2 adds the read-only `ID` register at 0x1FC (block identifier
+  0x4C52, metal revision 0), whose revision bits come from tie-cell pairs
+  in the wrapper `lrx_tie_bit`, so that software can tell a metal revision
+  from the base (review table R4, bench run `config`).
 
 The proofs run in `make proofs` (outside CI, since they read older
 commits from the repository's history), and each was seen to fail on a
 deliberately wrong copy.
+
+## What changed in release 1.2, and why
+
+- Spare cells in both levels and the `ID` register, so that a metal-only
+  fix has cells to connect and software can read the revision (R4).
+- The global-route stage removes `rebuffer` chains after its setup repair
+  and routes again, because top-20 read -0.734 ns there on a chain of 38
+  buffers; top-21 reads -0.248 ns (R5, `runs/groute_chains.rst`).
+- Sign-off reads the PDK's standard-cell Liberty (revision 0.1.4), where
+  it read the flow platform's revision 0.1.3, so one revision is read
+  everywhere (R2). Nothing that it showed needed a fix: top-21 meets setup
+  by 0.226 ns on it.
+- `make views` writes each level's SDC of both modes at each corner with
+  OpenSTA's `write_sdc`, so that the delivered constraints read no file of
+  the sign-off command, and `make views-check` runs `check_setup` on them
+  (R1). `core_rst_n`, `presetn` and the lane's `rx_rst_n` got an input
+  delay on their clocks (R6).
+- The top's LEF leaves the northeast keep-out open on every layer and
+  gives an L-shaped `OVERLAP` outline, which `make views-check` tests in a
+  scratch parent with a 400 um block in the square (R3).
+- One outline figure, the die area of 2,287.68 um by 2,974.86 um (R7).
+- `make antenna-strict` runs a stricter copy of the PDK's antenna deck on
+  the top's GDS, which shows that the diodes at the lane pins are enough
+  (R8, `runs/antenna_strict.rst`).
 
 ## What is closed and what is open
 
@@ -101,28 +140,33 @@ model (`model/`), the RTL at full size, the top-level testbench with twelve
 runs that all pass (the lane-clock run among them), coverage and mutants at
 both levels (in CI), the constraints of both modes at both levels, the flow
 from RTL to GDS at both levels with ECO rounds on each corner's own
-parasitics, the hand-off views (`make views`, read back by
-`make views-check`), the sign-off of the lane (SIGNOFF PASS, lane-18) and
-of the top (SIGNOFF PASS, top-20) from one commit, and every own check.
+parasitics, spare cells, the hand-off views (`make views`, read back by
+`make views-check`), the sign-off of the lane (SIGNOFF PASS, lane-19) and
+of the top (SIGNOFF PASS, top-21) from one commit on the PDK's Liberty,
+and every own check.
 
 Open: nothing is listed in `signoff/pending`.
 
 Known weaknesses:
 
-- The top's criterion at global routing (-0.36 ns) is missed: top-20 read
-  -0.734 ns there. The cause is the global-route stage's own repair, which
-  strung a chain of `rebuffer` cells (38 long) on the E-step's ring step;
-  the first ECO round removes such chains, and the stage does not.
-- Sign-off reads the flow platform's standard-cell Liberty (revision
-  0.1.3), while the flow and the project's checks read the PDK's revision
-  0.1.4, about 3% slower on long paths. The flat check, with 0.1.4, is the
-  stricter of the two and passes.
-- The lane's core skew is 0.506 ns of 0.6: the registers behind the
-  threshold's and correlator's clock gates are clocked 0.2 to 0.3 ns before
-  those on the free register tree, whose branch the tree builder gave more
-  levels and a delay buffer. The lane was not rebuilt for it.
-- The hand-off SDC reads a helper file of the sign-off tool.
+- The tree stage removes both buffers of a two-buffer `rebuffer` chain and
+  then repairs without buffering, which left one 870 um wire in the fitter
+  bare in top-21 (-0.554 ns after the trees, 2.34 ns of slew). The
+  global-route stage buffers it again, and the tree stage was not changed.
+- The core tree's margins are small: skew 0.523 ns of 0.6 in a lane (the
+  registers behind the threshold's and correlator's clock gates are clocked
+  0.2 to 0.3 ns before those on the free register tree) and 0.760 ns of 0.8
+  across the hierarchy.
+- The stricter antenna deck reads 218.9 on a report FIFO SRAM data input
+  and 218.2 on a BIST address pin behind a shared tie cell, against 220.
+- The flow estimates wire capacitance at the slow corner's factor (1.12)
+  for the fast corner too, where sign-off uses 0.88, so hold repair is not
+  matched to sign-off's fast corner.
+- Three of 30 mutants survive at the top, and one of 30 (three of 20 in
+  the control logic) in the lane. None changes what the ports show, and
+  doc/verification.rst gives the reason for each.
 - The top is about 10,000 cells over its estimate because of the fitter.
+- `make proofs` reads older commits, so it needs the full history.
 
 ## Release 1.1
 
