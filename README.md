@@ -26,10 +26,12 @@ for the lane (run lane-19, 29 checks passed) and for the top (run top-21,
 
 ## Targets and results
 
-All figures come from the sign-off runs of lane-19 and top-21 and the
-project's own checks on them (`signoff run` with `--record`,
-`make checks` and `make views-check` in a checkout of commit `9798c98`,
-whose make inputs are those of the runs); the runs are listed in
+All figures come from the sign-off runs of lane-19 and top-21
+(`signoff run` with `--record`) and the project's own checks on them
+(`make checks`, `make views-check`). The runs were built from commit
+`cc688b1`, and the commits after it change no make stage's input but a
+comment in `flow/lib/place.tcl`; the release build from a clean clone gave
+the same figures (Release 1.2, below). The runs are listed in
 [runs/runs.csv](runs/runs.csv). Timing is at the slow corner (1.08 V,
 125 C) with 5% OCV, the setup uncertainty and extracted parasitics of each
 corner, with the PDK's standard-cell Liberty revision 0.1.4 at every level
@@ -198,8 +200,9 @@ KLayout, Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage of both levels, then the flow of both levels through placement with the floorplan check and `signoff run --early` of both levels |
 | `make` | the flow of both levels from RTL to GDS, and the hand-off views (75 minutes from a clean clone with FLOW_THREADS=4 and ROUTE_THREADS=8) |
-| `make views` | the hand-off views in `build/views/LEVEL/`: GDS, abstract LEF, final netlist, the SDC of both modes, and Liberty and extracted SPEF at each corner (C_UNIT 1.12, 1 and 0.88) |
-| `make views-check` | reads every hand-off view back with OpenROAD, OpenSTA and KLayout, and writes `build/views/MANIFEST.txt` |
+| `make views` | the hand-off views in `build/views/LEVEL/`: GDS, abstract LEF (the top's with the keep-out open), final netlist, and at each corner the Liberty, the extracted SPEF (C_UNIT 1.12, 1 and 0.88) and the SDC of both modes (`LEVEL_CORNER.MODE.sdc`, written by OpenSTA, reading no other file) |
+| `make views-check` | reads every hand-off view back with OpenROAD, OpenSTA and KLayout (`check_setup` on every SDC, a 400 um block placed in the keep-out of a scratch parent), and writes `build/views/MANIFEST.txt` |
+| `make antenna-strict` | a stricter copy of the PDK's antenna deck, made at run time, on the top's GDS, with the worst ratios on nets into and out of the lanes (about 18 minutes; outside CI) |
 | `make cases` | generates the lane-clock run's cases (about 10 MB, not committed); `make ci` and `make signoff` run it first |
 | `make picture`, `make picture-fitter` | the layout pictures in `doc/` from the routed databases |
 | `make signoff` | the sign-off command on both levels, then the project's own checks (24 minutes after `make`); a release passes `SIGNOFF_FLAGS=--release` |
