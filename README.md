@@ -170,24 +170,25 @@ Known weaknesses:
 - The top is about 10,000 cells over its estimate because of the fitter.
 - `make proofs` reads older commits, so it needs the full history.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `9d182bf`, tagged `v1.1`: the RTL and flow of
-`2586a02` with top-20's views, record and documents. It was built with
-`make` in a clean clone (75 min, on a machine shared with other runs; the
-build started at `faf628c`, whose make inputs are the same) and signed off
-there with `make signoff SIGNOFF_FLAGS=--release` (24 min): lrx_lane
-SIGNOFF PASS (29 passed), lrx_top SIGNOFF PASS (31 passed, record
-compared), own checks 6 passed, `make views-check` PASS. The locked limits
-were not beside that clone, so both levels were signed off once more with
-`--release` and the limits in place: lrx_lane SIGNOFF PASS (30 passed) and lrx_top SIGNOFF PASS
-(32 passed), `lock` included. Every figure equals
-top-20's and lane-18's; the record is
-[runs/release_1_1.rst](runs/release_1_1.rst), and the Gray, clock-tree and
+Release 1.2 is commit `216ae9d`, tagged `v1.2`. It was built with `make`
+in a clean clone with the locked limits beside it (62 min, on a machine
+shared with other runs; the build started at `9798c98`, whose make inputs
+are the same) and signed off there with
+`make signoff SIGNOFF_FLAGS=--release` (20 min): lrx_lane SIGNOFF PASS
+(30 passed) and lrx_top SIGNOFF PASS (32 passed), `lock` and `record`
+included at both levels, own checks 7 passed, and `make views-check` PASS.
+Every figure equals lane-19's and top-21's, and the final databases have
+the same checksums; the record is
+[runs/release_1_2.rst](runs/release_1_2.rst), and the Gray, clock-tree and
 views reports in `runs/` and `views/` come from this clean build.
 
-Release 1.0 (commit `d30d916`, tag `v1.0`) is described in
-[runs/release_1_0.rst](runs/release_1_0.rst); it was signed off at both
+Release 1.1 (commit `9d182bf`, [runs/release_1_1.rst](runs/release_1_1.rst))
+was signed off at both levels on the flow platform's Liberty, with runs
+lane-18 and top-20, no spare cells, and hand-off SDCs that sourced a file
+of the sign-off tool. Release 1.0 (commit `d30d916`,
+[runs/release_1_0.rst](runs/release_1_0.rst)) was signed off at both
 levels with the flat check open.
 
 ## Use
@@ -199,13 +200,13 @@ KLayout, Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage of both levels, then the flow of both levels through placement with the floorplan check and `signoff run --early` of both levels |
-| `make` | the flow of both levels from RTL to GDS, and the hand-off views (75 minutes from a clean clone with FLOW_THREADS=4 and ROUTE_THREADS=8) |
+| `make` | the flow of both levels from RTL to GDS, and the hand-off views (62 minutes from a clean clone with FLOW_THREADS=4 and ROUTE_THREADS=8) |
 | `make views` | the hand-off views in `build/views/LEVEL/`: GDS, abstract LEF (the top's with the keep-out open), final netlist, and at each corner the Liberty, the extracted SPEF (C_UNIT 1.12, 1 and 0.88) and the SDC of both modes (`LEVEL_CORNER.MODE.sdc`, written by OpenSTA, reading no other file) |
 | `make views-check` | reads every hand-off view back with OpenROAD, OpenSTA and KLayout (`check_setup` on every SDC, a 400 um block placed in the keep-out of a scratch parent), and writes `build/views/MANIFEST.txt` |
 | `make antenna-strict` | a stricter copy of the PDK's antenna deck, made at run time, on the top's GDS, with the worst ratios on nets into and out of the lanes (about 18 minutes; outside CI) |
 | `make cases` | generates the lane-clock run's cases (about 10 MB, not committed); `make ci` and `make signoff` run it first |
 | `make picture`, `make picture-fitter` | the layout pictures in `doc/` from the routed databases |
-| `make signoff` | the sign-off command on both levels, then the project's own checks (24 minutes after `make`); a release passes `SIGNOFF_FLAGS=--release` |
+| `make signoff` | the sign-off command on both levels, then the project's own checks (20 minutes after `make`); a release passes `SIGNOFF_FLAGS=--release` |
 | `make checks` | the project's own checks alone (scan shift, four-state, Gray spread, flat timing, clock tree, utilization, spare cells and revision tie pairs) |
 | `make proofs` | four Yosys proofs: the upper bits of the fitter's P accumulators reach no output, the fitter's registered operands equal release 1.0's, and the report FIFO's count equals the FIFO before the review's finding F4, as does release 1.0's (about 1 minute; reads older commits, so it needs the full history) |
 | `python3 model/gen_cases.py` | writes the bench's cases into `tests/cases/` |
