@@ -648,8 +648,9 @@ exception noted for a core reset in the middle of a handshake.
      - done after the handshake
    * - core register when the core reset is asserted during its handshake
      - 1
-     - Ends within 3 pclk cycles of the assertion. A write may have reached
-       the core before the reset, which then clears it.
+     - ``pready`` and ``pslverr`` rise at the 3rd rising pclk edge after
+       the assertion, so the transfer completes at the 4th. A write may have
+       reached the core before the reset, which then clears it.
 
 Where requests meet
 -------------------

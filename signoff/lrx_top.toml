@@ -48,6 +48,12 @@ lef = "build/flow/lrx_lane/routed/lrx_lane.lef"
 gds = "build/flow/lrx_lane/final.gds"
 lib = { slow = "build/flow/lrx_lane/routed/lrx_lane_slow.lib", typical = "build/flow/lrx_lane/routed/lrx_lane_typ.lib", fast = "build/flow/lrx_lane/routed/lrx_lane_fast.lib" }
 
+# the block's power on the workload at the typical corner, each lane at its own run's figure: 10% under
+# release 1.2's 156.76 mW
+[[goal]]
+figure = "power_mw"
+max = 141.0
+
 # scan pins carry nothing in the functional mode; 1 ns leaves the long wires to the lanes' test pins
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
