@@ -417,6 +417,12 @@ checks:
 $(OWN_CHECKS):
 	scripts/$@.sh
 
+# Leakage of each level at the three corners, for the integration notes; sign-off gives it at the typical
+# corner only.
+.PHONY: leakage
+leakage:
+	scripts/leakage.sh
+
 # The hand-off views read back by OpenROAD, OpenSTA and KLayout, with their manifest in build/views/MANIFEST.txt.
 .PHONY: views-check
 views-check:
