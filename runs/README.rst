@@ -14,9 +14,9 @@ hold repair up to placement and after it later. Area is the level's own
 standard cells in um2, fill and decap aside. Overflow and DRC count stay
 empty until a run is routed.
 
-=======  ================================================================  ==========================
+=======  ================================================================  ==============================
 run      what changed                                                      record
-=======  ================================================================  ==========================
+=======  ================================================================  ==============================
 lane-1   first placement of the lane's RTL at the plan's outline           lane_first_placement.rst
 lane-2   tie cells in groups of eight                                      lane_first_placement.rst
 lane-3   lane core 1,372.8 by 665.28 um                                    lane_first_placement.rst
@@ -56,21 +56,21 @@ top-13   fitter paths split in the RTL, MARKERS_NO_SHOT per marker,        fitte
          SPEF for each corner, around lane-18                              per_corner_parasitics.rst
 top-14   top-13 with a third ECO round that buffers weak drivers before    fitter_path_split.rst
          its setup repair
-top-15t  top-14 with 0.25 ns tighter core-clock input budgets in the      per_corner_parasitics.rst
+top-15t  top-14 with 0.25 ns tighter core-clock input budgets in the       per_corner_parasitics.rst
          third ECO round (trial, not kept)
-top-16   report FIFO level kept with registered neighbours (F4), top      top17_closure.rst
+top-16   report FIFO level kept with registered neighbours (F4), top       top17_closure.rst
          rebuilt from synthesis around lane-18
 top-17   top-16 from 6_3_eco_2, its last ECO round without size-1 and      top17_closure.rst
          size-2 buffers
-top-18t  top-17 with no ``sg13g2_buf_1`` in any repair of the top         top17_closure.rst
+top-18t  top-17 with no ``sg13g2_buf_1`` in any repair of the top          top17_closure.rst
          (trial, not kept)
-top-19   the fitter's multiplier operands registered (F5), around         top20_closure.rst
+top-19   the fitter's multiplier operands registered (F5), around          top20_closure.rst
          lane-18
-top-20   the report FIFO's pop-lagged count (F6)                          top20_closure.rst
+top-20   the report FIFO's pop-lagged count (F6)                           top20_closure.rst
 lane-19  spare cells, the kit's Liberty at sign-off                        groute_chains.rst
-top-21   ID register, spare cells, rebuffer chains removed at global      groute_chains.rst
+top-21   ID register, spare cells, rebuffer chains removed at global       groute_chains.rst
          route, keep-out open in the LEF, around lane-19
-=======  ================================================================  ==========================
+=======  ================================================================  ==============================
 
 The Gray bus report and the clock-tree report, as ``make checks`` wrote
 them, are ``gray_spread_report.txt`` and ``clock_tree_report.txt``, and the
@@ -81,3 +81,5 @@ that got their tests after the freeze in ``functional_items.rst``, the
 lane-clock run in ``lane_clock_run.rst``, and the floorplan
 check's failure on a bad input in ``floorplan_check.rst``. The stricter
 antenna check of the top's GDS is recorded in ``antenna_strict.rst``.
+Release 1.2's power, by unit, clock domain and kind, is broken down in
+``power_1_2.rst``.
