@@ -374,7 +374,19 @@ proofs:
 		|| { tail -20 build/formal_fifo_count.log; exit 1; }
 	GATE_REFERENCE=d30d916 yosys -q -c tb/lrx_report_fifo_count.tcl > build/formal_fifo_release.log 2>&1 \
 		|| { tail -20 build/formal_fifo_release.log; exit 1; }
-	@echo "proofs: 4 passed"
+	MODULE=lrx_elastic yosys -q -c tb/lrx_lane_gates.tcl > build/formal_gates_elastic.log 2>&1 \
+		|| { tail -20 build/formal_gates_elastic.log; exit 1; }
+	MODULE=lrx_marker_align yosys -q -c tb/lrx_lane_gates.tcl > build/formal_gates_marker_align.log 2>&1 \
+		|| { tail -20 build/formal_gates_marker_align.log; exit 1; }
+	MODULE=lrx_threshold yosys -q -c tb/lrx_lane_gates.tcl > build/formal_gates_threshold.log 2>&1 \
+		|| { tail -20 build/formal_gates_threshold.log; exit 1; }
+	MODULE=lrx_capture yosys -q -c tb/lrx_lane_gates.tcl > build/formal_gates_capture.log 2>&1 \
+		|| { tail -20 build/formal_gates_capture.log; exit 1; }
+	MODULE=lrx_readout yosys -q -c tb/lrx_lane_gates.tcl > build/formal_gates_readout.log 2>&1 \
+		|| { tail -20 build/formal_gates_readout.log; exit 1; }
+	MODULE=lrx_lane yosys -q -c tb/lrx_lane_gates.tcl > build/formal_gates_lane.log 2>&1 \
+		|| { tail -20 build/formal_gates_lane.log; exit 1; }
+	@echo "proofs: 10 passed"
 
 ci-function: cases
 	signoff run signoff/lrx_lane.toml --only lock,design,bench,mutants,coverage --out build/ci/lrx_lane

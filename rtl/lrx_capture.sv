@@ -6,6 +6,7 @@
 module lrx_capture (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
 
   input  logic        record_push,
   input  logic [2:0]  record_pre_words,
@@ -35,6 +36,7 @@ module lrx_capture (
 
   // record queue, pushed at word 0 into the threshold and popped at word 0 out of the correlator
 
+  logic        queue_clk;
   logic [12:0] queue_entry [2];
   logic        queue_write_select;
   logic        queue_read_select;
@@ -58,12 +60,18 @@ module lrx_capture (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (record_push) begin
-      queue_entry[queue_write_select] <= {record_lane, record_shot_seq, record_pre_words};
-    end
+  lrx_clock_gate u_queue_gate (
+    .clk_in      (core_clk),
+    .enable      (record_push),
+    .test_enable (scan_en),
+    .clk_out     (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    queue_entry[queue_write_select] <= {record_lane, record_shot_seq, record_pre_words};
   end
 
+  logic       record_clk;
   logic [2:0] pre_words;
   logic [2:0] lag;
   logic [7:0] shot_seq;
@@ -76,13 +84,18 @@ module lrx_capture (
   assign pre_now = take_record ? queue_head[2:0] : pre_words;
   assign lag_now = take_record ? queue_lag : lag;
 
-  always_ff @(posedge core_clk) begin
-    if (take_record) begin
-      pre_words <= queue_head[2:0];
-      lag <= queue_lag;
-      shot_seq <= queue_head[10:3];
-      lane <= queue_head[12:11];
-    end
+  lrx_clock_gate u_record_gate (
+    .clk_in      (core_clk),
+    .enable      (take_record),
+    .test_enable (scan_en),
+    .clk_out     (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    pre_words <= queue_head[2:0];
+    lag <= queue_lag;
+    shot_seq <= queue_head[10:3];
+    lane <= queue_head[12:11];
   end
 
   // input stage: the word and the indices that depend only on it
@@ -134,6 +147,7 @@ module lrx_capture (
 
   // history of the last 7 words; entries from before word 0 read as padding
 
+  logic        history_clk;
   logic [39:0] history [1:7];
   logic [7:1]  history_pad;
   logic [9:0]  fill_code;
@@ -141,13 +155,21 @@ module lrx_capture (
   logic [39:0] write_history;
   logic [39:0] write_samples;
 
-  always_ff @(posedge core_clk) begin
-    if (word_valid) begin
-      history[1] <= word_data;
-      for (int age = 2; age <= 7; age++) begin
-        history[age] <= history[age - 1];
-      end
+  lrx_clock_gate u_history_gate (
+    .clk_in      (core_clk),
+    .enable      (word_valid),
+    .test_enable (scan_en),
+    .clk_out     (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    history[1] <= word_data;
+    for (int age = 2; age <= 7; age++) begin
+      history[age] <= history[age - 1];
     end
+  end
+
+  always_ff @(posedge core_clk) begin
     if (word_first) begin
       fill_code <= word_fill;
     end
@@ -261,6 +283,8 @@ module lrx_capture (
   // window registers
 
   logic front_stays;
+  logic next_free_clk;
+  logic back_clk;
 
   assign front_stays = front_valid && !commit;
 
@@ -302,11 +326,19 @@ module lrx_capture (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (candidate) begin
-      next_free <= start_new + 14'd8;
-    end
+  lrx_clock_gate u_next_free_gate (
+    .clk_in      (core_clk),
+    .enable      (candidate),
+    .test_enable (scan_en),
+    .clk_out     (next_free_clk)
+  );
 
+  always_ff @(posedge next_free_clk) begin
+    next_free <= start_new + 14'd8;
+  end
+
+  // The front is loaded in most cycles, so it stays on the core clock.
+  always_ff @(posedge core_clk) begin
     if (commit && back_valid) begin
       front_slot <= back_slot;
       front_start <= back_start;
@@ -321,13 +353,20 @@ module lrx_capture (
       front_baseline <= word_baseline;
       front_chained <= chained;
     end
+  end
 
-    if (open_window && front_stays) begin
-      back_slot <= allocated_base[4:0];
-      back_start <= start_new;
-      back_baseline <= word_baseline;
-      back_chained <= chained;
-    end
+  lrx_clock_gate u_back_gate (
+    .clk_in      (core_clk),
+    .enable      (open_window && front_stays),
+    .test_enable (scan_en),
+    .clk_out     (back_clk)
+  );
+
+  always_ff @(posedge back_clk) begin
+    back_slot <= allocated_base[4:0];
+    back_start <= start_new;
+    back_baseline <= word_baseline;
+    back_chained <= chained;
   end
 
 endmodule

@@ -147,6 +147,7 @@ module lrx_elastic (
   logic [3:0]  slip_gray_core;
   logic [3:0]  slip_seen;
   logic [3:0]  slip_seen_gray;
+  logic        head_clk;
 
   lrx_sync #(.WIDTH(1)) u_rx_reset_copy (
     .clk   (core_clk),
@@ -206,10 +207,15 @@ module lrx_elastic (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (load) begin
-      {head_marker, head_data} <= entries[read_pointer[4:0]];
-    end
+  lrx_clock_gate u_head_gate (
+    .clk_in      (core_clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .clk_out     (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    {head_marker, head_data} <= entries[read_pointer[4:0]];
   end
 
   // slips, one pulse per counted word

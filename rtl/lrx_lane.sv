@@ -103,6 +103,7 @@ module lrx_lane #(
   lrx_marker_align u_marker_align (
     .core_clk         (core_clk),
     .core_rst_n       (core_reset_n),
+    .scan_en          (scan_en),
     .head_valid       (head_valid),
     .head_data        (head_data),
     .head_marker      (head_marker),
@@ -218,6 +219,7 @@ module lrx_lane #(
   lrx_capture u_capture (
     .core_clk         (core_clk),
     .core_rst_n       (core_reset_n),
+    .scan_en          (scan_en),
     .record_push      (word_valid && word_first),
     .record_pre_words (record_pre_words),
     .record_shot_seq  (record_shot_seq),
@@ -255,6 +257,7 @@ module lrx_lane #(
   lrx_readout u_readout (
     .core_clk        (core_clk),
     .core_rst_n      (core_reset_n),
+    .scan_en         (scan_en),
     .capture_idle    (capture_idle),
     .capture_count   (capture_count),
     .swap            (swap),

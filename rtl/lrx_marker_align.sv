@@ -6,6 +6,7 @@
 module lrx_marker_align (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
 
   input  logic        head_valid,
   input  logic [39:0] head_data,
@@ -210,21 +211,38 @@ module lrx_marker_align (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (load_record) begin
-      record_last_index <= 14'(shot_words_in) - 14'd1;
-      record_pre_words <= pre_words_in;
-      record_shot_seq <= shot_seq_in;
-      record_lane <= lane_in;
-      record_code <= code_in;
-      record_thr_scale <= thr_scale_in;
-      record_thr_offset <= thr_offset_in;
-    end
-    if (send_word && !started) begin
-      dsp_code <= record_code;
-      dsp_thr_scale <= record_thr_scale;
-      dsp_thr_offset <= record_thr_offset;
-    end
+  // record and word 0 configuration
+  logic record_clk;
+  logic dsp_clk;
+
+  lrx_clock_gate u_record_gate (
+    .clk_in      (core_clk),
+    .enable      (load_record),
+    .test_enable (scan_en),
+    .clk_out     (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record_last_index <= 14'(shot_words_in) - 14'd1;
+    record_pre_words <= pre_words_in;
+    record_shot_seq <= shot_seq_in;
+    record_lane <= lane_in;
+    record_code <= code_in;
+    record_thr_scale <= thr_scale_in;
+    record_thr_offset <= thr_offset_in;
+  end
+
+  lrx_clock_gate u_dsp_gate (
+    .clk_in      (core_clk),
+    .enable      (send_word && !started),
+    .test_enable (scan_en),
+    .clk_out     (dsp_clk)
+  );
+
+  always_ff @(posedge dsp_clk) begin
+    dsp_code <= record_code;
+    dsp_thr_scale <= record_thr_scale;
+    dsp_thr_offset <= record_thr_offset;
   end
 
   // word stream

@@ -4,6 +4,7 @@
 module lrx_readout (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
 
   input  logic        capture_idle,
   input  logic [5:0]  capture_count,
@@ -118,6 +119,7 @@ module lrx_readout (
   logic        read_bank_pins;
   logic [47:0] bank0_pins;
   logic [47:0] bank1_pins;
+  logic        port_clk;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -136,9 +138,17 @@ module lrx_readout (
     read_bank_pins <= read_bank_sram;
     bank0_pins <= bank0_data;
     bank1_pins <= bank1_data;
-    if (read_valid_pins) begin
-      win_rd_data <= read_bank_pins ? bank1_pins : bank0_pins;
-    end
+  end
+
+  lrx_clock_gate u_port_gate (
+    .clk_in      (core_clk),
+    .enable      (read_valid_pins),
+    .test_enable (scan_en),
+    .clk_out     (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    win_rd_data <= read_bank_pins ? bank1_pins : bank0_pins;
   end
 
 endmodule

@@ -89,6 +89,7 @@ module lrx_threshold #(
   // reset. Until it has been filled once, nothing is taken off the sum.
   logic                        sample_real;
   logic                        sample_line_clk;
+  logic                        sample_sum_clk;
   logic [11:0]                 word_sum_line [WORDS];
   logic [COUNT_WIDTH-1:0]      sample_line_count;
   logic [11:0]                 sample_leaving;
@@ -97,11 +98,20 @@ module lrx_threshold #(
   assign sample_real = input_valid && !input_pad;
   assign sample_leaving = (sample_line_count == COUNT_WIDTH'(WORDS)) ? word_sum_line[WORDS-1] : 12'd0;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // The sums' gates also open while the reset is asserted. A reset held from time zero makes no
+  // edge in a two-state simulation, so there the reset value is only taken on a clock edge.
+  lrx_clock_gate u_sample_sum_gate (
+    .clk_in      (core_clk),
+    .enable      (sample_real || !core_rst_n),
+    .test_enable (scan_en),
+    .clk_out     (sample_sum_clk)
+  );
+
+  always_ff @(posedge sample_sum_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       sample_line_count <= '0;
       sample_sum <= SAMPLE_SUM_WIDTH'(WORDS / 2);
-    end else if (sample_real) begin
+    end else begin
       if (sample_line_count != COUNT_WIDTH'(WORDS)) begin
         sample_line_count <= sample_line_count + 1'b1;
       end
@@ -227,6 +237,7 @@ module lrx_threshold #(
   // deviation sum over the window, started and filled like the sample sum
   logic                           deviation_real;
   logic                           deviation_line_clk;
+  logic                           deviation_sum_clk;
   logic [13:0]                    deviation_line [WORDS];
   logic [COUNT_WIDTH-1:0]         deviation_line_count;
   logic                           deviation_line_full;
@@ -236,12 +247,19 @@ module lrx_threshold #(
   assign deviation_real = word_deviation_valid && !word_deviation_word[56];
   assign deviation_leaving = deviation_line_full ? deviation_line[WORDS-1] : 14'd0;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  lrx_clock_gate u_deviation_sum_gate (
+    .clk_in      (core_clk),
+    .enable      (deviation_real || !core_rst_n),
+    .test_enable (scan_en),
+    .clk_out     (deviation_sum_clk)
+  );
+
+  always_ff @(posedge deviation_sum_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       deviation_line_count <= '0;
       deviation_line_full <= 1'b0;
       deviation_sum <= DEVIATION_SUM_WIDTH'(THRESHOLD_WINDOW / 2);
-    end else if (deviation_real) begin
+    end else begin
       if (!deviation_line_full) begin
         deviation_line_count <= deviation_line_count + 1'b1;
       end

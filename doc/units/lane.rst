@@ -371,6 +371,65 @@ samples it, so ``core_rst_n`` must stay low for at least 6 ``core_clk``
 periods (43 ns, more than 5 ``rx_clk`` periods) with ``rx_clk`` running. If
 the PHY clock is stopped, ``rx_rst_n`` must be asserted with the core reset.
 
+Clock gates
+-----------
+
+Most lane registers that are loaded under an enable hold their value in
+nearly every core cycle, because a lane sees a word in only about 2% of
+them. Each such group of 14 or more flip-flops is clocked through its own
+``lrx_clock_gate``, enabled by the condition that loads it, so it needs no
+hold multiplexer and its clock pins are idle between loads. The gates are
+held open by ``scan_en`` during shift, as are the elastic buffer's entry
+gates and the threshold's and correlator's gates.
+
+.. list-table:: Gated register groups of the control path
+   :header-rows: 1
+   :widths: 22 38 12 28
+
+   * - unit
+     - registers
+     - flip-flops
+     - enable
+   * - elastic buffer
+     - head word and marker
+     - 41
+     - head load
+   * - marker alignment
+     - ``record_*`` configuration
+     - 67
+     - release in the hold state
+   * - marker alignment
+     - ``dsp_*`` configuration
+     - 40
+     - word 0 sent
+   * - capture
+     - record queue entries
+     - 26
+     - record pushed
+   * - capture
+     - record's pre-words, lag, shot and lane
+     - 16
+     - record taken
+   * - capture
+     - write history
+     - 280
+     - word valid
+   * - capture
+     - next free word index
+     - 14
+     - candidate
+   * - capture
+     - back window
+     - 32
+     - window opened behind the front
+   * - readout
+     - ``win_rd_data``
+     - 48
+     - read data at the pins valid
+
+The front window stays on the free clock, because it is loaded in every
+cycle in which no window is open.
+
 Verification
 ------------
 

@@ -98,6 +98,12 @@ count compare. The totals do not start from zero at reset but from ``m/2``
 (rounded down) and ``W/2``, the rounding terms of the two divisions, which
 therefore need no adder.
 
+The two totals and their counts are clocked through gates of their own,
+enabled by real words like the delay lines. These gates are also open while
+the reset is asserted. In a two-state simulation a reset that is low from
+time zero makes no edge, so a register on a stopped clock would never take
+its reset value there.
+
 For a power-of-two window the divisions are shifts. For any other window the
 power of two is shifted out and ``lrx_thr_divider`` divides by the odd factor
 that remains (for ``W`` = 100 that is 25) by restoring division, a third of
