@@ -99,8 +99,18 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# With a list of nets the builder makes no tree behind a clock gate unless that gate's output is listed,
+# so every gate of the top's own units is named here.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+puts "gated clock nets: [llength $gated_nets]"
+
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
-clock_tree_synthesis -clk_nets [list [$top_root getName] [[[$block findBTerm pclk] getNet] getName]] \
+clock_tree_synthesis -clk_nets [list [$top_root getName] [[[$block findBTerm pclk] getNet] getName] {*}$gated_nets] \
     -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
