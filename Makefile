@@ -173,7 +173,7 @@ $(LANE)/6_1_groute.odb: $(LANE)/6_1_groute.sum
 	BLOCK=lrx_lane $(OPENROAD) flow/lib/groute.tcl 2>&1 | tee $(LANE)/6_1_groute.log
 
 route-lane: $(LANE)/6_2_route.odb
-$(LANE)/6_2_route.sum: $(LANE)/6_1_groute.odb $(LIB_TCL) flow/lib/route.tcl flow/lrx_lane/setup.tcl \
+$(LANE)/6_2_route.sum: $(LANE)/6_1_groute.odb $(LIB_TCL) flow/lib/route.tcl flow/lib/parasitics.tcl flow/lrx_lane/setup.tcl \
 		constraints/lrx_lane.func.sdc FORCE
 	$(call checksum)
 $(LANE)/6_2_route.odb: $(LANE)/6_2_route.sum
@@ -191,14 +191,12 @@ stream = klayout -zz -r flow/lib/stream.py -rd def_file=$(1)/final.def -rd top_c
 
 # repair on the routed wires' extracted parasitics, then incremental routing, in three rounds
 eco-lane: $(LANE)/6_3_eco.odb
-$(LANE)/6_3_eco.sum: $(LANE)/6_2_route.odb $(LIB_TCL) flow/lib/parasitics.tcl flow/lib/extract.tcl flow/lib/eco.tcl \
+$(LANE)/6_3_eco.sum: $(LANE)/6_2_route.odb $(LIB_TCL) flow/lib/parasitics.tcl flow/lib/eco.tcl \
 		flow/lrx_lane/setup.tcl constraints/lrx_lane.func.sdc FORCE
 	$(call checksum)
 $(LANE)/6_3_eco.odb: $(LANE)/6_3_eco.sum
-	BLOCK=lrx_lane STAGE=6_2_route $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee $(LANE)/6_2_route_extract.log
 	BLOCK=lrx_lane ECO_IN=6_2_route ECO_OUT=6_3_eco_1 FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/lib/eco.tcl 2>&1 \
 		| tee $(LANE)/6_3_eco_1.log
-	BLOCK=lrx_lane STAGE=6_3_eco_1 $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee $(LANE)/6_3_eco_1_extract.log
 	BLOCK=lrx_lane ECO_IN=6_3_eco_1 ECO_OUT=6_3_eco FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/lib/eco.tcl 2>&1 \
 		| tee $(LANE)/6_3_eco.log
 
@@ -235,7 +233,7 @@ $(TOP)/6_1_groute.odb: $(TOP)/6_1_groute.sum
 	BLOCK=lrx_top $(OPENROAD) flow/lib/groute.tcl 2>&1 | tee $(TOP)/6_1_groute.log
 
 route-top: $(TOP)/6_2_route.odb
-$(TOP)/6_2_route.sum: $(TOP)/6_1_groute.odb $(LANE_ROUTED_VIEWS) $(LIB_TCL) flow/lib/route.tcl flow/lrx_top/setup.tcl \
+$(TOP)/6_2_route.sum: $(TOP)/6_1_groute.odb $(LANE_ROUTED_VIEWS) $(LIB_TCL) flow/lib/route.tcl flow/lib/parasitics.tcl flow/lrx_top/setup.tcl \
 		constraints/lrx_top.func.sdc FORCE
 	$(call checksum)
 $(TOP)/6_2_route.odb: $(TOP)/6_2_route.sum
@@ -243,23 +241,20 @@ $(TOP)/6_2_route.odb: $(TOP)/6_2_route.sum
 
 # repair on the routed wires' extracted parasitics, then incremental routing, in three rounds
 eco-top: $(TOP)/6_3_eco.odb
-$(TOP)/6_3_eco_2.sum: $(TOP)/6_2_route.odb $(LANE_ROUTED_VIEWS) $(LIB_TCL) flow/lib/parasitics.tcl flow/lib/extract.tcl \
+$(TOP)/6_3_eco_2.sum: $(TOP)/6_2_route.odb $(LANE_ROUTED_VIEWS) $(LIB_TCL) flow/lib/parasitics.tcl \
 		flow/lib/eco.tcl flow/lrx_top/setup.tcl constraints/lrx_top.func.sdc FORCE
 	$(call checksum,two rounds)
 $(TOP)/6_3_eco_2.odb: $(TOP)/6_3_eco_2.sum
-	BLOCK=lrx_top STAGE=6_2_route $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee $(TOP)/6_2_route_extract.log
 	BLOCK=lrx_top ECO_IN=6_2_route ECO_OUT=6_3_eco_1 FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/lib/eco.tcl 2>&1 \
 		| tee $(TOP)/6_3_eco_1.log
-	BLOCK=lrx_top STAGE=6_3_eco_1 $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee $(TOP)/6_3_eco_1_extract.log
 	BLOCK=lrx_top ECO_IN=6_3_eco_1 ECO_OUT=6_3_eco_2 FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/lib/eco.tcl 2>&1 \
 		| tee $(TOP)/6_3_eco_2.log
 
 # The top takes a third round, which buffers weak drivers before its setup repair (flow/lib/eco_fix.tcl).
-$(TOP)/6_3_eco.sum: $(TOP)/6_3_eco_2.odb $(LANE_ROUTED_VIEWS) $(LIB_TCL) flow/lib/parasitics.tcl flow/lib/extract.tcl \
+$(TOP)/6_3_eco.sum: $(TOP)/6_3_eco_2.odb $(LANE_ROUTED_VIEWS) $(LIB_TCL) flow/lib/parasitics.tcl \
 		flow/lib/eco_fix.tcl flow/lrx_top/setup.tcl constraints/lrx_top.func.sdc FORCE
 	$(call checksum,third round)
 $(TOP)/6_3_eco.odb: $(TOP)/6_3_eco.sum
-	BLOCK=lrx_top STAGE=6_3_eco_2 $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee $(TOP)/6_3_eco_2_extract.log
 	BLOCK=lrx_top ECO_IN=6_3_eco_2 ECO_OUT=6_3_eco FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/lib/eco_fix.tcl 2>&1 \
 		| tee $(TOP)/6_3_eco.log
 

@@ -322,9 +322,15 @@ most 4.6 ns, skew 0.5 ns).
 The trunk is six ``sg13g2_buf_16`` from the pin to the tap, and each branch
 to a lane is five ``sg13g2_buf_8`` spread evenly along it, so that the near
 and far lanes see the same number of stages. Inside the lane and below the
-top's root the stock tree builder makes the trees from ``sg13g2_buf_4`` and
-``sg13g2_buf_8``, with clusters of eight sinks because of the library's
-fanout limit. The first trees, with placement parasitics at the slow corner,
+top's root the stock tree builder makes the trees, with clusters of eight
+sinks because of the library's fanout limit. The branches are
+``sg13g2_buf_8`` and the leaves ``sg13g2_buf_2``, without dummy loads. A leaf
+drives about 24 fF of clock pins and 15 fF of wire, which a buffer of size 2
+drives for a quarter of the internal energy of one of size 8, and the leaves
+were most of the trees' power. With ``sg13g2_buf_4`` in the branches too, the
+lane's skew at placement rose from 0.42 ns to 0.71 ns, so the branches keep
+size 8. The leaf that takes an SRAM's clock pin at the top is an
+``sg13g2_buf_8``, because of the SRAM's long wire. The first trees, with placement parasitics at the slow corner,
 gave these arrivals (midway between the early and late derates):
 
 =====================================  ================  ===========

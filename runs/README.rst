@@ -8,8 +8,10 @@ WNS and TNS are setup slack in ns at the slow corner (1.08 V, 125 C) with
 5% derates and the setup uncertainty, with ideal clocks up to placement. The
 stages after the trees use placement parasitics, 6_1_groute the global
 routes' estimates, and final the parasitics extracted from the routed
-database with the kit's rules. 5_2_shift gives the shift mode's figures,
-and 6_2_route and the ECO rounds (6_3_eco_1, 6_3_eco_2, 6_3_eco) only the router's. Hold is the worst hold slack, before any
+database with the kit's rules. 5_2_shift gives the shift mode's figures.
+6_2_route and the ECO rounds (6_3_eco_1, 6_3_eco_2, 6_3_eco) read the
+parasitics extracted from their own routed database, as final does; up to
+lane-19 and top-21 their rows read placement estimates. Hold is the worst hold slack, before any
 hold repair up to placement and after it later. Area is the level's own
 standard cells in um2, fill and decap aside. Overflow and DRC count stay
 empty until a run is routed.

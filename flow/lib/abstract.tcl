@@ -40,8 +40,7 @@ if {$::env(STAGE) eq "final"} {
     read_spef -corner $corner $block_dir/final_$corner.spef
 } else {
     set view_dir $block_dir
-    set_wire_rc -signal -layer Metal3
-    set_wire_rc -clock -layer Metal5
+    set_wire_parasitics
     estimate_parasitics -placement
 }
 

@@ -24,6 +24,7 @@ proc read_views {block {corners {slow fast}}} {
 
     # The slow corner times setup. The fast corner is read as well so that repair sees hold there too.
     define_corners {*}$corners
+    set ::view_corners $corners
     set cell_views {slow sg13g2_stdcell_slow_1p08V_125C typ sg13g2_stdcell_typ_1p20V_25C fast sg13g2_stdcell_fast_1p32V_m40C}
     set sram_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
     foreach corner $corners {
@@ -56,18 +57,43 @@ proc read_constraints {sdc} {
 # the estimates take per-layer values correlated against that extraction, from the IHP platform of the
 # OpenROAD flow scripts. Metal1's is near zero there, because the cells' own pins carry it.
 proc set_layer_parasitics {} {
-    # capacitance scaled by 1.12 as sign-off reads it (see write_extracted_spef)
-    set scale 1.12
-    set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
-    set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance [expr {$scale * 1.69121E-04}]
-    set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance [expr {$scale * 1.82832E-04}]
-    set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance [expr {$scale * 1.66454E-04}]
-    set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance [expr {$scale * 8.57431E-05}]
+    set layers {
+        Metal2 2.53519E-03 1.69121E-04
+        Metal3 1.54329E-03 1.82832E-04
+        Metal4 6.31424E-04 1.66454E-04
+        Metal5 6.84051E-04 8.57431E-05
+    }
+
+    # Sign-off scales the extracted capacitance by corner (see write_extracted_spef), so each loaded corner
+    # gets its own factor. Hold repair at the fast corner otherwise sized its buffers for the slow corner's
+    # loads. The database keeps the slow corner's values, which set_wire_rc takes when it names no corner.
+    set scales {slow 1.12 typ 1.0 fast 0.88}
+    foreach corner [list {} {*}$::view_corners] {
+        if {$corner eq ""} {
+            set scale 1.12
+            set only {}
+        } else {
+            set scale [dict get $scales $corner]
+            set only [list -corner $corner]
+        }
+        set_layer_rc {*}$only -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
+        foreach {layer resistance capacitance} $layers {
+            set_layer_rc {*}$only -layer $layer -resistance $resistance -capacitance [expr {$scale * $capacitance}]
+        }
+    }
     foreach via {Via1 Via2 Via3 Via4} {
         set_layer_rc -via $via -resistance 2.0E-3
     }
     set_layer_rc -via TopVia1 -resistance 0.4E-3
     set_layer_rc -via TopVia2 -resistance 0.22E-3
+}
+
+# Placement estimates put signal wires on Metal3 and clock wires on Metal5, with each corner's capacitance.
+proc set_wire_parasitics {} {
+    foreach corner $::view_corners {
+        set_wire_rc -corner $corner -signal -layer Metal3
+        set_wire_rc -corner $corner -clock -layer Metal5
+    }
 }
 
 proc load_stage {stage {corners {slow fast}}} {

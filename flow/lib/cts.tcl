@@ -3,8 +3,7 @@ source [file dirname [info script]]/common.tcl
 source $flow_root/flow/$::env(BLOCK)/setup.tcl
 
 load_stage 4_place
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal5
+set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 source $flow_root/flow/$block_name/clock.tcl
@@ -18,24 +17,17 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0
 
 # repair_timing can string dozens of buffers in series on one path and then fail on it (60 on the fitter's
-# issue path). Chained buffers are removed, and sizing and pin swaps run again without buffering.
-set chained {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match rebuffer* [$inst getName]]} {
-        continue
-    }
-    set terms [[[$inst findITerm X] getNet] getITerms]
-    foreach iterm $terms {
-        set load [$iterm getInst]
-        if {[llength $terms] == 2 && $load ne $inst && [string match rebuffer* [$load getName]]} {
-            lappend chained [$inst getName] [$load getName]
-        }
-    }
-}
-set chained [lsort -unique $chained]
-puts "chained buffers: [llength $chained]"
-if {[llength $chained]} {
-    remove_buffers {*}$chained
+# issue path). Chains of three or more are removed, as at global routing, and sizing and pin swaps run again
+# without buffering. Removing both buffers of a two-buffer chain left an 870 um fitter wire bare in run
+# top-21 (0.183 pF, 2.34 ns of slew), so such chains stay, and electrical repair buffers any wire that a
+# longer chain leaves bare.
+set merged_nets [remove_rebuffer_chains]
+if {$merged_nets ne {}} {
+    detailed_placement
+    estimate_parasitics -placement
+    free_test_mode
+    repair_design -slew_margin 20 -cap_margin 20
+    hold_test_mode
     detailed_placement
     estimate_parasitics -placement
     repair_timing -setup -setup_margin 0.0 -skip_buffering

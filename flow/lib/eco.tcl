@@ -1,6 +1,7 @@
 # stage 6.3: repair on extracted parasitics, then incremental routing of what changed
 source [file dirname [info script]]/common.tcl
 source $flow_root/flow/$::env(BLOCK)/setup.tcl
+source $flow_root/flow/lib/parasitics.tcl
 
 # Global-routing estimates missed long nets by up to 0.5 ns at the top, where weak gates were left driving
 # 140 fF or more, so the last repair works on the routed wires' own parasitics.
@@ -13,8 +14,7 @@ set target $::env(ECO_OUT)
 load_stage $source
 set ::clock_tree_built 1
 read_constraints $func_sdc
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal5
+set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_spef -corner slow $block_dir/${source}_slow.spef
 read_spef -corner fast $block_dir/${source}_fast.spef
@@ -146,6 +146,5 @@ global_connect
 check_placement -verbose
 lassign [route_and_repair_antennas $block_dir/$target $fill_cells] markers antennas
 
-estimate_parasitics -placement
 puts "eco: setup [format %.3f $setup_before] ns and hold [format %.3f $hold_before] ns before the repair"
-save_stage $target [list overflow $overflow drc $markers antennas $antennas]
+save_routed_stage $target [list overflow $overflow drc $markers antennas $antennas]

@@ -4,8 +4,7 @@ source $flow_root/flow/$::env(BLOCK)/setup.tcl
 source $flow_root/flow/lib/scan.tcl
 
 load_stage 3_grid
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal5
+set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # global placement

@@ -6,8 +6,7 @@ set ::partition_views routed
 load_stage 5_2_shift
 set ::clock_tree_built 1
 read_constraints $func_sdc
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal5
+set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer
 

@@ -32,3 +32,16 @@ proc write_corner_spefs {prefix corners} {
         close $channel
     }
 }
+
+# A routed stage's row of the runs table, on that stage's own extraction, so that it reads what sign-off
+# reads. In run top-21 the last ECO round's row, on placement estimates, read -0.373 ns where sign-off
+# read +0.226 ns on the same layout. The database is written first, since extraction drops the router's
+# patches. The SPEFs serve the next ECO round too.
+proc save_routed_stage {stage extra} {
+    global block_dir
+    write_db $block_dir/$stage.odb
+    write_corner_spefs $block_dir/$stage {slow fast}
+    read_spef -corner slow $block_dir/${stage}_slow.spef
+    read_spef -corner fast $block_dir/${stage}_fast.spef
+    write_figures $stage $extra
+}

@@ -3,8 +3,7 @@ source [file dirname [info script]]/common.tcl
 source $flow_root/flow/$::env(BLOCK)/setup.tcl
 
 load_stage 4_1_global
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal5
+set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Every flop has a reset pin, so each flop without a reset ties it high. One tie cell for each group of

@@ -10,8 +10,7 @@ read_db $block_dir/5_cts.odb
 set_layer_parasitics
 set ::clock_tree_built 1
 read_constraints $flow_root/constraints/$block_name.shift.sdc
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal5
+set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 3 -format end
