@@ -41,60 +41,12 @@ set tap_y [expr {$die_height / 2}]
 set stage_length 250.0
 set trunk_top [expr {$die_height - 20}]
 set trunk_stages [expr {max(2, int(ceil(($trunk_top - $tap_y) / $stage_length)))}]
-
-# The top's own registers and clock gates hang on a root at the tap, whose tree the builder makes. The
-# builder would give the SRAMs a short tree of their own, 1.3 ns ahead of every register of both levels,
-# so their clock pins are held apart and join the register tree once it is built.
-set top_root [add_buffer core_clk_top_root sg13g2_buf_16 [expr {$trunk_x + 20}] $tap_y $root]
-set sram_clock_pins {}
-foreach iterm $top_sinks {
-    $iterm disconnect
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend sram_clock_pins $iterm
-    } else {
-        $iterm connect $top_root
-    }
-}
-foreach iterm $lane_pins {
-    $iterm disconnect
-}
-
-# Each rx_clkN passes one buffer at its pin on the way into its lane.
-foreach bterm [$block getBTerms] {
-    if {![string match rx_clk* [$bterm getName]]} {
-        continue
-    }
-    set net [$bterm getNet]
-    set loads [$net getITerms]
-    lassign [pin_center [lindex $loads 0]] x y
-    set buffered [add_buffer [$bterm getName]_port sg13g2_buf_8 5 $y $net]
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $buffered
-    }
-}
-
-# The builder makes trees behind clock gates only when it traces the clocks from their pins itself; given
-# a list of nets, it took every gated net of the top for a net of one sink and left it unbuffered. Tracing
-# from the pins, it would buffer the tap again, so the trees are built while the top's root still hangs
-# on the core_clk pin, and the trunk goes in after. Leaves are sg13g2_buf_2 and branches sg13g2_buf_8,
-# without dummy loads, as in the lane.
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 \
-    -sink_clustering_buffer sg13g2_buf_2 -sink_clustering_enable -sink_clustering_size 8 \
-    -sink_clustering_max_diameter 60 -distance_between_buffers 100 -apply_ndr none -repair_clock_nets \
-    -dont_use_dummy_load
-
-# the trunk, with the top's root moved onto its tap
-set top_root_input [[$block findInst core_clk_top_root] findITerm A]
-$top_root_input disconnect
 set net $root
 for {set stage 0} {$stage < $trunk_stages} {incr stage} {
     set y [expr {$trunk_top - $stage * ($trunk_top - $tap_y) / ($trunk_stages - 1)}]
     set net [add_buffer core_clk_trunk_$stage sg13g2_buf_16 $trunk_x $y $net]
 }
 set tap $net
-$top_root_input connect $tap
 
 # Every branch to a lane's core_clk pin has the same number of buffers, spread evenly along it, so that
 # the near lanes and the far lanes see about the same delay.
@@ -114,8 +66,46 @@ foreach iterm $lane_pins {
         set net [add_buffer core_clk_${label}_$stage sg13g2_buf_8 [expr {$trunk_x + ($x + 10 - $trunk_x) * $fraction}] \
             [expr {$tap_y + ($y - $tap_y) * $fraction}] $net]
     }
+    $iterm disconnect
     $iterm connect $net
 }
+
+# The top's own registers hang on a root at the tap, whose tree the builder makes. The builder would give the
+# SRAMs a short tree of their own, 1.3 ns ahead of every register of both levels, so their clock pins are
+# held apart and join the register tree once it is built.
+set top_root [add_buffer core_clk_top_root sg13g2_buf_16 [expr {$trunk_x + 20}] $tap_y $tap]
+set sram_clock_pins {}
+foreach iterm $top_sinks {
+    $iterm disconnect
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend sram_clock_pins $iterm
+    } else {
+        $iterm connect $top_root
+    }
+}
+
+# Each rx_clkN passes one buffer at its pin on the way into its lane.
+foreach bterm [$block getBTerms] {
+    if {![string match rx_clk* [$bterm getName]]} {
+        continue
+    }
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    lassign [pin_center [lindex $loads 0]] x y
+    set buffered [add_buffer [$bterm getName]_port sg13g2_buf_8 5 $y $net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+}
+
+# Leaves of sg13g2_buf_2 and branches of sg13g2_buf_8, without dummy loads, as in the lane.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+clock_tree_synthesis -clk_nets [list [$top_root getName] [[[$block findBTerm pclk] getNet] getName]] \
+    -buf_list $clock_buffers -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 \
+    -sink_clustering_buffer sg13g2_buf_2 -sink_clustering_enable -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 60 -distance_between_buffers 100 -apply_ndr none -repair_clock_nets \
+    -dont_use_dummy_load
 
 # Each SRAM clock pin joins the nearest leaf buffer of the register tree that has room under the fanout
 # limit of 8, so that it is clocked with the registers around it. That leaf becomes an sg13g2_buf_8,
