@@ -188,3 +188,30 @@ top-21,lrx_top,6_3_eco_1,-0.703,-1.866,0.063,0,0,629394
 top-21,lrx_top,6_3_eco_2,-0.373,-0.373,0.063,0,0,629595
 top-21,lrx_top,6_3_eco,-0.373,-0.373,0.063,0,0,629673
 top-21,lrx_top,final,0.226,0.000,0.053,0,0,629673
+lane-20,lrx_lane,4_place,-0.814,-2.161,-0.506,,,436405
+lane-20,lrx_lane,5_cts,-0.082,-0.083,0.030,,,484399
+lane-20,lrx_lane,6_1_groute,-0.047,-0.091,0.095,0,,495104
+lane-20,lrx_lane,6_2_route,0.001,0.000,0.086,0,0,495132
+lane-20,lrx_lane,6_3_eco_1,0.001,0.000,0.086,0,0,495335
+lane-20,lrx_lane,final,0.555,0.000,0.050,0,0,495335
+lane-22t,lrx_lane,2_floorplan,-24.103,-1929.280,-0.758,,,422198
+lane-22t,lrx_lane,4_place,-0.462,-1.395,-0.522,,,447837
+lane-22t,lrx_lane,5_cts,-0.022,-0.022,0.028,,,479348
+lane-22t,lrx_lane,5_2_shift,0.539,0.000,0.028,,,479354
+lane-22t,lrx_lane,6_1_groute,-0.065,-0.089,0.097,0,,486564
+lane-22t,lrx_lane,6_2_route,0.577,0.000,0.036,0,0,486569
+lane-22t,lrx_lane,6_3_eco_1,0.577,0.000,0.050,0,0,486651
+lane-22t,lrx_lane,6_3_eco,0.577,0.000,0.050,0,0,486651
+lane-22t,lrx_lane,final,0.577,0.000,0.050,0,0,486651
+top-22t,lrx_top,2_floorplan,-30.592,-35734.688,-0.712,,,545552
+top-22t,lrx_top,4_place,-1.820,-125.622,-0.486,,,590210
+top-22t,lrx_top,5_cts,-0.026,-0.026,0.035,,,610315
+top-22t,lrx_top,5_2_shift,5.425,0.000,0.035,,,610315
+top-22t,lrx_top,6_1_groute,-0.235,-2.468,0.100,0,,618277
+top-22t,lrx_top,6_2_route,0.246,0.000,-0.103,0,0,618625
+top-22t,lrx_top,6_3_eco_1,-0.160,-0.763,0.060,0,0,619022
+top-22t,lrx_top,6_3_eco_2,0.125,0.000,0.060,0,0,619042
+top-22t,lrx_top,6_3_eco,0.185,0.000,0.060,0,0,619046
+top-22t,lrx_top,final,0.185,0.000,0.060,0,0,619046
+top-23t,lrx_top,2_floorplan,-31.227,-36585.189,-0.741,,,535553
+top-23t,lrx_top,4_place,-1.619,-9.312,-0.499,,,577903
