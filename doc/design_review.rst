@@ -212,8 +212,9 @@ Later changes after RTL freeze
 Six RTL changes were made after the freeze (F1 to F6). Release 1.2 then
 made the block ready for a metal-only fix and its views usable without this
 project's tools (R1 to R8), with one more RTL change, the ``ID`` register.
-None changes the architecture, and each is kept here with the case that
-called for it.
+Release 1.3 cut the block's power on the sustained workload (P1 to P7),
+with clock gates in the lane as its one RTL change. None changes the
+architecture, and each is kept here with the case that called for it.
 
 .. list-table::
    :header-rows: 1
@@ -383,3 +384,73 @@ called for it.
        lanes.
      - ``runs/antenna_strict.rst`` (fails on the top without its lane-edge
        diodes)
+   * - P1
+     - No run said where the block's power goes. Sign-off gave one figure,
+       156.76 mW on the workload at the typical corner, and the
+       integration notes gave the parent no power figure at all.
+     - medium
+     - ``scripts/power_breakdown.py`` breaks sign-off's power run down by
+       unit, clock domain and kind, with the activity of each unit's
+       registers. The integration notes give each level's power, its
+       leakage at the three corners (``make leakage``) and the workload.
+     - ``runs/power_1_2.rst``, ``runs/power_1_3.rst`` (the script exits 1
+       on a truncated or inconsistent input)
+   * - P2
+     - The ECO stage wrote its runs-table row from placement estimates,
+       so top-21's last row read -0.373 ns where sign-off read +0.226 ns
+       on the same layout.
+     - low
+     - The route stage and the ECO rounds extract the routed layout and
+       write their rows from that extraction, corner by corner.
+     - runs table rows of lane-22t, top-22t and later (top-22t: 6_3_eco
+       +0.185 ns, as sign-off)
+   * - P3
+     - Hold repair estimated wire capacitance at the slow corner's factor
+       (1.12) for the fast corner too, where sign-off extracts at 0.88, so
+       hold buffers were sized for a corner that nobody judges.
+     - low
+     - The wire estimates are set for each corner (slow 1.12, typical 1,
+       fast 0.88).
+     - ``runs/power_1_3.rst`` (hold buffers of each level before and after)
+   * - P4
+     - The tree stage's chain removal took out both buffers of a
+       two-buffer chain and repaired without buffering. In top-21 this
+       left an 870 um fitter wire bare after the trees (-0.554 ns, 2.34 ns
+       of slew) until global routing buffered it again.
+     - medium
+     - Two-buffer chains stay, longer ones go as at global routing, and an
+       electrical repair buffers any wire that their removal leaves bare.
+     - top-22t's tree stage (-0.026 ns, the wire buffered)
+   * - P5
+     - The interface specification said that an APB access during a core
+       reset ends within 3 pclk cycles of the assertion. ``pready`` and
+       ``pslverr`` rise at the 3rd pclk edge, so the transfer completes at
+       the 4th, and the sentence did not say which it counted.
+     - low
+     - The sentence names both edges.
+     - none: the bench takes the response at whatever edge it comes and
+       bounds only the number of wait states
+   * - P6
+     - In each lane 2,303 core registers were clocked in every cycle, and
+       on the workload all but 38 changed on under 1% of their edges. The
+       lanes' registers took 57.9 mW of the block's 156.76 mW.
+     - medium
+     - Eleven clock gates (``lrx_clock_gate``, open in scan shift) now
+       clock the lane's enable-loaded groups only when they load: the
+       capture history, its record and window fields, marker alignment's
+       record and settings, the readout data, the elastic buffer's head
+       and the threshold's sums, 613 registers.
+     - ``make proofs`` (each gated unit and the lane equal release 1.2's,
+       each proof failing on a wrong enable); every bench run on RTL and
+       netlists; lane-20 and lane-23 in ``runs/power_1_3.rst``
+   * - P7
+     - The clock trees were built of ``sg13g2_buf_8`` to the leaves, with
+       dummy loads, and took 62.4 mW of the block. A leaf drives eight
+       clock pins, about 40 fF with its wire, which a buffer of size 2
+       drives at a quarter of the internal energy.
+     - medium
+     - Leaves of ``sg13g2_buf_2`` under branches of ``sg13g2_buf_8``,
+       without dummy loads, at both levels; the leaf that takes an SRAM's
+       clock pin at the top stays of size 8.
+     - lane-22t, top-22t and the release runs in ``runs/power_1_3.rst``;
+       clock skew and insertion in ``make checks``
