@@ -215,3 +215,22 @@ top-22t,lrx_top,6_3_eco,0.185,0.000,0.060,0,0,619046
 top-22t,lrx_top,final,0.185,0.000,0.060,0,0,619046
 top-23t,lrx_top,2_floorplan,-31.227,-36585.189,-0.741,,,535553
 top-23t,lrx_top,4_place,-1.619,-9.312,-0.499,,,577903
+lane-23,lrx_lane,2_floorplan,-23.993,-1255.517,-0.758,,,412411
+lane-23,lrx_lane,4_place,-0.814,-2.161,-0.506,,,436405
+lane-23,lrx_lane,5_cts,-0.031,-0.031,0.024,,,479816
+lane-23,lrx_lane,5_2_shift,0.521,0.000,0.028,,,479818
+lane-23,lrx_lane,6_1_groute,-0.104,-0.291,0.098,0,,489131
+lane-23,lrx_lane,6_2_route,0.460,0.000,0.043,0,0,489137
+lane-23,lrx_lane,6_3_eco_1,0.460,0.000,0.053,0,0,489160
+lane-23,lrx_lane,6_3_eco,0.460,0.000,0.053,0,0,489160
+lane-23,lrx_lane,final,0.460,0.000,0.053,0,0,489160
+top-24,lrx_top,2_floorplan,-30.592,-35734.688,-0.712,,,545552
+top-24,lrx_top,4_place,-1.820,-125.622,-0.486,,,590253
+top-24,lrx_top,5_cts,-0.026,-0.026,0.035,,,610241
+top-24,lrx_top,5_2_shift,5.425,0.000,0.035,,,610241
+top-24,lrx_top,6_1_groute,-0.235,-2.553,0.082,0,,618204
+top-24,lrx_top,6_2_route,0.177,0.000,-0.131,0,0,618536
+top-24,lrx_top,6_3_eco_1,-0.075,-0.202,0.053,0,0,618975
+top-24,lrx_top,6_3_eco_2,0.178,0.000,0.053,0,0,619013
+top-24,lrx_top,6_3_eco,0.178,0.000,0.053,0,0,619061
+top-24,lrx_top,final,0.178,0.000,0.053,0,0,619061

@@ -1,19 +1,19 @@
 name,figure,value
 lrx_lane,bench_em_iteration_cycles,160
 lrx_lane,bench_fit_cycles,960
-lrx_lane,cell_area_um2,495094
+lrx_lane,cell_area_um2,489160
 lrx_lane,core_area_um2,970189
 lrx_lane,die_area_um2,982186
-lrx_lane,excepted_endpoints,718
+lrx_lane,excepted_endpoints,724
 lrx_lane,exceptions,18
-lrx_lane,hold_slack_ns,0.050245
+lrx_lane,hold_slack_ns,0.053071
 lrx_lane,max_delays_ns,15.1428
 lrx_lane,period_ns,7.1428
-lrx_lane,power_mw,25.1698
-lrx_lane,setup_slack_ns,0.491071
-lrx_lane,synth_cells,14840
-lrx_lane,timed_endpoints,20683
-lrx_lane,wire_length_um,1.13185e+06
+lrx_lane,power_mw,18.3658
+lrx_lane,setup_slack_ns,0.460269
+lrx_lane,synth_cells,14180
+lrx_lane,timed_endpoints,20702
+lrx_lane,wire_length_um,1.09409e+06
 lrx_top,bench_em_iteration_cycles,160
 lrx_top,bench_fit_cycles,960
 lrx_top,cell_area_um2,629673
