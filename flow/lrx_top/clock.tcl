@@ -73,7 +73,17 @@ foreach iterm $lane_pins {
 # The top's own registers hang on a root at the tap, whose tree the builder makes. The builder would give the
 # SRAMs a short tree of their own, 1.3 ns ahead of every register of both levels, so their clock pins are
 # held apart and join the register tree once it is built.
-set top_root [add_buffer core_clk_top_root sg13g2_buf_16 [expr {$trunk_x + 20}] $tap_y $tap]
+#
+# With their clock gates and leaves of size 2, the lanes' registers sit about 0.6 ns deeper in their own trees
+# than the top's registers in the top's at the slow corner (lane-23 under top-24 spread 1.199 ns across the
+# hierarchy). Six sg13g2_buf_8 between the tap and the top's root, 0.1 ns each, delay the top's registers
+# into the lanes' range.
+set top_delay_stages 6
+set net $tap
+for {set stage 0} {$stage < $top_delay_stages} {incr stage} {
+    set net [add_buffer core_clk_top_delay_$stage sg13g2_buf_8 [expr {$trunk_x + 20}] [expr {$tap_y + 10 * ($stage + 1)}] $net]
+}
+set top_root [add_buffer core_clk_top_root sg13g2_buf_16 [expr {$trunk_x + 20}] $tap_y $net]
 set sram_clock_pins {}
 foreach iterm $top_sinks {
     $iterm disconnect
