@@ -234,3 +234,13 @@ top-24,lrx_top,6_3_eco_1,-0.075,-0.202,0.053,0,0,618975
 top-24,lrx_top,6_3_eco_2,0.178,0.000,0.053,0,0,619013
 top-24,lrx_top,6_3_eco,0.178,0.000,0.053,0,0,619061
 top-24,lrx_top,final,0.178,0.000,0.053,0,0,619061
+top-25,lrx_top,2_floorplan,-30.592,-35734.688,-0.712,,,545552
+top-25,lrx_top,4_place,-1.820,-125.622,-0.486,,,590253
+top-25,lrx_top,5_cts,-0.026,-0.026,0.034,,,610382
+top-25,lrx_top,5_2_shift,5.425,0.000,0.035,,,610382
+top-25,lrx_top,6_1_groute,-0.235,-2.474,0.085,0,,619765
+top-25,lrx_top,6_2_route,0.056,0.000,-0.093,0,0,620167
+top-25,lrx_top,6_3_eco_1,-0.159,-0.722,0.050,0,0,620675
+top-25,lrx_top,6_3_eco_2,0.186,0.000,0.050,0,0,620737
+top-25,lrx_top,6_3_eco,0.186,0.000,0.050,0,0,620761
+top-25,lrx_top,final,0.186,0.000,0.050,0,0,620761
