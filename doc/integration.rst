@@ -7,16 +7,16 @@ and a 400 um keep-out at its northeast corner. Its die area in the final
 database is 2,287.68 um by 2,974.86 um, and the LEF abstract's ``SIZE`` and
 the GDS top cell have the same extent, with every pin inside it. These notes
 give what the parent must meet. The figures come from the routed
-runs lane-19 (``lrx_lane``) and top-21 (``lrx_top``), queried from their final
+runs lane-23 (``lrx_lane``) and top-25 (``lrx_top``), queried from their final
 databases and timed flat with sign-off's parasitics, unless a line says
 otherwise. The ports and registers are specified in the interface
 specification, and the floorplan is derived in the floorplan and clocking
 document.
 
-Both levels read SIGNOFF PASS from one commit (lane-19 and top-21) with
+Both levels read SIGNOFF PASS from one commit (lane-23 and top-25) with
 the PDK's standard-cell Liberty (revision 0.1.4), and the project's own
 checks pass, flat timing of both levels at every mode and corner among them
-(setup +0.226 ns, hold +0.054 ns). The remaining notes
+(setup +0.199 ns, hold +0.050 ns). The remaining notes
 for the parent are listed at the end.
 
 Views
@@ -46,7 +46,7 @@ The views of the lane are included so that the parent can time across the
 hierarchy, which the top's own Liberty view cannot show. Read the lane's
 netlist and the SPEF of each corner under each ``u_laneN``. Every Liberty
 view is written in a session of its own from its own corner's SPEF. The
-views of lane-19 and top-21 were read back by ``make views-check``, which
+views of lane-23 and top-25 were read back by ``make views-check``, which
 passed; their manifest is committed as ``views/MANIFEST.txt``, and the LEF
 and Liberty views themselves under ``views/LEVEL/``.
 
@@ -69,7 +69,7 @@ constraints (``source``, ``set``, ``if`` and the like) or names the sign-off
 command's folder, on any warning while it is read, and on anything that
 ``check_setup -verbose`` prints, except the spare flip-flops, whose clock
 pins are tied low by design (see Metal fixes) and which it counts apart only
-where a tie-low cell drives the pin. For lane-19 and top-21 every one of the
+where a tie-low cell drives the pin. For lane-23 and top-25 every one of the
 twelve SDCs read back clean.
 
 Pins
@@ -113,21 +113,24 @@ flip-flops and SRAMs, late arrivals. The limits are the specification's.
 =========================  ======  ==================  ==================  ======
 clock and sinks            period  slow, 1.08 V 125 C  fast, 1.32 V -40 C  limit
 =========================  ======  ==================  ==================  ======
-core_clk, lane flip-flops  7.1428  2.93 to 3.69 ns     1.26 to 1.57 ns     5.1 ns
-core_clk, top flip-flops           3.03 to 3.44 ns     1.32 to 1.49 ns
-core_clk, top SRAMs                3.21 to 3.36 ns     1.39 to 1.44 ns
-core_clk, all levels               skew 0.760 ns       skew 0.303 ns       0.8 ns
-rx_clkN                    8.0     1.32 to 1.48 ns     0.58 to 0.63 ns     4.6 ns
-pclk                       20.0    0.62 ns (mean)      0.26 ns (mean)
+core_clk, lane flip-flops  7.1428  3.50 to 4.22 ns     1.49 to 1.81 ns     5.1 ns
+core_clk, top flip-flops           3.70 to 4.16 ns     1.60 to 1.78 ns
+core_clk, top SRAMs                3.92 to 4.00 ns     1.68 to 1.70 ns
+core_clk, all levels               skew 0.712 ns       skew 0.323 ns       0.8 ns
+rx_clkN                    8.0     1.30 to 1.55 ns     0.57 to 0.65 ns     4.6 ns
+pclk                       20.0    0.63 ns (mean)      not measured
 =========================  ======  ==================  ==================  ======
 
-The skew within a lane is 0.523 ns at the slow corner (limit 0.6 ns) and
-within each ``rx_clkN`` tree 0.162 ns (limit 0.5 ns). The core tree is
-1.415 ns inside its insertion limit and 0.040 ns inside its skew limit across
-the hierarchy at the slow corner. The parent's tree must deliver ``core_clk`` to
+The skew within a lane is 0.480 ns at the slow corner (limit 0.6 ns) and
+within each ``rx_clkN`` tree 0.249 ns (limit 0.5 ns). The core tree is
+0.885 ns inside its insertion limit and 0.088 ns inside its skew limit across
+the hierarchy at the slow corner. The top's registers are held back by six
+buffers between the clock tap and the top's root, so that they fall inside
+the lanes' range. The pclk figure is the mean at the top's tree stage. The parent's tree must deliver ``core_clk`` to
 the one pin, so any skew that it adds is outside the block and counts against
 the parent's own budget. Port timing counts from the mean arrival at the
-registers, 3.06 ns for ``core_clk`` at the slow corner in top-21.
+registers, which for ``core_clk`` lie between 3.70 and 4.16 ns at the slow
+corner in top-25.
 
 Port budgets
 ------------
@@ -185,8 +188,8 @@ are joined from the top's TopMetal2 straps, and their own supply pins are on
 TopMetal1.
 
 The static IR drop limit of 3% a rail is shared as 1.5% in the lane and 1.5%
-at the top. Sign-off measured 0.094% in lane-19 and 0.164% in top-21, with the
-supply applied at every TopMetal2 strap. The parent must therefore connect
+at the top. Sign-off measured 0.088% in lane-23 and 0.149% in top-25 at the
+power below, with the supply applied at every TopMetal2 strap. The parent must therefore connect
 every strap of both nets, and its own drop adds to these.
 
 The LEF obstructs Metal1 to TopMetal2 over the whole outline except the
@@ -215,7 +218,7 @@ sensor block, whose LEF is written at run time, is placed on the square with
 its pin at the middle under Metal4. The check fails if the two outlines
 overlap, if any pin or obstruction of the block lies in the square, or if the
 sensor's net does not route globally without overflow. With the LEF of
-top-21 all three pass. With top-20's LEF, which obstructed the whole
+top-25 all three pass. With top-20's LEF, which obstructed the whole
 outline, the outlines overlapped over 160,000 um2, each of the seven metal
 layers had an obstruction in the square, and global routing ended with an
 overflow of 44. OpenROAD's ``check_placement`` also runs there, but it
@@ -237,7 +240,7 @@ pin            at 1
 
 Both pins are 0 in the functional mode. There are 25 chains, each within one
 clock domain and one level, so no lockup latch is needed. Their lengths were
-traced and shifted on the routed databases of lane-19 and top-21, with the
+traced and shifted on the routed databases of lane-23 and top-25, with the
 spare flip-flops off the chains.
 
 ==================  ============  ====================================
@@ -245,11 +248,11 @@ chains              clock         length (flip-flops)
 ==================  ============  ====================================
 0 to 3              ``core_clk``  1,259, 1,259, 1,259, 1,260 (top)
 4                   ``pclk``      304 (top)
-5N+5 to 5N+7        ``core_clk``  1,182, 1,182, 1,183 (lane N)
+5N+5 to 5N+7        ``core_clk``  1,182, 1,182, 1,182 (lane N)
 5N+8, 5N+9          ``rx_clkN``   697, 697 (lane N)
 ==================  ============  ====================================
 
-In all, 25,105 flip-flops are on the chains. No test patterns are delivered.
+In all, 25,101 flip-flops are on the chains. No test patterns are delivered.
 
 Metal fixes
 -----------
@@ -297,8 +300,8 @@ their nets are kept through every stage, so the change needs no new cell.
 Open items
 ----------
 
-- Timed flat across both levels (lane-19 and top-21) with the PDK's
+- Timed flat across both levels (lane-23 and top-25) with the PDK's
   standard-cell Liberty (revision 0.1.4), every mode and corner meets:
-  setup by 0.226 ns at the slow corner in the functional mode, hold by
-  0.054 ns. Both levels' own sign-off reads the same Liberty.
+  setup by 0.199 ns at the slow corner in the functional mode, hold by
+  0.050 ns. Both levels' own sign-off reads the same Liberty.
 - The IR drop figures assume the supply at every TopMetal2 strap (see Power).

@@ -385,15 +385,15 @@ places. The bar is 26 of the 30 and 14 of the 20.
      - control
      - replaced
    * - ``lrx_top``
-     - top-21
-     - 27 of 30 (90%)
+     - top-25
+     - 28 of 30 (93.3%)
      - 20 of 20 (100%)
-     - 4 proved equivalent
+     - 5 proved equivalent
    * - ``lrx_lane``
-     - lane-19
-     - 29 of 30 (96.7%)
-     - 17 of 20 (85%)
-     - 2 proved equivalent and 1 set aside over all modules, 1 proved
+     - lane-23
+     - 28 of 30 (93.3%)
+     - 16 of 20 (80%)
+     - 1 proved equivalent and 1 set aside over all modules, 1 proved
        equivalent in control
 
 Three of the lane's mutants needed a case of their own. Bit 0 of the
@@ -415,9 +415,12 @@ leaves the reset one pclk cycle early, and a core reset that starts in the
 cycle before the third pclk edge after ``presetn`` rises sets
 ``IRQ_STATUS.CORE_RESET``.
 
-The survivors of top-21 and lane-19 (the same as in top-20 and lane-18) are
-listed below. None of them changes
-anything that the ports of ``lrx_top`` show, so no run can catch them.
+The survivors of release 1.2 (top-21 and lane-19) and of release 1.3
+(top-25 and lane-23) are listed below. The lane's clock gates of release
+1.3 moved the draw, so two lane survivors are new:
+``offset_load`` and marker alignment's ``index`` without their reset. None
+of them changes anything that the ports of ``lrx_top`` show, by our reading
+of the RTL given for each, so no run can catch them.
 
 .. list-table::
    :header-rows: 1
@@ -436,6 +439,20 @@ anything that the ports of ``lrx_top`` show, so no run can catch them.
        at least 13 padding words after the last word of the previous
        record. By then that word has been compared, and padding words
        raise no hits.
+   * - ``offset_load`` never reset in the correlator (lane), and the
+       offset gate's enable inverted there (lane, control)
+     - ``offset_load`` only opens the gate that copies the record's
+       threshold offset. Without its reset it can load the offset once
+       more during or just after a core reset, and inverted it loads it a
+       cycle off, but the copy is loaded again at every record start
+       before any word of that record is compared. Sign-off's proof did
+       not decide the first within its frames.
+   * - ``index`` never reset in marker alignment (lane)
+     - After a reset ``started`` is 0, so the first word sent is numbered 0
+       whatever ``index`` holds, and ``index`` is written from that number
+       before it is read again. The copy that leaves with no word sent is
+       not read, because the stages behind take a word's index only with
+       its valid bit.
    * - ``input_valid`` of the elastic buffer never reset (lane)
      - The write side's copy of the core reset is cleared by the rx reset
        too, and it blocks every write and slip until two ``rx_clk`` edges

@@ -10,55 +10,60 @@ fitter resolves up to four Gaussian echoes in each window and sends one
 64-bit report per echo on a valid/ready stream. The lane partition
 `lrx_lane` is hardened once and placed four times in the top `lrx_top`.
 
-![Routed top (run top-21): four lanes on the west edge, the fitter and the top's logic in the east column, the report FIFO's two SRAMs and the template SRAM, the keep-out at the northeast corner; the top's spare-cell clusters are marked in red](doc/layout_top.png)
+![Routed top (run top-25): four lanes on the west edge, the fitter and the top's logic in the east column, the report FIFO's two SRAMs and the template SRAM, the keep-out at the northeast corner; the top's spare-cell clusters are marked in red](doc/layout_top.png)
 
-Release 1.2 makes the block ready for a metal-only fix and its hand-off
-views usable without this machine's tools. Both levels carry spare cells,
-the `ID` register (0x1FC) gives the block identifier and a metal revision
-from tie-cell pairs, and sign-off now reads the PDK's own standard-cell
-Liberty (revision 0.1.4), the one that the flow, the views and the flat
-check read. Both levels are signed off from one commit: **SIGNOFF PASS**
-for the lane (run lane-19, 29 checks passed) and for the top (run top-21,
-31 checks passed), every one of the project's own checks passes
-(`make checks`, 7 of 7), `make views-check` passes, and
-`signoff/pending` is empty. The routed lane with its spares is in
+Release 1.3 cuts the block's power on the sustained workload from
+156.76 mW to 122.79 mW (22% less, goal 141.0 mW) with clock gates in the
+lane and clock trees that end in small buffers, and keeps every target of
+release 1.2. Both levels are signed off from one commit: **SIGNOFF PASS**
+for the lane (run lane-23, 29 checks passed) and for the top (run top-25,
+31 checks passed, the power goal among them), every one of the project's
+own checks passes (`make checks`, 7 of 7), `make views-check` passes, and
+`signoff/pending` is empty. The routed lane is in
 [doc/layout_lane.png](doc/layout_lane.png).
 
 ## Targets and results
 
-All figures come from the sign-off runs of lane-19 and top-21
+All figures come from the sign-off runs of lane-23 and top-25
 (`signoff run` with `--record`) and the project's own checks on them
-(`make checks`, `make views-check`). The runs were built from commit
-`cc688b1`, and the commits after it change no make stage's input but a
-comment in `flow/lib/place.tcl`; the release build from a clean clone gave
-the same figures (Release 1.2, below). The runs are listed in
-[runs/runs.csv](runs/runs.csv). Timing is at the slow corner (1.08 V,
-125 C) with 5% OCV, the setup uncertainty and extracted parasitics of each
+(`make checks`, `make views-check`, `make antenna-strict`,
+`make leakage`). The runs were built from commit `98cc84e`, whose make
+inputs are those of the release, and the release build from a clean clone
+gave the same databases (Release 1.3, below). The runs are listed in
+[runs/runs.csv](runs/runs.csv); its rows after routing read the routed
+extraction from lane-22t on. Timing is at the slow corner (1.08 V, 125 C)
+with 5% OCV, the setup uncertainty and extracted parasitics of each
 corner, with the PDK's standard-cell Liberty revision 0.1.4 at every level
 and check; the top is timed with the lane's Liberty views, and the flat
-check times both netlists together.
+check times both netlists together. Power is sign-off's, on the bench's
+`workload` run at the typical corner, each lane counted at its own run's
+figure.
 
 | target | limit | result | status |
 |---|---|---|---|
-| core_clk, lane | 140 MHz | setup +0.491 ns, hold +0.050 ns (fast corner), lane-19 | met |
-| core_clk, top | 140 MHz | setup +0.226 ns, hold +0.046 ns (fast corner), top-21 | met |
-| core_clk, flat across the hierarchy | 140 MHz | setup +0.226 ns, hold +0.054 ns, worst of func and shift at the slow and fast corners (own script `flat_timing`) | met |
-| shift mode, 25 MHz | both levels | setup +1.14 ns (lane-19), +5.48 ns (top-21), hold +0.046 ns | met |
-| clock slew at registers | 150 ps (typical) | 91 ps (lane-19), 93 ps (top-21) | met |
+| core_clk, lane | 140 MHz | setup +0.460 ns, hold +0.053 ns (fast corner), lane-23 | met |
+| core_clk, top | 140 MHz | setup +0.199 ns, hold +0.050 ns (fast corner), top-25 | met |
+| core_clk, flat across the hierarchy | 140 MHz | setup +0.199 ns, hold +0.050 ns, worst of func and shift at the slow and fast corners (own script `flat_timing`) | met |
+| shift mode, 25 MHz | both levels | setup +0.670 ns (lane-23), +5.52 ns (top-25), hold +0.050 ns | met |
+| clock slew at registers | 150 ps (typical) | 146.9 ps (lane-23), 126.6 ps (top-25) | met |
 | slew, capacitance, fanout | Liberty limits | clean at both levels | met |
-| core skew | 0.6 ns in a partition, 0.8 ns across the hierarchy | core insertion at most 3.685 ns, skew 0.523 ns in a lane and 0.760 ns across the hierarchy; rx insertion 1.483 ns, skew 0.162 ns; worst of both corners (own script `clock_tree`, report in [runs/clock_tree_report.txt](runs/clock_tree_report.txt)) | met |
-| Gray bus spread | 1.0 ns | 0.560 ns worst of 24 bus measurements, datapath 0.569 ns (own script `gray_spread`, report in [runs/gray_spread_report.txt](runs/gray_spread_report.txt)) | met |
-| static IR drop | 1.5% a level | 0.094% (lane-19), 0.164% (top-21) | met |
-| DRC, LVS, antennas, routing | clean | clean at both levels; the stricter antenna deck on the top's GDS finds no net into or out of the lanes at the limit of 200, worst ratio 218.9 of the 220 that may stand (`make antenna-strict`, [runs/antenna_strict.rst](runs/antenna_strict.rst)) | met |
+| core skew | 0.6 ns in a partition, 0.8 ns across the hierarchy | core insertion at most 4.215 ns, skew 0.480 ns in a lane and 0.712 ns across the hierarchy; rx insertion 1.545 ns, skew 0.249 ns; worst of both corners (own script `clock_tree`, report in [runs/clock_tree_report.txt](runs/clock_tree_report.txt)) | met |
+| Gray bus spread | 1.0 ns | 0.650 ns worst of 24 bus measurements, datapath 0.648 ns (own script `gray_spread`, report in [runs/gray_spread_report.txt](runs/gray_spread_report.txt)) | met |
+| static IR drop | 1.5% a level | 0.088% (lane-23), 0.149% (top-25) | met |
+| DRC, LVS, antennas, routing | clean | clean at both levels; the stricter antenna deck on the top's GDS finds no net into or out of the lanes at the limit of 200, worst ratio 219.1 of the 220 that may stand (`make antenna-strict`) | met |
+| power, block (goal) | at most 141.0 mW | 122.79 mW (release 1.2: 156.76 mW) | met |
+| power, lane | | 18.37 mW: clock network 7.60, registers 10.66, logic 0.10 (release 1.2: 25.17 mW) | |
+| power, top's own cells | | 49.32 mW: clock network 13.88, registers 31.20, logic 4.24 (release 1.2: 56.08 mW) | |
+| leakage, block | | {LEAK} (`make leakage`) | |
 | fit throughput | at most 965 cycles a fit | 960 (bench `workload`) | met |
 | EM iteration | at most 160 cycles | 160 (bench `workload`) | met |
 | lane-clock run: no slip, loss or misaligned shot | clean | clean over 1,025 shots, lanes 0 to 200 ppm apart, 41 words of drift (bench `lane_clock`, [runs/lane_clock_run.rst](runs/lane_clock_run.rst)) | met |
-| cells, lane | about 16,000 | 14,840 synthesized (threshold window 128, the largest accepted) | under the estimate |
+| cells, lane | about 16,000 | 14,180 synthesized (threshold window 128, the largest accepted) | under the estimate |
 | cells, top alone | about 14,000 | 24,838 synthesized | over the estimate (fitter) |
-| cells, all levels | about 78,000 placed | 84,198 synthesized (the top and four lanes); 113,408 standard cells placed (32,540 in the top, 20,217 in each lane; buffers, clock cells, ties, taps and antenna diodes in, fill and decap out), of which 1,215 are spare cells (351 in the top, 216 in each lane) | over the estimate (fitter) |
-| utilization | 52% | 51.3%, spare cells included (own script `utilization`, routed levels) | met |
+| cells, all levels | about 78,000 placed | 81,558 synthesized (the top and four lanes); 111,473 standard cells placed (32,577 in the top, 19,724 in each lane; buffers, clock cells, ties, taps and antenna diodes in, fill and decap out), of which 1,215 are spare cells (351 in the top, 216 in each lane) | over the estimate (fitter) |
+| utilization | 52% | 50.8%, spare cells included (own script `utilization`, routed levels) | met |
 | outline | about 1.3:1 | die area 2,287.68 x 2,974.86 um (1.30:1), 6.806 mm2, also the LEF's `SIZE` | met |
-| global route, top | within 5% of the period (-0.36 ns) | -0.248 ns (top-21, [runs/groute_chains.rst](runs/groute_chains.rst)) | met |
+| global route, top | within 5% of the period (-0.36 ns) | -0.235 ns (top-25) | met |
 
 ## Metal fixes
 
@@ -78,7 +83,7 @@ doc/floorplan.rst (Spare cells), and the ECO use in doc/integration.rst
 
 The RTL was frozen at commit `f1e3f7b`, with the outline that follows from
 the routed areas of the first pass at 52% utilization and about 1.3:1
-(doc/floorplan.rst, Top, Outline). Seven changes came after the freeze,
+(doc/floorplan.rst, Top, Outline). Eight changes came after the freeze,
 each with its reason in the review table (doc/design_review.rst, later
 changes) and its record in `runs/`:
 
@@ -106,34 +111,53 @@ changes) and its record in `runs/`:
   0x4C52, metal revision 0), whose revision bits come from tie-cell pairs
   in the wrapper `lrx_tie_bit`, so that software can tell a metal revision
   from the base (review table R4, bench run `config`).
+- Release 1.3 puts the lane's enable-loaded registers behind eleven clock
+  gates (review table P6); `tb/lrx_lane_gates.tcl` proves each gated unit
+  and the lane equal to release 1.2's.
 
 The proofs run in `make proofs` (outside CI, since they read older
 commits from the repository's history), and each was seen to fail on a
 deliberately wrong copy.
 
-## What changed in release 1.2, and why
+## What changed in release 1.3, and why
 
-- Spare cells in both levels and the `ID` register, so that a metal-only
-  fix has cells to connect and software can read the revision (R4).
-- The global-route stage removes `rebuffer` chains after its setup repair
-  and routes again, because top-20 read -0.734 ns there on a chain of 38
-  buffers; top-21 reads -0.248 ns (R5, `runs/groute_chains.rst`).
-- Sign-off reads the PDK's standard-cell Liberty (revision 0.1.4), where
-  it read the flow platform's revision 0.1.3, so one revision is read
-  everywhere (R2). Nothing that it showed needed a fix: top-21 meets setup
-  by 0.226 ns on it.
-- `make views` writes each level's SDC of both modes at each corner with
-  OpenSTA's `write_sdc`, so that the delivered constraints read no file of
-  the sign-off command, and `make views-check` runs `check_setup` on them
-  (R1). `core_rst_n`, `presetn` and the lane's `rx_rst_n` got an input
-  delay on their clocks (R6).
-- The top's LEF leaves the northeast keep-out open on every layer and
-  gives an L-shaped `OVERLAP` outline, which `make views-check` tests in a
-  scratch parent with a 400 um block in the square (R3).
-- One outline figure, the die area of 2,287.68 um by 2,974.86 um (R7).
-- `make antenna-strict` runs a stricter copy of the PDK's antenna deck on
-  the top's GDS, which shows that the diodes at the lane pins are enough
-  (R8, `runs/antenna_strict.rst`).
+Release 1.2 spent 97% of the block's 156.76 mW on registers that were
+clocked while their data stood still and on clock trees built of
+`sg13g2_buf_8` to the leaves (`runs/power_1_2.rst`). Release 1.3 cuts it
+to 122.79 mW with two changes and three smaller flow fixes
+(`runs/power_1_3.rst`, review table P1 to P7):
+
+- Eleven clock gates in the lane stop 613 enable-loaded registers (the
+  capture history, its record and window fields, marker alignment's record
+  and settings, the readout data, the elastic buffer's head and the
+  threshold's sums) in the cycles where they do not load. Each gated unit,
+  and the whole lane, is proved equal to release 1.2's (`make proofs`),
+  and the gates are open in scan shift. Saving: 3.6 mW a lane at the
+  registers (lane-20 against lane-19), 14.5 mW for the block.
+- Clock-tree leaves of `sg13g2_buf_2` under branches of `sg13g2_buf_8`,
+  without dummy loads, at both levels, because a leaf drives only eight
+  clock pins. Saving: 3.2 mW in a lane's tree and 6.3 mW in the top's
+  (lane-21t and top-22t against release 1.2), 19.2 mW for the block.
+- Hold repair estimates each corner's wires with its own factor (0.88 at
+  the fast corner, as sign-off extracts), the tree stage buffers what its
+  chain removal leaves bare (top's tree stage -0.026 ns, where top-21 read
+  -0.554 ns), and the runs table's rows after routing read the routed
+  extraction (P2 to P4).
+- Six buffers between the clock tap and the top's root delay the top's
+  registers into the lanes' range, because the lanes' deeper trees had
+  spread the core clock by 1.199 ns across the hierarchy (top-24); top-25
+  reads 0.712 ns.
+- Clock gates at the top were tried and dropped: the tree builder either
+  left the gated nets unbuffered or delayed every top register by 1.25 ns
+  against the lanes (top-23t).
+- The interface specification names the pclk edge at which an APB access
+  that meets a core reset ends (P5).
+
+Release 1.2 added the spare cells and the `ID` register, removed `rebuffer`
+chains at global routing, moved sign-off to the PDK's own Liberty, made
+the hand-off SDCs stand alone and the top's LEF leave the keep-out open,
+and added the stricter antenna check (review table R1 to R8,
+[runs/release_1_2.rst](runs/release_1_2.rst)).
 
 ## What is closed and what is open
 
@@ -143,30 +167,45 @@ runs that all pass (the lane-clock run among them), coverage and mutants at
 both levels (in CI), the constraints of both modes at both levels, the flow
 from RTL to GDS at both levels with ECO rounds on each corner's own
 parasitics, spare cells, the hand-off views (`make views`, read back by
-`make views-check`), the sign-off of the lane (SIGNOFF PASS, lane-19) and
-of the top (SIGNOFF PASS, top-21) from one commit on the PDK's Liberty,
-and every own check.
+`make views-check`), the power goal, the sign-off of the lane (SIGNOFF
+PASS, lane-23) and of the top (SIGNOFF PASS, top-25) from one commit on
+the PDK's Liberty, and every own check.
 
 Open: nothing is listed in `signoff/pending`.
 
 Known weaknesses:
 
-- The tree stage removes both buffers of a two-buffer `rebuffer` chain and
-  then repairs without buffering, which left one 870 um wire in the fitter
-  bare in top-21 (-0.554 ns after the trees, 2.34 ns of slew). The
-  global-route stage buffers it again, and the tree stage was not changed.
-- The core tree's margins are small: skew 0.523 ns of 0.6 in a lane (the
-  registers behind the threshold's and correlator's clock gates are clocked
-  0.2 to 0.3 ns before those on the free register tree) and 0.760 ns of 0.8
-  across the hierarchy.
-- The stricter antenna deck reads 218.9 on a report FIFO SRAM data input
-  and 218.2 on a BIST address pin behind a shared tie cell, against 220.
-- The flow estimates wire capacitance at the slow corner's factor (1.12)
-  for the fast corner too, where sign-off uses 0.88, so hold repair is not
-  matched to sign-off's fast corner.
-- Three of 30 mutants survive at the top, and one of 30 (three of 20 in
-  the control logic) in the lane. None changes what the ports show, and
-  doc/verification.rst gives the reason for each.
+- The lane's clock slew is 146.9 ps of 150 at the typical corner, since
+  its leaves are of size 2, and the core tree's margins are small: skew
+  0.480 ns of 0.6 in a lane and 0.712 ns of 0.8 across the hierarchy.
+- The six buffers ahead of the top's clock root are a fixed count, sized
+  from lane-23's trees. A lane with a different tree needs them derived
+  again from the clock-tree report.
+- The lane's clock gates brought its hold buffers from 673 to 1,077
+  (17,578 um2), because a gated register is clocked a gate's delay after
+  its neighbours.
+- The top has no clock gates. A trial gated 2,415 top registers (about
+  11.8 mW at the flops, top-23t) but the tree builder either left the
+  gated nets unbuffered or delayed every top register by 1.25 ns; it needs
+  a tree of the project's own making.
+- The lane's free-running pipelines (the correlator's partial sums, the
+  threshold's word pipelines, the readout's pin registers) are still
+  clocked in every cycle; the RTL has no enable for them.
+- The workload runs the lanes at 2.6% of their word rate, so the lanes'
+  power figure is near their idle power; a lane at full rate was not
+  simulated for power.
+- The stricter antenna deck reads 219.1 on a report FIFO SRAM data input,
+  against 220.
+- Two of 30 mutants survive at the top, and two of 30 (four of 20 in the
+  control logic) in the lane; doc/verification.rst gives the reason for
+  each, or says that none was found.
+- The older fitter and report FIFO proofs now read release 1.2's modules
+  of the top, which are unchanged; the whole-lane gate proof first passed
+  on a broken copy until the SRAMs' input pins were made outputs, and
+  `tb/lrx_report_fifo_count.tcl` removes its SRAMs in the same way without
+  that step, which was not looked into.
+- `scripts/flat_views.tcl` and `scripts/fitter_picture.tcl` still set one
+  wire estimate for every corner.
 - The top is about 10,000 cells over its estimate because of the fitter.
 - `make proofs` reads older commits, so it needs the full history.
 
@@ -200,7 +239,7 @@ KLayout, Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage of both levels, then the flow of both levels through placement with the floorplan check and `signoff run --early` of both levels |
-| `make` | the flow of both levels from RTL to GDS, and the hand-off views (62 minutes from a clean clone with FLOW_THREADS=4 and ROUTE_THREADS=8) |
+| `make` | the flow of both levels from RTL to GDS, and the hand-off views (52 minutes from a clean clone with FLOW_THREADS=4 and ROUTE_THREADS=8) |
 | `make views` | the hand-off views in `build/views/LEVEL/`: GDS, abstract LEF (the top's with the keep-out open), final netlist, and at each corner the Liberty, the extracted SPEF (C_UNIT 1.12, 1 and 0.88) and the SDC of both modes (`LEVEL_CORNER.MODE.sdc`, written by OpenSTA, reading no other file) |
 | `make views-check` | reads every hand-off view back with OpenROAD, OpenSTA and KLayout (`check_setup` on every SDC, a 400 um block placed in the keep-out of a scratch parent), and writes `build/views/MANIFEST.txt` |
 | `make antenna-strict` | a stricter copy of the PDK's antenna deck, made at run time, on the top's GDS, with the worst ratios on nets into and out of the lanes (about 18 minutes; outside CI) |
@@ -208,7 +247,8 @@ KLayout, Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make picture`, `make picture-fitter` | the layout pictures in `doc/` from the routed databases |
 | `make signoff` | the sign-off command on both levels, then the project's own checks (20 minutes after `make`); a release passes `SIGNOFF_FLAGS=--release` |
 | `make checks` | the project's own checks alone (scan shift, four-state, Gray spread, flat timing, clock tree, utilization, spare cells and revision tie pairs) |
-| `make proofs` | four Yosys proofs: the upper bits of the fitter's P accumulators reach no output, the fitter's registered operands equal release 1.0's, and the report FIFO's count equals the FIFO before the review's finding F4, as does release 1.0's (about 1 minute; reads older commits, so it needs the full history) |
+| `make proofs` | ten Yosys proofs: the upper bits of the fitter's P accumulators reach no output, the fitter's registered operands equal release 1.0's, the report FIFO's count equals the FIFO before the review's finding F4, as does release 1.0's, and each lane unit with clock gates, and the whole lane, equals release 1.2's (about 3 minutes; reads older commits, so it needs the full history) |
+| `make leakage` | each level's leakage at the slow, typical and fast corners from the routed databases |
 | `python3 model/gen_cases.py` | writes the bench's cases into `tests/cases/` |
 | `signoff run signoff/lrx_top.toml --only bench` | the top-level testbench alone |
 
@@ -226,6 +266,6 @@ KLayout, Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `flow/` | the Tcl flow, shared procedures in `flow/lib/` and one folder a level |
 | `signoff/` | sign-off configurations and the locked limits; a pending list when anything is open |
 | `views/` | the committed abstract LEF and Liberty views of both levels, which sign-off compares with the rebuilt ones |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, the power breakdown and the leakage count |
 | `doc/` | specification, interface, floorplan, verification, review, integration |
 | `runs/` | the runs table and the records of runs that decided something |
