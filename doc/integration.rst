@@ -187,6 +187,37 @@ edge and, outside the keep-out, its east edge. They lie over TopMetal1 straps
 are joined from the top's TopMetal2 straps, and their own supply pins are on
 TopMetal1.
 
+On the testbench's sustained workload at the typical corner (1.20 V,
+25 C), sign-off's power run gives the block 122.79 mW: 49.32 mW in the
+top's own cells and 18.37 mW in each of the four lanes. The workload is the
+``workload`` run of the top-level testbench, 813.8 us of it, with the four
+lane clocks 0 to 200 ppm under 125 MHz, random phases, up to 8 words of
+skew and the fitter kept busy (96% of core cycles). The lanes receive a
+word in about 2.6% of their rx cycles in this run, so their figure is close
+to their idle power, and a parent that runs the lanes at full rate should
+expect more. The activity comes from the final netlist without cell
+delays, so glitch power is not counted.
+
+==================  =============  =========  =====  =====
+level               clock network  registers  logic  total
+==================  =============  =========  =====  =====
+lane (each)         7.60           10.66      0.10   18.37
+top, own cells      13.88          31.20      4.24   49.32
+block               44.29          73.84      4.64   122.79
+==================  =============  =========  =====  =====
+
+The figures are in mW. The eleven SRAMs add 0.03 mW, and the kit's SRAM
+Liberty gives them no leakage. Leakage of the standard cells, from the
+routed databases (``make leakage``), in mW:
+
+==================  ===========  =============  ===========
+level               slow, 125 C  typical, 25 C  fast, -40 C
+==================  ===========  =============  ===========
+lane (each)         0.0327       0.0070         0.0150
+top, own cells      0.0367       0.0081         0.0182
+block               0.1675       0.0361         0.0782
+==================  ===========  =============  ===========
+
 The static IR drop limit of 3% a rail is shared as 1.5% in the lane and 1.5%
 at the top. Sign-off measured 0.088% in lane-23 and 0.149% in top-25 at the
 power below, with the supply applied at every TopMetal2 strap. The parent must therefore connect

@@ -54,7 +54,7 @@ figure.
 | power, block (goal) | at most 141.0 mW | 122.79 mW (release 1.2: 156.76 mW) | met |
 | power, lane | | 18.37 mW: clock network 7.60, registers 10.66, logic 0.10 (release 1.2: 25.17 mW) | |
 | power, top's own cells | | 49.32 mW: clock network 13.88, registers 31.20, logic 4.24 (release 1.2: 56.08 mW) | |
-| leakage, block | | {LEAK} (`make leakage`) | |
+| leakage, block | | 0.168 mW slow, 0.036 mW typical, 0.078 mW fast (`make leakage`) | |
 | fit throughput | at most 965 cycles a fit | 960 (bench `workload`) | met |
 | EM iteration | at most 160 cycles | 160 (bench `workload`) | met |
 | lane-clock run: no slip, loss or misaligned shot | clean | clean over 1,025 shots, lanes 0 to 200 ppm apart, 41 words of drift (bench `lane_clock`, [runs/lane_clock_run.rst](runs/lane_clock_run.rst)) | met |
