@@ -330,8 +330,18 @@ drives for a quarter of the internal energy of one of size 8, and the leaves
 were most of the trees' power. With ``sg13g2_buf_4`` in the branches too, the
 lane's skew at placement rose from 0.42 ns to 0.71 ns, so the branches keep
 size 8. The leaf that takes an SRAM's clock pin at the top is an
-``sg13g2_buf_8``, because of the SRAM's long wire. The first trees, with placement parasitics at the slow corner,
-gave these arrivals (midway between the early and late derates):
+``sg13g2_buf_8``, because of the SRAM's long wire.
+
+The lane's clock gates and its leaves of size 2 put the lane's registers
+about 0.6 ns deeper in its own tree than the top's registers sit in the
+top's, and top-24 spread the core clock by 1.199 ns across the hierarchy at
+the slow corner. Six ``sg13g2_buf_8`` between the tap and the top's root,
+about 0.1 ns each, delay the top's registers into the lanes' range, and
+top-25 reads 0.712 ns. The count follows the lane's tree, so it is derived
+again whenever the lane's tree changes.
+
+The first trees, with placement parasitics at the slow corner, gave these
+arrivals (midway between the early and late derates):
 
 =====================================  ================  ===========
 arrival                                measured (ns)     limit (ns)

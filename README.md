@@ -29,7 +29,7 @@ All figures come from the sign-off runs of lane-23 and top-25
 (`make checks`, `make views-check`, `make antenna-strict`,
 `make leakage`). The runs were built from commit `98cc84e`, whose make
 inputs are those of the release, and the release build from a clean clone
-gave the same databases (Release 1.3, below). The runs are listed in
+gave the same databases and figures (Release 1.3, below). The runs are listed in
 [runs/runs.csv](runs/runs.csv); its rows after routing read the routed
 extraction from lane-22t on. Timing is at the slow corner (1.08 V, 125 C)
 with 5% OCV, the setup uncertainty and extracted parasitics of each
@@ -208,6 +208,20 @@ Known weaknesses:
   wire estimate for every corner.
 - The top is about 10,000 cells over its estimate because of the fitter.
 - `make proofs` reads older commits, so it needs the full history.
+
+## Release 1.3
+
+Release 1.3 is the commit tagged `v1.3`, the one that adds this section.
+It was built with `make` in a clean clone with the locked limits beside it
+(52 min, on a machine shared with other runs; the build started at
+`cb472cd`, whose make inputs are the same) and signed off there with
+`make signoff SIGNOFF_FLAGS=--release` (20 min): lrx_lane SIGNOFF PASS
+(30 passed) and lrx_top SIGNOFF PASS (32 passed, the power goal among
+them), `lock` and `record` included at both levels, own checks 7 passed,
+and `make views-check` PASS. Every figure equals lane-23's and top-25's,
+and the final databases have the same checksums; the record is
+[runs/release_1_3.rst](runs/release_1_3.rst), and the Gray, clock-tree and
+views reports in `runs/` and `views/` come from this clean build.
 
 ## Release 1.2
 
