@@ -133,7 +133,7 @@ to 122.79 mW with two changes and three smaller flow fixes
   threshold's sums) in the cycles where they do not load. Each gated unit,
   and the whole lane, is proved equal to release 1.2's (`make proofs`),
   and the gates are open in scan shift. Saving: 3.6 mW a lane at the
-  registers (lane-20 against lane-19), 14.5 mW for the block.
+  registers (lane-20 against lane-19), 14.4 mW for the block.
 - Clock-tree leaves of `sg13g2_buf_2` under branches of `sg13g2_buf_8`,
   without dummy loads, at both levels, because a leaf drives only eight
   clock pins. Saving: 3.2 mW in a lane's tree and 6.3 mW in the top's
