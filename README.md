@@ -211,7 +211,7 @@ Known weaknesses:
 
 ## Release 1.3
 
-Release 1.3 is the commit tagged `v1.3`, the one that adds this section.
+Release 1.3 is the commit tagged `v1.3`.
 It was built with `make` in a clean clone with the locked limits beside it
 (52 min, on a machine shared with other runs; the build started at
 `cb472cd`, whose make inputs are the same) and signed off there with
