@@ -3,7 +3,7 @@
 # a clone that holds that commit: yosys -c tb/lrx_report_fifo_count.tcl. GATE_REFERENCE=d30d916 compares the
 # FIFO of release 1.0, which kept level + 1 and level - 1 in registers, instead of the current one; the two
 # runs together show the current FIFO equal to release 1.0's. BREAK=1 feeds the proof a copy whose full flag
-# ignores the pop, which must fail.
+# ignores the pop, and BREAK=word one that writes a wrong word into its SRAMs; both must fail.
 
 set out build/formal
 file mkdir $out
@@ -30,13 +30,17 @@ if {[info exists ::env(GATE_REFERENCE)]} {
     puts $channel $text
     close $channel
 }
-if {[info exists ::env(BREAK)] && $::env(BREAK) eq "1"} {
+if {[info exists ::env(BREAK)] && $::env(BREAK) in {1 word}} {
     set channel [open $gate]
     set text [read $channel]
     close $channel
-    set count [regsub {wr_ready <= !\(pop \? full_popped : full_kept\);} $text {wr_ready <= !full_kept;} text]
+    if {$::env(BREAK) eq "1"} {
+        set count [regsub {wr_ready <= !\(pop \? full_popped : full_kept\);} $text {wr_ready <= !full_kept;} text]
+    } else {
+        set count [regsub {\.write_data +\((write_data_q\[32\*half \+: 32\])\)} $text {.write_data (\1 ^ 32'd1)} text]
+    }
     if {$count != 1} {
-        error "the broken copy did not change the full flag ($count)"
+        error "the broken copy did not change the FIFO ($count)"
     }
     set gate $out/lrx_report_fifo_broken.sv
     set channel [open $gate w]
@@ -51,8 +55,11 @@ yosys read_slang rtl/lrx_sram_2p_256x32.sv $out/lrx_report_fifo_gold.sv $gate \
 yosys proc
 yosys setattr -mod -unset top
 yosys flatten
-# The SRAMs go, and their read data becomes an input that both copies share; what they are fed is compared
-# through the registers that drive their pins, which both copies have.
+# The SRAMs go. Their read data becomes an input that both copies share, and what they are fed becomes an
+# output first, because the registers that drive their pins have no other load and would be swept away.
+foreach pin {write_enable write_addr write_data read_enable read_addr} {
+    yosys expose w:*u_sram.$pin
+}
 yosys delete t:RM_IHPSG13_2P_256x32_c2_bm_bist
 yosys expose -input w:read_data
 yosys opt_clean
