@@ -106,3 +106,10 @@ built = "build/flow/lrx_lane/routed/lrx_lane.lef"
 [[rebuilt]]
 committed = "views/lrx_lane/lrx_lane_*.lib"
 built = "build/flow/lrx_lane/routed/lrx_lane_*.lib"
+
+# power and drop at the operating point: all four lanes streaming at full rate (the lane_clock run), in the
+# window from the end of the configuration (55.2 us) to the last shot (1,693.9 us)
+[power]
+workload = "test=lane_clock"
+from_ns = 60000
+to_ns = 1690000

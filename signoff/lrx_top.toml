@@ -48,11 +48,11 @@ lef = "build/flow/lrx_lane/routed/lrx_lane.lef"
 gds = "build/flow/lrx_lane/final.gds"
 lib = { slow = "build/flow/lrx_lane/routed/lrx_lane_slow.lib", typical = "build/flow/lrx_lane/routed/lrx_lane_typ.lib", fast = "build/flow/lrx_lane/routed/lrx_lane_fast.lib" }
 
-# the block's power on the workload at the typical corner, each lane at its own run's figure: 10% under
-# release 1.2's 156.76 mW
+# the block's power at the operating point (the lane_clock run) at the typical corner, each lane at its own
+# run's figure: 92% of release 1.3's 194.03 mW, rounded down
 [[goal]]
 figure = "power_mw"
-max = 141.0
+max = 178.5
 
 # scan pins carry nothing in the functional mode; 1 ns leaves the long wires to the lanes' test pins
 [[timing.port]]
@@ -153,3 +153,10 @@ built = "build/flow/lrx_top/routed/lrx_top.lef"
 [[rebuilt]]
 committed = "views/lrx_top/lrx_top_*.lib"
 built = "build/flow/lrx_top/routed/lrx_top_*.lib"
+
+# power and drop at the operating point: all four lanes streaming at full rate (the lane_clock run), in the
+# window from the end of the configuration (55.2 us) to the last shot (1,693.9 us)
+[power]
+workload = "test=lane_clock"
+from_ns = 60000
+to_ns = 1690000
