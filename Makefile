@@ -122,6 +122,8 @@ $(TOP)/3_grid.odb: $(TOP)/3_grid.sum
 
 global-top: $(TOP)/4_1_global.odb
 LANE_VIEWS := $(LANE)/lrx_lane_slow.lib $(LANE)/lrx_lane_typ.lib $(LANE)/lrx_lane_fast.lib
+LANE_ROUTED := $(LANE)/routed/lrx_lane.lef
+LANE_ROUTED_VIEWS := $(LANE)/routed/lrx_lane_slow.lib $(LANE)/routed/lrx_lane_typ.lib $(LANE)/routed/lrx_lane_fast.lib
 $(LANE_VIEWS): $(LANE)/lrx_lane.lef
 
 $(TOP)/4_1_global.sum: $(TOP)/3_grid.odb $(LANE_VIEWS) $(LIB_TCL) flow/lib/global_place.tcl flow/lib/scan.tcl \
@@ -137,9 +139,10 @@ $(TOP)/4_place.sum: $(TOP)/4_1_global.odb $(LANE_VIEWS) $(LIB_TCL) flow/lib/plac
 $(TOP)/4_place.odb: $(TOP)/4_place.sum
 	BLOCK=lrx_top $(OPENROAD) flow/lib/place.tcl 2>&1 | tee $(TOP)/4_place.log
 
-# top clock trees against the lanes' views
+# Top clock trees against the lanes' views. The delay ahead of the top's root follows the routed lane's
+# clock-tree path, so this stage waits for the lane's routing.
 cts-top: $(TOP)/5_cts.odb
-$(TOP)/5_cts.sum: $(TOP)/4_place.odb $(LANE_VIEWS) $(LANE)/5_cts.odb $(LIB_TCL) flow/lib/cts.tcl flow/lrx_top/setup.tcl \
+$(TOP)/5_cts.sum: $(TOP)/4_place.odb $(LANE_VIEWS) $(LANE)/5_cts.odb $(LANE_ROUTED_VIEWS) $(LIB_TCL) flow/lib/cts.tcl flow/lrx_top/setup.tcl \
 		flow/lrx_top/clock.tcl constraints/lrx_top.func.sdc FORCE
 	$(call checksum)
 $(TOP)/5_cts.odb: $(TOP)/5_cts.sum
@@ -212,8 +215,6 @@ $(LANE)/final.odb: $(LANE)/final.sum
 		$(KIT_GDS) $(LANE_MACROS:%=$(KIT)/sg13g2_sram/gds/%.gds))
 
 # The routed lane's views, one corner a session and each on its own corner's SPEF, for the top's routing and sign-off.
-LANE_ROUTED := $(LANE)/routed/lrx_lane.lef
-LANE_ROUTED_VIEWS := $(LANE)/routed/lrx_lane_slow.lib $(LANE)/routed/lrx_lane_typ.lib $(LANE)/routed/lrx_lane_fast.lib
 $(LANE_ROUTED_VIEWS): $(LANE_ROUTED)
 views-lane: $(LANE_ROUTED)
 $(LANE)/routed.sum: $(LANE)/final.odb $(LANE_SPEFS) $(LIB_TCL) flow/lib/abstract.tcl flow/lrx_lane/setup.tcl \
@@ -359,8 +360,8 @@ tests/cases/lane_clock.expect3.hex: $(MODEL)
 # Proofs outside CI: the upper bits of the fitter's P accumulators reach no output; the fitter with its
 # multiplier operands registered after their selects equals that of release 1.0; the report FIFO with its
 # pop-lagged count, and that of release 1.0, each equal the FIFO before the review's finding F4; each lane
-# unit with clock gates, and the lane, equal those of release 1.2. All but the first read older commits from the
-# repository's history.
+# unit with clock gates, and the lane, equal those of release 1.2, and each top module with clock gates equals
+# that of release 1.3. All but the first read older commits from the repository's history.
 .PHONY: proofs
 proofs:
 	@mkdir -p build
@@ -382,7 +383,11 @@ proofs:
 		|| { tail -20 build/formal_gates_readout.log; exit 1; }
 	MODULE=lrx_lane yosys -q -c tb/lrx_lane_gates.tcl > build/formal_gates_lane.log 2>&1 \
 		|| { tail -20 build/formal_gates_lane.log; exit 1; }
-	@echo "proofs: 10 passed"
+	for module in lrx_event_counter lrx_apb_regs lrx_deskew lrx_fit_init lrx_fit_em lrx_fitter lrx_report_fifo; do \
+		MODULE=$$module yosys -q -c tb/lrx_top_gates.tcl > build/formal_gates_$$module.log 2>&1 \
+			|| { tail -20 build/formal_gates_$$module.log; exit 1; }; \
+	done
+	@echo "proofs: 17 passed"
 
 ci-function: cases
 	signoff run signoff/lrx_lane.toml --only lock,design,bench,mutants,coverage --out build/ci/lrx_lane

@@ -332,13 +332,71 @@ lane's skew at placement rose from 0.42 ns to 0.71 ns, so the branches keep
 size 8. The leaf that takes an SRAM's clock pin at the top is an
 ``sg13g2_buf_8``, because of the SRAM's long wire.
 
-The lane's clock gates and its leaves of size 2 put the lane's registers
-about 0.6 ns deeper in its own tree than the top's registers sit in the
-top's, and top-24 spread the core clock by 1.199 ns across the hierarchy at
-the slow corner. Six ``sg13g2_buf_8`` between the tap and the top's root,
-about 0.1 ns each, delay the top's registers into the lanes' range, and
-top-25 reads 0.712 ns. The count follows the lane's tree, so it is derived
-again whenever the lane's tree changes.
+In the lane the builder's own balancing of the clock gates is replaced. The
+builder hangs the gates and the SRAMs on a short tree of their own and delays
+that tree and the register tree against each other with chains of
+``sg13g2_buf_16``, sized from its own estimate of each gated branch. In
+lane-23 that estimate was up to 0.25 ns off the timer's, so the correlator's
+history registers were clocked 0.24 ns ahead of their ungated neighbours,
+while seven of those buffers (0.72 ns) sat at the root of the register tree.
+Hold repair then buffered every scan hop from an early gated register into a
+late ungated one. After the builder, the lane's clock script therefore
+rebuilds that part of the core_clk tree:
+
+- Each clock gate joins a branch of the register tree whose arrival, plus the
+  delay of the gate and of its own tree, meets the mean arrival of the ungated
+  registers. Three passes with the timer then move any gate whose registers
+  still miss that mean by more than 0.04 ns. The gate tree and the delay
+  chains are removed.
+- Each SRAM gets a leaf of its own beside its clock pin, placed on the
+  register tree in the same way, because its pin row lies up to 140 um from
+  the nearest register leaf.
+- A register that the builder left on a branch buffer, a leaf's delay ahead
+  of its neighbours, joins the nearest leaf of its own tree that has room.
+- Every core_clk leaf becomes the smallest buffer whose slowest clock pin
+  stays under 190 ps at the slow corner. At the typical corner the slew is
+  1.55 to 1.63 times less, so the leaves stay under 123 ps on the placement
+  estimates, and routing added at most 6% to a clock pin's estimate in
+  lane-23. That leaves about 9 ps below 135 ps, the target we keep against
+  sign-off's 150 ps.
+
+The rx_clk tree is the builder's own. On the placement estimates at the
+slow corner, the lane's tree stage gives:
+
+=====================================  ===============  ===============
+figure                                 lane-23          lane-24t
+=====================================  ===============  ===============
+core_clk arrivals at the registers     1.862-2.384 ns   1.523-1.789 ns
+core_clk mean arrival                  2.242 ns         1.677 ns
+core_clk skew                          0.522 ns         0.266 ns
+clock pin slew, typical corner         157.0 ps         118.4 ps
+hold buffers                           538              236
+clock network power, typical corner    10.8 mW          8.8 mW
+=====================================  ===============  ===============
+
+Routing moved lane-23's arrivals about 0.16 ns later and its skew from
+0.522 ns to 0.480 ns.
+
+The top's clock gates are balanced the same way. Given its list of nets,
+the builder makes a tree behind each gate whose output is listed, and hangs
+the gates on a tree of their own. The top's clock script reads each gate's
+branch delay, takes that tree and its delay buffers out, and joins each gate
+to the branch of the register tree whose arrival plus that delay meets the
+mean of the ungated registers, with three passes of the timer after it.
+
+The delay between the tap and the top's root is derived at the tree stage,
+not set by hand. The lanes' registers sit at each lane's ``core_clk`` pin,
+as the top's estimates time it, plus the clock-tree path that the routed
+lane's slow view gives (``min_clock_tree_path`` and ``max_clock_tree_path``
+of ``core_clk``). The script inserts ``sg13g2_buf_8`` stages, about 0.1 ns
+each, until the middle of the top's range meets the middle of the lanes',
+and the stage stops with an error if the two ranges together still spread
+more than 0.65 ns. That margin comes from top-25. Its tree stage, timed this
+way, put the top's range 0.17 ns after the lanes' middle, and the flat check
+on the routed levels found it 0.07 ns after, so the levels moved 0.10 ns
+against each other between the tree stage and the routed extraction. We
+keep 0.15 ns of the 0.8 ns for that. With the lane's path moved 0.5 ns
+later in a copy of its view, the stage stops as it should.
 
 The first trees, with placement parasitics at the slow corner, gave these
 arrivals (midway between the early and late derates):
@@ -394,16 +452,18 @@ levels carry spare cells, in clusters spread evenly over their standard-cell
 rows. The placement stage adds them after global placement and scan
 stitching, so the spare flip-flops stay off the chains. A cluster holds the
 cells that a small logic fix needs. Every input is tied to one of the
-cluster's two tie cells and every output is left open:
+cluster's two tie cells, except the flip-flop's clock, and every output is
+left open:
 
 ==================  ==================  ==================================
 cell                master              inputs
 ==================  ==================  ==================================
-``spare_N_low``     ``sg13g2_tielo``    drives the next four cells (8 pins)
+``spare_N_low``     ``sg13g2_tielo``    drives the next four cells (7 pins)
 ``spare_N_inv``     ``sg13g2_inv_1``    ``A`` low
 ``spare_N_nand2``   ``sg13g2_nand2_1``  ``A``, ``B`` low
 ``spare_N_nor2``    ``sg13g2_nor2_1``   ``A``, ``B`` low
-``spare_N_flop``    ``sg13g2_dfrbp_1``  ``D``, ``CLK``, ``RESET_B`` low
+``spare_N_flop``    ``sg13g2_dfrbp_1``  ``D``, ``RESET_B`` low, ``CLK`` on
+                                        ``core_clk``
 ``spare_N_high``    ``sg13g2_tiehi``    drives the last three cells (7 pins)
 ``spare_N_a21oi``   ``sg13g2_a21oi_1``  ``A1``, ``A2``, ``B1`` high
 ``spare_N_mux2``    ``sg13g2_mux2_1``   ``A0``, ``A1``, ``S`` high
@@ -411,15 +471,15 @@ cell                master              inputs
 ==================  ==================  ==================================
 
 Two tie cells are used because the library's fanout limit is 8. The
-flip-flop is held in reset with its clock pin tied low, so it is no clock
-sink and the tree builder never sees it. A cluster is 32.16 um of one row,
-or 121.6 um2.
+flip-flop is held in reset, and its clock pin is joined to the net of the
+level's ``core_clk`` port before the tree is built, so the tree builder puts
+it on a leaf like any other register. A metal fix that uses it then changes
+no load in the tree. A cluster is 32.16 um of one row, or 121.6 um2.
 
 Every spare cell and tie net is marked dont_touch, so that no repair sizes,
-buffers or removes them. A dont_touch spare flip-flop can stop OpenROAD's
-tree builder (ODB-0370), but not here, because the flip-flop's clock pin is
-on its tie net and not on a clock net. The lane's tree stage runs with its
-24 dont_touch flip-flops and reports the same sinks as without them.
+buffers or removes them. The tree builder stops on a dont_touch clock sink
+(ODB-0370), so the flip-flops are marked only once the trees are built, and
+the other spares and the tie nets at placement.
 
 Size and spacing
 ~~~~~~~~~~~~~~~~

@@ -67,10 +67,10 @@ clock pin. The SDCs read no other file, and their clocks are propagated.
 corner's SPEF. It fails on an SDC that holds anything other than
 constraints (``source``, ``set``, ``if`` and the like) or names the sign-off
 command's folder, on any warning while it is read, and on anything that
-``check_setup -verbose`` prints, except the spare flip-flops, whose clock
-pins are tied low by design (see Metal fixes) and which it counts apart only
-where a tie-low cell drives the pin. For lane-23 and top-25 every one of the
-twelve SDCs read back clean.
+``check_setup -verbose`` prints. It also fails on a spare flip-flop whose
+clock pin carries anything but ``core_clk`` (see Metal fixes). For lane-23
+and top-25 every one of the twelve SDCs read back clean, with the spare
+flip-flops' clock pins then tied low and counted apart.
 
 Pins
 ----
@@ -316,7 +316,9 @@ Every spare cell and tie net is marked dont_touch, so that no repair changes
 them. OpenROAD refuses to connect a pin of a dont_touch cell or net
 (ODB-0369), so an ECO must first clear the mark (``unset_dont_touch``) on the
 cells and nets that it uses. Each input that the fix needs is then moved from
-its tie net to its new driver, and the unused spares keep their ties.
+its tie net to its new driver, and the unused spares keep their ties. The
+spare flip-flop's clock pin is already on a leaf of the level's core clock
+tree, so a fix that uses the flip-flop adds no load to the tree.
 
 The revision field of the ``ID`` register (bits 7 to 0 of 0x1FC, beside the
 block identifier 0x4C52 in bits 23 to 8) comes from eight pairs of tie cells,

@@ -82,6 +82,9 @@ top-23t   clock gates on the top's registers, to the tree stage (trial,     powe
 lane-23   lane-20's RTL with the flow of lane-22t                           power_1_3.rst
 top-24    release 1.2's top RTL around lane-23                              power_1_3.rst
 top-25    top-24 with six buffers ahead of the top's clock root             power_1_3.rst
+lane-24t  the lane's clock gates and SRAMs on its register tree, leaves      lane_tree_gates.rst
+          sized by slew, spare flip-flops on the core clock (trial, to the
+          shift stage)
 ========  ================================================================  ==============================
 
 The Gray bus report and the clock-tree report, as ``make checks`` wrote
@@ -96,4 +99,6 @@ antenna check of the top's GDS is recorded in ``antenna_strict.rst``.
 Release 1.2's power, by unit, clock domain and kind, is broken down in
 ``power_1_2.rst``. Release 1.3's cuts, each with its runs and figures, the
 ideas that were tried and dropped, and the hold buffers before and after
-the per-corner estimates are in ``power_1_3.rst``.
+the per-corner estimates are in ``power_1_3.rst``. The lane's gated clock
+tree, its hold buffers and its slew against the routed figures are in
+``lane_tree_gates.rst``.

@@ -215,6 +215,9 @@ top-22t,lrx_top,6_3_eco,0.185,0.000,0.060,0,0,619046
 top-22t,lrx_top,final,0.185,0.000,0.060,0,0,619046
 top-23t,lrx_top,2_floorplan,-31.227,-36585.189,-0.741,,,535553
 top-23t,lrx_top,4_place,-1.619,-9.312,-0.499,,,577903
+lane-24t,lrx_lane,4_place,-0.814,-2.161,-0.506,,,436405
+lane-24t,lrx_lane,5_cts,-0.032,-0.046,0.030,,,468877
+lane-24t,lrx_lane,5_2_shift,0.897,0.000,0.030,,,468877
 lane-23,lrx_lane,2_floorplan,-23.993,-1255.517,-0.758,,,412411
 lane-23,lrx_lane,4_place,-0.814,-2.161,-0.506,,,436405
 lane-23,lrx_lane,5_cts,-0.031,-0.031,0.024,,,479816

@@ -135,7 +135,7 @@ foreach entry $scan_ins {
     lappend chains [list $chain $length $inverted $end $parts]
 }
 
-# Flops left off the chains. The spare flops (spare_N_flop) are plain flops with tied inputs, added
+# Flops left off the chains. The spare flops (spare_N_flop) are plain flops with tied data and reset, added
 # after stitching, so they are counted apart.
 set scan_flops 0
 set off_chain 0

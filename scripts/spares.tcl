@@ -40,6 +40,28 @@ proc loads_of {net} {
     return $loads
 }
 
+# The clock port behind a net, reached through buffers alone, or "" where a gate, a tie or nothing drives it.
+proc clock_port {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
 # masters by kind, and the tie cell that each kind's inputs go to
 set masters {
     low sg13g2_tielo high sg13g2_tiehi inv sg13g2_inv_* nand2 sg13g2_nand2_* nor2 sg13g2_nor2_*
@@ -86,6 +108,14 @@ foreach cluster [lsort -integer [dict keys $clusters]] {
             if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
                 if {$net eq "NULL"} {
                     fault "$name/$pin has no supply"
+                }
+            } elseif {$kind eq "flop" && $pin eq "CLK"} {
+                # The spare flop sits on a leaf of the core clock tree, so a fix that uses it adds no load there.
+                if {$net eq "NULL" || [clock_port $net] ne "core_clk"} {
+                    fault "$name/CLK is not on the core clock"
+                    lappend inputs CLK=[expr {$net eq "NULL" ? "open" : [$net getName]}]
+                } else {
+                    lappend inputs CLK=[$net getName]
                 }
             } elseif {[$iterm isInputSignal]} {
                 set tie NULL

@@ -295,45 +295,31 @@ endmodule"
     }
 
     # check_setup must print nothing: every endpoint constrained, every register clocked, every input delayed.
-    # The spare flops (spare_N_flop) have their clock pin on a tie-low net by design, so they alone are
-    # counted apart from the unclocked pins, each only where a tie-low cell drives that pin.
+    # The spare flops (spare_N_flop) hang on leaves of the core clock tree, so each one's clock pin must carry
+    # core_clk and nothing else.
     sta::redirect_string_begin
     check_setup -verbose
     set setup_report [sta::redirect_string_end]
     puts -nonewline $setup_report
-    set spare_clocks 0
-    set unclocked_count -1
-    set unexplained {}
-    foreach line [split [string trim $setup_report] \n] {
-        set line [string trim $line]
-        if {$line eq ""} {
-            continue
-        }
-        if {[regexp {^Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.$} $line -> count]} {
-            set unclocked_count $count
-            continue
-        }
-        if {[regexp {^spare_\d+_flop/CLK$} $line]} {
-            set tie [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $line]] \
-                -filter "direction == output"]
-            if {[llength $tie] == 1 && [get_property [get_cells -of_objects $tie] ref_name] eq "sg13g2_tielo"} {
-                incr spare_clocks
-                continue
-            }
-        }
-        lappend unexplained $line
-    }
-    if {$unclocked_count >= 0 && $unclocked_count != $spare_clocks} {
-        lappend unexplained "$unclocked_count unclocked register pins, of which $spare_clocks are tied spare flops"
-    }
-    if {$unexplained eq {}} {
-        puts "check_setup [file tail $sdc]: clean, $spare_clocks spare flops with their clock pin tied low apart"
+    if {[string trim $setup_report] eq ""} {
+        puts "check_setup [file tail $sdc]: clean"
     } else {
-        foreach line $unexplained {
-            puts "fault: check_setup [file tail $sdc]: $line"
+        foreach line [split [string trim $setup_report] \n] {
+            puts "fault: check_setup [file tail $sdc]: [string trim $line]"
         }
         incr faults
     }
+    set spare_clocks 0
+    foreach pin [get_pins -quiet spare_*_flop/CLK] {
+        set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+        if {$clocks ne "core_clk"} {
+            puts "fault: [get_full_name $pin] is clocked by {$clocks}, not core_clk"
+            incr faults
+        } else {
+            incr spare_clocks
+        }
+    }
+    puts "spare flops on core_clk: $spare_clocks"
 
     report_checks -path_delay max -group_path_count 1
     report_checks -path_delay min -group_path_count 1

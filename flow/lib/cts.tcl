@@ -7,6 +7,13 @@ set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 source $flow_root/flow/$block_name/clock.tcl
+
+# The spare flops are on their leaves now, and repair leaves them alone from here on like the other spares.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_\d+_flop$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 detailed_placement
 
 # The constraints are read again once the tree exists, so that port delays count from its mean arrival.

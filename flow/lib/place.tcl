@@ -161,13 +161,14 @@ cluster_ties sg13g2_tiehi L_HI 8
 
 # Spare cells for metal fixes, one cluster at each point of a grid over the core that falls in a row,
 # so none lands on an SRAM, its halo, a lane or the keep-out. Each tie cell drives at most eight inputs,
-# as Liberty's fanout limit asks, and outputs stay open.
+# as Liberty's fanout limit asks, and outputs stay open. The flop's clock pin is on the core clock, so that
+# the tree puts it on a leaf and a fix that uses it adds no load to the tree.
 set spare_cells {
     low   sg13g2_tielo   {}
     inv   sg13g2_inv_1   {A low}
     nand2 sg13g2_nand2_1 {A low B low}
     nor2  sg13g2_nor2_1  {A low B low}
-    flop  sg13g2_dfrbp_1 {D low CLK low RESET_B low}
+    flop  sg13g2_dfrbp_1 {D low CLK clock RESET_B low}
     high  sg13g2_tiehi   {}
     a21oi sg13g2_a21oi_1 {A1 high A2 high B1 high}
     mux2  sg13g2_mux2_1  {A0 high A1 high S high}
@@ -182,6 +183,7 @@ set core [$block getCoreArea]
 lassign [lmap pitch $spare_pitch {expr {round($pitch * $units)}}] pitch_x pitch_y
 set spares {}
 set clusters 0
+set core_clock [[$block findBTerm core_clk] getNet]
 for {set y [expr {[$core yMin] + $pitch_y / 2}]} {$y < [$core yMax]} {incr y $pitch_y} {
     for {set x [expr {[$core xMin] + $pitch_x / 2}]} {$x < [$core xMax]} {incr x $pitch_x} {
         set place [row_at $x $y $cluster_width]
@@ -199,7 +201,7 @@ for {set y [expr {[$core yMin] + $pitch_y / 2}]} {$y < [$core yMax]} {incr y $pi
         if {!$clear} {
             continue
         }
-        set nets {}
+        set nets [dict create clock $core_clock]
         foreach {kind master pins} $spare_cells {
             set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] spare_${clusters}_$kind]
             if {$pins eq {}} {
@@ -220,18 +222,23 @@ for {set y [expr {[$core yMin] + $pitch_y / 2}]} {$y < [$core yMax]} {incr y $pi
             set left [expr {$left + [[$inst getMaster] getWidth]}]
             lappend spares $inst
         }
-        foreach net [dict values $nets] {
-            $net setDoNotTouch 1
+        dict for {kind net} $nets {
+            if {$kind ne "clock"} {
+                $net setDoNotTouch 1
+            }
         }
         incr clusters
     }
 }
 
 # The supplies are joined before the spares are marked, because global_connect skips cells marked
-# dont_touch (ODB-0383).
+# dont_touch (ODB-0383). The flops stay unmarked until their tree is built, because the tree builder stops on
+# a dont_touch sink (ODB-0370).
 global_connect
 foreach inst $spares {
-    $inst setDoNotTouch 1
+    if {![string match *_flop [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
 }
 puts "spares: $clusters clusters, [llength $spares] cells"
 

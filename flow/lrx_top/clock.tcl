@@ -72,18 +72,9 @@ foreach iterm $lane_pins {
 
 # The top's own registers hang on a root at the tap, whose tree the builder makes. The builder would give the
 # SRAMs a short tree of their own, 1.3 ns ahead of every register of both levels, so their clock pins are
-# held apart and join the register tree once it is built.
-#
-# With their clock gates and leaves of size 2, the lanes' registers sit about 0.6 ns deeper in their own trees
-# than the top's registers in the top's at the slow corner (lane-23 under top-24 spread 1.199 ns across the
-# hierarchy). Six sg13g2_buf_8 between the tap and the top's root, 0.1 ns each, delay the top's registers
-# into the lanes' range.
-set top_delay_stages 6
-set net $tap
-for {set stage 0} {$stage < $top_delay_stages} {incr stage} {
-    set net [add_buffer core_clk_top_delay_$stage sg13g2_buf_8 [expr {$trunk_x + 20}] [expr {$tap_y + 10 * ($stage + 1)}] $net]
-}
-set top_root [add_buffer core_clk_top_root sg13g2_buf_16 [expr {$trunk_x + 20}] $tap_y $net]
+# held apart and join the register tree once it is built. The delay between the tap and the root is derived
+# at the end, once every tree below the root stands.
+set top_root [add_buffer core_clk_top_root sg13g2_buf_16 [expr {$trunk_x + 20}] $tap_y $tap]
 set sram_clock_pins {}
 foreach iterm $top_sinks {
     $iterm disconnect
@@ -109,20 +100,197 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Leaves of sg13g2_buf_2 and branches of sg13g2_buf_8, without dummy loads, as in the lane.
+# Leaves of sg13g2_buf_2 and branches of sg13g2_buf_8, without dummy loads, as in the lane. Given a list of
+# nets, the builder makes a tree behind a clock gate only if the gate's output is listed, and it reads the
+# list as names separated by spaces, so the names are joined rather than quoted as a Tcl list.
+set clock_nets [list [$top_root getName] [[[$block findBTerm pclk] getNet] getName]]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-clock_tree_synthesis -clk_nets [list [$top_root getName] [[[$block findBTerm pclk] getNet] getName]] \
+clock_tree_synthesis -clk_nets [join $clock_nets " "] \
     -buf_list $clock_buffers -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 \
     -sink_clustering_buffer sg13g2_buf_2 -sink_clustering_enable -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 -distance_between_buffers 100 -apply_ndr none -repair_clock_nets \
     -dont_use_dummy_load
+
+set_propagated_clock [all_clocks]
+
+# Arrivals come from the timer's last search on the placement estimates at the slow corner, late and rising as
+# the flat check takes them, so each change of the tree ends with a new search.
+proc time_tree {} {
+    estimate_parasitics -placement
+    worst_slack -max
+}
+
+proc late_arrival {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    return [expr {[$path arrival] * 1e9}]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc output_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    error "[$inst getName] has no output"
+}
+
+proc load_count {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+# The clock gate that a clock pin hangs under, or the clock port's net, found by walking up the tree.
+proc clock_owner {iterm} {
+    set net [$iterm getNet]
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+# Core-clock gates on the register tree
+#
+# As in the lane, the builder hangs the clock gates on a tree of their own and balances it against the
+# register tree with delay buffers, and its estimate of each gated branch was off by up to 0.7 ns at the top.
+# Each gate's branch delay, from its clock pin to the mean of its registers, is read first. Then the gate
+# tree and the delay buffers are taken out, and each gate joins the register tree where the arrival plus
+# that delay meets the mean of the ungated registers.
+time_tree
+set gated_pins {}
+set ungated_pins {}
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
+    }
+    set owner [clock_owner $iterm]
+    if {$owner eq "core_clk"} {
+        lappend ungated_pins $pin
+    } else {
+        dict lappend gated_pins $owner $pin
+    }
+}
+set branch_delays {}
+dict for {gate pins} $gated_pins {
+    set clock_iterm [[$block findInst $gate] findITerm CLK]
+    set arrival [late_arrival [get_pins $gate/CLK]]
+    dict set branch_delays $gate [expr {[mean [lmap pin $pins {late_arrival $pin}]] - $arrival}]
+    $clock_iterm disconnect
+}
+
+set removed 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} {
+            continue
+        }
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL" && [load_count $output] == 0} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr removed
+            set found 1
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]] || [clock_owner [$inst findITerm A]] ne "core_clk"} {
+        continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+}
+puts "core_clk: [dict size $gated_pins] gates, $removed buffers of their tree and delay chains removed"
+
+# Every branch of the register tree above its leaves can take a gate while it has room under the fanout
+# limit. Distance counts for little (20 um as 1 ps) and keeps the wires short.
+proc tap_points {} {
+    set points {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {([string match clkbuf_*core_clk_top_root_net_regs $name] && ![string match clkbuf_leaf_* $name])
+                || [string match clkbuf_regs_* $name]} {
+            lappend points [list [$inst findITerm X] [late_arrival [output_pin $inst]]]
+        }
+    }
+    return $points
+}
+
+proc best_tap {points iterm wanted} {
+    set best {}
+    set best_cost 1e9
+    lassign [[$iterm getInst] getLocation] x y
+    foreach point $points {
+        lassign $point output arrival
+        if {[load_count [$output getNet]] >= 8} {
+            continue
+        }
+        lassign [[$output getInst] getLocation] tap_x tap_y
+        set length [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::units)}]
+        if {$length > 600} {
+            continue
+        }
+        set cost [expr {abs($arrival - $wanted) + 0.00005 * $length}]
+        if {$cost < $best_cost} {
+            set best $point
+            set best_cost $cost
+        }
+    }
+    if {$best eq {}} {
+        error "no branch of the register tree within 600 um has room for [[$iterm getInst] getName]"
+    }
+    return $best
+}
+
+time_tree
+set target [mean [lmap pin $ungated_pins {late_arrival $pin}]]
+set points [tap_points]
+foreach {gate delay} [lsort -real -decreasing -stride 2 -index 1 $branch_delays] {
+    set clock_iterm [[$block findInst $gate] findITerm CLK]
+    lassign [best_tap $points $clock_iterm [expr {$target - $delay}]] output
+    $clock_iterm connect [$output getNet]
+}
 
 # Each SRAM clock pin joins the nearest leaf buffer of the register tree that has room under the fanout
 # limit of 8, so that it is clocked with the registers around it. That leaf becomes an sg13g2_buf_8,
 # because the SRAM's wire of up to 160 um would give a leaf of size 2 a slow edge.
 set leaves {}
 foreach inst [$block getInsts] {
-    if {[string match clkbuf_leaf_*core_clk_top_root* [$inst getName]]} {
+    if {[string match clkbuf_leaf_*core_clk_top_root_net_regs [$inst getName]]} {
         lappend leaves $inst
     }
 }
@@ -148,3 +316,106 @@ foreach iterm $sram_clock_pins {
         error "no leaf buffer of the register tree has room for [[$iterm getInst] getName]"
     }
 }
+
+# Three more passes move each gate whose registers still miss the mean by more than 0.04 ns.
+foreach pass {1 2 3} {
+    time_tree
+    set target [mean [lmap pin $ungated_pins {late_arrival $pin}]]
+    set points [tap_points]
+    dict for {gate pins} $gated_pins {
+        set clock_iterm [[$block findInst $gate] findITerm CLK]
+        set miss [expr {[mean [lmap pin $pins {late_arrival $pin}]] - $target}]
+        if {abs($miss) < 0.04} {
+            continue
+        }
+        set arrival [late_arrival [output_pin [[net_driver [$clock_iterm getNet]] getInst]]]
+        $clock_iterm disconnect
+        lassign [best_tap $points $clock_iterm [expr {$arrival - $miss}]] output
+        $clock_iterm connect [$output getNet]
+    }
+}
+time_tree
+set target [mean [lmap pin $ungated_pins {late_arrival $pin}]]
+dict for {gate pins} $gated_pins {
+    set arrivals [lmap pin $pins {late_arrival $pin}]
+    puts [format "core_clk %s: %d registers, %.3f to %.3f ns, mean %+.3f ns against the ungated %.3f ns" $gate \
+        [llength $pins] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+        [expr {[mean $arrivals] - $target}] $target]
+}
+
+proc top_clock_pins {} {
+    set pins {}
+    foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ne "lrx_lane"} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+set ranked [lsort -real -index 0 [lmap pin [top_clock_pins] {list [late_arrival $pin] [get_full_name $pin]}]]
+puts "earliest top sinks: [lrange $ranked 0 2]"
+puts "latest top sinks: [lrange $ranked end-2 end]"
+
+# Delay ahead of the top's root
+#
+# The lanes' registers sit at each lane's clock pin plus the clock-tree path that the routed lane's slow view
+# gives, and the top's sinks where the estimates put them. Buffers between the tap and the root move the
+# top's range onto the middle of the lanes', and the stage stops if the two together then spread more than
+# the margin under the specification's 0.8 ns that doc/floorplan.rst derives.
+set spread_margin 0.65
+set stage_delay 0.1
+set lane_view $flow_root/build/flow/lrx_lane/routed/lrx_lane_slow.lib
+if {[info exists ::env(LANE_TREE_VIEW)]} {
+    set lane_view $::env(LANE_TREE_VIEW)
+}
+set channel [open $lane_view]
+set text [read $channel]
+close $channel
+if {![regexp {pin\("core_clk"\).*?timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> tree_min]
+        || ![regexp {pin\("core_clk"\).*?timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> tree_max]} {
+    error "$lane_view gives no clock-tree path for core_clk"
+}
+puts "lane clock-tree path from $lane_view: $tree_min to $tree_max ns"
+
+proc hierarchy_ranges {} {
+    global tree_min tree_max
+    set top [lmap pin [top_clock_pins] {late_arrival $pin}]
+    set lanes [lmap inst [get_cells -filter "ref_name == lrx_lane"] {late_arrival [get_pins [get_full_name $inst]/core_clk]}]
+    return [list [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top] \
+        [expr {[tcl::mathfunc::min {*}$lanes] + $tree_min}] [expr {[tcl::mathfunc::max {*}$lanes] + $tree_max}]]
+}
+
+set root_input [[$block findInst core_clk_top_root] findITerm A]
+set delay_stages 0
+for {set round 0} {$round < 4} {incr round} {
+    lassign [hierarchy_ranges] top_first top_last lane_first lane_last
+    set offset [expr {($lane_first + $lane_last - $top_first - $top_last) / 2}]
+    puts [format "delay stages %d: top %.3f to %.3f ns, lanes %.3f to %.3f ns, spread %.3f ns" $delay_stages \
+        $top_first $top_last $lane_first $lane_last [expr {max($top_last, $lane_last) - min($top_first, $lane_first)}]]
+    set wanted [expr {max(0, $delay_stages + round($offset / $stage_delay))}]
+    if {$wanted == $delay_stages} {
+        break
+    }
+    for {set stage 0} {$stage < $delay_stages} {incr stage} {
+        set inst [$block findInst core_clk_top_delay_$stage]
+        set net [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    $root_input disconnect
+    set net $tap
+    for {set stage 0} {$stage < $wanted} {incr stage} {
+        set net [add_buffer core_clk_top_delay_$stage sg13g2_buf_8 [expr {$trunk_x + 20}] [expr {$tap_y + 10 * ($stage + 1)}] $net]
+    }
+    $root_input connect $net
+    set delay_stages $wanted
+    time_tree
+}
+lassign [hierarchy_ranges] top_first top_last lane_first lane_last
+set spread [expr {max($top_last, $lane_last) - min($top_first, $lane_first)}]
+if {$spread > $spread_margin} {
+    error [format "core clock would spread %.3f ns across the hierarchy with %d delay stages, over the margin of %.2f ns" \
+        $spread $delay_stages $spread_margin]
+}
+puts [format "core clock across the hierarchy: %d delay stages, predicted spread %.3f ns (margin %.2f ns)" \
+    $delay_stages $spread $spread_margin]

@@ -70,7 +70,8 @@ figure.
 Each lane carries 24 clusters of spare cells and the top 39, on a grid of
 180 by 170 um in the lane and 240 by 240 um in the top column. A cluster
 holds an inverter, a NAND2, a NOR2, an `a21oi`, a `mux2`, a buffer and a
-flip-flop with reset, with a tie-low and a tie-high cell on their inputs.
+flip-flop with reset, with a tie-low and a tie-high cell on their inputs and
+the flip-flop's clock on a leaf of the core clock tree.
 They are named `spare_N_KIND`, kept from every repair, and left off the
 scan chains; `make spares` lists each one with its place and ties. The
 `ID` register's revision field (bits 7 to 0 of 0x1FC, 0 at this release)
