@@ -213,7 +213,9 @@ Six RTL changes were made after the freeze (F1 to F6). Release 1.2 then
 made the block ready for a metal-only fix and its views usable without this
 project's tools (R1 to R8), with one more RTL change, the ``ID`` register.
 Release 1.3 cut the block's power on the sustained workload (P1 to P7),
-with clock gates in the lane as its one RTL change. None changes the
+with clock gates in the lane as its one RTL change. Release 1.4 measures
+power at the operating point and reworks the clock network for it (Q1 to
+Q7), with clock gates at the top as its one RTL change. None changes the
 architecture, and each is kept here with the case that called for it.
 
 .. list-table::
@@ -454,3 +456,67 @@ architecture, and each is kept here with the case that called for it.
        clock pin at the top stays of size 8.
      - lane-22t, top-22t and the release runs in ``runs/power_1_3.rst``;
        clock skew and insertion in ``make checks``
+   * - Q1
+     - Sign-off's power and drop ran on the ``workload`` run, in which a
+       lane receives a word in 2.6% of its rx cycles, although the lanes
+       run at full rate. The parent was given a near-idle figure (122.79 mW;
+       194.03 mW at full rate on the same databases).
+     - high
+     - ``[power]`` of both levels runs ``lane_clock`` from 60 us to
+       1,690 us; the goal is 92% of release 1.3's figure there.
+     - ``runs/power_1_4.rst``; the release runs' power and drop checks
+   * - Q2
+     - The delay ahead of the top's clock root was a count of six buffers
+       set by hand from lane-23's tree. A lane with another tree spread the
+       core clock across the hierarchy again, and only the flat check showed
+       it.
+     - medium
+     - The top's tree stage derives the delay from the routed lane view's
+       clock-tree path and its own tree, on either side, and stops above a
+       predicted 0.65 ns.
+     - the stage stopped on a lane view with its clock-tree path moved
+       0.5 ns later (``runs/power_1_4.rst``); ``make checks``
+   * - Q3
+     - The lane's hold buffers rose from 673 to 1,077 because the tree
+       builder put the clock gates on a tree of their own and balanced it
+       with delay chains that missed by up to 0.25 ns, so gated registers
+       were clocked apart from their neighbours.
+     - medium
+     - The gates join the register tree where their registers meet the
+       ungated mean, and the gate tree and delay chains go, at both levels.
+     - ``runs/lane_tree_gates.rst``, ``runs/power_1_4.rst`` (hold buffers
+       and their area at each level)
+   * - Q4
+     - The lane's clock-pin slew was 146.9 ps against sign-off's 150 ps, so
+       a metal fix that hung a spare flip-flop on a leaf of size 2 could
+       break it.
+     - medium
+     - Leaves are sized by their slowest pin, and the spare flip-flops are
+       clocked on their leaves from the start.
+     - sign-off's clock slew at the typical corner (at most 135 ps);
+       ``make spares`` and ``make views-check`` (each failing on a spare
+       flip-flop with an open clock pin)
+   * - Q5
+     - The top had no clock gates. 2,415 of its registers were clocked in
+       every cycle with their enable low nearly always, and the tree
+       builder, given a list of nets, built no tree behind a gate.
+     - medium
+     - 45 gates from top-23t, whose outputs are named to the builder as
+       text, and the gates balanced as in Q3.
+     - ``make proofs`` (each gated module equal to release 1.3's, failing on
+       a wrong enable); every bench run on RTL and netlists
+   * - Q6
+     - ``tb/lrx_report_fifo_count.tcl`` deleted the FIFO's SRAMs before
+       their inputs were outputs of the proof, so what the FIFO wrote into
+       them was swept away unchecked.
+     - medium
+     - The SRAMs' inputs are exposed first, in that proof and in the top's
+       gate proof of the FIFO.
+     - ``BREAK=word`` (a FIFO that writes a wrong word) fails the proof
+   * - Q7
+     - The README gave 29 and 31 passed checks for lane-23 and top-25 and
+       the release record 30 and 32, without saying why.
+     - low
+     - Both name the run behind each count; the release run also counts
+       ``lock`` and ``record``.
+     - README and ``runs/release_1_4.rst``

@@ -285,45 +285,92 @@ foreach {gate delay} [lsort -real -decreasing -stride 2 -index 1 $branch_delays]
     $clock_iterm connect [$output getNet]
 }
 
-# Each SRAM clock pin joins the nearest leaf buffer of the register tree that has room under the fanout
-# limit of 8, so that it is clocked with the registers around it. That leaf becomes an sg13g2_buf_8,
-# because the SRAM's wire of up to 160 um would give a leaf of size 2 a slow edge.
-set leaves {}
-foreach inst [$block getInsts] {
-    if {[string match clkbuf_leaf_*core_clk_top_root_net_regs [$inst getName]]} {
-        lappend leaves $inst
-    }
-}
+# Each SRAM clock pin gets an sg13g2_buf_4 of its own beside it, joined to the register tree where its
+# arrival meets the mean, because the SRAM's pin row lies up to 160 um from the nearest leaf, and on a shared
+# leaf that wire made the leaf's registers the latest of the top (top-26 at the tree stage, 0.34 ns after
+# the mean).
+set sram_buffer_delay 0.15
+set sram_buffers {}
 foreach iterm $sram_clock_pins {
+    set sram [$iterm getInst]
+    set name clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} "[$sram getName]_[[$iterm getMTerm] getName]" _]
     lassign [pin_center $iterm] x y
-    set ranked {}
-    foreach leaf $leaves {
-        lassign [$leaf getLocation] leaf_x leaf_y
-        lappend ranked [list [expr {abs($leaf_x / double($units) - $x) + abs($leaf_y / double($units) - $y)}] $leaf]
-    }
-    set joined 0
-    foreach entry [lsort -real -index 0 $ranked] {
-        set net [[[lindex $entry 1] findITerm X] getNet]
-        if {[llength [$net getITerms]] <= 8} {
-            $iterm connect $net
-            [lindex $entry 1] swapMaster [$db findMaster sg13g2_buf_8]
-            puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[lindex $entry 1] getName], [format %.0f [lindex $entry 0]] um away"
-            set joined 1
-            break
-        }
-    }
-    if {!$joined} {
-        error "no leaf buffer of the register tree has room for [[$iterm getInst] getName]"
-    }
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] $name]
+    $buffer setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    $iterm connect $net
+    lassign [best_tap $points [$buffer findITerm A] [expr {$target - $sram_buffer_delay}]] output
+    [$buffer findITerm A] connect [$output getNet]
+    dict set sram_buffers $name [get_pins [$sram getName]/[[$iterm getMTerm] getName]]
 }
 
-# Three more passes move each gate whose registers still miss the mean by more than 0.04 ns.
+# Leaf sizes
+#
+# As in the lane, each core_clk leaf becomes the smallest buffer whose slowest clock pin stays under 190 ps at
+# the slow corner, which keeps it under about 123 ps at the typical corner. Leaves of size 2 with a long wire
+# were the top's latest registers (the report FIFO's pointers, 0.32 ns after the mean in top-26's first tree).
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    while {[set driver [net_driver $net]] ne "NULL"} {
+        set inst [$driver getInst]
+        set net [[$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]] getNet]
+    }
+    return [$net getName]
+}
+set leaf_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_sram_* [$inst getName]]} {
+        continue
+    }
+    set sinks {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$load getMaster] getName]] || [[$load getMaster] getName] eq "sg13g2_slgcp_1"
+                || [[$load getMaster] isBlock]} {
+            set sinks {}
+            break
+        }
+        lappend sinks $iterm
+    }
+    if {[llength $sinks] && [clock_root [$inst findITerm A]] eq "core_clk"} {
+        lappend leaves $inst $sinks
+        $inst swapMaster [$db findMaster [lindex $leaf_sizes 0]]
+    }
+}
+set register_pins {}
+foreach pin [all_registers -clock_pins] {
+    dict set register_pins [sta::sta_to_db_pin $pin] $pin
+}
+foreach size [lrange $leaf_sizes 1 end] {
+    time_tree
+    set slow {}
+    foreach {inst sinks} $leaves {
+        set slews [lmap iterm $sinks {get_property [dict get $register_pins $iterm] slew_max}]
+        if {[tcl::mathfunc::max {*}$slews] > 0.190} {
+            lappend slow $inst
+        }
+    }
+    foreach inst $slow {
+        $inst swapMaster [$db findMaster $size]
+    }
+    puts "core_clk leaves: [llength $slow] of [expr {[llength $leaves] / 2}] made $size"
+}
+
+# Three more passes move each gate or SRAM buffer whose sinks still miss the mean by more than 0.04 ns.
+set moves [dict merge $gated_pins $sram_buffers]
 foreach pass {1 2 3} {
     time_tree
     set target [mean [lmap pin $ungated_pins {late_arrival $pin}]]
     set points [tap_points]
-    dict for {gate pins} $gated_pins {
-        set clock_iterm [[$block findInst $gate] findITerm CLK]
+    dict for {gate pins} $moves {
+        set clock_iterm [[$block findInst $gate] findITerm [expr {[dict exists $sram_buffers $gate] ? "A" : "CLK"}]]
         set miss [expr {[mean [lmap pin $pins {late_arrival $pin}]] - $target}]
         if {abs($miss) < 0.04} {
             continue
@@ -336,9 +383,9 @@ foreach pass {1 2 3} {
 }
 time_tree
 set target [mean [lmap pin $ungated_pins {late_arrival $pin}]]
-dict for {gate pins} $gated_pins {
+dict for {gate pins} $moves {
     set arrivals [lmap pin $pins {late_arrival $pin}]
-    puts [format "core_clk %s: %d registers, %.3f to %.3f ns, mean %+.3f ns against the ungated %.3f ns" $gate \
+    puts [format "core_clk %s: %d sinks, %.3f to %.3f ns, mean %+.3f ns against the ungated %.3f ns" $gate \
         [llength $pins] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
         [expr {[mean $arrivals] - $target}] $target]
 }
@@ -359,9 +406,9 @@ puts "latest top sinks: [lrange $ranked end-2 end]"
 # Delay ahead of the top's root
 #
 # The lanes' registers sit at each lane's clock pin plus the clock-tree path that the routed lane's slow view
-# gives, and the top's sinks where the estimates put them. Buffers between the tap and the root move the
-# top's range onto the middle of the lanes', and the stage stops if the two together then spread more than
-# the margin under the specification's 0.8 ns that doc/floorplan.rst derives.
+# gives, and the top's sinks where the estimates put them. Buffers between the tap and the root, or between
+# the tap and the lanes' branches, move the middle of the two ranges together, and the stage stops if they
+# then spread more than the margin under the specification's 0.8 ns that doc/floorplan.rst derives.
 set spread_margin 0.65
 set stage_delay 0.1
 set lane_view $flow_root/build/flow/lrx_lane/routed/lrx_lane_slow.lib
@@ -385,31 +432,61 @@ proc hierarchy_ranges {} {
         [expr {[tcl::mathfunc::min {*}$lanes] + $tree_min}] [expr {[tcl::mathfunc::max {*}$lanes] + $tree_max}]]
 }
 
-set root_input [[$block findInst core_clk_top_root] findITerm A]
+# A positive count of stages delays the top's root, a negative one the lanes' branches, which all leave the
+# tap through one chain then.
+set delayed_inputs [list top [list [[$block findInst core_clk_top_root] findITerm A]] lanes {}]
+foreach iterm [$tap getITerms] {
+    if {[$iterm isInputSignal] && [string match core_clk_u_lane*_1 [[$iterm getInst] getName]]} {
+        dict lappend delayed_inputs lanes $iterm
+    }
+}
+proc set_delay_stages {count} {
+    foreach side {top lanes} {
+        set stage 0
+        while {[set inst [$::block findInst core_clk_${side}_delay_$stage]] ne "NULL"} {
+            set net [[$inst findITerm X] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr stage
+        }
+    }
+    set side [expr {$count >= 0 ? "top" : "lanes"}]
+    set net $::tap
+    for {set stage 0} {$stage < abs($count)} {incr stage} {
+        set net [add_buffer core_clk_${side}_delay_$stage sg13g2_buf_8 [expr {$::trunk_x + ($side eq "top" ? 20 : -20)}] \
+            [expr {$::tap_y + 10 * ($stage + 1)}] $net]
+    }
+    foreach {name inputs} $::delayed_inputs {
+        foreach iterm $inputs {
+            $iterm disconnect
+            $iterm connect [expr {$name eq $side ? $net : $::tap}]
+        }
+    }
+    time_tree
+}
+
+# The count moves by the offset of the two middles until it repeats, and then the count of least spread is
+# kept, because at half a stage apart it would swing between two neighbours.
 set delay_stages 0
-for {set round 0} {$round < 4} {incr round} {
+set spreads {}
+while {1} {
     lassign [hierarchy_ranges] top_first top_last lane_first lane_last
-    set offset [expr {($lane_first + $lane_last - $top_first - $top_last) / 2}]
+    set spread [expr {max($top_last, $lane_last) - min($top_first, $lane_first)}]
+    dict set spreads $delay_stages $spread
     puts [format "delay stages %d: top %.3f to %.3f ns, lanes %.3f to %.3f ns, spread %.3f ns" $delay_stages \
-        $top_first $top_last $lane_first $lane_last [expr {max($top_last, $lane_last) - min($top_first, $lane_first)}]]
-    set wanted [expr {max(0, $delay_stages + round($offset / $stage_delay))}]
-    if {$wanted == $delay_stages} {
+        $top_first $top_last $lane_first $lane_last $spread]
+    set offset [expr {($lane_first + $lane_last - $top_first - $top_last) / 2}]
+    set wanted [expr {$delay_stages + round($offset / $stage_delay)}]
+    if {[dict exists $spreads $wanted] || [dict size $spreads] >= 6} {
         break
     }
-    for {set stage 0} {$stage < $delay_stages} {incr stage} {
-        set inst [$block findInst core_clk_top_delay_$stage]
-        set net [[$inst findITerm X] getNet]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-    }
-    $root_input disconnect
-    set net $tap
-    for {set stage 0} {$stage < $wanted} {incr stage} {
-        set net [add_buffer core_clk_top_delay_$stage sg13g2_buf_8 [expr {$trunk_x + 20}] [expr {$tap_y + 10 * ($stage + 1)}] $net]
-    }
-    $root_input connect $net
+    set_delay_stages $wanted
     set delay_stages $wanted
-    time_tree
+}
+set best [lindex [lsort -real -stride 2 -index 1 $spreads] 0]
+if {$best != $delay_stages} {
+    set_delay_stages $best
+    set delay_stages $best
 }
 lassign [hierarchy_ranges] top_first top_last lane_first lane_last
 set spread [expr {max($top_last, $lane_last) - min($top_first, $lane_first)}]
@@ -417,5 +494,5 @@ if {$spread > $spread_margin} {
     error [format "core clock would spread %.3f ns across the hierarchy with %d delay stages, over the margin of %.2f ns" \
         $spread $delay_stages $spread_margin]
 }
-puts [format "core clock across the hierarchy: %d delay stages, predicted spread %.3f ns (margin %.2f ns)" \
+puts [format "core clock across the hierarchy: %d delay stages (negative: ahead of the lanes), predicted spread %.3f ns (margin %.2f ns)" \
     $delay_stages $spread $spread_margin]
