@@ -242,7 +242,7 @@ proc tap_points {} {
     set points {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {([string match clkbuf_*core_clk_top_root_net_regs $name] && ![string match clkbuf_leaf_* $name])
+        if {([string match clkbuf_*core_clk_top_root_net* $name] && ![string match clkbuf_leaf_* $name])
                 || [string match clkbuf_regs_* $name]} {
             lappend points [list [$inst findITerm X] [late_arrival [output_pin $inst]]]
         }
@@ -270,19 +270,22 @@ proc best_tap {points iterm wanted} {
             set best_cost $cost
         }
     }
+    return $best
+}
+
+proc tap {points iterm wanted} {
+    set best [best_tap $points $iterm $wanted]
     if {$best eq {}} {
         error "no branch of the register tree within 600 um has room for [[$iterm getInst] getName]"
     }
-    return $best
+    $iterm connect [[lindex $best 0] getNet]
 }
 
 time_tree
 set target [mean [lmap pin $ungated_pins {late_arrival $pin}]]
 set points [tap_points]
 foreach {gate delay} [lsort -real -decreasing -stride 2 -index 1 $branch_delays] {
-    set clock_iterm [[$block findInst $gate] findITerm CLK]
-    lassign [best_tap $points $clock_iterm [expr {$target - $delay}]] output
-    $clock_iterm connect [$output getNet]
+    tap $points [[$block findInst $gate] findITerm CLK] [expr {$target - $delay}]
 }
 
 # Each SRAM clock pin gets an sg13g2_buf_4 of its own beside it, joined to the register tree where its
@@ -302,8 +305,7 @@ foreach iterm $sram_clock_pins {
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     $iterm connect $net
-    lassign [best_tap $points [$buffer findITerm A] [expr {$target - $sram_buffer_delay}]] output
-    [$buffer findITerm A] connect [$output getNet]
+    tap $points [$buffer findITerm A] [expr {$target - $sram_buffer_delay}]
     dict set sram_buffers $name [get_pins [$sram getName]/[[$iterm getMTerm] getName]]
 }
 
@@ -363,26 +365,40 @@ foreach size [lrange $leaf_sizes 1 end] {
     puts "core_clk leaves: [llength $slow] of [expr {[llength $leaves] / 2}] made $size"
 }
 
-# Three more passes move each gate or SRAM buffer whose sinks still miss the mean by more than 0.04 ns.
+# Three more passes move each gate or SRAM buffer whose sinks still miss the mean by more than 0.04 ns, and
+# each leaf of the register tree that misses it by more than 0.08 ns. The builder's tree alone spread the
+# top's registers over 0.55 ns at this stage in top-26, with the fitter's EM ring registers 0.55 ns apart on
+# its two halves, which cost 0.4 ns of setup there.
 set moves [dict merge $gated_pins $sram_buffers]
+set leaf_moves {}
+foreach {inst sinks} $leaves {
+    if {[string match clkbuf_leaf_*core_clk_top_root_net* [$inst getName]]} {
+        dict set leaf_moves [$inst getName] [lmap iterm $sinks {dict get $register_pins $iterm}]
+    }
+}
 foreach pass {1 2 3} {
     time_tree
     set target [mean [lmap pin $ungated_pins {late_arrival $pin}]]
     set points [tap_points]
-    dict for {gate pins} $moves {
-        set clock_iterm [[$block findInst $gate] findITerm [expr {[dict exists $sram_buffers $gate] ? "A" : "CLK"}]]
+    dict for {name pins} [dict merge $moves $leaf_moves] {
+        set input [expr {[dict exists $gated_pins $name] ? "CLK" : "A"}]
+        set clock_iterm [[$block findInst $name] findITerm $input]
         set miss [expr {[mean [lmap pin $pins {late_arrival $pin}]] - $target}]
-        if {abs($miss) < 0.04} {
+        if {abs($miss) < ([dict exists $leaf_moves $name] ? 0.08 : 0.04)} {
             continue
         }
-        set arrival [late_arrival [output_pin [[net_driver [$clock_iterm getNet]] getInst]]]
+        set previous [$clock_iterm getNet]
+        set arrival [late_arrival [output_pin [[net_driver $previous] getInst]]]
         $clock_iterm disconnect
-        lassign [best_tap $points $clock_iterm [expr {$arrival - $miss}]] output
-        $clock_iterm connect [$output getNet]
+        set best [best_tap $points $clock_iterm [expr {$arrival - $miss}]]
+        $clock_iterm connect [expr {$best eq {} ? $previous : [[lindex $best 0] getNet]}]
     }
 }
 time_tree
 set target [mean [lmap pin $ungated_pins {late_arrival $pin}]]
+set ungated_arrivals [lmap pin $ungated_pins {late_arrival $pin}]
+puts [format "core_clk ungated registers: %.3f to %.3f ns, mean %.3f ns" [tcl::mathfunc::min {*}$ungated_arrivals] \
+    [tcl::mathfunc::max {*}$ungated_arrivals] $target]
 dict for {gate pins} $moves {
     set arrivals [lmap pin $pins {late_arrival $pin}]
     puts [format "core_clk %s: %d sinks, %.3f to %.3f ns, mean %+.3f ns against the ungated %.3f ns" $gate \
