@@ -1,19 +1,19 @@
 name,figure,value
 lrx_lane,bench_em_iteration_cycles,160
 lrx_lane,bench_fit_cycles,960
-lrx_lane,cell_area_um2,489160
+lrx_lane,cell_area_um2,475215
 lrx_lane,core_area_um2,970189
 lrx_lane,die_area_um2,982186
-lrx_lane,excepted_endpoints,724
+lrx_lane,excepted_endpoints,734
 lrx_lane,exceptions,18
-lrx_lane,hold_slack_ns,0.053071
+lrx_lane,hold_slack_ns,0.051468
 lrx_lane,max_delays_ns,15.1428
 lrx_lane,period_ns,7.1428
-lrx_lane,power_mw,18.3658
-lrx_lane,setup_slack_ns,0.460269
+lrx_lane,power_mw,34.3778
+lrx_lane,setup_slack_ns,0.142488
 lrx_lane,synth_cells,14180
-lrx_lane,timed_endpoints,20702
-lrx_lane,wire_length_um,1.09409e+06
+lrx_lane,timed_endpoints,20707
+lrx_lane,wire_length_um,1.08689e+06
 lrx_top,bench_em_iteration_cycles,160
 lrx_top,bench_fit_cycles,960
 lrx_top,cell_area_um2,620761
