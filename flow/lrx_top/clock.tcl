@@ -270,22 +270,19 @@ proc best_tap {points iterm wanted} {
             set best_cost $cost
         }
     }
-    return $best
-}
-
-proc tap {points iterm wanted} {
-    set best [best_tap $points $iterm $wanted]
     if {$best eq {}} {
         error "no branch of the register tree within 600 um has room for [[$iterm getInst] getName]"
     }
-    $iterm connect [[lindex $best 0] getNet]
+    return $best
 }
 
 time_tree
 set target [mean [lmap pin $ungated_pins {late_arrival $pin}]]
 set points [tap_points]
 foreach {gate delay} [lsort -real -decreasing -stride 2 -index 1 $branch_delays] {
-    tap $points [[$block findInst $gate] findITerm CLK] [expr {$target - $delay}]
+    set clock_iterm [[$block findInst $gate] findITerm CLK]
+    lassign [best_tap $points $clock_iterm [expr {$target - $delay}]] output
+    $clock_iterm connect [$output getNet]
 }
 
 # Each SRAM clock pin gets an sg13g2_buf_4 of its own beside it, joined to the register tree where its
@@ -305,7 +302,8 @@ foreach iterm $sram_clock_pins {
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     $iterm connect $net
-    tap $points [$buffer findITerm A] [expr {$target - $sram_buffer_delay}]
+    lassign [best_tap $points [$buffer findITerm A] [expr {$target - $sram_buffer_delay}]] output
+    [$buffer findITerm A] connect [$output getNet]
     dict set sram_buffers $name [get_pins [$sram getName]/[[$iterm getMTerm] getName]]
 }
 
@@ -387,11 +385,10 @@ foreach pass {1 2 3} {
         if {abs($miss) < ([dict exists $leaf_moves $name] ? 0.08 : 0.04)} {
             continue
         }
-        set previous [$clock_iterm getNet]
-        set arrival [late_arrival [output_pin [[net_driver $previous] getInst]]]
+        set arrival [late_arrival [output_pin [[net_driver [$clock_iterm getNet]] getInst]]]
         $clock_iterm disconnect
-        set best [best_tap $points $clock_iterm [expr {$arrival - $miss}]]
-        $clock_iterm connect [expr {$best eq {} ? $previous : [[lindex $best 0] getNet]}]
+        lassign [best_tap $points $clock_iterm [expr {$arrival - $miss}]] output
+        $clock_iterm connect [$output getNet]
     }
 }
 time_tree
