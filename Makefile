@@ -360,8 +360,8 @@ tests/cases/lane_clock.expect3.hex: $(MODEL)
 # Proofs outside CI: the upper bits of the fitter's P accumulators reach no output; the fitter with its
 # multiplier operands registered after their selects equals that of release 1.0; the report FIFO with its
 # pop-lagged count, and that of release 1.0, each equal the FIFO before the review's finding F4; each lane
-# unit with clock gates, and the lane, equal those of release 1.2, and each top module with clock gates equals
-# that of release 1.3. All but the first read older commits from the repository's history.
+# unit with clock gates, and the lane, equal those of release 1.2. All but the first read older commits from the
+# repository's history.
 .PHONY: proofs
 proofs:
 	@mkdir -p build
@@ -383,11 +383,7 @@ proofs:
 		|| { tail -20 build/formal_gates_readout.log; exit 1; }
 	MODULE=lrx_lane yosys -q -c tb/lrx_lane_gates.tcl > build/formal_gates_lane.log 2>&1 \
 		|| { tail -20 build/formal_gates_lane.log; exit 1; }
-	for module in lrx_event_counter lrx_apb_regs lrx_deskew lrx_fit_init lrx_fit_em lrx_fitter lrx_report_fifo; do \
-		MODULE=$$module yosys -q -c tb/lrx_top_gates.tcl > build/formal_gates_$$module.log 2>&1 \
-			|| { tail -20 build/formal_gates_$$module.log; exit 1; }; \
-	done
-	@echo "proofs: 17 passed"
+	@echo "proofs: 10 passed"
 
 ci-function: cases
 	signoff run signoff/lrx_lane.toml --only lock,design,bench,mutants,coverage --out build/ci/lrx_lane

@@ -20,7 +20,6 @@ module lrx_apb_regs (
 
   input  logic        core_clk,
   input  logic        core_rst_n,
-  input  logic        scan_en,
 
   output logic [3:0]  cfg_lane_enable,
   output logic [15:0] cfg_marker_wait,
@@ -318,21 +317,12 @@ module lrx_apb_regs (
 
   // Payload registers have no reset. They change only while the channel is
   // idle, so a reset on either side never moves data the core may sample.
-  logic payload_clk;
-
-  lrx_clock_gate u_payload_gate (
-    .clk_in      (pclk),
-    .enable      (launch_resend || launch_apb),
-    .test_enable (scan_en),
-    .clk_out     (payload_clk)
-  );
-
-  always_ff @(posedge payload_clk) begin
+  always_ff @(posedge pclk) begin
     if (launch_resend) begin
       payload_index <= resend_index;
       payload_write <= 1'b1;
       payload_data <= resend_data;
-    end else begin
+    end else if (launch_apb) begin
       payload_index <= index;
       payload_write <= pwrite;
       if (index == INDEX_TPL_DATA) begin
@@ -416,17 +406,8 @@ module lrx_apb_regs (
     end
   end
 
-  // configuration copy, its gate open during the reset as the event counters' gates are
-  logic copy_clk;
-
-  lrx_clock_gate u_copy_gate (
-    .clk_in      (pclk),
-    .enable      (copy_write || !preset_n),
-    .test_enable (scan_en),
-    .clk_out     (copy_clk)
-  );
-
-  always_ff @(posedge copy_clk or negedge preset_n) begin
+  // configuration copy
+  always_ff @(posedge pclk or negedge preset_n) begin
     if (!preset_n) begin
       copy_lane_enable <= RESET_LANE_ENABLE;
       copy_marker_wait <= RESET_MARKER_WAIT;
@@ -437,7 +418,7 @@ module lrx_apb_regs (
         copy_thr_scale[lane]  <= RESET_THR_SCALE;
         copy_thr_offset[lane] <= RESET_THR_OFFSET;
       end
-    end else begin
+    end else if (copy_write) begin
       if (index == INDEX_LANE_ENABLE) begin
         copy_lane_enable <= pwdata[3:0];
       end
@@ -602,36 +583,20 @@ module lrx_apb_regs (
     end
   end
 
-  logic operation_clk;
-
-  lrx_clock_gate u_operation_gate (
-    .clk_in      (core_clk),
-    .enable      (core_state == CORE_IDLE && req_c && ack_n_c),
-    .test_enable (scan_en),
-    .clk_out     (operation_clk)
-  );
-
-  always_ff @(posedge operation_clk) begin
-    op_index <= payload_index;
-    op_write <= payload_write;
-    op_wdata <= payload_data;
+  always_ff @(posedge core_clk) begin
+    if (core_state == CORE_IDLE && req_c && ack_n_c) begin
+      op_index <= payload_index;
+      op_write <= payload_write;
+      op_wdata <= payload_data;
+    end
   end
 
   // Read data has no reset, so a core reset never changes it while the pclk
   // side may be sampling it.
-  logic read_data_clk;
-
-  lrx_clock_gate u_read_data_gate (
-    .clk_in      (core_clk),
-    .enable      (exec_read || (core_state == CORE_TEMPLATE && tpl_done)),
-    .test_enable (scan_en),
-    .clk_out     (read_data_clk)
-  );
-
-  always_ff @(posedge read_data_clk) begin
+  always_ff @(posedge core_clk) begin
     if (exec_read) begin
       rdata_c <= read_value;
-    end else begin
+    end else if (core_state == CORE_TEMPLATE && tpl_done) begin
       rdata_c <= {16'd0, tpl_rdata};
     end
   end
@@ -643,17 +608,8 @@ module lrx_apb_regs (
   assign code_write      = exec_write && op_index == INDEX_CODE_NEXT;
   assign code_write_addr = op_wdata[7:0];
 
-  // shadows, their gate open during the reset as the event counters' gates are
-  logic shadow_clk;
-
-  lrx_clock_gate u_shadow_gate (
-    .clk_in      (core_clk),
-    .enable      (exec_write || !core_rst_n),
-    .test_enable (scan_en),
-    .clk_out     (shadow_clk)
-  );
-
-  always_ff @(posedge shadow_clk or negedge core_rst_n) begin
+  // shadows
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cfg_valid       <= 1'b0;
       cfg_lane_enable <= RESET_LANE_ENABLE;
@@ -665,7 +621,7 @@ module lrx_apb_regs (
         cfg_thr_scale[8*lane +: 8]    <= RESET_THR_SCALE;
         cfg_thr_offset[16*lane +: 16] <= RESET_THR_OFFSET;
       end
-    end else begin
+    end else if (exec_write) begin
       if (op_index == INDEX_COMMIT) begin
         cfg_valid <= 1'b1;
       end
@@ -712,7 +668,6 @@ module lrx_apb_regs (
         .rst_n       (core_rst_n),
         .events      (lane_events[lane][kind]),
         .clear       (exec_read && read_select[READ_LANE_COUNTER + 5 * lane + kind]),
-        .scan_en     (scan_en),
         .count       (lane_count[lane][kind])
       );
     end
@@ -724,39 +679,31 @@ module lrx_apb_regs (
       .rst_n       (core_rst_n),
       .events      (top_events[kind]),
       .clear       (exec_read && read_select[READ_TOP_COUNTER + kind]),
-      .scan_en     (scan_en),
       .count       (top_count[kind])
     );
   end
 
   // Read select, decoded a cycle ahead of the read mux, because the mux gathers counters from the
   // whole top and the decode and the gather do not fit one core cycle together.
-  logic read_select_clk;
-
-  lrx_clock_gate u_read_select_gate (
-    .clk_in      (core_clk),
-    .enable      (core_state == CORE_DECODE),
-    .test_enable (scan_en),
-    .clk_out     (read_select_clk)
-  );
-
-  always_ff @(posedge read_select_clk) begin
-    read_select[0] <= op_index == INDEX_CODE_NEXT;
-    read_select[1] <= op_index == INDEX_LANE_ENABLE;
-    read_select[2] <= op_index == INDEX_MARKER_WAIT;
-    read_select[3] <= op_index == INDEX_MIN_AMP;
-    read_select[4] <= op_index == INDEX_PERF_ITER;
-    read_select[5] <= op_index == INDEX_PERF_FIT;
-    read_select[6] <= op_index == INDEX_LEVEL;
-    for (int lane = 0; lane < 4; lane++) begin
-      read_select[READ_LANE_CONFIG + 2 * lane]     <= op_index == INDEX_LANE_CONFIG + 7'(2 * lane);
-      read_select[READ_LANE_CONFIG + 2 * lane + 1] <= op_index == INDEX_LANE_CONFIG + 7'(2 * lane + 1);
-      for (int kind = 0; kind < 5; kind++) begin
-        read_select[READ_LANE_COUNTER + 5 * lane + kind] <= op_index == INDEX_LANE_COUNTER + 7'(8 * lane + kind);
+  always_ff @(posedge core_clk) begin
+    if (core_state == CORE_DECODE) begin
+      read_select[0] <= op_index == INDEX_CODE_NEXT;
+      read_select[1] <= op_index == INDEX_LANE_ENABLE;
+      read_select[2] <= op_index == INDEX_MARKER_WAIT;
+      read_select[3] <= op_index == INDEX_MIN_AMP;
+      read_select[4] <= op_index == INDEX_PERF_ITER;
+      read_select[5] <= op_index == INDEX_PERF_FIT;
+      read_select[6] <= op_index == INDEX_LEVEL;
+      for (int lane = 0; lane < 4; lane++) begin
+        read_select[READ_LANE_CONFIG + 2 * lane]     <= op_index == INDEX_LANE_CONFIG + 7'(2 * lane);
+        read_select[READ_LANE_CONFIG + 2 * lane + 1] <= op_index == INDEX_LANE_CONFIG + 7'(2 * lane + 1);
+        for (int kind = 0; kind < 5; kind++) begin
+          read_select[READ_LANE_COUNTER + 5 * lane + kind] <= op_index == INDEX_LANE_COUNTER + 7'(8 * lane + kind);
+        end
       end
-    end
-    for (int kind = 0; kind < 5; kind++) begin
-      read_select[READ_TOP_COUNTER + kind] <= op_index == INDEX_TOP_COUNTER + 7'(kind);
+      for (int kind = 0; kind < 5; kind++) begin
+        read_select[READ_TOP_COUNTER + kind] <= op_index == INDEX_TOP_COUNTER + 7'(kind);
+      end
     end
   end
 

@@ -7,7 +7,6 @@
 module lrx_deskew (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   input  logic        shot_trig,
   input  logic [3:0]  mark_ready,
@@ -210,17 +209,7 @@ module lrx_deskew (
     end
   end
 
-  // The entries change only on a dequeue, a template read or an enqueue
-  logic entry_clk;
-
-  lrx_clock_gate u_entry_gate (
-    .clk_in      (clk),
-    .enable      (dequeue || tpl_valid || enqueue),
-    .test_enable (scan_en),
-    .clk_out     (entry_clk)
-  );
-
-  always_ff @(posedge entry_clk) begin
+  always_ff @(posedge clk) begin
     for (int slot = 0; slot < 2; slot++) begin
       entry_seq[slot]  <= next_seq[slot];
       entry_code[slot] <= next_code[slot];
@@ -266,18 +255,11 @@ module lrx_deskew (
     end
   end
 
-  logic shot_clk;
-
-  lrx_clock_gate u_shot_gate (
-    .clk_in      (clk),
-    .enable      (release_now),
-    .test_enable (scan_en),
-    .clk_out     (shot_clk)
-  );
-
-  always_ff @(posedge shot_clk) begin
-    shot_code <= entry_code[0];
-    shot_seq  <= entry_seq[0];
+  always_ff @(posedge clk) begin
+    if (release_now) begin
+      shot_code <= entry_code[0];
+      shot_seq  <= entry_seq[0];
+    end
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_blank

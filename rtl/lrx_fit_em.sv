@@ -7,7 +7,6 @@
 module lrx_fit_em (
     input  logic        core_clk,
     input  logic        core_rst_n,
-    input  logic        scan_en,
     input  logic        start,
     output logic        start_ready,
     input  logic [3:0]  init_enable,
@@ -597,22 +596,12 @@ module lrx_fit_em (
     assign component_1 = 2'(mtime - 5'd1);
     assign log_p = 18'((18'(step1_point) - 18'd6) << 12) + 18'(log_mantissa);
 
-    logic log_p_clk;
-
-    lrx_clock_gate u_log_p_gate (
-        .clk_in      (core_clk),
-        .enable      (mstep_1),
-        .test_enable (scan_en),
-        .clk_out     (log_p_clk)
-    );
-
-    always_ff @(posedge log_p_clk) begin
-        log_p_file[component_1] <= log_p;
-    end
-
     always_ff @(posedge core_clk) begin
         step2_r <= 16'((36'(step1_r) << 7) >> step1_point);
         step2_seed <= seed;
+        if (mstep_1) begin
+            log_p_file[component_1] <= log_p;
+        end
         r_delay[0] <= step2_r;
         seed_delay[0] <= step2_seed;
         for (int stage = 1; stage < 3; stage++) begin
@@ -696,22 +685,12 @@ module lrx_fit_em (
         .sum      (distance_sq_full)
     );
 
-    logic mean_clk;
-
     always_ff @(posedge core_clk) begin
         step13_variance <= variance;
-    end
-
-    lrx_clock_gate u_mean_gate (
-        .clk_in      (core_clk),
-        .enable      (mstep_12),
-        .test_enable (scan_en),
-        .clk_out     (mean_clk)
-    );
-
-    always_ff @(posedge mean_clk) begin
-        mean_file[component_12] <= mean;
-        distance_sq_file[component_12] <= distance_sq_full[31:16];
+        if (mstep_12) begin
+            mean_file[component_12] <= mean;
+            distance_sq_file[component_12] <= distance_sq_full[31:16];
+        end
     end
 
     // offset 13: normalization of v
@@ -814,19 +793,9 @@ module lrx_fit_em (
             height_delay[stage] <= height_delay[stage - 1];
         end
         log_scale <= 19'(height_delay[3]) - 19'({peak_msb, 12'd0});
-    end
-
-    logic width_clk;
-
-    lrx_clock_gate u_width_gate (
-        .clk_in      (core_clk),
-        .enable      (mstep_15),
-        .test_enable (scan_en),
-        .clk_out     (width_clk)
-    );
-
-    always_ff @(posedge width_clk) begin
-        width_file[component_15] <= (width_full > 19'd255) ? 8'd255 : width_full[7:0];
+        if (mstep_15) begin
+            width_file[component_15] <= (width_full > 19'd255) ? 8'd255 : width_full[7:0];
+        end
     end
 
     // offset 17: a in U2.14
@@ -868,17 +837,10 @@ module lrx_fit_em (
         end
     end
 
-    logic amplitude_clk;
-
-    lrx_clock_gate u_amplitude_gate (
-        .clk_in      (core_clk),
-        .enable      (mstep_18),
-        .test_enable (scan_en),
-        .clk_out     (amplitude_clk)
-    );
-
-    always_ff @(posedge amplitude_clk) begin
-        amplitude_file[component_18] <= (height_full > 30'd4095) ? 12'd4095 : height_full[11:0];
+    always_ff @(posedge core_clk) begin
+        if (mstep_18) begin
+            amplitude_file[component_18] <= (height_full > 30'd4095) ? 12'd4095 : height_full[11:0];
+        end
     end
 
     // offsets 20 and 21: next exponent, slope and curvature

@@ -2,7 +2,6 @@
 module lrx_fit_init (
     input  logic        core_clk,
     input  logic        core_rst_n,
-    input  logic        scan_en,
     input  logic        clear,
     input  logic        sample_valid,
     input  logic [9:0]  sample,
@@ -79,41 +78,25 @@ module lrx_fit_init (
         end
     end
 
-    logic sample_clk;
-    logic candidate_clk;
-
-    lrx_clock_gate u_sample_gate (
-        .clk_in      (core_clk),
-        .enable      (sample_valid),
-        .test_enable (scan_en),
-        .clk_out     (sample_clk)
-    );
-
-    always_ff @(posedge sample_clk) begin
-        previous <= sample;
-        before_previous <= previous;
-    end
-
-    lrx_clock_gate u_candidate_gate (
-        .clk_in      (core_clk),
-        .enable      (candidate),
-        .test_enable (scan_en),
-        .clk_out     (candidate_clk)
-    );
-
-    always_ff @(posedge candidate_clk) begin
-        if (count != 3'd4) begin
-            amplitude[count[1:0]] <= candidate_amplitude;
-            position[count[1:0]] <= candidate_position;
-        end else if (candidate_amplitude > amplitude[weakest]) begin
-            for (int slot = 0; slot < 3; slot++) begin
-                if (2'(slot) >= weakest) begin
-                    amplitude[slot] <= amplitude[slot + 1];
-                    position[slot] <= position[slot + 1];
+    always_ff @(posedge core_clk) begin
+        if (sample_valid) begin
+            previous <= sample;
+            before_previous <= previous;
+        end
+        if (candidate) begin
+            if (count != 3'd4) begin
+                amplitude[count[1:0]] <= candidate_amplitude;
+                position[count[1:0]] <= candidate_position;
+            end else if (candidate_amplitude > amplitude[weakest]) begin
+                for (int slot = 0; slot < 3; slot++) begin
+                    if (2'(slot) >= weakest) begin
+                        amplitude[slot] <= amplitude[slot + 1];
+                        position[slot] <= position[slot + 1];
+                    end
                 end
+                amplitude[3] <= candidate_amplitude;
+                position[3] <= candidate_position;
             end
-            amplitude[3] <= candidate_amplitude;
-            position[3] <= candidate_position;
         end
     end
 

@@ -7,7 +7,6 @@
 module lrx_fitter (
     input  logic         core_clk,
     input  logic         core_rst_n,
-    input  logic         scan_en,
     input  logic [3:0]   win_bank_ready,
     input  logic [23:0]  win_count,
     output logic [3:0]   win_rd_req,
@@ -213,20 +212,13 @@ module lrx_fitter (
 
     // Header bytes are written through a constant-index loop. Yosys turns a variable
     // part-select write into an out-of-range part-select, which Verilator reads differently.
-    logic store_clk;
-
-    lrx_clock_gate u_store_gate (
-        .clk_in      (core_clk),
-        .enable      (word_arrived),
-        .test_enable (scan_en),
-        .clk_out     (store_clk)
-    );
-
-    always_ff @(posedge store_clk) begin
-        store[!fit_select][store_word] <= word[39:0];
-        for (int index = 0; index < 8; index++) begin
-            if (store_word == 3'(index)) begin
-                fill_header[8 * index +: 8] <= word[47:40];
+    always_ff @(posedge core_clk) begin
+        if (word_arrived) begin
+            store[!fit_select][store_word] <= word[39:0];
+            for (int index = 0; index < 8; index++) begin
+                if (store_word == 3'(index)) begin
+                    fill_header[8 * index +: 8] <= word[47:40];
+                end
             end
         end
     end
@@ -265,7 +257,6 @@ module lrx_fitter (
     lrx_fit_init u_init (
         .core_clk     (core_clk),
         .core_rst_n   (core_rst_n),
-        .scan_en      (scan_en),
         .clear        (fetch_state == FETCH_READ && words_requested == 4'd0 && request_timer == 2'd0),
         .sample_valid (unpack_valid),
         .sample       (unpack[39:30]),
@@ -318,7 +309,6 @@ module lrx_fitter (
     lrx_fit_em u_em (
         .core_clk         (core_clk),
         .core_rst_n       (core_rst_n),
-        .scan_en          (scan_en),
         .start            (em_start),
         .start_ready      (em_start_ready),
         .init_enable      (fit_enable),
@@ -335,21 +325,11 @@ module lrx_fitter (
     );
 
     // header of the half being fitted, copied from the fill header at the start
-    logic fit_header_clk;
-
-    lrx_clock_gate u_fit_header_gate (
-        .clk_in      (core_clk),
-        .enable      (em_start),
-        .test_enable (scan_en),
-        .clk_out     (fit_header_clk)
-    );
-
-    always_ff @(posedge fit_header_clk) begin
-        fit_level <= fill_level;
-        fit_tag <= {fill_header[35:34], fill_header[21:14], fill_header[13:0]};
-    end
-
     always_ff @(posedge core_clk) begin
+        if (em_start) begin
+            fit_level <= fill_level;
+            fit_tag <= {fill_header[35:34], fill_header[21:14], fill_header[13:0]};
+        end
         sample_index_reg <= sample_index;
         sample_level <= (11'(sample_raw) > fit_level) ? 10'(11'(sample_raw) - fit_level) : 10'd0;
     end
@@ -518,44 +498,25 @@ module lrx_fitter (
         end else begin
             finishing_timer <= finishing_timer + 12'd1;
         end
-        if (take_results && !chained) begin
-            report_tag <= fit_tag;
+        if (take_results) begin
+            report_enable <= result_enable;
+            for (int index = 0; index < 4; index++) begin
+                report_position[index] <= result_start + ((23'(result_mean[16 * index +: 16]) + 23'd16) >> 5);
+            end
+            report_amplitude <= result_amplitude;
+            report_width <= result_width;
+            if (!chained) begin
+                report_tag <= fit_tag;
+            end
+            report_count <= 3'(result_enable[0]) + 3'(result_enable[1]) + 3'(result_enable[2]) + 3'(result_enable[3]);
         end
-    end
-
-    logic result_clk;
-    logic report_clk;
-
-    lrx_clock_gate u_result_gate (
-        .clk_in      (core_clk),
-        .enable      (take_results),
-        .test_enable (scan_en),
-        .clk_out     (result_clk)
-    );
-
-    always_ff @(posedge result_clk) begin
-        report_enable <= result_enable;
-        for (int index = 0; index < 4; index++) begin
-            report_position[index] <= result_start + ((23'(result_mean[16 * index +: 16]) + 23'd16) >> 5);
+        if (load_report) begin
+            rpt_wr_data <= {report_tag[23:22], report_tag[21:14],
+                            report_position[report_component],
+                            report_amplitude[12 * report_component +: 12],
+                            report_width[8 * report_component +: 8],
+                            report_rank, report_count, report_last, 5'd0};
         end
-        report_amplitude <= result_amplitude;
-        report_width <= result_width;
-        report_count <= 3'(result_enable[0]) + 3'(result_enable[1]) + 3'(result_enable[2]) + 3'(result_enable[3]);
-    end
-
-    lrx_clock_gate u_report_gate (
-        .clk_in      (core_clk),
-        .enable      (load_report),
-        .test_enable (scan_en),
-        .clk_out     (report_clk)
-    );
-
-    always_ff @(posedge report_clk) begin
-        rpt_wr_data <= {report_tag[23:22], report_tag[21:14],
-                        report_position[report_component],
-                        report_amplitude[12 * report_component +: 12],
-                        report_width[8 * report_component +: 8],
-                        report_rank, report_count, report_last, 5'd0};
     end
 
 endmodule

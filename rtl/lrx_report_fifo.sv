@@ -7,7 +7,6 @@
 module lrx_report_fifo (
   input  logic        core_clk,
   input  logic        core_rst_n,
-  input  logic        scan_en,
 
   input  logic        wr_valid,
   input  logic [63:0] wr_data,
@@ -65,17 +64,10 @@ module lrx_report_fifo (
     end
   end
 
-  logic write_data_clk;
-
-  lrx_clock_gate u_write_data_gate (
-    .clk_in      (core_clk),
-    .enable      (accept),
-    .test_enable (scan_en),
-    .clk_out     (write_data_clk)
-  );
-
-  always_ff @(posedge write_data_clk) begin
-    write_data_q <= wr_data;
+  always_ff @(posedge core_clk) begin
+    if (accept) begin
+      write_data_q <= wr_data;
+    end
   end
 
   // read side
@@ -147,17 +139,10 @@ module lrx_report_fifo (
     pin_data_q <= read_data;
   end
 
-  logic output_clk;
-
-  lrx_clock_gate u_output_gate (
-    .clk_in      (core_clk),
-    .enable      (move),
-    .test_enable (scan_en),
-    .clk_out     (output_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    rpt_data <= pin_data_q;
+  always_ff @(posedge core_clk) begin
+    if (move) begin
+      rpt_data <= pin_data_q;
+    end
   end
 
 endmodule

@@ -317,7 +317,6 @@ module lrx_top (
   lrx_deskew u_deskew (
     .clk                 (core_clk),
     .rst_n               (core_rst_top_n),
-    .scan_en             (scan_en),
     .shot_trig           (shot_trig),
     .mark_ready          (mark_ready),
     .mark_release        (mark_release),
@@ -359,7 +358,6 @@ module lrx_top (
   lrx_fitter u_fitter (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_top_n),
-    .scan_en        (scan_en),
     .win_bank_ready (win_bank_ready),
     .win_count      (win_count),
     .win_rd_req     (win_rd_req),
@@ -379,7 +377,6 @@ module lrx_top (
   lrx_report_fifo u_report_fifo (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_top_n),
-    .scan_en    (scan_en),
     .wr_valid   (rpt_wr_valid),
     .wr_data    (rpt_wr_data),
     .wr_ready   (rpt_wr_ready),
@@ -403,7 +400,6 @@ module lrx_top (
     .irq                 (irq),
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_top_n),
-    .scan_en             (scan_en),
     .cfg_lane_enable     (cfg_lane_enable),
     .cfg_marker_wait     (cfg_marker_wait),
     .cfg_min_amp         (cfg_min_amp),

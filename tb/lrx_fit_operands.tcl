@@ -21,18 +21,12 @@ foreach name {lrx_fit_mult lrx_fit_em} {
     close $channel
 }
 
-# The new module as it stands in release 1.3 (commit 8f93992), or with BREAK set, one where offset 10's term
-# of M1's first operand reads the old stage. The present module only adds clock gates to its result files, and
-# tb/lrx_top_gates.tcl proves it equal to release 1.3's; the gated clocks would need clk2fflogic, under
-# which this induction over six steps no longer closes.
-if {[catch {exec git show 8f93992:rtl/lrx_fit_em.sv} text]} {
-    error "no rtl/lrx_fit_em.sv at 8f93992: $text"
-}
-set gate_em $out/lrx_fit_em_release.sv
-set channel [open $gate_em w]
-puts $channel $text
-close $channel
+# the new modules, or with BREAK set, one where offset 10's term of M1's first operand reads the old stage
+set gate_em rtl/lrx_fit_em.sv
 if {[info exists ::env(BREAK)] && $::env(BREAK) eq "1"} {
+    set channel [open rtl/lrx_fit_em.sv]
+    set text [read $channel]
+    close $channel
     set count [regsub {\{16\{select_10_next\}\} & step9_offset\)} $text {{16{select_10_next}} \& step10_offset)} text]
     if {$count != 1} {
         error "the broken copy did not change one term ($count)"

@@ -1,23 +1,12 @@
 # Proof that bits 22 to 31 of the fitter's P accumulators reach no output of lrx_fit_em
-# Run from the project root, in a clone that holds commit 8f93992: yosys -c tb/lrx_fit_p_cone.tcl
+# Run from the project root: yosys -c tb/lrx_fit_p_cone.tcl
 
 set out build/formal
 file mkdir $out
 
-# The module of release 1.3 (commit 8f93992) is read, before its result files were put behind clock gates.
-# The gates leave the accumulators and their cone as they were, and tb/lrx_top_gates.tcl shows the present
-# module equal to this one. A proof on the gated module itself needs clk2fflogic, which doubles the steps of
-# every cycle, and at two steps it leaves 51 nets unproven after nine minutes.
-if {[catch {exec git show 8f93992:rtl/lrx_fit_em.sv} text]} {
-    error "no rtl/lrx_fit_em.sv at 8f93992: $text"
-}
-set channel [open $out/lrx_fit_em_release.sv w]
-puts $channel $text
-close $channel
-
 # design, from a start of zeros
 yosys read_slang rtl/lrx_fit_adder.sv rtl/lrx_fit_exp_rom.sv rtl/lrx_fit_recip_rom.sv \
-    rtl/lrx_fit_mult.sv $out/lrx_fit_em_release.sv --top lrx_fit_em
+    rtl/lrx_fit_mult.sv rtl/lrx_fit_em.sv --top lrx_fit_em
 yosys hierarchy -top lrx_fit_em
 yosys proc
 yosys flatten

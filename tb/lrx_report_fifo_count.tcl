@@ -20,20 +20,16 @@ set channel [open $out/lrx_report_fifo_gold.sv w]
 puts $channel $text
 close $channel
 
-# The FIFO of release 1.3 (commit 8f93992) stands for the present one, which only adds clock gates to its
-# write-data and output registers and which tb/lrx_top_gates.tcl proves equal to it. The gated clock would need
-# clk2fflogic, under which this induction leaves the pointers unproven.
-set gate_reference 8f93992
+set gate rtl/lrx_report_fifo.sv
 if {[info exists ::env(GATE_REFERENCE)]} {
-    set gate_reference $::env(GATE_REFERENCE)
+    if {[catch {exec git show $::env(GATE_REFERENCE):rtl/lrx_report_fifo.sv} text]} {
+        error "no rtl/lrx_report_fifo.sv at $::env(GATE_REFERENCE): $text"
+    }
+    set gate $out/lrx_report_fifo_gate.sv
+    set channel [open $gate w]
+    puts $channel $text
+    close $channel
 }
-if {[catch {exec git show $gate_reference:rtl/lrx_report_fifo.sv} text]} {
-    error "no rtl/lrx_report_fifo.sv at $gate_reference: $text"
-}
-set gate $out/lrx_report_fifo_gate.sv
-set channel [open $gate w]
-puts $channel $text
-close $channel
 if {[info exists ::env(BREAK)] && $::env(BREAK) in {1 word}} {
     set channel [open $gate]
     set text [read $channel]

@@ -76,70 +76,6 @@ proc buffer_weak_drivers {{least_pf 0.030}} {
     puts "weak drivers: $count buffered, $resized buffers resized"
 }
 
-# A register whose capture edge comes early against its launching ones is clocked later by one to three
-# sg13g2_buf_2 on its own clock pin, where the paths that it launches have the slack to give. In run
-# top-26b two registers of the EM ring (ring_e[3][26] and [28]) sat on leaves 0.55 ns ahead of their
-# launching registers' leaves and missed by 0.18 and 0.23 ns after both rounds.
-proc escaped_name {name} {
-    regsub -all {([][])} $name {\\\1} name
-    return $name
-}
-
-proc worst_slack_from {pin} {
-    sta::redirect_string_begin
-    report_checks -path_delay max -from $pin -format end
-    set report [sta::redirect_string_end]
-    set worst 1e9
-    foreach line [split $report "\n"] {
-        if {[regexp {\s([-\d.]+) \((?:MET|VIOLATED)\)\s*$} $line -> slack]} {
-            set worst [expr {min($worst, $slack)}]
-        }
-    }
-    return $worst
-}
-
-proc delay_early_captures {{stage_ns 0.12}} {
-    set block [ord::get_db_block]
-    sta::redirect_string_begin
-    report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0.0 -format end
-    set report [sta::redirect_string_end]
-    set count 0
-    foreach line [split $report "\n"] {
-        if {![regexp {^(\S+)/D \((sg13g2_\S*df\S*)\)\s+[-\d.]+\s+[-\d.]+\s+(-[\d.]+) \(VIOLATED\)} $line -> name cell slack]} {
-            continue
-        }
-        # The database keeps the brackets of these names escaped, as the netlist wrote them.
-        set inst [$block findInst [escaped_name $name]]
-        if {$inst eq "NULL"} {
-            puts "early capture $name: no such instance"
-            continue
-        }
-        set stages [expr {int(ceil((0.05 - $slack) / $stage_ns))}]
-        set outgoing [worst_slack_from [get_pins [escaped_name $name]/CLK]]
-        if {$stages > 3 || $outgoing < $stages * 0.15 + 0.05} {
-            puts "early capture $name: [format %.3f $slack] ns, launches with $outgoing ns, left"
-            continue
-        }
-        set clock_pin [$inst findITerm CLK]
-        set net [$clock_pin getNet]
-        lassign [$inst getLocation] x y
-        for {set stage 0} {$stage < $stages} {incr stage} {
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] clock_skew_${count}_$stage]
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            [$buffer findITerm A] connect $net
-            set net [odb::dbNet_create $block clock_skew_${count}_${stage}_net]
-            $net setSigType CLOCK
-            [$buffer findITerm X] connect $net
-        }
-        $clock_pin disconnect
-        $clock_pin connect $net
-        puts "early capture $name: [format %.3f $slack] ns, clocked $stages buffers later, launches with $outgoing ns"
-        incr count
-    }
-    global_connect
-}
-
 set merged_nets {}
 remove_fillers
 global_route -start_incremental
@@ -151,7 +87,6 @@ set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
 repair_design -slew_margin 20 -cap_margin 20
 hold_test_mode
 buffer_weak_drivers
-delay_early_captures
 repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin 0.05
 
