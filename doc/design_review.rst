@@ -215,7 +215,7 @@ project's tools (R1 to R8), with one more RTL change, the ``ID`` register.
 Release 1.3 cut the block's power on the sustained workload (P1 to P7),
 with clock gates in the lane as its one RTL change. Release 1.4 measures
 power at the operating point and reworks the clock network for it (Q1 to
-Q7), with clock gates at the top as its one RTL change. None changes the
+Q7), with no RTL change. None changes the
 architecture, and each is kept here with the case that called for it.
 
 .. list-table::
@@ -483,7 +483,7 @@ architecture, and each is kept here with the case that called for it.
        were clocked apart from their neighbours.
      - medium
      - The gates join the register tree where their registers meet the
-       ungated mean, and the gate tree and delay chains go, at both levels.
+       ungated mean, and the gate tree and delay chains go.
      - ``runs/lane_tree_gates.rst``, ``runs/power_1_4.rst`` (hold buffers
        and their area at each level)
    * - Q4
@@ -501,10 +501,13 @@ architecture, and each is kept here with the case that called for it.
        every cycle with their enable low nearly always, and the tree
        builder, given a list of nets, built no tree behind a gate.
      - medium
-     - 45 gates from top-23t, whose outputs are named to the builder as
-       text, and the gates balanced as in Q3.
-     - ``make proofs`` (each gated module equal to release 1.3's, failing on
-       a wrong enable); every bench run on RTL and netlists
+     - Not taken. The 45 gates of top-23t, with their outputs named to the
+       builder as text and the gates balanced as in Q3, took the block to
+       171.90 mW and passed sign-off (top-28), but spread the core clock
+       over 0.898 ns across the hierarchy against 0.8. The power goal stays
+       open.
+     - ``runs/power_1_4.rst`` (top-28, with the gated modules' proofs and
+       the bench then passing); ``signoff/pending``
    * - Q6
      - ``tb/lrx_report_fifo_count.tcl`` deleted the FIFO's SRAMs before
        their inputs were outputs of the proof, so what the FIFO wrote into

@@ -377,26 +377,39 @@ clock network power, typical corner    10.8 mW          8.8 mW
 Routing moved lane-23's arrivals about 0.16 ns later and its skew from
 0.522 ns to 0.480 ns.
 
-The top's clock gates are balanced the same way. Given its list of nets,
-the builder makes a tree behind each gate whose output is listed, and hangs
-the gates on a tree of their own. The top's clock script reads each gate's
-branch delay, takes that tree and its delay buffers out, and joins each gate
-to the branch of the register tree whose arrival plus that delay meets the
-mean of the ungated registers, with three passes of the timer after it.
+The top's clock script would balance clock gates the same way, but the top
+has none in this release. With the 45 gates of run top-28 the top's
+registers spread over 0.74 ns after routing, and the core clock over
+0.898 ns across the hierarchy, so the gates were taken out again
+(``runs/power_1_4.rst``). Each SRAM clock pin gets an ``sg13g2_buf_4`` of
+its own, joined to the register tree where its arrival meets the mean, and
+the leaves are sized by slew as in the lane. A last pass moves each leaf
+whose registers miss the mean by more than 0.08 ns to a branch nearer it.
 
 The delay between the tap and the top's root is derived at the tree stage,
 not set by hand. The lanes' registers sit at each lane's ``core_clk`` pin,
 as the top's estimates time it, plus the clock-tree path that the routed
 lane's slow view gives (``min_clock_tree_path`` and ``max_clock_tree_path``
 of ``core_clk``). The script inserts ``sg13g2_buf_8`` stages, about 0.1 ns
-each, until the middle of the top's range meets the middle of the lanes',
-and the stage stops with an error if the two ranges together still spread
-more than 0.65 ns. That margin comes from top-25. Its tree stage, timed this
+each, between the tap and the top's root, or between the tap and the lanes'
+branches when the lanes are the earlier, until the middles of the two
+ranges meet, and the stage stops with an error if the two ranges together
+still spread more than 0.65 ns. Around lane-24 the top needs one stage
+ahead of its own root (top-27, predicted 0.454 ns, 0.587 ns flat after
+routing). That margin comes from top-25. Its tree stage, timed this
 way, put the top's range 0.17 ns after the lanes' middle, and the flat check
 on the routed levels found it 0.07 ns after, so the levels moved 0.10 ns
 against each other between the tree stage and the routed extraction. We
-keep 0.15 ns of the 0.8 ns for that. With the lane's path moved 0.5 ns
-later in a copy of its view, the stage stops as it should.
+keep 0.15 ns of the 0.8 ns for that. It held for top-27 (0.454 ns
+predicted, 0.587 ns flat after routing) but not for the gated top-28
+(0.553 ns predicted, 0.898 ns flat), whose own registers spread over
+0.53 ns at the tree stage and 0.74 ns after routing. With the latest lane register moved
+0.5 ns later in a copy of lane-24's view (its ``max_clock_tree_path``), the
+stage stopped at a predicted 0.952 ns::
+
+    delay stages 0: top 2.808 to 3.371 ns, lanes 2.754 to 3.706 ns, spread 0.952 ns
+    delay stages 1: top 2.932 to 3.496 ns, lanes 2.730 to 3.684 ns, spread 0.954 ns
+    Error: cts.tcl, 9 core clock would spread 0.952 ns across the hierarchy with 0 delay stages, over the margin of 0.65 ns
 
 The first trees, with placement parasitics at the slow corner, gave these
 arrivals (midway between the early and late derates):

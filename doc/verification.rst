@@ -385,16 +385,15 @@ places. The bar is 26 of the 30 and 14 of the 20.
      - control
      - replaced
    * - ``lrx_top``
-     - top-25
+     - top-27
      - 28 of 30 (93.3%)
      - 20 of 20 (100%)
      - 5 proved equivalent
    * - ``lrx_lane``
-     - lane-23
+     - lane-24
      - 28 of 30 (93.3%)
      - 16 of 20 (80%)
-     - 1 proved equivalent and 1 set aside over all modules, 1 proved
-       equivalent in control
+     - 1 set aside over all modules, 1 proved equivalent in control
 
 Three of the lane's mutants needed a case of their own. Bit 0 of the
 threshold offset is caught by the odd offset of lane 0 in ``config``. Bit 2
@@ -415,8 +414,9 @@ leaves the reset one pclk cycle early, and a core reset that starts in the
 cycle before the third pclk edge after ``presetn`` rises sets
 ``IRQ_STATUS.CORE_RESET``.
 
-The survivors of release 1.2 (top-21 and lane-19) and of release 1.3
-(top-25 and lane-23) are listed below. The lane's clock gates of release
+The survivors of release 1.2 (top-21 and lane-19), of release 1.3
+(top-25 and lane-23) and of release 1.4 (top-27 and lane-24, whose RTL is
+release 1.3's, with the same draw) are listed below. The lane's clock gates of release
 1.3 moved the draw, so two lane survivors are new:
 ``offset_load`` and marker alignment's ``index`` without their reset. None
 of them changes anything that the ports of ``lrx_top`` show, by our reading

@@ -85,6 +85,12 @@ top-25    top-24 with six buffers ahead of the top's clock root             powe
 lane-24t  the lane's clock gates and SRAMs on its register tree, leaves      lane_tree_gates.rst
           sized by slew, spare flip-flops on the core clock (trial, to the
           shift stage)
+lane-24   the flow of lane-24t, routed                                      power_1_4.rst
+top-26b   clock gates at the top, joined to the register tree, with the     power_1_4.rst
+          derived clock delay, around lane-24 (not kept)
+top-28    top-26b with a last ECO round that clocks early capture           power_1_4.rst
+          registers later (not kept)
+top-27    release 1.3's top RTL with the flow of top-26b                    power_1_4.rst
 ========  ================================================================  ==============================
 
 The Gray bus report and the clock-tree report, as ``make checks`` wrote
@@ -101,4 +107,5 @@ Release 1.2's power, by unit, clock domain and kind, is broken down in
 ideas that were tried and dropped, and the hold buffers before and after
 the per-corner estimates are in ``power_1_3.rst``. The lane's gated clock
 tree, its hold buffers and its slew against the routed figures are in
-``lane_tree_gates.rst``.
+``lane_tree_gates.rst``. Release 1.4's power at the operating point, its
+cuts and the attempts that were dropped are in ``power_1_4.rst``.

@@ -247,3 +247,42 @@ top-25,lrx_top,6_3_eco_1,-0.159,-0.722,0.050,0,0,620675
 top-25,lrx_top,6_3_eco_2,0.186,0.000,0.050,0,0,620737
 top-25,lrx_top,6_3_eco,0.186,0.000,0.050,0,0,620761
 top-25,lrx_top,final,0.186,0.000,0.050,0,0,620761
+lane-24,lrx_lane,2_floorplan,-23.993,-1255.517,-0.758,,,412411
+lane-24,lrx_lane,4_place,-0.814,-2.161,-0.506,,,436405
+lane-24,lrx_lane,5_cts,-0.032,-0.046,0.030,,,468877
+lane-24,lrx_lane,5_2_shift,0.897,0.000,0.030,,,468877
+lane-24,lrx_lane,6_1_groute,-0.024,-0.048,0.099,0,,475097
+lane-24,lrx_lane,6_2_route,0.526,0.000,0.016,0,0,475102
+lane-24,lrx_lane,6_3_eco_1,0.406,0.000,0.051,0,0,475215
+lane-24,lrx_lane,6_3_eco,0.406,0.000,0.051,0,0,475215
+lane-24,lrx_lane,final,0.406,0.000,0.051,0,0,475215
+top-26b,lrx_top,2_floorplan,-31.227,-36585.189,-0.741,,,535553
+top-26b,lrx_top,4_place,-1.616,-30.049,-0.499,,,577854
+top-26b,lrx_top,5_cts,-0.315,-1.039,0.030,,,607835
+top-26b,lrx_top,5_2_shift,6.283,0.000,0.030,,,607835
+top-26b,lrx_top,6_1_groute,-0.800,-2.994,0.100,0,,625126
+top-26b,lrx_top,6_2_route,-0.242,-0.430,-0.012,0,0,625398
+top-26b,lrx_top,6_3_eco_1,-0.150,-0.244,0.054,0,0,625734
+top-26b,lrx_top,6_3_eco_2,-0.242,-0.429,0.052,0,0,625856
+top-26b,lrx_top,6_3_eco,-0.234,-0.413,0.052,0,0,625888
+top-26b,lrx_top,final,-0.234,-0.413,0.052,0,0,625888
+top-28,lrx_top,2_floorplan,-31.227,-36585.189,-0.741,,,535553
+top-28,lrx_top,4_place,-1.616,-30.049,-0.499,,,577854
+top-28,lrx_top,5_cts,-0.315,-1.039,0.030,,,607835
+top-28,lrx_top,5_2_shift,6.283,0.000,0.030,,,607835
+top-28,lrx_top,6_1_groute,-0.800,-2.994,0.100,0,,625126
+top-28,lrx_top,6_2_route,-0.242,-0.430,-0.012,0,0,625398
+top-28,lrx_top,6_3_eco_1,-0.150,-0.244,0.054,0,0,625734
+top-28,lrx_top,6_3_eco_2,-0.242,-0.429,0.052,0,0,625856
+top-28,lrx_top,6_3_eco,0.035,0.000,0.052,0,0,625950
+top-28,lrx_top,final,0.035,0.000,0.052,0,0,625950
+top-27,lrx_top,2_floorplan,-30.592,-35734.688,-0.712,,,545552
+top-27,lrx_top,4_place,-1.820,-125.622,-0.486,,,590252
+top-27,lrx_top,5_cts,-0.035,-0.035,0.039,,,610230
+top-27,lrx_top,5_2_shift,5.425,0.000,0.039,,,610230
+top-27,lrx_top,6_1_groute,-0.295,-4.123,0.083,0,,619661
+top-27,lrx_top,6_2_route,0.081,0.000,-0.060,0,0,619895
+top-27,lrx_top,6_3_eco_1,-0.084,-0.358,0.051,0,0,620381
+top-27,lrx_top,6_3_eco_2,0.154,0.000,0.051,0,0,620499
+top-27,lrx_top,6_3_eco,0.154,0.000,0.051,0,0,620586
+top-27,lrx_top,final,0.154,0.000,0.051,0,0,620586

@@ -16,16 +16,16 @@ lrx_lane,timed_endpoints,20707
 lrx_lane,wire_length_um,1.08689e+06
 lrx_top,bench_em_iteration_cycles,160
 lrx_top,bench_fit_cycles,960
-lrx_top,cell_area_um2,620761
+lrx_top,cell_area_um2,620586
 lrx_top,core_area_um2,6.78254e+06
 lrx_top,die_area_um2,6.80553e+06
-lrx_top,excepted_endpoints,2850
+lrx_top,excepted_endpoints,2840
 lrx_top,exceptions,24
-lrx_top,hold_slack_ns,0.050276
+lrx_top,hold_slack_ns,0.040034
 lrx_top,max_delays_ns,35.1428
 lrx_top,period_ns,7.1428
-lrx_top,power_mw,122.787
-lrx_top,setup_slack_ns,0.198727
+lrx_top,power_mw,187.442
+lrx_top,setup_slack_ns,0.17622
 lrx_top,synth_cells,24838
-lrx_top,timed_endpoints,25366
-lrx_top,wire_length_um,2.45984e+06
+lrx_top,timed_endpoints,25361
+lrx_top,wire_length_um,2.46642e+06

@@ -10,60 +10,63 @@ fitter resolves up to four Gaussian echoes in each window and sends one
 64-bit report per echo on a valid/ready stream. The lane partition
 `lrx_lane` is hardened once and placed four times in the top `lrx_top`.
 
-![Routed top (run top-25): four lanes on the west edge, the fitter and the top's logic in the east column, the report FIFO's two SRAMs and the template SRAM, the keep-out at the northeast corner; the top's spare-cell clusters are marked in red](doc/layout_top.png)
+![Routed top (run top-27): four lanes on the west edge, the fitter and the top's logic in the east column, the report FIFO's two SRAMs and the template SRAM, the keep-out at the northeast corner; the top's spare-cell clusters are marked in red](doc/layout_top.png)
 
-Release 1.3 cuts the block's power on the sustained workload from
-156.76 mW to 122.79 mW (22% less, goal 141.0 mW) with clock gates in the
-lane and clock trees that end in small buffers, and keeps every target of
-release 1.2. Both levels are signed off from one commit: **SIGNOFF PASS**
-for the lane (run lane-23, 29 checks passed) and for the top (run top-25,
-31 checks passed, the power goal among them), every one of the project's
-own checks passes (`make checks`, 7 of 7), `make views-check` passes, and
-`signoff/pending` is empty. The routed lane is in
-[doc/layout_lane.png](doc/layout_lane.png).
+Release 1.4 measures the block's power and IR drop at its operating point,
+all four lanes streaming at full rate (the bench's `lane_clock` run), where
+release 1.3's databases draw 194.03 mW. It rebuilds the lanes' clock trees
+and derives the top's clock delay from the lanes' views, which brings the
+block to 187.44 mW. The goal of 178.5 mW (92% of release 1.3's figure) is
+**not met**: the block is not signed off on power, and the goal is listed in
+`signoff/pending` after three attempts (`runs/power_1_4.rst`). Everything
+else is signed off from one commit: the lane reads **SIGNOFF PASS** (run
+lane-24) and the top **SIGNOFF OPEN** on the power goal alone (run top-27,
+every other check passed), every one of the project's own checks passes
+(`make checks`, 7 of 7), and `make views-check` passes. The routed lane is
+in [doc/layout_lane.png](doc/layout_lane.png).
 
 ## Targets and results
 
-All figures come from the sign-off runs of lane-23 and top-25
+All figures come from the sign-off runs of lane-24 and top-27
 (`signoff run` with `--record`) and the project's own checks on them
 (`make checks`, `make views-check`, `make antenna-strict`,
-`make leakage`). The runs were built from commit `98cc84e`, whose make
-inputs are those of the release, and the release build from a clean clone
-gave the same databases and figures (Release 1.3, below). The runs are listed in
-[runs/runs.csv](runs/runs.csv); its rows after routing read the routed
-extraction from lane-22t on. Timing is at the slow corner (1.08 V, 125 C)
-with 5% OCV, the setup uncertainty and extracted parasitics of each
-corner, with the PDK's standard-cell Liberty revision 0.1.4 at every level
-and check; the top is timed with the lane's Liberty views, and the flat
-check times both netlists together. Power is sign-off's, on the bench's
-`workload` run at the typical corner, each lane counted at its own run's
-figure.
+`make leakage`), built from commit `d873e52`; the release build from a
+clean clone gave the same databases and figures (Release 1.4, below). The
+runs are listed in [runs/runs.csv](runs/runs.csv). Timing is at the slow
+corner (1.08 V, 125 C) with 5% OCV, the setup uncertainty and extracted
+parasitics of each corner, with the PDK's standard-cell Liberty revision
+0.1.4 at every level and check; the top is timed with the lane's Liberty
+views, and the flat check times both netlists together. Power and IR drop
+are sign-off's, on the bench's `lane_clock` run from 60 to 1,690 us at the
+typical corner, each lane counted at its own run's figure.
 
 | target | limit | result | status |
 |---|---|---|---|
-| core_clk, lane | 140 MHz | setup +0.460 ns, hold +0.053 ns (fast corner), lane-23 | met |
-| core_clk, top | 140 MHz | setup +0.199 ns, hold +0.050 ns (fast corner), top-25 | met |
-| core_clk, flat across the hierarchy | 140 MHz | setup +0.199 ns, hold +0.050 ns, worst of func and shift at the slow and fast corners (own script `flat_timing`) | met |
-| shift mode, 25 MHz | both levels | setup +0.670 ns (lane-23), +5.52 ns (top-25), hold +0.050 ns | met |
-| clock slew at registers | 150 ps (typical) | 146.9 ps (lane-23), 126.6 ps (top-25) | met |
+| core_clk, lane | 140 MHz | setup +0.406 ns, hold +0.052 ns (fast corner), lane-24 | met |
+| core_clk, top | 140 MHz | setup +0.176 ns, hold +0.040 ns (fast corner), top-27 | met |
+| core_clk, flat across the hierarchy | 140 MHz | setup +0.176 ns, hold +0.028 ns, worst of func and shift at the slow and fast corners (own script `flat_timing`) | met |
+| shift mode, 25 MHz | both levels | setup +0.143 ns (lane-24), +5.46 ns (top-27), hold +0.040 ns | met |
+| clock slew at registers | 150 ps (typical); 135 ps kept in the lane | 113.2 ps (lane-24), 118.4 ps (top-27), spare flip-flops on their leaves | met |
 | slew, capacitance, fanout | Liberty limits | clean at both levels | met |
-| core skew | 0.6 ns in a partition, 0.8 ns across the hierarchy | core insertion at most 4.215 ns, skew 0.480 ns in a lane and 0.712 ns across the hierarchy; rx insertion 1.545 ns, skew 0.249 ns; worst of both corners (own script `clock_tree`, report in [runs/clock_tree_report.txt](runs/clock_tree_report.txt)) | met |
-| Gray bus spread | 1.0 ns | 0.650 ns worst of 24 bus measurements, datapath 0.648 ns (own script `gray_spread`, report in [runs/gray_spread_report.txt](runs/gray_spread_report.txt)) | met |
-| static IR drop | 1.5% a level | 0.088% (lane-23), 0.149% (top-25) | met |
-| DRC, LVS, antennas, routing | clean | clean at both levels; the stricter antenna deck on the top's GDS finds no net into or out of the lanes at the limit of 200, worst ratio 219.1 of the 220 that may stand (`make antenna-strict`) | met |
-| power, block (goal) | at most 141.0 mW | 122.79 mW (release 1.2: 156.76 mW) | met |
-| power, lane | | 18.37 mW: clock network 7.60, registers 10.66, logic 0.10 (release 1.2: 25.17 mW) | |
-| power, top's own cells | | 49.32 mW: clock network 13.88, registers 31.20, logic 4.24 (release 1.2: 56.08 mW) | |
-| leakage, block | | 0.168 mW slow, 0.036 mW typical, 0.078 mW fast (`make leakage`) | |
+| core skew | 0.6 ns in a partition, 0.8 ns across the hierarchy | core insertion at most 3.721 ns, skew 0.374 ns in a lane and 0.587 ns across the hierarchy; rx insertion 1.581 ns, skew 0.272 ns; worst of both corners (own script `clock_tree`, report in [runs/clock_tree_report.txt](runs/clock_tree_report.txt)) | met |
+| Gray bus spread | 1.0 ns | 0.588 ns worst of 24 bus measurements, datapath 0.644 ns (own script `gray_spread`, report in [runs/gray_spread_report.txt](runs/gray_spread_report.txt)) | met |
+| static IR drop | 1.5% a level | 0.094% (lane-24), 0.152% (top-27), at the power below | met |
+| DRC, LVS, antennas, routing | clean | clean at both levels; the stricter antenna deck on the top's GDS finds no net above the limit of 200 (`make antenna-strict`) | met |
+| power, block (goal) | at most 178.5 mW on `lane_clock` | 187.44 mW (release 1.3: 194.03 mW) | **not met**, in `signoff/pending` |
+| power, lane | | 34.38 mW: clock network 9.63, registers 21.05, logic 3.48, SRAMs 0.22 (release 1.3: 36.16 mW) | |
+| power, top's own cells | | 49.93 mW: clock network 14.11, registers 31.35, logic 4.48 (release 1.3: 49.41 mW) | |
+| power, block on `workload` (lanes nearly idle) | | 117.77 mW (release 1.3: 122.79 mW, goal 141.0 then; release 1.2: 156.76 mW) | |
+| leakage, block | | 0.160 mW slow, 0.035 mW typical, 0.075 mW fast (`make leakage`) | |
+| hold buffers | lane within 10% of release 1.2's 673 | 587 in a lane (9,585 um2; release 1.3: 1,077), 229 in the top (release 1.3: 238) | met |
 | fit throughput | at most 965 cycles a fit | 960 (bench `workload`) | met |
 | EM iteration | at most 160 cycles | 160 (bench `workload`) | met |
 | lane-clock run: no slip, loss or misaligned shot | clean | clean over 1,025 shots, lanes 0 to 200 ppm apart, 41 words of drift (bench `lane_clock`, [runs/lane_clock_run.rst](runs/lane_clock_run.rst)) | met |
 | cells, lane | about 16,000 | 14,180 synthesized (threshold window 128, the largest accepted) | under the estimate |
 | cells, top alone | about 14,000 | 24,838 synthesized | over the estimate (fitter) |
-| cells, all levels | about 78,000 placed | 81,558 synthesized (the top and four lanes); 111,473 standard cells placed (32,577 in the top, 19,724 in each lane; buffers, clock cells, ties, taps and antenna diodes in, fill and decap out), of which 1,215 are spare cells (351 in the top, 216 in each lane) | over the estimate (fitter) |
-| utilization | 52% | 50.8%, spare cells included (own script `utilization`, routed levels) | met |
+| cells, all levels | about 78,000 placed | 81,558 synthesized (the top and four lanes); 109,257 standard cells placed (32,557 in the top, 19,175 in each lane; buffers, clock cells, ties, taps and antenna diodes in, fill and decap out), of which 1,215 are spare cells (351 in the top, 216 in each lane) | over the estimate (fitter) |
+| utilization | 52% | 50.0%, spare cells included (own script `utilization`, routed levels) | met |
 | outline | about 1.3:1 | die area 2,287.68 x 2,974.86 um (1.30:1), 6.806 mm2, also the LEF's `SIZE` | met |
-| global route, top | within 5% of the period (-0.36 ns) | -0.235 ns (top-25) | met |
+| global route, top | within 5% of the period (-0.36 ns) | -0.295 ns (top-27) | met |
 
 ## Metal fixes
 
@@ -120,6 +123,43 @@ The proofs run in `make proofs` (outside CI, since they read older
 commits from the repository's history), and each was seen to fail on a
 deliberately wrong copy.
 
+## What changed in release 1.4, and why
+
+Release 1.3 was signed off on power with the lanes nearly idle: the
+`workload` run gives each lane a word in 2.6% of its rx cycles. Release 1.4
+measures power and IR drop at the block's operating point, the
+`lane_clock` run with all four lanes at full rate, and reworks the clock
+network (`runs/power_1_4.rst`, review table Q1 to Q7):
+
+- Sign-off's power and drop checks run `lane_clock` from 60 to 1,690 us,
+  after the configuration. Release 1.3's databases draw 194.03 mW there
+  (122.79 mW on `workload`), and the goal became 92% of that, 178.5 mW.
+- The lane's clock gates and SRAMs join the register tree where their
+  registers meet the ungated mean, in place of the tree builder's own gate
+  tree and its delay chains, and every leaf is sized by its slowest clock
+  pin (`runs/lane_tree_gates.rst`). Saving: 1.78 mW a lane, 7.1 mW for the
+  block. The lane's hold buffers fell from 1,077 to 587 (release 1.2: 673),
+  its clock-pin slew from 146.9 to 113.2 ps, and its skew from 0.480 to
+  0.374 ns.
+- The spare flip-flops are clocked on their leaves from the start, so a
+  metal fix that uses one adds no load to the tree; `make spares` and
+  `make views-check` accept only that.
+- The delay between the clock tap and the top's root is derived at the
+  tree stage from the routed lane view's clock-tree path, on either side,
+  and the stage stops above a predicted spread of 0.65 ns; around lane-24
+  it is one buffer ahead of the top's root, and the core clock spreads
+  0.587 ns across the hierarchy.
+- Each top SRAM clock pin has a buffer of its own, and the top's leaves are
+  sized by slew as in the lane.
+- The report FIFO's proof compares what the FIFO writes into its SRAMs
+  (review Q6).
+- Clock gates at the top were tried again (top-28): with the gated trees
+  joined to the register tree they took the block to 171.90 mW and passed
+  sign-off after an ECO of two clock pins, but the top's registers spread
+  over 0.74 ns, and the core clock over 0.898 ns across the hierarchy,
+  against 0.8. The top keeps release 1.3's RTL, and the power goal is open
+  at 187.44 mW.
+
 ## What changed in release 1.3, and why
 
 Release 1.2 spent 97% of the block's 156.76 mW on registers that were
@@ -167,48 +207,45 @@ model (`model/`), the RTL at full size, the top-level testbench with twelve
 runs that all pass (the lane-clock run among them), coverage and mutants at
 both levels (in CI), the constraints of both modes at both levels, the flow
 from RTL to GDS at both levels with ECO rounds on each corner's own
-parasitics, spare cells, the hand-off views (`make views`, read back by
-`make views-check`), the power goal, the sign-off of the lane (SIGNOFF
-PASS, lane-23) and of the top (SIGNOFF PASS, top-25) from one commit on
-the PDK's Liberty, and every own check.
+parasitics, spare cells clocked on their leaves, the hand-off views
+(`make views`, read back by `make views-check`), power and IR drop at the
+operating point, and every own check. Every sign-off check passes at both
+levels from one commit except the power goal.
 
-Open: nothing is listed in `signoff/pending`.
+Open: the power goal, `lrx_top:goals:power_mw` in `signoff/pending`:
+187.44 mW on `lane_clock` against 178.5 mW, after three attempts (the
+lanes' clock trees, kept; clock gates at the top, dropped for the core
+clock's spread across the hierarchy; other trees for the top's gated nets,
+stopped at the tree stage). The block is therefore not signed off on power,
+and the release runs without `--release`.
 
 Known weaknesses:
 
-- The lane's clock slew is 146.9 ps of 150 at the typical corner, since
-  its leaves are of size 2, and the core tree's margins are small: skew
-  0.480 ns of 0.6 in a lane and 0.712 ns of 0.8 across the hierarchy.
-- The six buffers ahead of the top's clock root are a fixed count, sized
-  from lane-23's trees. A lane with a different tree needs them derived
-  again from the clock-tree report.
-- The lane's clock gates brought its hold buffers from 673 to 1,077
-  (17,578 um2), because a gated register is clocked a gate's delay after
-  its neighbours.
-- The top has no clock gates. A trial gated 2,415 top registers (about
-  11.8 mW at the flops, top-23t) but the tree builder either left the
-  gated nets unbuffered or delayed every top register by 1.25 ns; it needs
-  a tree of the project's own making.
-- The lane's free-running pipelines (the correlator's partial sums, the
-  threshold's word pipelines, the readout's pin registers) are still
-  clocked in every cycle; the RTL has no enable for them.
-- The workload runs the lanes at 2.6% of their word rate, so the lanes'
-  power figure is near their idle power; a lane at full rate was not
-  simulated for power.
-- The stricter antenna deck reads 219.1 on a report FIFO SRAM data input,
-  against 220.
+- The top's clock gates (45 gates, 2,415 registers) would take the block to
+  171.90 mW, under the goal, and passed sign-off in top-28 after an ECO
+  round clocked two EM ring registers later, but the gated top's register
+  tree spread its registers over 0.74 ns and the core clock over 0.898 ns
+  across the hierarchy (0.8 allowed), and its hold buffers rose from 229
+  to 832. The tree stage's predicted spread (0.553 ns) and its margin of
+  0.65 ns did not catch that, since the top's own spread grew by 0.2 ns in
+  routing. The top's clock script still carries the gate handling, which
+  has no gate to act on in this release.
+- The top's hold slack at the fast corner is +0.040 ns (release 1.3:
+  +0.050 ns), and the lane's shift-mode setup slack +0.143 ns (+0.670 ns).
+- The lanes' registers that change with the data (about 63 mW of the
+  block at full rate) and their idle bit slices (about 21 mW) have no
+  enable that a gate could be proved against.
 - Two of 30 mutants survive at the top, and two of 30 (four of 20 in the
   control logic) in the lane; doc/verification.rst gives the reason for
   each, or says that none was found.
-- The older fitter and report FIFO proofs now read release 1.2's modules
-  of the top, which are unchanged; the whole-lane gate proof first passed
-  on a broken copy until the SRAMs' input pins were made outputs, and
-  `tb/lrx_report_fifo_count.tcl` removes its SRAMs in the same way without
-  that step, which was not looked into.
 - `scripts/flat_views.tcl` and `scripts/fitter_picture.tcl` still set one
   wire estimate for every corner.
 - The top is about 10,000 cells over its estimate because of the fitter.
 - `make proofs` reads older commits, so it needs the full history.
+
+## Release 1.4
+
+@REL14@
 
 ## Release 1.3
 
