@@ -108,4 +108,5 @@ ideas that were tried and dropped, and the hold buffers before and after
 the per-corner estimates are in ``power_1_3.rst``. The lane's gated clock
 tree, its hold buffers and its slew against the routed figures are in
 ``lane_tree_gates.rst``. Release 1.4's power at the operating point, its
-cuts and the attempts that were dropped are in ``power_1_4.rst``.
+cuts and the attempts that were dropped are in ``power_1_4.rst``, and its
+clean-clone build and sign-off in ``release_1_4.rst``.

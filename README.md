@@ -245,7 +245,21 @@ Known weaknesses:
 
 ## Release 1.4
 
-@REL14@
+Release 1.4 is the commit tagged `v1.4`. It was built with `make` in a
+clean clone with the locked limits beside it (59 min, on a machine shared
+with other runs; the build started at `d873e52`, whose make inputs are the
+same) and signed off there with `make signoff`, without `--release`
+because the power goal is open: lrx_lane SIGNOFF PASS (30 passed) and
+lrx_top SIGNOFF OPEN on the power goal alone (31 passed), `record`
+included at both levels, own checks 7 passed, and `make views-check` PASS.
+The `--record` runs of lane-24 and top-27 that wrote `runs/signoff.csv`
+read 29 passed each: `record` reads N/A where a run writes the figures
+instead of comparing them, and top-27's also failed `levels`, because the
+lane's run then on disk had been made with the gated top's RTL, which the
+lane's testbench reads; with the lane's run repeated, `levels` passed
+(`--only levels`), as it did in the release run. Every
+figure equals lane-24's and top-27's, and the final databases have the same
+checksums; the record is [runs/release_1_4.rst](runs/release_1_4.rst).
 
 ## Release 1.3
 
@@ -291,7 +305,7 @@ KLayout, Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage of both levels, then the flow of both levels through placement with the floorplan check and `signoff run --early` of both levels |
-| `make` | the flow of both levels from RTL to GDS, and the hand-off views (52 minutes from a clean clone with FLOW_THREADS=4 and ROUTE_THREADS=8) |
+| `make` | the flow of both levels from RTL to GDS, and the hand-off views (52 to 59 minutes from a clean clone with FLOW_THREADS=4 and ROUTE_THREADS=8) |
 | `make views` | the hand-off views in `build/views/LEVEL/`: GDS, abstract LEF (the top's with the keep-out open), final netlist, and at each corner the Liberty, the extracted SPEF (C_UNIT 1.12, 1 and 0.88) and the SDC of both modes (`LEVEL_CORNER.MODE.sdc`, written by OpenSTA, reading no other file) |
 | `make views-check` | reads every hand-off view back with OpenROAD, OpenSTA and KLayout (`check_setup` on every SDC, a 400 um block placed in the keep-out of a scratch parent), and writes `build/views/MANIFEST.txt` |
 | `make antenna-strict` | a stricter copy of the PDK's antenna deck, made at run time, on the top's GDS, with the worst ratios on nets into and out of the lanes (about 18 minutes; outside CI) |
