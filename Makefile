@@ -299,6 +299,23 @@ signoff: cases final-lane final-top
 	$(MAKE) checks || failed=1; \
 	[ $$failed -eq 0 ]
 
+# The block's power on the bench's workload run, with the lanes nearly idle, each level in a folder of its own.
+# The top counts each lane at the lane's workload figure through power.macro_mw, which a file in build/ adds to
+# the committed configuration, because sign-off takes no hardened block's figure from a partial run and reads
+# no [vars] entry as a number there.
+POWER_WORKLOAD := build/power_workload
+.PHONY: power-workload
+power-workload: $(LANE)/final.odb $(LANE_ROUTED) $(TOP)/final.odb
+	signoff run signoff/lrx_lane.workload.toml --only power -j $(FLOW_THREADS) --out $(POWER_WORKLOAD)/lrx_lane
+	lane_mw=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+		$(POWER_WORKLOAD)/lrx_lane/report.json); \
+	printf 'include = "signoff/lrx_top.workload.toml"\npower.macro_mw.lrx_lane = %s\n' $$lane_mw \
+		> $(POWER_WORKLOAD)/lrx_top.workload.toml
+	signoff run $(POWER_WORKLOAD)/lrx_top.workload.toml --only power -j $(FLOW_THREADS) --out $(POWER_WORKLOAD)/lrx_top
+	@python3 -c 'import json, sys; lane, top = (json.load(open(path))["figures"]["power_mw"] for path in sys.argv[1:]); \
+		print(f"power-workload: block {top:.2f} mW, each lane {lane:.2f} mW, top alone {top - 4 * lane:.2f} mW")' \
+		$(POWER_WORKLOAD)/lrx_lane/report.json $(POWER_WORKLOAD)/lrx_top/report.json
+
 # The routed top's own abstract and timing views, one corner a session on that corner's SPEF, read against
 # the routed lane's.
 TOP_ROUTED := $(TOP)/routed/lrx_top.lef
