@@ -400,7 +400,11 @@ proofs:
 		|| { tail -20 build/formal_gates_readout.log; exit 1; }
 	MODULE=lrx_lane yosys -q -c tb/lrx_lane_gates.tcl > build/formal_gates_lane.log 2>&1 \
 		|| { tail -20 build/formal_gates_lane.log; exit 1; }
-	@echo "proofs: 10 passed"
+	yosys -q -c tb/lrx_capture_history.tcl > build/formal_capture_history.log 2>&1 \
+		|| { tail -20 build/formal_capture_history.log; exit 1; }
+	yosys -q -c tb/lrx_capture_unit.tcl > build/formal_capture_unit.log 2>&1 \
+		|| { tail -20 build/formal_capture_unit.log; exit 1; }
+	@echo "proofs: 12 passed"
 
 ci-function: cases
 	signoff run signoff/lrx_lane.toml --only lock,design,bench,mutants,coverage --out build/ci/lrx_lane

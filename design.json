@@ -7,9 +7,11 @@
     "rtl/lrx_sram_1p_256x48.sv",
     "rtl/lrx_elastic.sv",
     "rtl/lrx_marker_align.sv",
+    "rtl/lrx_delay_line.sv",
     "rtl/lrx_thr_divider.sv",
     "rtl/lrx_threshold.sv",
     "rtl/lrx_correlator.sv",
+    "rtl/lrx_capture_history.sv",
     "rtl/lrx_capture.sv",
     "rtl/lrx_readout.sv",
     "rtl/lrx_lane.sv",

@@ -2,7 +2,9 @@
 // write bank with its header in the tag bytes. A window starts cfg_pre_words before its
 // candidate, or right after the previous window when that is later, so at most two windows
 // are open. The stream is written with a fixed lag of max(cfg_pre_words, 2) words from a
-// 7-word history. The lane's padding length and buffer budget assume that lag.
+// 7-word history, which keeps each word in one entry at a write pointer and reads it back by
+// age, so only one entry is clocked a word. The lane's padding length and buffer budget assume
+// that lag.
 module lrx_capture (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -147,27 +149,21 @@ module lrx_capture (
 
   // history of the last 7 words; entries from before word 0 read as padding
 
-  logic        history_clk;
-  logic [39:0] history [1:7];
   logic [7:1]  history_pad;
   logic [9:0]  fill_code;
   logic        write_fill;
   logic [39:0] write_history;
   logic [39:0] write_samples;
 
-  lrx_clock_gate u_history_gate (
-    .clk_in      (core_clk),
-    .enable      (word_valid),
-    .test_enable (scan_en),
-    .clk_out     (history_clk)
+  lrx_capture_history u_history (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .scan_en    (scan_en),
+    .word_valid (word_valid),
+    .word_data  (word_data),
+    .read_age   (lag_now),
+    .read_data  (write_history)
   );
-
-  always_ff @(posedge history_clk) begin
-    history[1] <= word_data;
-    for (int age = 2; age <= 7; age++) begin
-      history[age] <= history[age - 1];
-    end
-  end
 
   always_ff @(posedge core_clk) begin
     if (word_first) begin
@@ -185,13 +181,11 @@ module lrx_capture (
     end
   end
 
-  // The lag is decoded at the input stage, so the write mux sees one select line per age.
+  // The lag is decoded at the input stage, so the fill select sees one line per age.
   always_comb begin
     write_fill = 1'b0;
-    write_history = '0;
     for (int age = 1; age <= 7; age++) begin
       write_fill = write_fill | (history_pad[age] & word_lag_select[age]);
-      write_history = write_history | (history[age] & {40{word_lag_select[age]}});
     end
   end
 

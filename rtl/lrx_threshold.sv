@@ -1,9 +1,10 @@
 // Running baseline and mean absolute deviation (MAD) of the lane's samples over
 // THRESHOLD_WINDOW samples. The window moves by whole words, so we keep one sum per word in
-// two delay lines that are clocked only on real words. The baseline and MAD of a word
-// describe the samples before it, and a padding word takes the rounded baseline as its
-// samples and changes no state. Words leave after four cycles, or eight when the window is
-// not a power of two and the divisions take three cycles each.
+// two pointer buffers, where each real word overwrites the entry that leaves the window and
+// no other entry is clocked. The baseline and MAD of a word describe the samples before it,
+// and a padding word takes the rounded baseline as its samples and changes no state. Words
+// leave after four cycles, or eight when the window is not a power of two and the divisions
+// take three cycles each.
 module lrx_threshold #(
   parameter int THRESHOLD_WINDOW = 128
 ) (
@@ -88,15 +89,14 @@ module lrx_threshold #(
   // that the baseline division rounds to nearest without an adder. The line itself is not
   // reset. Until it has been filled once, nothing is taken off the sum.
   logic                        sample_real;
-  logic                        sample_line_clk;
   logic                        sample_sum_clk;
-  logic [11:0]                 word_sum_line [WORDS];
+  logic [11:0]                 sample_oldest;
   logic [COUNT_WIDTH-1:0]      sample_line_count;
   logic [11:0]                 sample_leaving;
   logic [SAMPLE_SUM_WIDTH-1:0] sample_sum;
 
   assign sample_real = input_valid && !input_pad;
-  assign sample_leaving = (sample_line_count == COUNT_WIDTH'(WORDS)) ? word_sum_line[WORDS-1] : 12'd0;
+  assign sample_leaving = (sample_line_count == COUNT_WIDTH'(WORDS)) ? sample_oldest : 12'd0;
 
   // The sums' gates also open while the reset is asserted. A reset held from time zero makes no
   // edge in a two-state simulation, so there the reset value is only taken on a clock edge.
@@ -119,19 +119,17 @@ module lrx_threshold #(
     end
   end
 
-  lrx_clock_gate u_sample_line_gate (
-    .clk_in      (core_clk),
-    .enable      (sample_real),
-    .test_enable (scan_en),
-    .clk_out     (sample_line_clk)
+  lrx_delay_line #(
+    .WIDTH (12),
+    .DEPTH (WORDS)
+  ) u_sample_line (
+    .core_clk,
+    .core_rst_n,
+    .scan_en,
+    .write      (sample_real),
+    .write_data (input_sum),
+    .oldest     (sample_oldest)
   );
-
-  always_ff @(posedge sample_line_clk) begin
-    word_sum_line[0] <= input_sum;
-    for (int i = 1; i < WORDS; i++) begin
-      word_sum_line[i] <= word_sum_line[i-1];
-    end
-  end
 
   // baseline, DIVIDE_LATENCY cycles behind the sum
   logic [11:0] baseline;
@@ -236,16 +234,15 @@ module lrx_threshold #(
 
   // deviation sum over the window, started and filled like the sample sum
   logic                           deviation_real;
-  logic                           deviation_line_clk;
   logic                           deviation_sum_clk;
-  logic [13:0]                    deviation_line [WORDS];
+  logic [13:0]                    deviation_oldest;
   logic [COUNT_WIDTH-1:0]         deviation_line_count;
   logic                           deviation_line_full;
   logic [13:0]                    deviation_leaving;
   logic [DEVIATION_SUM_WIDTH-1:0] deviation_sum;
 
   assign deviation_real = word_deviation_valid && !word_deviation_word[56];
-  assign deviation_leaving = deviation_line_full ? deviation_line[WORDS-1] : 14'd0;
+  assign deviation_leaving = deviation_line_full ? deviation_oldest : 14'd0;
 
   lrx_clock_gate u_deviation_sum_gate (
     .clk_in      (core_clk),
@@ -271,19 +268,17 @@ module lrx_threshold #(
     end
   end
 
-  lrx_clock_gate u_deviation_line_gate (
-    .clk_in      (core_clk),
-    .enable      (deviation_real),
-    .test_enable (scan_en),
-    .clk_out     (deviation_line_clk)
+  lrx_delay_line #(
+    .WIDTH (14),
+    .DEPTH (WORDS)
+  ) u_deviation_line (
+    .core_clk,
+    .core_rst_n,
+    .scan_en,
+    .write      (deviation_real),
+    .write_data (word_deviation),
+    .oldest     (deviation_oldest)
   );
-
-  always_ff @(posedge deviation_line_clk) begin
-    deviation_line[0] <= word_deviation;
-    for (int i = 1; i < WORDS; i++) begin
-      deviation_line[i] <= deviation_line[i-1];
-    end
-  end
 
   // MAD, DIVIDE_LATENCY cycles behind the deviation sum
   lrx_thr_divider #(

@@ -252,10 +252,16 @@ Candidate capture
 The capture sees the correlator's output stream, one word at a time with
 its samples, index, flags, baseline and hits. The words pass an input
 register, where the window start and the write position of each word are
-computed and the lag is decoded into one select line per history entry, and
-the window logic works on the registered word. The capture keeps the last 7
-words in a history, so that a window can reach ``cfg_pre_words`` words into
-the past.
+computed and the lag is decoded into select lines, and the window logic
+works on the registered word. The capture keeps the last 7 words in a
+history, so that a window can reach ``cfg_pre_words`` words into the past.
+Each word is written into one of 7 entries at a write pointer, which is
+cleared by the core reset and advances with every word, and is read back 7
+words later at the latest. The read select is decoded at the input register
+from the lag and the pointer after that cycle's write, so the read is an
+AND-OR of the entries. For example, when the pointer has moved to 2, entry
+1 holds the newest word, and a lag of 3 reads entry 6 (2 - 3 + 7). Only the
+written entry is clocked, so each entry is clocked once in 7 words.
 
 A word with any hit bit set is a candidate unless it is padding, or it lies
 inside the last window opened in this record. A candidate in word c opens a
@@ -411,9 +417,9 @@ gates and the threshold's and correlator's gates.
      - 16
      - record taken
    * - capture
-     - write history
+     - history, 7 entries of 40
      - 280
-     - word valid
+     - word valid at the write pointer
    * - capture
      - next free word index
      - 14

@@ -34,12 +34,14 @@ foreach inst [$block getInsts] {
 # Rebuffering fails on extracted nets (RSZ-0075 makeBufferedNet failed), and some gates have no larger size:
 # in top-11 the worst fitter path ended on an sg13g2_o21ai_1 driving 70 fF to its flop (0.61 ns, and a
 # slow edge that added 0.18 ns of setup time). Each size-1 gate on a failing path that drives 30 fF or
-# more gets an sg13g2_buf_8 beside it that takes its whole net.
-proc buffer_weak_drivers {{least_pf 0.030}} {
+# more gets an sg13g2_buf_8 beside it that takes its whole net. A path counts as failing below the repair's
+# setup margin, because lane-25's elastic read ended at +0.13 ns with its sg13g2_a221oi_1 mux gates each
+# driving 40 fF.
+proc buffer_weak_drivers {{least_pf 0.030} {margin 0.15}} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     sta::redirect_string_begin
-    report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0 \
+    report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin \
         -fields {cap slew fanout} -digits 4
     set report [sta::redirect_string_end]
     set pins {}

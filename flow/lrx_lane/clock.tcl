@@ -83,10 +83,12 @@ proc clock_owner {iterm} {
 #
 # The builder leaves a few registers of each large tree on a branch buffer of sg13g2_buf_8, a leaf's delay
 # ahead of their neighbours (0.25 ns for u_threshold.settled_baseline[0][10] in lane-23). Each joins the
-# nearest leaf of its own tree that has room, within 100 um, or else a new leaf of its own.
+# nearest leaf of its own tree that has room, within 100 um, or else a new leaf of its own. The leaves of the
+# builder's tree for the gates and SRAMs (clkbuf_leaf_*_core_clk) take none, because that tree is taken out
+# below and what stays of it is 1.2 ns early. In lane-25, with 91 gates on it, 15 registers were moved there.
 set leaf_owners {}
 foreach inst [$block getInsts] {
-    if {[string match clkbuf_leaf_* [$inst getName]]} {
+    if {[string match clkbuf_leaf_* [$inst getName]] && ![string match clkbuf_leaf_*_core_clk [$inst getName]]} {
         lappend leaf_owners $inst [clock_owner [$inst findITerm A]]
     }
 }
