@@ -286,3 +286,31 @@ top-27,lrx_top,6_3_eco_1,-0.084,-0.358,0.051,0,0,620381
 top-27,lrx_top,6_3_eco_2,0.154,0.000,0.051,0,0,620499
 top-27,lrx_top,6_3_eco,0.154,0.000,0.051,0,0,620586
 top-27,lrx_top,final,0.154,0.000,0.051,0,0,620586
+lane-25t1,lrx_lane,4_place,-0.643,-3.687,-0.470,,,452742
+lane-25t1,lrx_lane,5_cts,-0.483,-1.670,0.030,,,494426
+lane-25t1,lrx_lane,6_1_groute,-0.745,-4.138,0.083,0,,503480
+lane-25t2,lrx_lane,4_place,-1.792,-52.254,-0.500,,,460751
+lane-25t2,lrx_lane,5_cts,-3.660,-56.837,0.014,,,510393
+lane-25t3,lrx_lane,4_place,0.004,0.000,-0.466,,,457376
+lane-25t3,lrx_lane,5_cts,-0.082,-0.082,0.015,,,499947
+lane-25t3,lrx_lane,6_1_groute,-0.319,-0.734,0.083,0,,508760
+lane-25t4,lrx_lane,6_3_eco,0.134,0.000,0.061,0,0,508736
+lane-25,lrx_lane,2_floorplan,-23.774,-1540.977,-0.758,,,430087
+lane-25,lrx_lane,4_place,0.004,0.000,-0.466,,,457376
+lane-25,lrx_lane,5_cts,-0.068,-0.068,0.018,,,499588
+lane-25,lrx_lane,5_2_shift,0.935,0.000,0.029,,,499588
+lane-25,lrx_lane,6_1_groute,-0.136,-0.371,0.074,0,,508698
+lane-25,lrx_lane,6_2_route,-0.119,-0.229,0.059,0,0,508709
+lane-25,lrx_lane,6_3_eco_1,0.257,0.000,0.062,0,0,508799
+lane-25,lrx_lane,6_3_eco,0.257,0.000,0.062,0,0,508799
+lane-25,lrx_lane,final,0.257,0.000,0.062,0,0,508799
+top-29,lrx_top,2_floorplan,-30.592,-35734.688,-0.712,,,545552
+top-29,lrx_top,4_place,-1.820,-125.858,-0.486,,,590284
+top-29,lrx_top,5_cts,-0.035,-0.035,0.039,,,610379
+top-29,lrx_top,5_2_shift,5.425,0.000,0.039,,,610379
+top-29,lrx_top,6_1_groute,-0.295,-2.646,0.083,0,,619848
+top-29,lrx_top,6_2_route,0.146,0.000,-0.040,0,0,620049
+top-29,lrx_top,6_3_eco_1,-0.138,-0.535,0.056,0,0,620387
+top-29,lrx_top,6_3_eco_2,0.109,0.000,0.056,0,0,620420
+top-29,lrx_top,6_3_eco,0.109,0.000,0.056,0,0,620423
+top-29,lrx_top,final,0.109,0.000,0.056,0,0,620423

@@ -58,6 +58,62 @@ proc distance {iterm other} {
     return [expr {(abs($x - $other_x) + abs($y - $other_y)) / double($::units)}]
 }
 
+# Clock nets over the fanout limit
+#
+# The builder can hang more than eight branches on one buffer: in lane-25 the marker alignment's record
+# gate got a root buffer driving 16 leaves, which sign-off's fanout check failed at every corner. The loads
+# of such a net are split, in order along the lane, into groups of up to eight, each behind an sg13g2_buf_8
+# at the group's middle. It runs after the builder and again at the end, because new leaves join branch
+# nets.
+proc split_wide_clock_nets {} {
+    set block [ord::get_db_block]
+    set split 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]] && ![string match *lgcp* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[output_iterm $inst] getNet]
+        if {$net eq "NULL" || [load_count $net] <= 8} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend loads [list $x $y $iterm]
+            }
+        }
+        set loads [lsort -integer -index 0 $loads]
+        set groups [expr {([llength $loads] + 7) / 8}]
+        set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        for {set first 0} {$first < [llength $loads]} {incr first $size} {
+            set members [lrange $loads $first [expr {$first + $size - 1}]]
+            set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
+            set name clkbuf_split_[incr ::split_count]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set group_net [odb::dbNet_create $block ${name}_net]
+            $group_net setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $group_net
+            foreach member $members {
+                set iterm [lindex $member 2]
+                $iterm disconnect
+                $iterm connect $group_net
+            }
+            incr split
+        }
+        puts "clock net [$net getName]: [llength $loads] loads split into $groups groups"
+    }
+    return $split
+}
+set ::split_count 0
+if {[split_wide_clock_nets]} {
+    time_tree
+}
+
 # The clock gate that a clock pin hangs under, or the clock port's net, found by walking up through the tree.
 proc clock_owner {iterm} {
     set net [$iterm getNet]
@@ -376,6 +432,7 @@ foreach pass {1 2 3} {
     }
 }
 
+split_wide_clock_nets
 time_tree
 set target [mean [lmap pin $ungated_pins {late_arrival $pin}]]
 foreach {iterm pins} $moves {
