@@ -29,7 +29,7 @@ Dynamic threshold
 The window slides by whole words, so we never need single samples back. The
 threshold keeps one sum per word in two delay lines of ``m`` entries: the
 word's sample sum (12 bits) and the sum of its four absolute deviations
-(14 bits). The lines shift only on real words. Two running totals, ``S`` over
+(14 bits). The lines move only on real words. Two running totals, ``S`` over
 the sample sums and ``D`` over the deviation sums, are updated by adding the
 new entry and removing the one that falls out of the line.
 
@@ -88,8 +88,19 @@ lane tends to miss echoes rather than open false windows in that time.
 Implementation
 ~~~~~~~~~~~~~~
 
-The two delay lines are clocked through their own clock gates, enabled by
-real words, so they need no enable multiplexers. They are not reset. Instead,
+Each delay line is an ``lrx_delay_line``: ``m`` entries that stay in place,
+a write pointer that steps on each real word, and one clock gate for each
+entry, open only when the pointer is at that entry. A real word therefore
+clocks one entry of each line instead of all ``m``. The entry at the pointer
+is the one that a shift line would put out, the word written ``m`` writes
+ago. It is read a write ahead, from the entry after the pointer, into a
+register of its own, so the totals' one-cycle loop starts at a register and
+not at a 32-to-1 multiplexer. With ``W`` = 128 a lane holds 32 entries of 12
+and 14 bits. Shifting lines clocked all 832 of those flip-flops on 71% of
+core cycles at full rate (release 1.4), and the pointer lines clock 26 of
+them, 28 with the two output registers, on each real word.
+
+The entries are not reset. Instead,
 a count of the real words since reset keeps the leaving entry out of the
 totals until the line has been filled once, which gives the same result as a
 line of zeros. For the deviation total the count sets a flag register when
