@@ -394,16 +394,30 @@ of ``core_clk``). The script inserts ``sg13g2_buf_8`` stages, about 0.1 ns
 each, between the tap and the top's root, or between the tap and the lanes'
 branches when the lanes are the earlier, until the middles of the two
 ranges meet, and the stage stops with an error if the two ranges together
-still spread more than 0.65 ns. Around lane-24 the top needs one stage
+still spread more than 0.63 ns. Around lane-24 the top needs one stage
 ahead of its own root (top-27, predicted 0.454 ns, 0.587 ns flat after
 routing). That margin comes from top-25. Its tree stage, timed this
 way, put the top's range 0.17 ns after the lanes' middle, and the flat check
 on the routed levels found it 0.07 ns after, so the levels moved 0.10 ns
 against each other between the tree stage and the routed extraction. We
-keep 0.15 ns of the 0.8 ns for that. It held for top-27 (0.454 ns
-predicted, 0.587 ns flat after routing) but not for the gated top-28
-(0.553 ns predicted, 0.898 ns flat), whose own registers spread over
-0.53 ns at the tree stage and 0.74 ns after routing. With the latest lane register moved
+kept 0.15 ns of the 0.8 ns for that, a margin of 0.65 ns. Each top built
+since gives the tree stage's prediction and the flat figure of the routed
+levels (own script ``clock_tree``):
+
+=======  ==========================  ===========  ========  ==========
+run      lane view                   predicted    flat      difference
+=======  ==========================  ===========  ========  ==========
+top-27   lane-24                     0.454 ns     0.587 ns  0.133 ns
+top-28   lane-24 (45 top gates)      0.553 ns     0.898 ns  0.345 ns
+top-29   lane-25                     0.491 ns     0.660 ns  0.169 ns
+=======  ==========================  ===========  ========  ==========
+
+Routing moved the ungated tops' spread by up to 0.169 ns, more than the
+0.15 ns kept, so the allowance is now 0.17 ns and the margin 0.63 ns. The
+gated top-28, whose own registers spread over 0.53 ns at the tree stage and
+0.74 ns after routing, moved by twice that, so a top with clock gates needs
+its allowance derived again from runs of its own before the margin can
+stand. With the latest lane register moved
 0.5 ns later in a copy of lane-24's view (its ``max_clock_tree_path``), the
 stage stopped at a predicted 0.952 ns::
 
