@@ -86,7 +86,13 @@ global_route -start_incremental
 free_test_mode
 repair_design -slew_margin 20 -cap_margin 20
 hold_test_mode
-repair_timing -setup -setup_margin 0.15
+
+# Rebuffering can stop on a net whose global route it cannot rebuild (RSZ-0074 on the elastic buffer's read
+# pointer in lane-26), and sizing and pin swaps then go on without it.
+if {[catch {repair_timing -setup -setup_margin 0.15} message]} {
+    puts "setup repair stopped, again without buffering: $message"
+    repair_timing -setup -setup_margin 0.15 -skip_buffering
+}
 buffer_weak_drivers
 repair_timing -hold -hold_margin 0.05
 
