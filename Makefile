@@ -377,7 +377,10 @@ tests/cases/lane_clock.expect3.hex: $(MODEL)
 # Proofs outside CI: the upper bits of the fitter's P accumulators reach no output; the fitter with its
 # multiplier operands registered after their selects equals that of release 1.0; the report FIFO with its
 # pop-lagged count, and that of release 1.0, each equal the FIFO before the review's finding F4; each lane
-# unit with clock gates, and the lane, equal those of release 1.2. All but the first read older commits from the
+# unit with clock gates, and the lane, equal those of release 1.2 (the threshold, capture and lane as they
+# stood at release 1.4); the pointer delay line equals the shift line once filled, and the threshold on shift
+# lines equals that of release 1.4; the capture history likewise, and the capture on the shift history equals
+# that of release 1.4. All but the first and the two pointer buffers read older commits from the
 # repository's history.
 .PHONY: proofs
 proofs:
@@ -392,19 +395,22 @@ proofs:
 		|| { tail -20 build/formal_gates_elastic.log; exit 1; }
 	MODULE=lrx_marker_align yosys -q -c tb/lrx_lane_gates.tcl > build/formal_gates_marker_align.log 2>&1 \
 		|| { tail -20 build/formal_gates_marker_align.log; exit 1; }
-	MODULE=lrx_threshold yosys -q -c tb/lrx_lane_gates.tcl > build/formal_gates_threshold.log 2>&1 \
+	MODULE=lrx_threshold GATE_REFERENCE=ced73bc yosys -q -c tb/lrx_lane_gates.tcl > build/formal_gates_threshold.log 2>&1 \
 		|| { tail -20 build/formal_gates_threshold.log; exit 1; }
-	MODULE=lrx_capture yosys -q -c tb/lrx_lane_gates.tcl > build/formal_gates_capture.log 2>&1 \
+	MODULE=lrx_capture GATE_REFERENCE=ced73bc yosys -q -c tb/lrx_lane_gates.tcl > build/formal_gates_capture.log 2>&1 \
 		|| { tail -20 build/formal_gates_capture.log; exit 1; }
 	MODULE=lrx_readout yosys -q -c tb/lrx_lane_gates.tcl > build/formal_gates_readout.log 2>&1 \
 		|| { tail -20 build/formal_gates_readout.log; exit 1; }
-	MODULE=lrx_lane yosys -q -c tb/lrx_lane_gates.tcl > build/formal_gates_lane.log 2>&1 \
+	MODULE=lrx_lane GATE_REFERENCE=ced73bc yosys -q -c tb/lrx_lane_gates.tcl > build/formal_gates_lane.log 2>&1 \
 		|| { tail -20 build/formal_gates_lane.log; exit 1; }
+	yosys -q -c tb/lrx_delay_line.tcl > build/formal_delay_line.log 2>&1 || { tail -20 build/formal_delay_line.log; exit 1; }
+	yosys -q -c tb/lrx_threshold_lines.tcl > build/formal_threshold_lines.log 2>&1 \
+		|| { tail -20 build/formal_threshold_lines.log; exit 1; }
 	yosys -q -c tb/lrx_capture_history.tcl > build/formal_capture_history.log 2>&1 \
 		|| { tail -20 build/formal_capture_history.log; exit 1; }
 	yosys -q -c tb/lrx_capture_unit.tcl > build/formal_capture_unit.log 2>&1 \
 		|| { tail -20 build/formal_capture_unit.log; exit 1; }
-	@echo "proofs: 12 passed"
+	@echo "proofs: 14 passed"
 
 ci-function: cases
 	signoff run signoff/lrx_lane.toml --only lock,design,bench,mutants,coverage --out build/ci/lrx_lane

@@ -215,7 +215,9 @@ project's tools (R1 to R8), with one more RTL change, the ``ID`` register.
 Release 1.3 cut the block's power on the sustained workload (P1 to P7),
 with clock gates in the lane as its one RTL change. Release 1.4 measures
 power at the operating point and reworks the clock network for it (Q1 to
-Q7), with no RTL change. None changes the
+Q7), with no RTL change. Release 1.5 meets the power goal by keeping the
+lanes' delay lines in place (S1 to S7), with the threshold and capture as
+its RTL change. None changes the
 architecture, and each is kept here with the case that called for it.
 
 .. list-table::
@@ -523,3 +525,74 @@ architecture, and each is kept here with the case that called for it.
      - Both name the run behind each count; the release run also counts
        ``lock`` and ``record``.
      - README and ``runs/release_1_4.rst``
+   * - S1
+     - The power record of release 1.4 gave the block's power by kind and
+       by cause only, so no figure said which lane unit carried the
+       62.6 mW of lane registers that change with the data.
+     - medium
+     - ``scripts/power_breakdown.py`` gives power by level, unit, clock
+       domain and kind, with the activity of each register group, and the
+       delay lines as groups of their own.
+     - ``runs/power_1_5.rst`` (release 1.4's and release 1.5's databases)
+   * - S2
+     - The block's ``workload`` figure came from an uncommitted copy of each
+       level's configuration, so no clone could rebuild it.
+     - low
+     - ``make power-workload`` with ``signoff/lrx_lane.workload.toml`` and
+       ``signoff/lrx_top.workload.toml``.
+     - the target on release 1.4's databases (117.77 mW, as recorded) and
+       on release 1.5's
+   * - S3
+     - The threshold's sample and deviation lines (832 registers a lane)
+       and the capture history (280) moved every entry on each word, so
+       their clock pins toggled on 71% to 76% of core cycles while their
+       outputs changed on about 6%: 23.5 mW and 8.6 mW of the block at
+       full rate.
+     - high
+     - Each becomes a pointer buffer: one entry written a word through its
+       own clock gate, read where the shift line put out its word. The
+       threshold reads its oldest entry a write ahead into a register.
+       The correlator's word history stays, because its adder trees read
+       all four words on every cycle and a rotation in front of them would
+       cost about as much as it saves.
+     - ``make proofs`` (each line against its shift line, each unit
+       against release 1.4's, each failing on an entry read off by one);
+       the bench, coverage and mutants; ``runs/power_1_5.rst``
+   * - S4
+     - The tree stage's margin for the core clock's spread across the
+       hierarchy (0.65 ns) came from ungated tops, and no record gave how
+       far routing moved the spread: top-29 moved 0.169 ns against the
+       0.15 ns kept.
+     - medium
+     - Every top's prediction stands beside its routed flat figure in
+       ``doc/floorplan.rst``, and the margin is 0.63 ns from the largest
+       measured move.
+     - ``make checks`` (``clock_tree``) on each routed top
+   * - S5
+     - The placer's pass over the Gray groups' regions diverged on the
+       lane with the pointer buffers (lane-25t2) and reverted the whole
+       lane to an iteration at 68% overflow, so legalization moved cells
+       up to 600 um and the tree stage read -3.66 ns.
+     - high
+     - Global placement runs without the regions, which are made again
+       before legalization puts each group into its box.
+     - lane-25, lane-26; ``make checks`` (``gray_spread``)
+   * - S6
+     - The lane's clock script could move a register from a branch buffer
+       onto a leaf of the builder's gate tree, which is taken out and
+       leaves that leaf 1.2 ns early; with 91 gates on that tree, 15
+       registers moved there (lane-25t3, -0.32 ns at global route).
+     - medium
+     - Leaves of the gate tree take no register.
+     - lane-25, lane-26 (tree stage and global route)
+   * - S7
+     - The builder gave the marker alignment's record gate a root buffer
+       with 16 branches (lane-25), which sign-off's fanout check failed,
+       and the ECO buffered weak drivers only on failing paths, so the
+       elastic read ended at +0.13 ns (lane-25t4); its setup repair then
+       stopped in rebuffering (RSZ-0074) on lane-26.
+     - medium
+     - Clock nets over eight loads are split into groups of eight; weak
+       drivers are buffered below the repair's setup margin; a setup
+       repair that stops in rebuffering goes on by sizing.
+     - sign-off's ``electrical`` and ``slack`` on lane-26

@@ -1,8 +1,8 @@
 # Proof that a lane unit with its enable-loaded registers behind clock gates equals the unit of release 1.2
 # (commit 216ae9d). Run from the project root, in a clone that holds that commit:
 # MODULE=lrx_capture yosys -c tb/lrx_lane_gates.tcl, likewise for lrx_marker_align, lrx_readout, lrx_elastic,
-# lrx_threshold and the whole lrx_lane. REFERENCE names another commit, BREAK=1 feeds the proof a gate with a
-# wrong enable, which must fail.
+# lrx_threshold and the whole lrx_lane. REFERENCE names another commit, GATE_REFERENCE reads the gated units
+# from a commit instead of rtl/, and BREAK=1 feeds the proof a gate with a wrong enable, which must fail.
 
 set out build/formal
 file mkdir $out
@@ -45,15 +45,15 @@ switch -- $module {
         set broken {.enable      (!empty)}
     }
     lrx_threshold {
-        set shared {rtl/lrx_thr_divider.sv}
+        set shared {rtl/lrx_delay_line.sv rtl/lrx_thr_divider.sv}
         set resets {core_rst_n}
         set pattern {\.enable      \(sample_real \|\| !core_rst_n\)}
         set broken {.enable      (input_valid || !core_rst_n)}
     }
     lrx_lane {
         set units {lrx_elastic lrx_marker_align lrx_threshold lrx_capture lrx_readout lrx_lane}
-        set shared {rtl/lrx_sync.sv rtl/lrx_reset_sync.sv rtl/lrx_thr_divider.sv rtl/lrx_correlator.sv \
-            rtl/lrx_sram_1p_256x48.sv}
+        set shared {rtl/lrx_sync.sv rtl/lrx_reset_sync.sv rtl/lrx_delay_line.sv rtl/lrx_thr_divider.sv \
+            rtl/lrx_correlator.sv rtl/lrx_sram_1p_256x48.sv}
         set resets {rx_rst_n core_rst_n}
         set break_unit lrx_capture
         set pattern {\.enable      \(word_valid\)}
@@ -85,10 +85,21 @@ foreach unit $units {
 
 set gate_files {}
 foreach unit $units {
-    lappend gate_files rtl/$unit.sv
+    set gate_file($unit) rtl/$unit.sv
+    if {[info exists ::env(GATE_REFERENCE)]} {
+        if {[catch {exec git show $::env(GATE_REFERENCE):rtl/$unit.sv} text]} {
+            error "no rtl/$unit.sv at $::env(GATE_REFERENCE): $text"
+        }
+        set gate_file($unit) $out/${unit}_gate.sv
+        set channel [open $gate_file($unit) w]
+        puts $channel $text
+        close $channel
+    }
+    lappend gate_files $gate_file($unit)
 }
 if {[info exists ::env(BREAK)] && $::env(BREAK) eq "1"} {
-    set channel [open rtl/$break_unit.sv]
+    set break_file $gate_file($break_unit)
+    set channel [open $break_file]
     set text [read $channel]
     close $channel
     set count [regsub $pattern $text $broken text]
@@ -98,7 +109,7 @@ if {[info exists ::env(BREAK)] && $::env(BREAK) eq "1"} {
     set channel [open $out/${break_unit}_broken.sv w]
     puts $channel $text
     close $channel
-    set gate_files [lsearch -all -inline -not -exact $gate_files rtl/$break_unit.sv]
+    set gate_files [lsearch -all -inline -not -exact $gate_files $break_file]
     lappend gate_files $out/${break_unit}_broken.sv
 }
 

@@ -313,7 +313,7 @@ KLayout, Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make picture`, `make picture-fitter` | the layout pictures in `doc/` from the routed databases |
 | `make signoff` | the sign-off command on both levels, then the project's own checks (20 minutes after `make`); a release passes `SIGNOFF_FLAGS=--release` |
 | `make checks` | the project's own checks alone (scan shift, four-state, Gray spread, flat timing, clock tree, utilization, spare cells and revision tie pairs) |
-| `make proofs` | ten Yosys proofs: the upper bits of the fitter's P accumulators reach no output, the fitter's registered operands equal release 1.0's, the report FIFO's count equals the FIFO before the review's finding F4, as does release 1.0's, and each lane unit with clock gates, and the whole lane, equals release 1.2's (about 3 minutes; reads older commits, so it needs the full history) |
+| `make proofs` | twelve Yosys proofs: the upper bits of the fitter's P accumulators reach no output, the fitter's registered operands equal release 1.0's, the report FIFO's count equals the FIFO before the review's finding F4, as does release 1.0's, each lane unit with clock gates, and the whole lane, equals release 1.2's (the threshold, capture and lane as release 1.4 had them), the pointer delay line equals the shift line that it replaced once filled, and the threshold on shift lines equals release 1.4's (about 5 minutes; reads older commits, so it needs the full history) |
 | `make leakage` | each level's leakage at the slow, typical and fast corners from the routed databases |
 | `python3 model/gen_cases.py` | writes the bench's cases into `tests/cases/` |
 | `signoff run signoff/lrx_top.toml --only bench` | the top-level testbench alone |
