@@ -87,11 +87,14 @@ free_test_mode
 repair_design -slew_margin 20 -cap_margin 20
 hold_test_mode
 
-# Rebuffering can stop on a net whose global route it cannot rebuild (RSZ-0074 on the elastic buffer's read
-# pointer in lane-26), and sizing and pin swaps then go on without it.
+# Setup repair can stop on a net whose global route no longer reaches all its pins after electrical repair
+# resized a cell on it (RSZ-0074 on the elastic buffer's read pointer in lane-26, "found route to 1 pins,
+# expected 2"). The incremental router then routes what has changed so far, and the repair runs again.
 if {[catch {repair_timing -setup -setup_margin 0.15} message]} {
-    puts "setup repair stopped, again without buffering: $message"
-    repair_timing -setup -setup_margin 0.15 -skip_buffering
+    puts "setup repair stopped ($message), again after the changed nets are routed"
+    global_route -end_incremental
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 0.15
 }
 buffer_weak_drivers
 repair_timing -hold -hold_margin 0.05
