@@ -87,13 +87,15 @@ free_test_mode
 repair_design -slew_margin 20 -cap_margin 20
 hold_test_mode
 
-# Setup repair can stop on a net whose global route no longer reaches all its pins after electrical repair
-# resized a cell on it (RSZ-0074 on the elastic buffer's read pointer in lane-26, "found route to 1 pins,
-# expected 2"). The incremental router then routes what has changed so far, and the repair runs again.
+# Setup repair can stop on a net whose global route it cannot turn into a tree (RSZ-0074 on the elastic
+# buffer's read pointer in lane-26, "found route to 1 pins, expected 2", also after the incremental router
+# had routed the changed nets again). The repair then runs again with the nets that it changes estimated
+# from placement, and every other net read back from the extraction.
 if {[catch {repair_timing -setup -setup_margin 0.15} message]} {
-    puts "setup repair stopped ($message), again after the changed nets are routed"
-    global_route -end_incremental
-    global_route -start_incremental
+    puts "setup repair stopped ($message), again on placement estimates for the nets that it changes"
+    estimate_parasitics -placement
+    read_spef -corner slow $block_dir/${source}_slow.spef
+    read_spef -corner fast $block_dir/${source}_fast.spef
     repair_timing -setup -setup_margin 0.15
 }
 buffer_weak_drivers
