@@ -32,13 +32,15 @@ foreach inst [$block getInsts] {
 
 # Rebuffering fails on extracted nets (RSZ-0075 makeBufferedNet failed), and some gates have no larger size:
 # in top-11 the worst fitter path ended on an sg13g2_o21ai_1 driving 70 fF to its flop (0.61 ns, and a
-# slow edge that added 0.18 ns of setup time). Each size-1 gate on a failing path that drives 30 fF or
-# more gets an sg13g2_buf_8 beside it that takes its whole net.
-proc buffer_weak_drivers {{least_pf 0.030}} {
+# slow edge that added 0.18 ns of setup time). Each size-1 gate on a path below the repair's setup margin
+# that drives 30 fF or more gets an sg13g2_buf_8 beside it that takes its whole net, and so does each size-2
+# gate that drives 60 fF or more: in top-30 the report FIFO's pop enable left an sg13g2_nand2_2 driving
+# 270 fF (1.03 ns) on the path from rpt_ready to the output registers, which ended at -0.045 ns.
+proc buffer_weak_drivers {{least_pf 0.030} {margin 0.15}} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     sta::redirect_string_begin
-    report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0 \
+    report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin \
         -fields {cap slew fanout} -digits 4
     set report [sta::redirect_string_end]
     set pins {}
@@ -47,7 +49,8 @@ proc buffer_weak_drivers {{least_pf 0.030}} {
                 -> cap pin cell]} {
             continue
         }
-        if {$cap < $least_pf || ![string match *_1 $cell] || [regexp {df|dl|clk} $cell]} {
+        if {[regexp {df|dl|clk} $cell] || !([string match *_1 $cell] && $cap >= $least_pf)
+                && !([string match *_2 $cell] && ![string match sg13g2_buf_2 $cell] && $cap >= 2 * $least_pf)} {
             continue
         }
         dict set pins $pin $cell
@@ -87,7 +90,16 @@ set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
 repair_design -slew_margin 20 -cap_margin 20
 hold_test_mode
 buffer_weak_drivers
-repair_timing -setup -setup_margin 0.15
+
+# As in the other rounds, a setup repair stopped by RSZ-0074 runs again on placement estimates for the nets
+# that it changes.
+if {[catch {repair_timing -setup -setup_margin 0.15} message]} {
+    puts "setup repair stopped ($message), again on placement estimates for the nets that it changes"
+    estimate_parasitics -placement
+    read_spef -corner slow $block_dir/${source}_slow.spef
+    read_spef -corner fast $block_dir/${source}_fast.spef
+    repair_timing -setup -setup_margin 0.15
+}
 repair_timing -hold -hold_margin 0.05
 
 # Cells that kept their master stay where they are, so that only new and resized cells move.
