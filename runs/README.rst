@@ -103,6 +103,12 @@ lane-25t4  lane-25 with weak drivers buffered on failing paths only (its     pow
 lane-25    the lane's tree keeps registers off the gate tree, weak drivers   power_1_5.rst
            buffered below the ECO's setup margin, routed
 top-29     release 1.4's top RTL and flow around lane-25                     power_1_5.rst
+lane-26    lane-25 with clock nets over eight loads split; its ECO's         power_1_5.rst
+           setup repair runs again on placement estimates after RSZ-0074
+top-30t    release 1.4's top around lane-26, last ECO round as before        power_1_5.rst
+           (-0.045 ns, not kept)
+top-30     top-30t with weak drivers of size 2 buffered in the last ECO      release_1_5.rst
+           round, the release build
 =========  ================================================================  ==============================
 
 The Gray bus report and the clock-tree report, as ``make checks`` wrote

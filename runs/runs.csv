@@ -314,3 +314,23 @@ top-29,lrx_top,6_3_eco_1,-0.138,-0.535,0.056,0,0,620387
 top-29,lrx_top,6_3_eco_2,0.109,0.000,0.056,0,0,620420
 top-29,lrx_top,6_3_eco,0.109,0.000,0.056,0,0,620423
 top-29,lrx_top,final,0.109,0.000,0.056,0,0,620423
+top-30t,lrx_top,6_3_eco,-0.045,-0.084,0.052,0,0,620977
+lane-26,lrx_lane,2_floorplan,-23.774,-1540.977,-0.758,,,430087
+lane-26,lrx_lane,4_place,0.004,0.000,-0.466,,,457376
+lane-26,lrx_lane,5_cts,-0.092,-0.092,0.021,,,498918
+lane-26,lrx_lane,5_2_shift,0.941,0.000,0.032,,,498918
+lane-26,lrx_lane,6_1_groute,-0.179,-0.436,0.084,0,,508152
+lane-26,lrx_lane,6_2_route,-0.406,-0.780,0.028,0,0,508190
+lane-26,lrx_lane,6_3_eco_1,0.278,0.000,0.052,0,0,508357
+lane-26,lrx_lane,6_3_eco,0.278,0.000,0.052,0,0,508357
+lane-26,lrx_lane,final,0.278,0.000,0.052,0,0,508357
+top-30,lrx_top,2_floorplan,-30.592,-35734.688,-0.712,,,545552
+top-30,lrx_top,4_place,-1.820,-125.859,-0.486,,,590288
+top-30,lrx_top,5_cts,-0.035,-0.035,0.039,,,610351
+top-30,lrx_top,5_2_shift,5.425,0.000,0.039,,,610351
+top-30,lrx_top,6_1_groute,-0.295,-2.739,0.027,0,,620231
+top-30,lrx_top,6_2_route,-0.083,-0.250,-0.068,0,0,620416
+top-30,lrx_top,6_3_eco_1,-0.298,-4.563,0.057,0,0,620853
+top-30,lrx_top,6_3_eco_2,-0.045,-0.082,0.052,0,0,620919
+top-30,lrx_top,6_3_eco,0.152,0.000,0.052,0,0,621022
+top-30,lrx_top,final,0.152,0.000,0.052,0,0,621022
