@@ -7,17 +7,17 @@ and a 400 um keep-out at its northeast corner. Its die area in the final
 database is 2,287.68 um by 2,974.86 um, and the LEF abstract's ``SIZE`` and
 the GDS top cell have the same extent, with every pin inside it. These notes
 give what the parent must meet. The figures come from the routed
-runs lane-24 (``lrx_lane``) and top-27 (``lrx_top``), queried from their final
+runs lane-26 (``lrx_lane``) and top-30 (``lrx_top``), queried from their final
 databases and timed flat with sign-off's parasitics, unless a line says
 otherwise. The ports and registers are specified in the interface
 specification, and the floorplan is derived in the floorplan and clocking
 document.
 
-From one commit the lane reads SIGNOFF PASS (lane-24) and the top SIGNOFF
-OPEN (top-27), every check passing but the power goal (see Power), with
+From one commit the lane reads SIGNOFF PASS (lane-26) and the top SIGNOFF
+PASS (top-30), the power goal met (see Power), with
 the PDK's standard-cell Liberty (revision 0.1.4), and the project's own
 checks pass, flat timing of both levels at every mode and corner among them
-(setup +0.176 ns, hold +0.028 ns). The remaining notes
+(setup +0.152 ns, hold +0.026 ns). The remaining notes
 for the parent are listed at the end.
 
 Views
@@ -47,7 +47,7 @@ The views of the lane are included so that the parent can time across the
 hierarchy, which the top's own Liberty view cannot show. Read the lane's
 netlist and the SPEF of each corner under each ``u_laneN``. Every Liberty
 view is written in a session of its own from its own corner's SPEF. The
-views of lane-24 and top-27 were read back by ``make views-check``, which
+views of lane-26 and top-30 were read back by ``make views-check``, which
 passed; their manifest is committed as ``views/MANIFEST.txt``, and the LEF
 and Liberty views themselves under ``views/LEVEL/``.
 
@@ -69,8 +69,8 @@ corner's SPEF. It fails on an SDC that holds anything other than
 constraints (``source``, ``set``, ``if`` and the like) or names the sign-off
 command's folder, on any warning while it is read, and on anything that
 ``check_setup -verbose`` prints. It also fails on a spare flip-flop whose
-clock pin carries anything but ``core_clk`` (see Metal fixes). For lane-24
-and top-27 every one of the twelve SDCs read back clean.
+clock pin carries anything but ``core_clk`` (see Metal fixes). For lane-26
+and top-30 every one of the twelve SDCs read back clean.
 
 Pins
 ----
@@ -113,25 +113,25 @@ flip-flops and SRAMs, late arrivals. The limits are the specification's.
 =========================  ======  ==================  ==================  ======
 clock and sinks            period  slow, 1.08 V 125 C  fast, 1.32 V -40 C  limit
 =========================  ======  ==================  ==================  ======
-core_clk, lane flip-flops  7.1428  3.13 to 3.72 ns     1.35 to 1.55 ns     5.1 ns
-core_clk, top flip-flops           3.14 to 3.69 ns     1.35 to 1.55 ns
-core_clk, top SRAMs                3.39 to 3.65 ns     1.44 to 1.52 ns
-core_clk, all levels               skew 0.587 ns       skew 0.206 ns       0.8 ns
-rx_clkN                    8.0     1.31 to 1.58 ns     0.57 to 0.67 ns     4.6 ns
+core_clk, lane flip-flops  7.1428  3.21 to 3.86 ns     1.38 to 1.64 ns     5.1 ns
+core_clk, top flip-flops           3.27 to 3.81 ns     1.40 to 1.61 ns
+core_clk, top SRAMs                3.53 to 3.76 ns     1.50 to 1.57 ns
+core_clk, all levels               skew 0.641 ns       skew 0.256 ns       0.8 ns
+rx_clkN                    8.0     1.40 to 1.73 ns     0.60 to 0.72 ns     4.6 ns
 pclk                       20.0    0.63 ns (mean)      not measured
 =========================  ======  ==================  ==================  ======
 
-The skew within a lane is 0.374 ns at the slow corner (limit 0.6 ns) and
-within each ``rx_clkN`` tree 0.272 ns (limit 0.5 ns). The core tree is
-1.379 ns inside its insertion limit and 0.213 ns inside its skew limit across
-the hierarchy at the slow corner. The top's registers are held back by one
-buffer between the clock tap and the top's root, a count that the top's
+The skew within a lane is 0.404 ns at the slow corner (limit 0.6 ns) and
+within each ``rx_clkN`` tree 0.334 ns (limit 0.5 ns). The core tree is
+1.245 ns inside its insertion limit and 0.159 ns inside its skew limit across
+the hierarchy at the slow corner. The top's registers are held back by two
+buffers between the clock tap and the top's root, a count that the top's
 tree stage derives from the lane's view, so that they fall inside the
 lanes' range. The pclk figure is the mean at the top's tree stage. The parent's tree must deliver ``core_clk`` to
 the one pin, so any skew that it adds is outside the block and counts against
 the parent's own budget. Port timing counts from the mean arrival at the
-registers, which for ``core_clk`` lie between 3.14 and 3.69 ns at the slow
-corner in top-27.
+registers, which for ``core_clk`` lie between 3.27 and 3.81 ns at the slow
+corner in top-30.
 
 Port budgets
 ------------
@@ -190,8 +190,8 @@ TopMetal1.
 
 The block's operating point is all four lanes at full rate. On the
 testbench's ``lane_clock`` run at the typical corner (1.20 V, 25 C),
-sign-off's power run gives the block 187.44 mW: 49.93 mW in the top's own
-cells and 34.38 mW in each of the four lanes. The run streams 1,025 shots
+sign-off's power run gives the block 169.83 mW: 50.01 mW in the top's own
+cells and 29.96 mW in each of the four lanes. The run streams 1,025 shots
 of 200 words into every lane, with the four lane clocks 0 to 200 ppm under
 125 MHz, random phases, up to 8 words of skew and the fitter kept busy,
 and power is counted from 60 us to 1,690 us, after the configuration. The
@@ -201,14 +201,14 @@ is not counted.
 ==================  =============  =========  =====  ======
 level               clock network  registers  logic  total
 ==================  =============  =========  =====  ======
-lane (each)         9.63           21.05      3.48   34.38
-top, own cells      14.11          31.35      4.48   49.93
-block               52.61          115.56     18.39  187.44
+lane (each)         8.15           16.90      4.69   29.96
+top, own cells      14.17          31.35      4.49   50.01
+block               46.77          98.94      23.24  169.83
 ==================  =============  =========  =====  ======
 
 The figures are in mW, and the eleven SRAMs add 0.88 mW. With the lanes
 nearly idle, on the ``workload`` run, in which each lane receives a word in
-about 2.6% of its rx cycles, the block draws 117.77 mW, of which 16.98 mW
+about 2.6% of its rx cycles, the block draws 119.46 mW, of which 17.39 mW
 in each lane. The kit's SRAM Liberty gives the SRAMs no leakage. Leakage
 of the standard cells, from the routed databases (``make leakage``), in
 mW:
@@ -216,13 +216,13 @@ mW:
 ==================  ===========  =============  ===========
 level               slow, 125 C  typical, 25 C  fast, -40 C
 ==================  ===========  =============  ===========
-lane (each)         0.0308       0.0066         0.0142
-top, own cells      0.0367       0.0081         0.0182
-block               0.1599       0.0345         0.0750
+lane (each)         0.0340       0.0072         0.0156
+top, own cells      0.0367       0.0082         0.0182
+block               0.1727       0.0370         0.0806
 ==================  ===========  =============  ===========
 
 The static IR drop limit of 3% a rail is shared as 1.5% in the lane and 1.5%
-at the top. Sign-off measured 0.094% in lane-24 and 0.152% in top-27 at the
+at the top. Sign-off measured 0.072% in lane-26 and 0.180% in top-30 at the
 operating point above, with the supply applied at every TopMetal2 strap. The parent must therefore connect
 every strap of both nets, and its own drop adds to these.
 
@@ -252,7 +252,7 @@ sensor block, whose LEF is written at run time, is placed on the square with
 its pin at the middle under Metal4. The check fails if the two outlines
 overlap, if any pin or obstruction of the block lies in the square, or if the
 sensor's net does not route globally without overflow. With the LEF of
-top-27 all three pass. With top-20's LEF, which obstructed the whole
+top-30 all three pass. With top-20's LEF, which obstructed the whole
 outline, the outlines overlapped over 160,000 um2, each of the seven metal
 layers had an obstruction in the square, and global routing ended with an
 overflow of 44. OpenROAD's ``check_placement`` also runs there, but it
@@ -274,7 +274,7 @@ pin            at 1
 
 Both pins are 0 in the functional mode. There are 25 chains, each within one
 clock domain and one level, so no lockup latch is needed. Their lengths were
-traced and shifted on the routed databases of lane-24 and top-27, with the
+traced and shifted on the routed databases of lane-26 and top-30, with the
 spare flip-flops off the chains.
 
 ==================  ============  ====================================
@@ -336,8 +336,8 @@ their nets are kept through every stage, so the change needs no new cell.
 Open items
 ----------
 
-- Timed flat across both levels (lane-24 and top-27) with the PDK's
+- Timed flat across both levels (lane-26 and top-30) with the PDK's
   standard-cell Liberty (revision 0.1.4), every mode and corner meets:
-  setup by 0.176 ns at the slow corner in the functional mode, hold by
-  0.028 ns. Both levels' own sign-off reads the same Liberty.
+  setup by 0.152 ns at the slow corner in the functional mode, hold by
+  0.026 ns. Both levels' own sign-off reads the same Liberty.
 - The IR drop figures assume the supply at every TopMetal2 strap (see Power).

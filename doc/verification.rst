@@ -414,6 +414,21 @@ leaves the reset one pclk cycle early, and a core reset that starts in the
 cycle before the third pclk edge after ``presetn`` rises sets
 ``IRQ_STATUS.CORE_RESET``.
 
+Release 1.5's pointer buffers were also run under two more draws of the
+lane's check (``--seed 2`` and ``--seed 3``), to put more mutants into the
+new code. Every mutant drawn in ``lrx_delay_line``, ``lrx_capture_history``
+and the changed lines of the threshold and capture was caught (the pointer
+compares and increments, entry bits, the read select, the entry gates'
+enables and clock pins) or proved equivalent (the wrap of a 32-entry
+pointer, which wraps by itself). Those two draws left survivors outside the
+new code that the default draw does not hold: the read pointer's second
+synchronizer stage, ``rst_n_in`` of ``lrx_reset_sync``, the correlator's
+``half_balance``, ``chip_group_sum`` and ``total_pad``, the elastic
+buffer's ``slip_count[3]`` and entry 11's gate enable, ``word_first`` in
+the lane's ``record_push``, bit 1 of the threshold's ``word_deviation``
+adder and bit 12 of marker alignment's ``index + 1``. They have no test of
+their own yet and are listed here as open.
+
 The survivors of release 1.2 (top-21 and lane-19), of release 1.3
 (top-25 and lane-23) and of release 1.4 (top-27 and lane-24, whose RTL is
 release 1.3's, with the same draw) are listed below. The lane's clock gates of release
@@ -539,6 +554,31 @@ reset synchroniser and the pipeline register after it, which release it
 three core clock edges after the pin at the earliest, so every reset spans
 an edge. The bench's core reset runs (``resets_core``, ``resets_random``)
 exercise it.
+
+Equivalence of the pointer buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 keeps the threshold's two delay lines and the capture history
+in place, written at a pointer (``runs/power_1_5.rst``). Each is proved in
+two steps in ``make proofs``. First the new module against a model of the
+release's shift line with the same ports (``tb/lrx_delay_line.tcl``,
+``tb/lrx_capture_history.tcl``): by k-induction, with the relation between
+the two lines' entries, the pointer's range and the source of the
+threshold's output register asserted beside the outputs, from the point
+where every entry read has been written since reset. A bounded run from
+reset looks for a counterexample too. Then the unit with the shift model in
+place of the new module against release 1.4's unit
+(``tb/lrx_threshold_lines.tcl``, ``tb/lrx_capture_unit.tcl``), by induction
+with the registers matched by name, resets held released as in the gate
+proofs. Together they prove each unit equal to release 1.4's once its lines
+are filled. Each proof fails on a copy that reads an entry off by one.
+
+Before the lines are filled the two forms hold different stale words. The
+threshold takes nothing off its sums until its line has been written
+``m`` times, so its outputs are the same. The capture reads an unwritten
+entry only between a core reset and word 0 of the next record, when no
+window is written, so only the SRAM's data pins can differ, with its write
+enable low.
 
 Not checked by the bench: an rx reset while words with echoes are still in
 the elastic buffer (the swept resets meet flat samples only), the 3-pclk

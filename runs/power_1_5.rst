@@ -287,3 +287,163 @@ breakdown script was seen to fail, with exit 1, on a missing
 ``clocks.log`` line that do not parse, a register with no activity on its
 clock pin, a missing lane folder and a lane run that the top did not count,
 and to show a renamed line as absent.
+
+Delay lines that stay in place
+------------------------------
+
+A delay line need not move. The threshold's two lines and the capture
+history now keep each word in one entry, written at a pointer through that
+entry's own clock gate, and read where the shift line put out its word
+(``lrx_delay_line`` in the threshold, ``lrx_capture_history`` in the
+capture). A real word clocks one entry of each threshold line instead of
+32, and a valid word one of the capture's seven entries instead of seven.
+
+The first build read the threshold's oldest entry straight from a 32-to-1
+multiplexer at the pointer (lane-25t1). That put the multiplexer into the
+deviation sum's one-cycle loop, behind a chain of pointer fanout buffers,
+and global routing read -0.745 ns there::
+
+    Startpoint: u_threshold.u_deviation_line.pointer[1]$_DFFE_PN0P_
+    Endpoint: u_threshold.deviation_sum[17]$_DFF_PN0_
+                                     -0.74   slack (VIOLATED)
+
+The line now reads the entry after the pointer on each write into a
+register of its own, which then holds the entry at the pointer, the next to
+leave. The loop starts at that register again, as it started at the shift
+line's last stage. The capture history decodes its read select a cycle
+ahead, from the pointer after that cycle's write and the lag, so its read
+stays an AND-OR of seven entries as before. Seven entries cost 559 cells
+where eight would cost 620, and the wrap modulo 7 sits in that decode,
+off the write path.
+
+Each module is proved equal to a model of the release's shift line, and
+each unit, with that model in place of the new module, equal to release
+1.4's unit (``make proofs``, ``doc/verification.rst``). The bench, coverage
+and mutants pass at the lane, and every mutant drawn in the new code under
+three draws was caught or proved equivalent.
+
+The correlator's word history stays as it is. Its adder trees read all 160
+data bits of its four words on every cycle, so a pointer buffer there needs
+a 4-to-1 rotation in front of each tree input, whose outputs toggle as the
+shifted registers do, and the unrotated pointer fans out to 164 loads in
+front of the trees. Synthesized alone, the full buffer adds 449 cells and
+about 1 ns ahead of the trees for an estimated 0.9 mW a lane; the 41 side
+bits alone (a 4-word delay of pad, index and flags, read only at the
+oldest word) would save about 0.55 mW a lane for 139 cells. Neither was
+needed for the goal, and both are estimates from the register count, not
+runs.
+
+The flow on the new lane
+------------------------
+
+Three faults of the flow showed on the new netlist, each fixed at its cause.
+
+The placer spreads the Gray groups' regions in a pass of its own. On
+lane-25t2 that pass diverged on the 12 read-pointer flops and took the whole
+lane back to an earlier iteration::
+
+    [WARNING GPL-0998] Divergence detected, reverting to snapshot with min hpwl.
+    [WARNING GPL-0999] Revert to iter:  231 overflow: 0.246 HPWL: 431491577
+
+The main region was then at 68% overflow, legalization moved cells by up to
+600 um (mux gates of the elastic buffer's read ended at the lane's edges),
+and the tree stage read -3.66 ns. Global placement now runs with the regions
+taken away, and they are made again before legalization, which puts each
+group into its box. Lane-25 placed at +0.004 ns.
+
+The lane's clock script moves registers that the builder left on branch
+buffers to the nearest leaf of their own tree. The builder's tree for gates
+and SRAMs, which the script takes out afterwards, had 91 sinks once the
+pointer buffers' gates were there, and its leaves took 15 registers, 1.2 ns
+ahead of the register tree (lane-25t3, -0.32 ns at global route on
+``u_threshold.word_deviation``). Those leaves now take none. On lane-25 the
+builder also hung 16 leaves on one root buffer of marker alignment's record
+gate, which sign-off's fanout check failed at every corner; clock nets over
+eight loads are now split into groups of eight.
+
+The ECO buffered weak drivers only on failing paths, so the elastic
+buffer's read, whose ``sg13g2_a221oi_1`` mux gates each drove 40 fF, ended
+at +0.134 ns (lane-25t4), under the +0.2 ns that the lane keeps. Paths below
+the repair's setup margin of 0.15 ns now count, and lane-25 ended at
++0.257 ns. On lane-26 the ECO's setup repair stopped on the read pointer's
+net::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_elastic.read_pointer\[0\]$_DFFE_PN0P_/Q' and net 'u_elastic.read_pointer\[0\]' at grid (392400, 615600): found route to 1 pins, expected 2
+
+Neither sizing alone nor routing the changed nets first got past it, so the
+repair now runs again with the nets that it changes estimated from
+placement and every other net read back from the extraction.
+
+Result
+------
+
+Lane-25 and top-29 were the first build with the pointer buffers; lane-26
+and top-30 are the release build, the same RTL with the three flow fixes
+above, built and signed off in a clean clone (``release_1_5.rst``). Both
+meet the goal. The threshold's lines and the capture history were changed
+together and measured in one run, so their figures below come from the
+breakdown's groups and not from runs of their own. All figures are sign-off's
+power run on ``lane_clock`` at the typical corner, from
+``scripts/power_breakdown.py`` on each run's sign-off folders.
+
+=====================================  ===================  ===================  ===================
+figure                                 lane-24, top-27      lane-25, top-29      lane-26, top-30
+=====================================  ===================  ===================  ===================
+block (mW)                             187.44               169.80               169.83
+lane (mW)                              34.38                29.97                29.96
+lane clock network (mW)                9.63                 8.15                 8.15
+lane registers (mW)                    21.05                16.90                16.90
+lane logic (mW)                        3.48                 4.70                 4.69
+top's own cells (mW)                   49.93                49.94                50.01
+threshold's two lines, block (mW)      23.53                7.23                 7.25
+capture history, block (mW)            8.56                 3.50                 3.51
+lane clock gates                       51                   121                  121
+lane hold buffers                      587 (9,585 um2)      827 (13,503 um2)     796 (12,997 um2)
+top hold buffers                       229                  253                  277
+lane IR drop                           0.094%               not read             0.072%
+top IR drop                            0.152%               not read             0.180%
+=====================================  ===================  ===================  ===================
+
+The threshold's lines now draw 0.9 mW each in a lane, their entries
+clocked on 6.4% to 6.7% of core cycles, once for every 32 words, plus 0.33
+mW for the block in their 66 clock gates, whose latches see every core
+cycle. The capture history's entries are clocked on 15.6% of cycles. The
+lane's logic rose by 1.2 mW, in the read multiplexers, the gate enables and
+the hold buffers on the entries' data. Of the lane's 796 hold buffers, 177
+drive the threshold's entries (44 on the shift lines before) and 177 the
+elastic buffer's entries (69 before), whose placement moved with the new
+netlist.
+
+The block on ``workload`` (``make power-workload``): 119.38 mW for lane-25
+and top-29, 119.46 mW for lane-26 and top-30 (release 1.4: 117.77 mW).
+With the lanes nearly idle, the gates' latches, clocked on every cycle,
+outweigh the entries that no longer move.
+
+What remains
+~~~~~~~~~~~~
+
+The largest causes are now the lanes' registers that change with the data
+(46.1 mW for the block), the lanes' clock trees (32.6 mW), the lanes' and
+the top's registers clocked on every cycle whose outputs change on under
+1% of edges (21.5 and 16.9 mW), and the correlator's word history
+(9.9 mW), which stays for the reason above.
+
+The tree stage's prediction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each top's tree stage predicts the core clock's spread across the hierarchy
+from the routed lane view; the own ``clock_tree`` check reads it flat on the
+routed levels.
+
+=======  ==========  ============  =========  ==========  ============
+run      lane view   delay stages  predicted  flat        difference
+=======  ==========  ============  =========  ==========  ============
+top-27   lane-24     1             0.454 ns   0.587 ns    0.133 ns
+top-28   lane-24     1             0.553 ns   0.898 ns    0.345 ns
+top-29   lane-25     1             0.491 ns   0.660 ns    0.169 ns
+top-30   lane-26     2             0.496 ns   0.641 ns    0.145 ns
+=======  ==========  ============  =========  ==========  ============
+
+Top-29 moved more than the 0.15 ns that the margin kept, so the margin is
+derived again in ``doc/floorplan.rst`` (0.63 ns). Top-28 is the gated top
+of release 1.4.
