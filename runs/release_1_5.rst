@@ -53,10 +53,12 @@ and other sign-off runs on the same machine, so it is an upper figure.
      - about 4 min
      - block 119.46 mW on ``workload``
 
-``--release`` was not run: it compares a second run's figures with the
-ones that this run recorded, and the session had no time left for a second
-sign-off after the record. Both levels read SIGNOFF PASS on the recorded
-run, with ``signoff/pending`` empty.
+With the recorded figures committed (``9d12828``, which changes only
+``README.md``, ``doc/``, ``runs/`` and ``views/MANIFEST.txt``), the clone
+was brought to that commit and signed off again with ``make signoff
+SIGNOFF_FLAGS=--release`` (1,471 s, 25 min): lrx_lane SIGNOFF PASS (30 passed)
+and lrx_top SIGNOFF PASS (32 passed), ``record`` passing at both levels,
+and own checks 7 passed. ``signoff/pending`` is empty.
 
 Figures
 -------

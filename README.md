@@ -263,9 +263,8 @@ operating point with the power goal met, and every own check. Every
 sign-off check passes at both levels from one commit, and `signoff/pending`
 is empty.
 
-Open: nothing that sign-off or the own checks fail. The release ran
-`make signoff` with `--record` and not a second time with `--release`
-(Release 1.5, below).
+Open: nothing that sign-off or the own checks fail. The release build was
+signed off with `--record` and then with `--release` (Release 1.5, below).
 
 Known weaknesses:
 
@@ -303,7 +302,10 @@ clean clone with the locked limits beside it, on a machine shared with
 other runs, and signed off there with `make signoff SIGNOFF_FLAGS=--record`:
 lrx_lane SIGNOFF PASS (29 passed) and lrx_top SIGNOFF PASS (31 passed), `record`
 N/A at both levels because the run wrote the figures, own checks
-7 passed, and `make views-check` PASS. Three flow fixes (the lane's
+7 passed, and `make views-check` PASS. With that record committed, `make
+signoff SIGNOFF_FLAGS=--release` in the same clone read lrx_lane SIGNOFF
+PASS (30 passed) and lrx_top SIGNOFF PASS (32 passed), `record` included,
+and own checks 7 passed. Three flow fixes (the lane's
 ECO fallback, the top's last ECO round) were committed while `make` ran
 and pulled into the clone before the stages that read them, and the
 stages that had run on the earlier files were run again; the record is
