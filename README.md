@@ -26,8 +26,8 @@ in [doc/layout_lane.png](doc/layout_lane.png).
 ## Targets and results
 
 All figures come from the sign-off runs of lane-26 and top-30 (`make
-signoff` with `--record`, in a clean clone of commit `b4d60ce` (its views committed at `163f0f8`) and the
-project's own checks on them (`make checks`, `make views-check`,
+signoff` with `--record` in a clean clone, built from commit `b4d60ce`
+with its views committed at `163f0f8`) and the project's own checks on them (`make checks`, `make views-check`,
 `make antenna-strict`, `make leakage`); the record is
 [runs/release_1_5.rst](runs/release_1_5.rst), and the runs are listed in
 [runs/runs.csv](runs/runs.csv). Timing is at the slow corner (1.08 V,
