@@ -219,32 +219,66 @@ received the register file since its last reset and ``CODE_NEXT.ARMED`` is
 
 Every taken edge uses the next sequence number and the template address in
 ``CODE_NEXT.ADDR``, and both then advance by one, modulo 256. The first
-shot after a core reset has sequence number 0. Two shots can be queued. A
-third edge is an overflow: it is counted in ``QUEUE_OVERFLOWS`` and lost,
-but still uses its sequence number and template address. The trigger edge
-must be sampled no later than the core edge at which the earliest lane's
-marker word of that shot is written into its elastic buffer, otherwise the
-marker may be dropped as one without a shot.
+shot after a core reset has sequence number 0. The trigger edge must be
+sampled no later than the core edge at which the earliest lane's marker
+word of that shot is written into its elastic buffer, otherwise the marker
+may be dropped as one without a shot.
+
+Each trigger edge, taken or not, is answered by one marker on every lane,
+and markers are paired with edges in the order of the edges. Two edges can
+be queued. A taken edge queues a shot, and an edge that is not taken
+queues an empty entry, whose markers are dropped. When a third edge comes,
+an empty entry at the head gives way to it. Otherwise a third taken edge is
+an overflow: it is counted in ``QUEUE_OVERFLOWS`` and lost, but still uses
+its sequence number and template address, and a third edge that is not
+taken is lost without a count.
 
 A shot is released when every lane enabled in ``LANE_ENABLE`` holds its
 marker. The last lane's marker may be seen up to 16 core cycles after the
 first one's, otherwise the shot is a skew fault and every held marker is
-dropped. A shot for which no enabled lane has shown a marker ``MARKER_WAIT``
-core cycles after it was queued is retired as missing. The released lanes
-record the shot with its code and sequence number, which appear in the
-window headers and the reports.
+dropped. Each enabled lane that showed no marker while the shot waited then
+owes one until the shot's age reaches ``MARKER_WAIT``, and the next marker
+that the lane shows in that time is dropped. A shot for which no enabled lane has shown a marker
+``MARKER_WAIT`` core cycles after it was queued is retired as missing. The
+released lanes record the shot with its code and sequence number, which
+appear in the window headers and the reports.
+
+The 16 cycles run from the first lane seen ready while it is enabled, also
+if that lane is disabled afterwards, and then its marker is dropped at
+once. After a release they run to their end, and a marker seen until then
+is the released shot's, from a lane that was disabled at the release. It is
+dropped, and the lane takes part from the next shot.
+
+The pairing holds while these bounds are kept:
+
+- Some enabled lane shows its marker at most ``MARKER_WAIT`` core cycles
+  after the trigger edge.
+- ``MARKER_WAIT`` is shorter than the time from a trigger edge to the first
+  marker of the next edge, so that a shot or empty entry whose markers were
+  lost leaves before the next edge's markers come.
+- An edge's markers are seen before the edge after next is sampled.
+- After a core reset, no trigger edge is sampled until every marker of the
+  edges before the reset has been seen. This holds by itself when markers
+  come sooner after their edge than the next edge does.
+
+Within these bounds a lost marker, or a lane later than the 16 cycles,
+costs only its own shot. The exception is a lane more than 16 cycles late
+for an edge that was not taken, whose marker is taken for the next shot,
+which is then a skew fault.
 
 A marker of an enabled lane that the deskew control sees while no shot is
-queued is dropped and counted in ``MARKERS_NO_SHOT``. Every such marker
-counts 1, so the counter rises by the number of lanes whose markers are
-dropped, whether they are dropped on one cycle or on different cycles. Up
-to 4 can be counted in one cycle. These markers are dropped without a
-count:
+queued, or while the oldest entry is an empty one, is dropped and counted
+in ``MARKERS_NO_SHOT``. Every such marker counts 1, so the counter rises by
+the number of lanes whose markers are dropped, whether they are dropped on
+one cycle or on different cycles. Up to 4 can be counted in one cycle. These
+markers are dropped without a count:
 
 - markers of a lane that is disabled in ``LANE_ENABLE``
 - markers dropped before the first register file transfer after a core
   reset has finished
 - markers dropped by a skew fault, which counts once in ``SKEW_FAULTS``
+- a marker that pays a lane's debt after a skew fault
+- a marker seen after a release and within its 16 cycles
 
 ``IRQ_STATUS.MARKER_NO_SHOT`` is set when at least one marker has been
 counted, and dropped markers that are not counted leave it alone.
@@ -548,7 +582,9 @@ Fields
      - ``CYCLES``
      - 0x1000
      - Core cycles after a trigger edge within which some enabled lane must
-       show a marker, else the shot is retired as missing.
+       show a marker, else the shot is retired as missing. Must be shorter
+       than the time from an edge to the next edge's first marker (Shot
+       trigger).
    * - ``MIN_AMP``
      - 11:0
      - ``AMPLITUDE``

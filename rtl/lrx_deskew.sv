@@ -1,9 +1,10 @@
-// Deskew control: queues each shot trigger with its sequence number and pulse
-// code, and releases all enabled lanes on one cycle once each holds its
-// marker. A shot whose lanes are not all ready within SKEW_LIMIT cycles of the
-// first is a skew fault, a shot that no lane answers within cfg_marker_wait
-// cycles is retired as missing, and a marker with no shot queued is dropped
-// and counted once per lane.
+// Deskew control: queues every trigger edge in order, a taken edge as a shot
+// with its sequence number and pulse code and any other edge as an empty
+// entry, and releases all enabled lanes on one cycle once each holds its
+// marker for the shot at the head. A shot whose lanes are not all ready within
+// SKEW_LIMIT cycles of the first is a skew fault, and each lane that missed it
+// owes one marker, which is dropped when it comes. Markers of an empty entry
+// or of an empty queue are dropped and counted once per lane.
 module lrx_deskew (
   input  logic        clk,
   input  logic        rst_n,
@@ -86,14 +87,16 @@ module lrx_deskew (
     end
   end
 
-  // shot queue, entry 0 is the head
+  // edge queue, entry 0 is the head
   logic        entry_valid      [2];
+  logic        entry_shot       [2];
   logic [7:0]  entry_seq        [2];
   logic [15:0] entry_code       [2];
   logic        entry_code_valid [2];
   logic [15:0] entry_age        [2];
 
   logic        next_valid       [2];
+  logic        next_shot        [2];
   logic [7:0]  next_seq         [2];
   logic [15:0] next_code        [2];
   logic        next_code_valid  [2];
@@ -102,43 +105,68 @@ module lrx_deskew (
 
   logic        head_answered;
   logic [4:0]  skew_count;
+  logic        closing;
+  logic [3:0]  owed;
+  logic [3:0]  owed_now;
+  logic [15:0] owed_age;
+  logic        owed_expired;
+  logic [3:0]  shown;
 
   // lane readiness
   logic [3:0] blanked;
   logic [3:0] ready_seen;
+  logic [3:0] ready_late;
   logic [3:0] ready_enabled;
   logic [3:0] ready_disabled;
   logic       any_ready;
   logic       all_ready;
   logic       head_valid;
+  logic       head_shot;
+  logic       head_empty;
   logic       head_settled;
 
+  // A marker seen while its lane owes one, or in the rest of the skew limit
+  // after a release, belongs to the entry that has left, not to the head.
+  assign owed_expired   = owed_age >= marker_wait;
+  assign owed_now       = owed_expired ? 4'd0 : owed;
   assign ready_seen     = mark_ready & ~blanked;
-  assign ready_enabled  = ready_seen & lane_enable;
-  assign ready_disabled = ready_seen & ~lane_enable;
+  assign ready_late     = ready_seen & (closing ? 4'hF : owed_now);
+  assign ready_enabled  = ready_seen & ~ready_late & lane_enable;
+  assign ready_disabled = ready_seen & ~ready_late & ~lane_enable;
   assign any_ready      = (ready_enabled != 4'd0);
   assign all_ready      = (lane_enable != 4'd0) && (ready_enabled == lane_enable);
   assign head_valid     = entry_valid[0];
-  assign head_settled   = entry_valid[0] && entry_code_valid[0];
+  assign head_shot      = entry_valid[0] && entry_shot[0];
+  assign head_empty     = entry_valid[0] && !entry_shot[0];
+  assign head_settled   = head_shot && entry_code_valid[0] && !closing;
 
-  // shot outcome
+  // head outcome
   logic release_now;
   logic fault_now;
   logic missing_now;
+  logic empty_done;
+  logic empty_expired;
+  logic evict;
   logic no_shot_now;
   logic dequeue;
   logic enqueue;
   logic overflow;
 
-  // A head is retired only once its code has arrived, so template reads
+  // A shot is retired only once its code has arrived, so template reads
   // always return to the oldest entry still waiting for one.
-  assign release_now = head_settled && all_ready;
-  assign fault_now   = head_settled && !all_ready && head_answered && skew_count == SKEW_LIMIT;
-  assign missing_now = head_settled && !any_ready && !head_answered && entry_age[0] >= marker_wait;
-  assign no_shot_now = !head_valid && any_ready;
-  assign dequeue     = release_now || fault_now || missing_now;
-  assign enqueue     = take_trigger && (!entry_valid[1] || dequeue);
-  assign overflow    = take_trigger && entry_valid[1] && !dequeue;
+  assign release_now   = head_settled && all_ready;
+  assign fault_now     = head_settled && !all_ready && head_answered && skew_count == SKEW_LIMIT;
+  assign missing_now   = head_settled && !any_ready && !head_answered && entry_age[0] >= marker_wait;
+  assign empty_done    = head_empty && !closing && head_answered && skew_count == SKEW_LIMIT;
+  assign empty_expired = head_empty && !closing && !any_ready && !head_answered && entry_age[0] >= marker_wait;
+  assign no_shot_now   = !closing && (!head_valid || head_empty) && any_ready;
+
+  // An empty head gives way to a new edge when the queue is full, because
+  // its markers are due before the edge after next.
+  assign evict    = trig_edge && entry_valid[1] && head_empty;
+  assign dequeue  = release_now || fault_now || missing_now || empty_done || empty_expired || evict;
+  assign enqueue  = trig_edge && (!entry_valid[1] || dequeue);
+  assign overflow = take_trigger && entry_valid[1] && !dequeue;
 
   // Each valid entry ages by one, saturating. The increment is taken from
   // the registers, ahead of the dequeue select, because the age compare
@@ -155,6 +183,7 @@ module lrx_deskew (
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
       next_valid[slot]      = entry_valid[slot];
+      next_shot[slot]       = entry_shot[slot];
       next_seq[slot]        = entry_seq[slot];
       next_code[slot]       = entry_code[slot];
       next_code_valid[slot] = entry_code_valid[slot];
@@ -163,6 +192,7 @@ module lrx_deskew (
 
     if (dequeue) begin
       next_valid[0]      = entry_valid[1];
+      next_shot[0]       = entry_shot[1];
       next_seq[0]        = entry_seq[1];
       next_code[0]       = entry_code[1];
       next_code_valid[0] = entry_code_valid[1];
@@ -180,15 +210,18 @@ module lrx_deskew (
       next_code_valid[1] = 1'b1;
     end
 
+    // An empty entry has no code to wait for.
     if (enqueue && !next_valid[0]) begin
       next_valid[0]      = 1'b1;
+      next_shot[0]       = take_trigger;
       next_seq[0]        = seq_next;
-      next_code_valid[0] = 1'b0;
+      next_code_valid[0] = !take_trigger;
       next_age[0]        = '0;
     end else if (enqueue) begin
       next_valid[1]      = 1'b1;
+      next_shot[1]       = take_trigger;
       next_seq[1]        = seq_next;
-      next_code_valid[1] = 1'b0;
+      next_code_valid[1] = !take_trigger;
       next_age[1]        = '0;
     end
   end
@@ -211,16 +244,31 @@ module lrx_deskew (
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 2; slot++) begin
+      entry_shot[slot] <= next_shot[slot];
       entry_seq[slot]  <= next_seq[slot];
       entry_code[slot] <= next_code[slot];
     end
   end
 
-  // skew timer of the head
+  // Skew timer of the head. After a release it runs on to the limit while
+  // closing, so that a lane enabled just after the release cannot offer the
+  // released shot's marker to the next head.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_answered <= 1'b0;
       skew_count    <= '0;
+      closing       <= 1'b0;
+    end else if (closing) begin
+      if (skew_count == SKEW_LIMIT) begin
+        closing    <= 1'b0;
+        skew_count <= '0;
+      end else begin
+        skew_count <= skew_count + 5'd1;
+      end
+    end else if (release_now && skew_count != SKEW_LIMIT) begin
+      head_answered <= 1'b0;
+      closing       <= 1'b1;
+      skew_count    <= skew_count + 5'd1;
     end else if (dequeue || !head_valid) begin
       head_answered <= 1'b0;
       skew_count    <= '0;
@@ -234,8 +282,39 @@ module lrx_deskew (
     end
   end
 
-  // template read at the trigger
-  assign tpl_req  = enqueue;
+  // Markers owed after a skew fault, until the faulted shot's age reaches
+  // cfg_marker_wait. A lane that showed a marker while the shot was the head
+  // owes nothing: that marker may have been lost to an rx reset, or have paid
+  // a debt with what was the shot's own.
+  logic [3:0] paying;
+
+  assign paying = ready_seen & owed_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owed     <= '0;
+      owed_age <= '0;
+      shown    <= '0;
+    end else begin
+      if (fault_now) begin
+        owed     <= lane_enable & ~(shown | ready_enabled | paying);
+        owed_age <= aged[0];
+      end else begin
+        owed <= owed_now & ~paying;
+        if (owed_age != 16'hFFFF) begin
+          owed_age <= owed_age + 16'd1;
+        end
+      end
+      if (fault_now || dequeue || !head_valid) begin
+        shown <= '0;
+      end else begin
+        shown <= shown | ready_enabled | paying;
+      end
+    end
+  end
+
+  // template read at a taken edge
+  assign tpl_req  = enqueue && take_trigger;
   assign tpl_addr = code_next;
 
   // lane outputs
@@ -243,7 +322,7 @@ module lrx_deskew (
   logic [3:0] drop_lanes;
 
   assign release_lanes = release_now ? lane_enable : 4'd0;
-  assign drop_lanes    = ready_disabled | ((fault_now || no_shot_now) ? ready_enabled : 4'd0);
+  assign drop_lanes    = ready_late | ready_disabled | ((fault_now || no_shot_now) ? ready_enabled : 4'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

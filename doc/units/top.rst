@@ -77,7 +77,9 @@ cycle and low for at least one between edges.
 
 An edge is taken when the core holds its whole configuration (``cfg_valid``,
 set by the last handshake of the register file transfer) and the code
-pointer is armed. Edges that are not taken have no effect at all. Every
+pointer is armed. An edge that is not taken uses no sequence number or
+template address, and is queued only so that its markers are dropped (see
+Shot queue). Every
 taken edge uses one sequence number and one template address, and then
 both advance by one (modulo 256). This holds for an edge that finds the
 queue full, too, so the shot after an overflow still carries the sequence
@@ -111,12 +113,20 @@ the next edge.
 Shot queue
 ~~~~~~~~~~
 
-The queue holds two shots, the older one at the head. An entry holds the
-sequence number, the code, a flag that the code has arrived and an age
-counter (16 bits, saturating) that counts core cycles from the edge that
-queued it. A taken edge is queued on the next core edge if an entry is free
-or the head leaves on the same cycle. Otherwise it is an overflow: it is
-counted in ``QUEUE_OVERFLOWS`` and not queued.
+The queue holds two entries in the order of their trigger edges, the older
+one at the head. Every edge is queued, so that each set of markers meets
+the edge that caused it. A taken edge queues a shot, and an edge that is
+not taken queues an empty entry, which carries no shot. An entry holds a
+flag that it is a shot, the sequence number, the code, a flag that the code
+has arrived and an age counter (16 bits, saturating) that counts core
+cycles from the edge that queued it. An empty entry has no code to wait
+for.
+
+An edge is queued on the next core edge if an entry is free or the head
+leaves on the same cycle. If the queue is full and the head is an empty
+entry, the head leaves to make room. Otherwise a taken edge is an overflow
+(counted in ``QUEUE_OVERFLOWS`` and not queued), and an edge that is not
+taken is lost without a count.
 
 The template read for a queued shot is issued on the core edge that queues
 it, and the code is written into the entry three edges later. Reads return
@@ -144,9 +154,24 @@ elastic buffer. Only enabled lanes take part in the outcomes below.
 Outcomes
 ~~~~~~~~
 
-On every core cycle the deskew control checks the head of the queue and
-the enabled lanes that are seen ready. The first row that applies decides
-the cycle.
+Every trigger edge, taken or not, is answered by one marker from each lane,
+and the deskew control pairs markers with edges in order. A marker seen
+while an entry is the head belongs to that entry, except for two kinds of
+late marker, which belong to an entry that has already left:
+
+- After a release, the skew limit of the released shot runs on (closing).
+  A marker seen before it ends comes from a lane that was disabled at the
+  release, for example one enabled just after it.
+- After a skew fault, every enabled lane that showed no marker while the
+  shot was the head owes one until the shot's age reaches ``MARKER_WAIT``,
+  and the next marker that the lane shows in that time pays the debt. A
+  lane that showed a marker owes nothing, also when that marker was then
+  lost to an rx reset or paid an older debt, because it may have been the
+  shot's own.
+
+Late markers are dropped without a count. On every core cycle the deskew
+control checks the late markers, the head of the queue and the enabled
+lanes that are seen ready. The first row that applies decides the cycle.
 
 .. list-table:: Deskew outcomes
    :header-rows: 1
@@ -156,20 +181,40 @@ the cycle.
      - condition
      - action
      - counter
+   * - late marker
+     - The deskew control is closing, or a lane that owes a marker is seen
+       ready.
+     - ``mark_drop`` to those lanes, whose debts are paid. Other lanes are
+       judged by the rows below, except while closing.
+     - none
    * - release
-     - The head's code has arrived and every enabled lane is seen ready.
-     - ``mark_release`` to every enabled lane, the head leaves.
+     - The head is a shot, its code has arrived and every enabled lane is
+       seen ready.
+     - ``mark_release`` to every enabled lane, the head leaves and closing
+       runs to the end of the skew limit.
      - none
    * - skew fault
-     - The head's code has arrived, some enabled lane was first seen ready
-       16 cycles ago, and not every enabled lane is ready.
-     - ``mark_drop`` to every enabled lane seen ready, the head leaves.
+     - The head is a shot, its code has arrived, some enabled lane was
+       first seen ready 16 cycles ago, and not every enabled lane is ready.
+     - ``mark_drop`` to every enabled lane seen ready, the head leaves and
+       every enabled lane that showed no marker for it owes one.
      - ``SKEW_FAULTS``
    * - missing marker
-     - The head's code has arrived, no enabled lane has been seen ready for
-       it, and its age has reached ``MARKER_WAIT``.
+     - The head is a shot, its code has arrived, no enabled lane has been
+       seen ready for it, and its age has reached ``MARKER_WAIT``.
      - The head leaves.
      - ``MISSING_MARKERS``
+   * - untaken edge
+     - The head is an empty entry, and some enabled lane is seen ready or
+       was first seen ready for it 16 cycles ago.
+     - ``mark_drop`` to the enabled lanes seen ready. On the 16th cycle the
+       head leaves.
+     - ``MARKERS_NO_SHOT``, 1 per lane (not counted before ``cfg_valid``)
+   * - untaken edge expired
+     - The head is an empty entry, no enabled lane has been seen ready for
+       it, and its age has reached ``MARKER_WAIT``.
+     - The head leaves.
+     - none
    * - no shot
      - The queue is empty and some enabled lane is seen ready.
      - ``mark_drop`` to the enabled lanes seen ready.
@@ -183,23 +228,73 @@ A lane seen ready at the 16th cycle after the first one is still released,
 because the release row comes first. With ``LANE_ENABLE`` = 0 no shot can
 be answered, so every shot leaves as a missing marker. ``MARKERS_NO_SHOT``
 counts markers, not cycles. The deskew control sends the number of enabled
-lanes seen ready in a no-shot cycle (0 to 4) to the counter, so three
+lanes seen ready in a counted cycle (0 to 4) to the counter, so three
 markers dropped on the same cycle add 3, as do three dropped on different
 cycles. Because a lane is ignored for 8 cycles after its drop, no marker is
 counted twice. Before the register file transfer has finished (``cfg_valid`` = 0)
-the queue is always empty and every marker is dropped without a count.
+no edge is taken and every marker is dropped without a count.
 
 A shot retired as missing does not move later shots: its code and sequence
 number leave with it, and the next shot's markers release the next shot.
 Without the timeout, one lost set of markers would leave its shot at the
 head, and every later record would carry the previous shot's code and
-number.
+number. Closing, owed markers and empty entries keep a late marker, or the
+markers of an edge that was not taken, from being taken for the next shot
+in the same way. Take markers that come 470 cycles after their trigger
+edges, with edges 336 cycles apart, so the next shot is already queued
+when a shot's markers arrive:
+
+- Lane 3 is enabled 3 cycles after a release without it, and its marker of
+  that shot comes 9 cycles after the release. It is dropped while closing,
+  and lane 3 joins from the next shot.
+- Lane 2 comes 30 words late, and the shot is a skew fault 16 cycles after
+  the other lanes. Lane 2 then owes a marker, and its late marker pays,
+  so the next shot is released by its own markers.
+- Software writes ``CODE_NEXT`` with the laser running. The markers of the
+  last edge before it come 134 cycles after the first taken edge, find that
+  edge's empty entry at the head, and are dropped and counted. The first
+  shot is released by its own markers.
+
+A lane whose marker is lost owes it in vain, but its debt ends before its
+marker of the next shot can come (second bound below), so no later shot is
+lost. A lane more than 16 cycles late for an empty entry answers the next
+shot instead, which is then lost as a skew fault, but no later one.
+
+The pairing holds while the lanes and software keep these bounds, which the
+interface specification (Shot trigger) gives to the user:
+
+.. list-table:: Pairing bounds
+   :header-rows: 1
+   :widths: 50 50
+
+   * - bound
+     - what breaks without it
+   * - Some enabled lane shows its marker at most ``MARKER_WAIT`` cycles
+       after the trigger edge.
+     - The shot is retired as missing before its markers come, and they
+       answer the next entry.
+   * - ``MARKER_WAIT`` is shorter than the time from a trigger edge to the
+       first marker of the next edge.
+     - A shot or empty entry whose markers were lost is still at the head
+       when the next edge's markers come, and they answer it.
+   * - An edge's markers are seen before the edge after next is sampled.
+     - The queue holds two entries, so a third edge is lost (a taken one
+       is counted as an overflow), and its markers answer the edge after
+       it.
+   * - After a core reset, no edge is sampled until the markers of every
+       edge before the reset have been seen.
+     - The deskew control does not see edges during the reset, so their
+       markers would answer the first edges after it. With markers that
+       come sooner after their edge than the next edge, this holds by
+       itself.
 
 Skew limit
 ~~~~~~~~~~
 
-The limit of 16 core cycles is measured from the first enabled lane seen
-ready. The legal spread of the lanes' ``mark_ready`` edges is the sum of:
+The limit of 16 core cycles is measured from the first lane seen ready
+while it is enabled. It keeps running if that lane is disabled afterwards,
+and the lane's marker is then dropped at once, as any disabled lane's. The
+legal spread of the lanes' ``mark_ready`` edges is the sum of:
 
 .. list-table:: Skew budget
    :header-rows: 1
@@ -228,9 +323,13 @@ A lane raises ``mark_ready`` as soon as the marker is at its buffer head,
 even while it is still sending the previous record's padding (see the lane
 control section, Marker alignment), so the padding adds nothing to this
 spread. This holds after a record aborted by an rx reset too, where the
-lane sends its padding while the next marker is already waiting. The 4 cycles left between 12 and 16 are margin. A longer limit
-would only let the earliest lane's elastic buffer fill further before a
-fault is declared.
+lane sends its padding while the next marker is already waiting. The 4
+cycles left between 12 and 16 are margin. A longer limit would only let the
+earliest lane's elastic buffer fill further before a fault is declared.
+
+Closing costs nothing. A lane's markers are at least 160 words apart (see
+the lane control section, Elastic buffer), so no marker of the next shot
+can be seen within the skew limit of this one.
 
 Lane outputs
 ~~~~~~~~~~~~
