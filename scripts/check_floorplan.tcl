@@ -392,7 +392,7 @@ proc check_top {} {
         }
         if {$previous ne ""} {
             set gap [expr {[lindex $previous 1] - $y1}]
-            if {$gap < 0 || $gap > 30.5} {
+            if {$gap < 0 || $gap > 30.0} {
                 lappend faults "[$lane getName]:channel $gap"
             }
         }

@@ -6,19 +6,21 @@ proc dbu {microns} {
     return [expr {round($microns * $::units)}]
 }
 
-# Outline: a 20 um strip for the port buffers, the lane column, a 30 um channel and the top column, with a
-# strip below the lowest lane. Column and strip are sized from the routed areas so that utilization comes
-# to 52% at about 1.3:1 (doc/floorplan.rst). Heights are whole rows (3.78 um) and widths whole sites (0.48 um).
+# Outline: a 20 um strip for the port buffers, the lane column, a 30 um gap for the clock trunk and the top
+# column, with a strip below the lowest lane. Column and strip are sized from the routed areas so that
+# utilization comes to 52% at about 1.3:1 (doc/floorplan.rst). Heights are whole rows (3.78 um) and widths
+# whole sites (0.48 um). The channels between the lanes are seven rows, inside the 30 um limit.
 set lane_master [[ord::get_db] findMaster lrx_lane]
 set lane_width [expr {[$lane_master getWidth] / double($units)}]
 set lane_height [expr {[$lane_master getHeight] / double($units)}]
 set strip 20.16
 set channel 30.24
+set lane_channel 26.46
 set column 824.64
 set margin 7.56
-set south 86.94
+set south 98.28
 set top_width [expr {$strip + $lane_width + $channel + $column}]
-set top_height [expr {4 * $lane_height + 3 * $channel + 2 * $margin + $south}]
+set top_height [expr {4 * $lane_height + 3 * $lane_channel + 2 * $margin + $south}]
 set top_width [expr {ceil($top_width / 0.48) * 0.48}]
 set top_height [expr {ceil($top_height / 3.78) * 3.78}]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $top_width $top_height] \
@@ -44,7 +46,7 @@ if {[llength $lanes] != 4} {
 set lane_y [expr {$top_height - $margin - $lane_height}]
 foreach lane $lanes {
     place_macro -macro_name $lane -location [list $strip $lane_y] -orientation R0 -exact
-    set lane_y [expr {$lane_y - $lane_height - $channel}]
+    set lane_y [expr {$lane_y - $lane_height - $lane_channel}]
 }
 set column_x [expr {$strip + $lane_width + $channel}]
 set core_right [expr {$top_width - 0.96}]
