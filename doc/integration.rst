@@ -103,9 +103,11 @@ Clocks
 ------
 
 All clocks are asynchronous to each other, and the block needs no phase
-relation between them. The parent must not run a lane clock faster than
-8.0 ns, because the constraints time it at that period. A lane clock slower
-by up to 200 ppm is covered by the elastic buffer.
+relation between them. Each lane clock may be up to 200 ppm off 125 MHz in
+either direction. The constraints time it at 8.0 ns, and a lane clock
+200 ppm fast has a period 1.6 ps shorter, well inside the 0.24 ns of setup
+uncertainty on ``rx_clkN``. The elastic buffer takes either direction,
+because its core side reads faster than any lane clock in that range writes.
 
 Insertion is counted from the block's clock pin to the clock pins of the
 flip-flops and SRAMs, late arrivals. The limits are the specification's.

@@ -311,8 +311,10 @@ Registers
 
 The register port is an APB3 slave on ``pclk`` with a 12-bit byte address.
 Every register is 32 bits wide and is accessed as a whole word, so
-``paddr[1:0]`` is ignored. Addresses from 0x200 up are unmapped. Bits that a
-table does not list read as 0 and are ignored on a write.
+``paddr[1:0]`` is ignored. Every address that the register map does not
+list is unmapped, the holes below 0x200 included, and is answered as
+Responses gives. Bits that a table does not list read as 0 and are ignored
+on a write.
 
 Registers are of two kinds. The pclk registers (``STATUS``, ``IRQ_STATUS``,
 ``IRQ_ENABLE``, ``TPL_ADDR``, ``ID``) live in the pclk domain and always
@@ -498,8 +500,12 @@ Fields
      - 1
      - ``SYNC_BUSY``
      - 1
-     - The pclk copy of the configuration is being sent to the core. Core
-       accesses wait (``pready`` low) while it is 1.
+     - The pclk copy of the configuration is being sent to the core. It is 1
+       from the assertion of ``presetn``, and from the pclk edge after
+       ``CORE_RESET`` becomes 1, until the pclk side receives the core's
+       acknowledge of the transfer's last write (the commit), so it stays 1
+       while the core is in reset. How a core access is answered meanwhile
+       is given in Responses.
    * - ``IRQ_STATUS``, ``IRQ_ENABLE``
      - 0
      - ``SKEW_FAULT``
@@ -676,7 +682,8 @@ exception noted for a core reset in the middle of a handshake.
    * - core register while ``STATUS.CORE_RESET`` is 1
      - 1
      - none, no wait state
-   * - core register while ``STATUS.SYNC_BUSY`` is 1
+   * - core register while ``STATUS.SYNC_BUSY`` is 1 and
+       ``STATUS.CORE_RESET`` is 0
      - 0
      - waits until the transfer ends, then done
    * - core register, core running

@@ -180,10 +180,11 @@ same edge.
 A read request registered at core edge k (``win_rd_req`` = 1 before edge k)
 is answered after edge k+3, when ``win_rd_data`` holds the word and
 ``win_rd_valid`` is 1 for one cycle. Requests may be issued on every cycle.
-``win_rd_valid`` is 0 in every other cycle. A request is served only while
-the bank is held, which includes the cycle in which ``win_free`` is
-registered; requests at other times are ignored. A slot at or above
-``win_count`` returns stale data.
+``win_rd_valid`` is 0 in every other cycle. A request registered at edge k
+is served if ``win_bank_ready`` is 1 after edge k and is ignored otherwise.
+So a request registered at the same edge as ``win_free`` is served, and
+one registered at any later edge is ignored until the next bank is held.
+A slot at or above ``win_count`` returns stale data.
 
 When ``win_free`` = 1 is registered at edge k, ``win_bank_ready`` is 0 after
 edge k+1 and stays 0 at least until edge k+3. The top must ignore
@@ -246,8 +247,13 @@ Resets
    * - ``core_rst_n``
      - Every core-side register of the lane is cleared: no marker is held,
        both banks are empty, all outputs are 0. The elastic buffer is
-       flushed through the synchronized copy on ``rx_clk``, and words are
-       discarded until 5 ``rx_clk`` edges after the release.
+       flushed through the synchronized copy on ``rx_clk``. Counting
+       ``rx_clk`` edges from the ``core_clk`` edge at which the lane leaves
+       reset (the first that registers ``core_rst_n`` = 1), every word
+       sampled before the second edge is discarded and every word from the
+       third edge on is accepted. The word at the second edge is accepted
+       unless the first edge comes too soon after that ``core_clk`` edge
+       for the synchronizer to take the release.
      - 6 ``core_clk`` periods (43 ns), with ``rx_clk`` running or
        ``rx_rst_n`` asserted too
 

@@ -30,18 +30,19 @@ component.
      - ``POSITION``
      - signed 17.6
      - Echo centre in samples from the first sample of the record, that is
-       ``4 * start_word`` plus the fitted mean within the window, in units
-       of 1/64 sample.
+       ``4 * start_word`` plus the fitted mean within the window, rounded
+       to units of 1/64 sample.
    * - 30:19
      - ``AMPLITUDE``
      - unsigned 10.2
      - Peak height of the component above the baseline in ADC codes,
-       saturated at 1023.75.
+       truncated to 1/4 code (1/8 code low on average) and saturated at
+       1023.75.
    * - 18:11
      - ``WIDTH``
      - unsigned 4.4
-     - Standard deviation of the component in samples, saturated at
-       15.9375.
+     - Standard deviation of the component in samples, truncated to 1/16
+       sample (1/32 sample low on average) and saturated at 15.9375.
    * - 10:9
      - ``INDEX``
      - unsigned
@@ -50,8 +51,10 @@ component.
    * - 8:6
      - ``COUNT``
      - unsigned
-     - Number of components fitted in the window, 1 to 4, before the
-       amplitude filter.
+     - Number of components still enabled when the fit ends, 1 to 4,
+       before the amplitude filter. A component dropped during the fit
+       (its weights add up to less than 1, see EM fitter, Fetch and start
+       components) is not counted.
    * - 5
      - ``LAST``
      - flag

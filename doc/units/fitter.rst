@@ -445,8 +445,10 @@ Accuracy
 
 The model was run on synthetic windows: Gaussian echoes of 100 to 600 codes
 with a standard deviation of 0.9 to 2 samples on a baseline of 100 codes,
-white noise of 2 codes rms, 200 windows a row. A true echo counts as missed
-when no report lies within one sample of it.
+white noise of 2 codes rms, 200 windows a row. The script that made this
+table is not in the repository, so where its echoes lay in the window is
+not known. A true echo counts as missed when no report lies within one
+sample of it.
 
 .. list-table:: Fit against the true echoes
    :header-rows: 1
@@ -495,6 +497,57 @@ when no report lies within one sample of it.
      - 0.235
      - 6.3 %
 
-Positions and widths are in samples. Separated echoes land within about
-0.1 sample. Echoes closer than about two widths often show a single local
+Positions and widths are in samples. In these 200 windows a row separated
+echoes land within about 0.1 sample, but that is not a bound for every
+report. Echoes closer than about two widths often show a single local
 maximum, so they start as one component and are reported as one echo.
+
+Over more windows the weaker echo of an unequal pair lands further off, and
+an echo near the window's end fits less closely, because the window cuts
+off its tail. We drew 2,000 pairs 6 to 10 samples apart, with heights and
+widths drawn uniformly from the ranges above on the same baseline and
+noise (numpy's ``default_rng``, seed 1), placed each pair at three places
+in the window and fitted it with the model's ``fit_window``. The lane
+model, capturing such pairs with ``cfg_pre_words`` 0 and the code 0xFFFF,
+puts most of them at samples 15 to 28.
+
+.. list-table:: Pairs 6 to 10 samples apart, position error in samples
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - place of the pair
+     - echoes
+     - missed
+     - rms
+     - 99 %
+     - max
+   * - centred on sample 15.5
+     - 4,000
+     - 0
+     - 0.038
+     - 0.136
+     - 0.637
+   * - within samples 15 to 28
+     - 4,000
+     - 0
+     - 0.039
+     - 0.143
+     - 0.798
+   * - later echo at samples 28 to 31, that echo
+     - 2,000
+     - 28
+     - 0.385
+     - 0.938
+     - 0.983
+   * - later echo at samples 28 to 31, the earlier echo
+     - 2,000
+     - 1
+     - 0.076
+     - 0.320
+     - 0.752
+
+The rms, the 99th percentile and the maximum are taken over the echoes
+found. Every echo off by more than 0.3 sample in the first two rows is the
+weaker of its pair, 1.9 to 5.5 times lower and 6 to 7 samples from the
+stronger. An echo at samples 28 to 31 is pulled towards the window's
+centre, by 0.29 sample on average.

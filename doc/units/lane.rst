@@ -59,7 +59,9 @@ pointer equals the synchronized write pointer, and full when the two Gray
 codes differ exactly in their two top bits. The read side keeps a head
 register that is loaded from the entry at the read pointer as soon as the
 head is empty or being popped, so marker alignment always looks at a
-registered word.
+registered word. The head holds one word beyond the 32 entries, so while
+a lane holds its marker the buffer keeps the marker and the next 32 words,
+and the 33rd word after the marker is a slip.
 
 A word registered while the buffer is full is not written. This is a slip.
 The write side counts slips in a 4-bit Gray counter that crosses to the
@@ -364,7 +366,8 @@ bypassed and the pin drives the tree.
      - Every core-side register is cleared: marker alignment hunts, both
        banks are empty, no window is open, every output is 0. Its copy on
        ``rx_clk`` clears the write pointer and discards words until the
-       copy releases, 3 to 5 ``rx_clk`` edges after the lane leaves reset.
+       copy releases. The first word accepted is given in the interface
+       specification, Lane partition ports, Resets.
 
 The minimum lengths follow from the clears that must complete before the
 reset ends. For ``rx_rst_n`` the core-side copy needs up to 3 core edges to

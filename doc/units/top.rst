@@ -526,8 +526,8 @@ is released, the pclk side sends its whole configuration copy through the
 request channel, before any pending APB access. It sends 12 writes in this
 order: ``LANE_ENABLE``, ``MARKER_WAIT``, ``MIN_AMP``, then ``LANEn_RECORD``
 and ``LANEn_THRESHOLD`` for lanes 0 to 3, and last a commit, which sets
-``cfg_valid`` in the core. ``STATUS.SYNC_BUSY`` is 1 from the reset until
-the commit is acknowledged.
+``cfg_valid`` in the core. The interface specification, Fields, gives
+when ``STATUS.SYNC_BUSY`` reads 1.
 
 ``cfg_valid`` is cleared only by a core reset. Until it is set the deskew
 control takes no trigger and drops every marker, so after a core reset
