@@ -88,6 +88,10 @@ if {$overflow == 0} {
     # incremental bracket ran the router out of memory. Setup repair then runs without buffering.
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin 0.0
+
+    # On routed estimates the removal reroutes each merged net inside the resizer's own incremental
+    # bracket, which crashed the router in removeNet (top-31). Every net is routed again below anyway.
+    estimate_parasitics -placement
     set merged_nets [remove_rebuffer_chains]
     if {$merged_nets ne {}} {
         detailed_placement
