@@ -98,6 +98,8 @@ if {$overflow == 0} {
         global_route -allow_congestion -congestion_report_file $congestion
         estimate_parasitics -global_routing
         repair_timing -setup -setup_margin 0.0 -skip_buffering
+    } else {
+        estimate_parasitics -global_routing
     }
     # Hold at the SRAM data inputs came out 0.06 ns worse after extraction than on these estimates.
     repair_timing -hold -hold_margin 0.1
