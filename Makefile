@@ -412,9 +412,16 @@ proofs:
 		|| { tail -20 build/formal_capture_unit.log; exit 1; }
 	@echo "proofs: 14 passed"
 
-ci-function: cases
+ci-function: cases pairing
 	signoff run signoff/lrx_lane.toml --only lock,design,bench,mutants,coverage --out build/ci/lrx_lane
 	signoff run signoff/lrx_top.toml --only lock,design,bench,mutants,coverage --out build/ci/lrx_top
+
+# The deskew control's pairing cases. design.json's bench has the twelve runs that the sign-off command
+# allows, so these run on a bench built here, and as an extra bench for coverage and mutants.
+PAIRING_CASES := pairing_enable pairing_arm pairing_fault
+.PHONY: pairing
+pairing:
+	scripts/run_cases.sh $(PAIRING_CASES)
 
 # The README's layout pictures, from the routed databases of both levels.
 KIT_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -236,8 +236,8 @@ taken is lost without a count.
 A shot is released when every lane enabled in ``LANE_ENABLE`` holds its
 marker. The last lane's marker may be seen up to 16 core cycles after the
 first one's, otherwise the shot is a skew fault and every held marker is
-dropped. Each enabled lane that showed no marker while the shot waited then
-owes one until the shot's age reaches ``MARKER_WAIT``, and the next marker
+dropped. Each enabled lane that showed no marker while the shot was the
+oldest entry then owes one until the shot's age reaches ``MARKER_WAIT``, and the next marker
 that the lane shows in that time is dropped. A shot for which no enabled lane has shown a marker
 ``MARKER_WAIT`` core cycles after it was queued is retired as missing. The
 released lanes record the shot with its code and sequence number, which
@@ -714,8 +714,11 @@ Where requests meet
      - The edge uses the old address, the written address is used by the
        next edge.
    * - shot queue
-     - trigger edge with two shots queued, and the head leaving
+     - trigger edge with two entries queued, and the head leaving
      - The edge is queued, no overflow.
+   * - shot queue
+     - trigger edge with two entries queued, the older one empty
+     - The empty entry leaves and the edge is queued, no overflow.
    * - shot at the head
      - the last enabled lane seen ready exactly 16 cycles after the first
      - Released, not a skew fault.
@@ -723,6 +726,13 @@ Where requests meet
      - the first lane seen ready on the cycle its age reaches
        ``MARKER_WAIT``
      - Kept, not retired.
+   * - enabled lanes
+     - ``LANE_ENABLE`` write through APB and the markers of a shot
+     - Order free. The deskew control judges each cycle with the value in
+       force on it. A lane enabled on or before the cycle that would
+       release the shot without it takes part in the shot, which waits for
+       its marker. A lane enabled later takes part from the next shot, and
+       its marker of this shot is dropped as a late marker.
    * - lane configuration
      - register write through APB and a release
      - Order free. The record gets the old or the new value of the

@@ -47,9 +47,11 @@ and its expected reports in ``NAME.expectN.hex``. A watchdog ends a run at
 about twice the simulated time that it takes when it passes, and every wait
 has a limit of its own.
 
-The sign-off command builds the bench with Verilator and runs every case
-(``signoff run signoff/lrx_top.toml --only bench``). For one run by hand,
-build ``lrx_tb`` from the RTL, the SRAM models of the PDK (with the define
+The sign-off command builds the bench with Verilator and runs the twelve
+cases of ``design.json``
+(``signoff run signoff/lrx_top.toml --only bench``). The three pairing
+cases are run by ``make pairing`` (see Runs). For one run by hand, build
+``lrx_tb`` from the RTL, the SRAM models of the PDK (with the define
 ``FUNCTIONAL``), its standard cell models (``sg13g2_udp.v`` and
 ``sg13g2_stdcell.v``, for the clock gates and tie cells) and ``tb/*.sv``
 with ``verilator --binary --timing``, and start it from the project root
@@ -96,11 +98,11 @@ program and the expected reports. The cases are regenerated with::
     python3 model/gen_cases.py
 
 An echo is the shot's pulse code, a Gaussian pulse of 0.6 samples on every
-chip that is +1, on Gaussian noise around a baseline of 90 to 140 codes. The
-marker of a shot reaches each lane 12 words after the trigger plus that
-lane's skew, and the lane word at which it falls follows from that lane's
-own period and phase. A slow lane therefore sees fewer words between shots,
-as it would in the field.
+chip that is +1, on Gaussian noise around a baseline of 90 to 140 codes.
+The marker of a shot reaches each lane 12 words after the trigger (420
+words in the pairing cases) plus that lane's skew, and the lane word at
+which it falls follows from that lane's own period and phase. A slow lane
+therefore sees fewer words between shots, as it would in the field.
 
 Two things of the hardware can't be fixed to the cycle in a bench that only
 sees the ports, so the cases are built to make them irrelevant. The word at
@@ -186,14 +188,16 @@ Runs
      - L1, C5
    * - ``skew``
      - Skews of exactly 8 words with the lanes 200 ppm apart and 2% of the
-       PHY cycles without ``rx_valid``. Then one lane 40 words late: a skew
-       fault, after which its marker has no shot. ``irq`` with the skew
-       fault enabled, and ``IRQ_STATUS`` cleared by writing 1. Then the core
-       clock runs at 115 MHz for 250 words in mid-record, so every elastic
-       buffer takes up about 20 words more than its steady state of about
-       10. That still fits in 32 entries, so no lane may slip and the
-       reports must not change. Last, the core clock is slowed to 100 MHz
-       for a shot on flat samples, and every lane must count slips.
+       PHY cycles without ``rx_valid``. Then lane 2 40 words late: a skew
+       fault, after which lane 2 owes the shot a marker, so its late marker
+       is dropped without a count (``MARKERS_NO_SHOT`` 0). ``irq`` with the
+       skew fault enabled, ``IRQ_STATUS`` showing the skew fault alone, and
+       cleared by writing 1. Then the core clock runs at 115 MHz for 250
+       words in mid-record, so every elastic buffer takes up about 20 words
+       more than its steady state of about 10. That still fits in 32
+       entries, so no lane may slip and the reports must not change. Last,
+       the core clock is slowed to 100 MHz for a shot on flat samples, and
+       every lane must count slips.
      - skew limit, slips
    * - ``backpressure``
      - The report stream held off until ``REPORT_LEVEL`` reads 256 and the
@@ -246,14 +250,20 @@ Runs
        after the other two.
      - C4, L5
    * - ``resets_full``
-     - Lane 2 alone meets the first of two queued shots (a skew fault), then
-       waits 29 words for the others' markers of the second, so its elastic
-       buffer fills and slips (``LANE2_SLIPS`` 1 to 32). An rx reset of
-       lane 2 at its minimum length in mid-record then ends its record
-       (one abort). The other lanes' reports are all required, and an echo
-       29 words before the reset would give an unexpected window had the
-       buffer held 16 words or fewer.
-     - L3, rx reset with a full buffer
+     - Lane 2 alone meets the first of two queued shots (a skew fault),
+       then waits 29 words for the others' markers of the second, so its
+       elastic buffer fills and slips (``LANE2_SLIPS`` 1 to 32).
+       ``MARKER_WAIT`` is 47 for these two shots. The other lanes' debt to
+       the faulted shot then ends before their markers come, and they
+       release the second shot, which must not be retired as missing before
+       lane 2 shows its marker (42 to 52 pass on the bench). This is the
+       only case in which a debt ends unpaid. An rx reset of lane 2 at its
+       minimum length, 8 cycles after the release, then aborts its open
+       record (one abort), and ``MARKER_WAIT`` goes back to 400. The other
+       lanes' reports are all required, and an echo 29 words before the
+       reset would give an unexpected window had the buffer held 16 words
+       or fewer.
+     - L3, rx reset with a full buffer, end of a debt
    * - ``lane_clock``
      - The lane-clock run: lane clocks 0, 67, 133 and 200 ppm slow at random
        phases, 1,025 shots of 200 words with 8 words of skew between the
@@ -264,6 +274,57 @@ Runs
        skew faults, overflows, markers without a shot and missing markers
        must all read 0 (record ``runs/lane_clock_run.rst``).
      - clocks 200 ppm apart, O4
+   * - ``pairing_enable``
+     - ``LANE_ENABLE`` 0x7, with lane 3 8 words behind the others on every
+       shot. ``LANE_ENABLE`` 0xF is written so that the shadow changes close
+       to the cycle in which lanes 0 to 2 are seen with shot 2. Before it,
+       shot 2 is released on all four lanes. After it, lane 3's marker of
+       shot 2 comes while the deskew control is closing and is dropped
+       without a count. Both are correct, so lane 3's windows of shot 2 are
+       optional and the window and fit counts are ranges. Shots 3 to 8 must
+       be released on all four lanes with their own sequence numbers and
+       codes, and no deskew event may be set in ``IRQ_STATUS``.
+     - marker pairing, closing
+   * - ``pairing_arm``
+     - The laser runs from the start with every lane enabled. Four edges are
+       not taken while the templates and the configuration are written
+       between them, and their markers all come after the register file
+       transfer. ``CODE_NEXT`` is written half a shot period before the
+       fifth edge, and the markers of the last edge not taken come 134
+       cycles after the fifth edge queues shot 0. Every marker of an edge not
+       taken must be counted (``MARKERS_NO_SHOT`` 16, with
+       ``IRQ_STATUS.MARKER_NO_SHOT`` and no other deskew event), and shots 0
+       to 5 must be released by their own markers with their own codes.
+     - marker pairing, empty entries
+   * - ``pairing_fault``
+     - Every lane enabled and aligned, except lane 2 30 words late on shot
+       2: a skew fault 16 cycles after the other lanes. Lane 2's late marker
+       must pay its debt without a count, and shots 3 to 8 must be released
+       by their own markers (``SKEW_FAULTS`` 1, ``MARKERS_NO_SHOT`` 0,
+       ``IRQ_STATUS`` showing the skew fault alone). The templates alternate
+       between a code and its inverse, and each lane's ``THR_OFFSET`` lies
+       halfway between an echo's peak against its own code and its largest
+       value against the other, so a record that took the next shot's code
+       reports nothing.
+     - marker pairing, debts
+
+The pairing cases share one set-up. The lane clocks run at 125 MHz with no
+drift, records are 260 words with no word captured before a candidate
+(``PRE_WORDS`` 0), and ``MARKER_WAIT`` is 670. A trigger edge comes every
+300 words (336 core cycles), and its markers reach the lanes 420 words (470
+cycles) later, so the next shot is already queued when a shot's markers
+come. Every physical shot carries one echo at a record word and sample of
+its own, so a record that took another shot's marker gives reports that
+match no expected one. Each case has at least six shots after its event,
+enough for a shift by one shot to show.
+
+The sign-off command allows twelve bench runs, and ``design.json`` has
+twelve, so the pairing cases are not among them. ``make pairing`` runs them
+through ``scripts/run_cases.sh``, which builds the bench once with the
+sign-off command's Verilator options, runs the cases named to it and fails
+unless every run ends with ``BENCH PASS``. It is part of ``make ci``. The
+sign-off configuration also runs them as an extra bench, which counts for
+coverage and mutants, but not at a release.
 
 The reset lengths are the minimum lengths of the interface specification,
 Resets: 5 core cycles (35.7 ns) for an rx reset, 16 core cycles (114.3 ns)
@@ -278,15 +339,25 @@ words entering the threshold's sums, lane 3 opens two more windows. With no
 candidate allowed while a window is still being written, lane 2 loses its
 three chained windows and lane 0 three of its windows at the record start.
 Either fault would therefore fail the run. Likewise, without the abort the
-lane of each rx reset in ``resets`` would report one more window.
+lane of each rx reset in ``resets`` would report one more window. In
+``resets_full`` the model gives lane 2 one more window when it loses only
+the 16 words before the reset instead of 32, so a buffer that held 16 words
+or fewer would fail the run. With the second shot a skew fault, which the
+usual ``MARKER_WAIT`` of 400 would give, the echo lies in no record and the
+two models agree.
 
 Results
 -------
 
-Verilator 5.046 as the sign-off command builds and runs the bench
-(``signoff run signoff/lrx_top.toml --only bench``), on the RTL in ``rtl/``
-with the SRAM models of the PDK (``FUNCTIONAL``). The runs share the
-machine, so wall times vary by about 30% with its load.
+The first twelve rows come from one run of the sign-off command's bench
+check (``signoff run signoff/lrx_top.toml --only bench``, Verilator 5.046),
+on the RTL in ``rtl/`` with the SRAM models of the PDK (``FUNCTIONAL``). The
+check took 39 s for runs that took 79 s in all, so they ran side by side and
+their wall times include that load. The command notes that more than 40 s
+makes its netlist runs and mutants slow. The pairing rows come from one
+run of ``scripts/run_cases.sh pairing_enable pairing_arm pairing_fault skew
+resets_full`` on the same RTL, which builds the same bench and runs the
+cases one after the other (``skew`` and ``resets_full`` pass there too).
 
 .. list-table::
    :header-rows: 1
@@ -299,81 +370,162 @@ machine, so wall times vary by about 30% with its load.
      - result
    * - ``workload``
      - 814 us
-     - 3.2 s
+     - 10.2 s
      - 402
      - pass, ``fit_cycles`` 960, ``em_iteration_cycles`` 160
    * - ``edges``
-     - 236 us
-     - 0.9 s
+     - 237 us
+     - 3.9 s
      - 107
      - pass
    * - ``burst``
-     - 202 us
-     - 0.9 s
+     - 203 us
+     - 3.0 s
      - 98
      - pass, 960 core cycles a fit from one lane
    * - ``config``
      - 374 us
-     - 1.7 s
+     - 5.2 s
      - 132
      - pass
    * - ``markers``
-     - 251 us
-     - 1.0 s
+     - 252 us
+     - 4.1 s
      - 106
      - pass
    * - ``skew``
      - 239 us
-     - 1.0 s
+     - 3.6 s
      - 89
      - pass
    * - ``backpressure``
      - 862 us
-     - 3.3 s
+     - 11.6 s
      - 307
      - pass
    * - ``resets``
      - 388 us
-     - 1.5 s
+     - 5.9 s
      - 155
      - pass
    * - ``resets_core``
-     - 257 us
-     - 1.0 s
+     - 258 us
+     - 3.6 s
      - 92
      - pass, 448 optional reports passed over
    * - ``resets_random``
-     - 230 us
-     - 1.1 s
+     - 234 us
+     - 3.4 s
      - 35
-     - pass
+     - pass, 9 optional reports passed over
    * - ``resets_full``
      - 161 us
-     - 1.0 s
+     - 2.3 s
      - 69
      - pass
    * - ``lane_clock``
      - 1,799 us
-     - 10.2 s
+     - 22.2 s
      - 727
      - pass, 966 core cycles for each window offered, 160 an iteration
+   * - ``pairing_enable``
+     - 261 us
+     - 2.7 s
+     - 132
+     - pass, 4 optional reports passed over
+   * - ``pairing_arm``
+     - 205 us
+     - 2.0 s
+     - 96
+     - pass
+   * - ``pairing_fault``
+     - 254 us
+     - 2.6 s
+     - 128
+     - pass
 
-The twelve runs take about 30 s together. The first ten also pass from
-random register and memory contents (``+verilator+rand+reset+2``, seeds 3
-and 5) and from all ones (``+verilator+rand+reset+1``). ``resets_full`` was
-run from two random starts as well. ``lane_clock`` was not run from random
-contents.
+Every run but ``lane_clock`` also passes from random register and memory
+contents (``+verilator+rand+reset+2``, seeds 3 and 5) and from all ones
+(``+verilator+rand+reset+1``). These 42 runs were made on the same RTL,
+on the bench that ``scripts/run_cases.sh`` builds. ``lane_clock`` was not
+run from random contents.
+
+In each of these four runs of ``pairing_enable`` the new ``LANE_ENABLE``
+reached the shadow after lanes 0 to 2 were seen with shot 2, so lane 3's
+marker of that shot was dropped while closing and its 4 reports were passed
+over.
+
+Pairing cases on the earlier deskew control
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pairing case was run on the deskew control as it stood before markers
+were paired with edges (``rtl/lrx_deskew.sv`` of that version, the rest of
+the RTL unchanged), with ``scripts/run_cases.sh`` and ``RTL_FILES`` naming
+that file. Each fails there, with these lines among others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - run
+     - failing line
+     - cause
+   * - ``pairing_enable``
+     - ``BENCH FAIL report c10040a00ba04900 at core cycle 5532 matches no
+       expected report``
+     - Lane 3's marker of shot 2 is taken for shot 3, which faults, and the
+       other lanes' markers of shot 3 then release shot 4. Every lane
+       reports the echo of physical shot 3 with sequence number 4, and
+       every later record is one shot off.
+   * - ``pairing_arm``
+     - ``BENCH FAIL report c00041151398b8c0 at core cycle 2997 matches no
+       expected report``
+     - The markers of the last edge not taken release shot 0, whose reports
+       carry that edge's echo.
+   * - ``pairing_fault``
+     - ``BENCH FAIL step 66: expected reports never arrived``
+     - Lane 2's late marker is taken for shot 3, which faults as well
+       (``SKEW_FAULTS`` reads 2), and the later records take the other
+       code, so each lane counts 2 windows of 8.
+
+On that control ``skew`` fails as well (``IRQ_STATUS`` reads 0x05, because
+lane 2's late marker is counted without a shot). ``resets_full`` passes
+there, because with ``MARKER_WAIT`` 47 its outcome is the same with debts
+or without.
+
+Weaknesses of the pairing cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The write delay of ``pairing_enable`` (175 ns after lane 0 reaches 20
+  words before its marker) was tuned on the bench to this case's clock
+  phases, in steps of one pclk cycle. Both outcomes pass on the current
+  RTL, but only the late one fails on the earlier control. If the latencies
+  move by a pclk cycle, the write can land before the markers, and the
+  case may stop failing there.
+- ``MARKER_WAIT`` 47 in ``resets_full`` sits in a window of 11 cycles
+  (42 to 52) measured on the bench. A shift of the deskew latencies by
+  more than 5 cycles moves it out of the window. The run then fails, with
+  the second shot retired as missing or faulted, rather than passing
+  without its abort.
+- ``IRQ_STATUS.MARKER_NO_SHOT`` is checked only through an ``IRQ_STATUS``
+  read in ``pairing_arm``, not on the ``irq`` pin.
+- No case is built for an empty entry whose markers never come (retired at
+  ``MARKER_WAIT`` without a count), for an empty head that gives way to a
+  third edge, or for a lane more than 16 cycles late for an empty entry.
+- The pairing cases are not among the runs that the sign-off command
+  counts at a release, and they are not run on netlists.
 
 Mutants
 ~~~~~~~
 
 The sign-off command draws mutants in two configurations, and both judge
-them with the twelve runs of this bench. The top's check
-(``signoff run signoff/lrx_top.toml --only bench,mutants``) draws 30 over
-all modules and 20 more in control logic. The lane's check
-(``signoff run signoff/lrx_lane.toml --only bench,mutants``) draws the same
-numbers inside ``lrx_lane``, which then carries the mutant in all four
-places. The bar is 26 of the 30 and 14 of the 20.
+them with the runs of this bench. The draws in the table below were judged
+with the twelve runs alone, before the pairing cases existed. The top's
+check (``signoff run signoff/lrx_top.toml --only bench,mutants``) draws 30
+over all modules and 20 more in control logic. The lane's check (``signoff
+run signoff/lrx_lane.toml --only bench,mutants``) draws the same numbers
+inside ``lrx_lane``, which then carries the mutant in all four places. The
+bar is 26 of the 30 and 14 of the 20.
 
 .. list-table::
    :header-rows: 1

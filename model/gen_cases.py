@@ -251,10 +251,13 @@ class Case:
     WATCHDOG_US = {"workload": 1600, "edges": 400, "burst": 400, "config": 800, "markers": 500,
                    "skew": 400, "backpressure": 2000, "resets": 800, "resets_core": 500,
                    "resets_random": 500, "resets_full": 400,
+                   "pairing_enable": 500, "pairing_arm": 500, "pairing_fault": 500,
                    "lane_clock": 4000}
 
-    def __init__(self, name, seed, ppm=(0, 0, 0, 0), words=4000, sigma=2.0, gaps=0.0):
+    def __init__(self, name, seed, ppm=(0, 0, 0, 0), words=4000, sigma=2.0, gaps=0.0,
+                 lead=LEAD_WORDS):
         self.name = name
+        self.lead = lead
         self.rng = np.random.default_rng(seed)
         self.program = Program()
         self.periods = [RX_NS / (1.0 - value * 1e-6) for value in ppm]
@@ -275,6 +278,10 @@ class Case:
         self.resets = [[] for _ in range(4)]
         self.phase = 0
         self.paused = False
+        # Windows that may or may not be captured widen the window and fit
+        # counts to ranges, in the cases that ask for it.
+        self.optional_windows = [0] * 4
+        self.count_ranges = False
 
     # time base: lane-0 word index of the PHY streams
     def lane_word(self, lane, word0, offset_words=0.0):
@@ -282,6 +289,16 @@ class Case:
         return int(np.ceil((time - self.phases[lane]) / self.periods[lane]))
 
     def setup(self, config, codes, code_base=0, ready=100):
+        program = self.program
+        self.power_up()
+        self.load_templates(codes, code_base)
+        self.configure(config)
+        self.arm(code_base)
+        program.ready(ready)
+        program.phy_start()
+
+    def power_up(self):
+        """Clocks, every reset at once, and the first register file transfer."""
         program = self.program
         # about twice the simulated time of a passing run
         program.watchdog(self.WATCHDOG_US[self.name])
@@ -294,11 +311,6 @@ class Case:
         program.wait(PCLK, 8)
         program.reset(RESET_ALL, 1)
         self.wait_ready()
-        self.load_templates(codes, code_base)
-        self.configure(config)
-        self.arm(code_base)
-        program.ready(ready)
-        program.phy_start()
 
     def wait_ready(self):
         self.program.step("wait for the core and the register transfer")
@@ -321,7 +333,7 @@ class Case:
 
     def shot(self, word0, skew=(0, 0, 0, 0), echoes=(), lanes=0xF, missing=0,
              release=True, trigger=True, optional=False):
-        """A shot triggered at lane-0 word word0, markers LEAD_WORDS later plus skew.
+        """A shot triggered at lane-0 word word0, markers the case's lead later plus skew.
 
         echoes: (lane, record word, sample position, amplitude) tuples.
         optional: True, or a mask of lanes, whose windows may be missing.
@@ -340,7 +352,7 @@ class Case:
         for lane in range(4):
             if not (lanes >> lane) & 1 or (missing >> lane) & 1:
                 continue
-            word = self.lane_word(lane, word0, self.LEAD_WORDS + skew[lane])
+            word = self.lane_word(lane, word0, self.lead + skew[lane])
             positions[lane] = word
             self.streams[lane].markers[word] = True
             self.streams[lane].valid[word] = True
@@ -488,6 +500,7 @@ class Case:
                     for name, value in counts.items():
                         self.lane_counts[lane][name] += value
             lines.append(expected_lines(windows, optional, measured, phases))
+            self.optional_windows[lane] = len(optional)
             self.lane_reports[lane] = windows
         return lines
 
@@ -541,9 +554,12 @@ class Case:
         return [(bounds[i], bounds[i + 1]) for i in range(len(bounds) - 1)]
 
     def counter(self, address, value, comment, flags=0):
-        """Read a counter: an exact value, "nonzero", or None when it is not checked."""
+        """Read a counter: an exact value, "nonzero", a (low, high) range, or None
+        when it is not checked."""
         if value is None:
             self.program.read(address, 0, 0, flags=flags, comment=comment + " (not checked)")
+        elif isinstance(value, tuple):
+            self.program.read_range(address, value[0], value[1], comment=comment + " (range)")
         elif value == "nonzero":
             self.program.read(address, 0, 0xFFFF, flags=flags | NONZERO,
                               comment=comment + " (nonzero)")
@@ -556,7 +572,12 @@ class Case:
         for lane in range(4):
             counts = self.lane_counts[lane]
             for name in ("slips", "short", "aborts", "drops", "windows"):
-                counters.append((top.lane_counter(lane, name), counts[name], f"lane {lane} {name}"))
+                value = counts[name]
+                if name == "windows" and self.count_ranges and self.optional_windows[lane]:
+                    value = (value - self.optional_windows[lane], value)
+                counters.append((top.lane_counter(lane, name), value, f"lane {lane} {name}"))
+        if fits is not None and self.count_ranges and sum(self.optional_windows):
+            fits = (fits - sum(self.optional_windows), fits)
         counters += [
             (top.SKEW_FAULTS, self.counts["skew_faults"], "skew faults"),
             (top.QUEUE_OVERFLOWS, self.counts["overflows"], "queue overflows"),
@@ -935,15 +956,16 @@ def case_skew():
         word += record + 60
     program.write(top.IRQ_ENABLE, 0x01)
     program.irq(0)
-    program.step("lane 2 40 words late: a skew fault, then its marker has no shot")
+    # Lane 2 then owes the faulted shot a marker, so its late marker is
+    # dropped without a count.
+    program.step("lane 2 40 words late: a skew fault, then its late marker pays its debt")
     case.shot(word, skew=(0, 0, 40, 0), release=False)
     case.counts["skew_faults"] += 1
-    case.counts["no_shot"] += 1
     word += record + 100
     program.wait_word(0, word - 20)
     program.irq(1)
-    program.read(top.IRQ_STATUS, 0x05, 0x7F)
-    program.write(top.IRQ_STATUS, 0x05)
+    program.read(top.IRQ_STATUS, 0x01, 0x7F)
+    program.write(top.IRQ_STATUS, 0x01)
     program.irq(0)
     program.read(top.IRQ_STATUS, 0x00, 0x7F)
     case.shot(word, skew=(8, 8, 0, 0), echoes=random_echoes(case.rng, range(4), record, 1))
@@ -1296,12 +1318,15 @@ def case_resets_full():
     Lane 2 holds its marker through a skew fault and then waits for the other
     lanes' late markers, so about 40 core cycles pass without a pop and its
     buffer fills and slips. The reset follows the release within about 10
-    cycles, while the buffer still holds about 30 words.
+    cycles, while the buffer still holds about 30 words. A short MARKER_WAIT
+    for these shots ends the other lanes' debts to the faulted shot before
+    their markers come.
     """
     case = Case("resets_full", seed=21, words=2400)
     codes = [balanced_code(case.rng) for _ in range(16)]
     record = 256
-    case.setup(standard_config(shot_words=record), codes)
+    config = standard_config(shot_words=record)
+    case.setup(config, codes)
     program = case.program
     word = 40
     case.shot(word, echoes=random_echoes(case.rng, range(4), record, 1))
@@ -1316,6 +1341,18 @@ def case_resets_full():
     marker = case.lane_word(2, word, Case.LEAD_WORDS)
     reset_word = case.lane_word(2, word, Case.LEAD_WORDS + late) + 16
     lane2.flatten(marker - 40, reset_word + 48)
+
+    # After the fault the other lanes owe the first shot a marker until its
+    # age reaches MARKER_WAIT, and their markers must release the second
+    # shot instead. The first shot is queued about 20 cycles before t and the
+    # second 3 cycles after it. The debt must end before the other lanes are
+    # seen at t + 33 (first shot 53 cycles old), and the second shot must not
+    # be retired as missing before lane 2 is seen with it at t + 25 (42 cycles
+    # old). On the bench 42 to 52 pass, and we take the middle.
+    wait = 47
+    program.step(f"MARKER_WAIT {wait} while lane 2 is held")
+    program.write(top.MARKER_WAIT, wait)
+    case.config.marker_wait = wait
 
     program.step("lane 2 holds its marker through a skew fault and a late release")
     case.shot(word, lanes=0x4, release=False)
@@ -1333,6 +1370,8 @@ def case_resets_full():
     case.lost[2].update(range(reset_word - 32, reset_word))
     program.wait(CORE, 20)
     program.read_range(top.lane_counter(2, "slips"), 1, 32, comment="lane 2 buffer was full")
+    program.write(top.MARKER_WAIT, config.marker_wait, comment="usual MARKER_WAIT")
+    case.config.marker_wait = config.marker_wait
     word += record + late + 60
     assert case.lane_word(2, word, Case.LEAD_WORDS) > first + 40
 
@@ -1340,6 +1379,193 @@ def case_resets_full():
         case.shot(word, echoes=random_echoes(case.rng, range(4), record, 1))
         word += record + 60
     case.finish()
+
+
+# Markers of the pairing cases reach the lane pins 420 words (470 core
+# cycles) after their trigger edges, and edges come every 300 words (336
+# cycles), so the next shot is already queued when a shot's markers arrive.
+PAIRING_LEAD = 420
+PAIRING_SPACING = 300
+PAIRING_AMPLITUDE = 90
+# A run passes in about 30,000 core cycles of drain. A shorter limit than
+# the usual one lets a failing run list its missing reports before the
+# watchdog ends it.
+PAIRING_DRAIN = 60000
+
+
+def pairing_config(lane_enable):
+    config = standard_config(shot_words=260, pre_words=0)
+    config.marker_wait = 670
+    config.lane_enable = lane_enable
+    return config
+
+
+def pairing_word(number):
+    """Lane-0 word of the trigger edge of physical shot `number`."""
+    return 40 + PAIRING_SPACING * number
+
+
+def pairing_echo(case, number, positions, code):
+    """One echo in every lane with a marker, at a record word and sample of the
+    physical shot's own, so that each report shows which shot it came from."""
+    for lane, marker in positions.items():
+        case.streams[lane].add_echo(4 * (marker + 80 + 16 * number) + number % 4,
+                                    PAIRING_AMPLITUDE, code)
+
+
+def pairing_shot(case, number, skew=(0, 0, 0, 0), release=True):
+    shot, positions = case.shot(pairing_word(number), skew=skew, release=release)
+    pairing_echo(case, number, positions, shot.code)
+    return shot, positions
+
+
+def peak_correlation(echo_code, code, amplitude=PAIRING_AMPLITUDE):
+    """Largest correlation against `code` of an echo sent with `echo_code`, on flat samples."""
+    stream = Stream(64, 100, 0.0, np.random.default_rng(0))
+    stream.add_echo(4 * 24, amplitude, echo_code)
+    samples = stream.samples - stream.baseline
+    signs = np.array([1 if (code >> chip) & 1 else -1 for chip in range(16)])
+    return max(int(np.dot(samples[start:start + 16], signs)) for start in range(4 * 16, 4 * 40))
+
+
+def last_segment_reports(case, lane):
+    first, last = case.segment_ranges(lane)[-1]
+    words, records = case.segment_input(lane, first, last)
+    reports, headers, _ = top.lane_reports(words, records, lane)
+    return [(top.header_seq(header), window) for header, window in zip(headers, reports)]
+
+
+def case_pairing_enable():
+    """Lane 3 enabled at about the cycle in which the other lanes' markers of a
+    shot are seen, while the next shot is already queued."""
+    case = Case("pairing_enable", seed=23, words=3400, lead=PAIRING_LEAD)
+    codes = [balanced_code(case.rng) for _ in range(16)]
+    case.setup(pairing_config(0x7), codes)
+    program = case.program
+
+    # Lane 3 is 8 words (9 cycles) behind the others on every shot, which is
+    # legal skew. While it is disabled its markers are dropped uncounted.
+    late = (0, 0, 0, 8)
+    for number in range(2):
+        pairing_shot(case, number, late)
+
+    # If the write lands before lanes 0 to 2 are seen with shot 2, the shot
+    # is released on all four lanes. If it lands after, lane 3's marker comes
+    # while the deskew control is closing and is dropped uncounted. Both are
+    # right, so lane 3's windows of shot 2 are optional and the window counts
+    # are ranges.
+    shot, positions = pairing_shot(case, 2, late)
+    enabled = case.config.copy()
+    enabled.lane_enable = 0xF
+    released = (positions[3], top.record_cfg(shot, enabled, 3), True, case.phase)
+    entry = len(case.markers[3]) - 1
+    case.markers[3][entry] = released
+    case.count_ranges = True
+    case.config = enabled
+    pairing_shot(case, 3, late)
+    # With this case's clock phases, a write that starts 175 ns after the
+    # PHY reaches 20 words before lane 0's marker changes the shadow 4 core
+    # cycles after lanes 0 to 2 are seen (measured on the bench, in steps of
+    # one pclk cycle: 130 ns gives 2 cycles before, 150 ns 1 cycle after).
+    program.step("LANE_ENABLE 0xF as the markers of shot 2 are seen")
+    program.wait_word(0, positions[0] - 20)
+    program.delay(175.0)
+    program.write(top.LANE_ENABLE, 0xF)
+    for number in range(4, 9):
+        pairing_shot(case, number, late)
+
+    # Lane 3's later records must not depend on the outcome of shot 2.
+    with_shot = [item for item in last_segment_reports(case, 3) if item[0] != shot.seq]
+    case.markers[3][entry] = (positions[3], None, False, case.phase)
+    without_shot = last_segment_reports(case, 3)
+    case.markers[3][entry] = released
+    assert with_shot == without_shot, "lane 3's later reports depend on the outcome of shot 2"
+
+    def deskew_events():
+        program.read(top.IRQ_STATUS, 0x00, 0x0F, comment="no deskew event")
+
+    case.finish(drain_cycles=PAIRING_DRAIN, tail=deskew_events)
+
+
+def case_pairing_arm():
+    """CODE_NEXT written with the laser running: the markers of the edges that
+    were not taken are dropped and counted, and the first shot taken is
+    released by its own markers."""
+    case = Case("pairing_arm", seed=24, words=3700, lead=PAIRING_LEAD)
+    codes = [balanced_code(case.rng) for _ in range(8)]
+    # the laser's own code on the shots that are not taken
+    laser_code = balanced_code(case.rng)
+    config = pairing_config(0xF)
+    program = case.program
+    case.power_up()
+    program.ready(100)
+    program.phy_start()
+
+    # Four edges are not taken, one every 300 words, while the templates and
+    # the configuration are written between them. A core register write
+    # takes up to 28 words, so a gap holds at most eight. The register file
+    # transfer is over, so every marker of these edges is counted.
+    writes = config.writes()
+    for number in range(4):
+        program.step(f"edge {number} is not taken")
+        shot, positions = case.shot(pairing_word(number))
+        assert shot is None
+        pairing_echo(case, number, positions, laser_code)
+        case.markers_without_shot(positions)
+        if number == 0:
+            case.load_templates(codes, 0)
+        elif number < 3:
+            for address, value in writes[6 * (number - 1):6 * number]:
+                program.write(address, value)
+    case.config = config.copy()
+
+    # CODE_NEXT half a shot period before the next edge, which queues shot
+    # 0. The markers of the last edge not taken come 134 cycles after it.
+    program.wait_word(0, pairing_word(3) + PAIRING_SPACING // 2)
+    program.step("CODE_NEXT written with the laser running")
+    case.arm(0)
+    for number in range(4, 10):
+        shot, _ = pairing_shot(case, number)
+        assert shot.seq == number - 4
+
+    def deskew_events():
+        program.read(top.IRQ_STATUS, 0x04, 0x0F,
+                     comment="markers without a shot, no other deskew event")
+
+    case.finish(drain_cycles=PAIRING_DRAIN, tail=deskew_events)
+
+
+def case_pairing_fault():
+    """A lane 30 words late: the shot is a skew fault, the lane's late marker
+    pays its debt, and the next shot, already queued, is released by its own
+    markers."""
+    case = Case("pairing_fault", seed=25, words=3400, lead=PAIRING_LEAD)
+    # A code and its inverse in turn, with the offset halfway between an
+    # echo's peak against its own code and its largest value against the
+    # other, so that a record that took the next shot's code reports nothing.
+    code = balanced_code(case.rng)
+    codes = [code if number % 2 == 0 else code ^ 0xFFFF for number in range(16)]
+    own = min(peak_correlation(code, code), peak_correlation(code ^ 0xFFFF, code ^ 0xFFFF))
+    other = max(peak_correlation(code, code ^ 0xFFFF), peak_correlation(code ^ 0xFFFF, code))
+    assert own - other > 120, "the code and its inverse are too alike"
+    config = pairing_config(0xF)
+    for item in config.lanes:
+        item.thr_offset = (own + other) // 2
+    case.setup(config, codes)
+    program = case.program
+    for number in range(2):
+        pairing_shot(case, number)
+
+    program.step("lane 2 30 words late on shot 2: a skew fault")
+    pairing_shot(case, 2, (0, 0, 30, 0), release=False)
+    case.counts["skew_faults"] += 1
+    for number in range(3, 9):
+        pairing_shot(case, number)
+
+    def deskew_events():
+        program.read(top.IRQ_STATUS, 0x01, 0x0F, comment="skew fault, no other deskew event")
+
+    case.finish(drain_cycles=PAIRING_DRAIN, tail=deskew_events)
 
 
 def case_lane_clock():
@@ -1409,6 +1635,9 @@ CASES = {
     "resets_core": case_resets_core,
     "resets_random": case_resets_random,
     "resets_full": case_resets_full,
+    "pairing_enable": case_pairing_enable,
+    "pairing_arm": case_pairing_arm,
+    "pairing_fault": case_pairing_fault,
     "lane_clock": case_lane_clock,
 }
 

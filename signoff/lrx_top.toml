@@ -32,6 +32,15 @@ sdc = ["constraints/lrx_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/lrx_top.shift.sdc"]
 
+# the deskew control's pairing cases, which also run under make pairing, because design.json's bench already
+# has the twelve runs allowed
+[[extra_bench]]
+top = "lrx_tb"
+files = ["tb/lrx_tb_clock.sv", "tb/lrx_tb_phy.sv", "tb/lrx_tb_apb.sv", "tb/lrx_tb_monitor.sv", "tb/lrx_tb.sv"]
+timescale = "1ns/1ps"
+defines = ["FUNCTIONAL"]
+plusargs = ["+test=pairing_enable", "+test=pairing_arm", "+test=pairing_fault"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
