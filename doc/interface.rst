@@ -237,8 +237,11 @@ A shot is released when every lane enabled in ``LANE_ENABLE`` holds its
 marker. The last lane's marker may be seen up to 16 core cycles after the
 first one's, otherwise the shot is a skew fault and every held marker is
 dropped. Each enabled lane that showed no marker while the shot was the
-oldest entry then owes one until the shot's age reaches ``MARKER_WAIT``, and the next marker
-that the lane shows in that time is dropped. A shot for which no enabled lane has shown a marker
+oldest entry then owes one, and so does each enabled lane that showed none
+for an edge that was not taken while other lanes did. The next marker that
+the lane shows is dropped as the debt, if it comes before the entry's age
+reaches ``MARKER_WAIT`` and before another lane has shown its marker for
+the next entry. A shot for which no enabled lane has shown a marker
 ``MARKER_WAIT`` core cycles after it was queued is retired as missing. The
 released lanes record the shot with its code and sequence number, which
 appear in the window headers and the reports.
@@ -251,20 +254,23 @@ dropped, and the lane takes part from the next shot.
 
 The pairing holds while these bounds are kept:
 
-- Some enabled lane shows its marker at most ``MARKER_WAIT`` core cycles
-  after the trigger edge.
+- Every enabled lane shows its marker at most ``MARKER_WAIT`` core cycles
+  after the trigger edge, also a lane later than the 16 cycles.
 - ``MARKER_WAIT`` is shorter than the time from a trigger edge to the first
   marker of the next edge, so that a shot or empty entry whose markers were
-  lost leaves before the next edge's markers come.
-- An edge's markers are seen before the edge after next is sampled.
+  lost leaves, and a debt ends, before the next edge's markers come.
+- ``MARKER_WAIT``, and the time from an edge to its first marker plus 16
+  cycles, are both shorter than two trigger spacings, so that every entry
+  leaves before the edge after next is sampled.
 - After a core reset, no trigger edge is sampled until every marker of the
   edges before the reset has been seen. This holds by itself when markers
   come sooner after their edge than the next edge does.
 
-Within these bounds a lost marker, or a lane later than the 16 cycles,
-costs only its own shot. The exception is a lane more than 16 cycles late
-for an edge that was not taken, whose marker is taken for the next shot,
-which is then a skew fault.
+The reset value of ``MARKER_WAIT`` keeps these bounds for triggers at least
+4,096 core cycles apart. Within the bounds a lost marker, or a lane later
+than the 16 cycles, costs only its own shot. Outside them a marker can
+answer the wrong entry, and with markers that come more than one trigger
+spacing after their edge, later shots can then be shifted by one.
 
 A marker of an enabled lane that the deskew control sees while no shot is
 queued, or while the oldest entry is an empty one, is dropped and counted
@@ -277,7 +283,7 @@ markers are dropped without a count:
 - markers dropped before the first register file transfer after a core
   reset has finished
 - markers dropped by a skew fault, which counts once in ``SKEW_FAULTS``
-- a marker that pays a lane's debt after a skew fault
+- a marker that pays a lane's debt
 - a marker seen after a release and within its 16 cycles
 
 ``IRQ_STATUS.MARKER_NO_SHOT`` is set when at least one marker has been
@@ -431,13 +437,15 @@ The pclk copy is sent to the core again, register by register, after
      - ``QUEUE_OVERFLOWS``
      - RC
      - core
-     - Trigger edges lost because two shots were already queued.
+     - Taken trigger edges lost because two entries were already queued
+       (see Shot trigger).
    * - 0x188
      - ``MARKERS_NO_SHOT``
      - RC
      - core
-     - Lane markers dropped because no shot was queued, one count per
-       marker (see Shot trigger).
+     - Lane markers dropped because no shot was queued or the oldest entry
+       was an edge that was not taken, one count per marker (see Shot
+       trigger).
    * - 0x18C
      - ``MISSING_MARKERS``
      - RC
@@ -731,8 +739,18 @@ Where requests meet
      - Order free. The deskew control judges each cycle with the value in
        force on it. A lane enabled on or before the cycle that would
        release the shot without it takes part in the shot, which waits for
-       its marker. A lane enabled later takes part from the next shot, and
-       its marker of this shot is dropped as a late marker.
+       its marker. If that marker was already dropped while the lane was
+       disabled, the shot is a skew fault. A lane enabled later takes part
+       from the next shot, and its marker of this shot is dropped as a late
+       marker.
+   * - deskew control
+     - a marker of a lane that owes one, and the age of the entry that it
+       owes reaching ``MARKER_WAIT``
+     - The debt has ended, and the marker is judged as any other.
+   * - deskew control
+     - a marker, and the 16th cycle after the first marker of a shot that
+       was released
+     - The marker is dropped as a late marker.
    * - lane configuration
      - register write through APB and a release
      - Order free. The record gets the old or the new value of the

@@ -41,7 +41,7 @@ module lrx_deskew (
   // padding adds nothing.
   localparam logic [4:0] SKEW_LIMIT = 5'd16;
 
-  // A lane's mark_ready still shows the old marker for 5 cycles after a
+  // A lane's mark_ready still shows the old marker for 4 cycles after a
   // release or drop leaves this unit, so it is ignored for 8.
   localparam logic [3:0] BLANK_CYCLES = 4'd8;
 
@@ -127,8 +127,10 @@ module lrx_deskew (
 
   // A marker seen while its lane owes one, or in the rest of the skew limit
   // after a release, belongs to the entry that has left, not to the head.
+  // A debt ends when the entry's age reaches cfg_marker_wait, or once another
+  // lane has answered the new head, whose own marker the owing lane then shows.
   assign owed_expired   = owed_age >= marker_wait;
-  assign owed_now       = owed_expired ? 4'd0 : owed;
+  assign owed_now       = (owed_expired || head_answered) ? 4'd0 : owed;
   assign ready_seen     = mark_ready & ~blanked;
   assign ready_late     = ready_seen & (closing ? 4'hF : owed_now);
   assign ready_enabled  = ready_seen & ~ready_late & lane_enable;
@@ -282,13 +284,15 @@ module lrx_deskew (
     end
   end
 
-  // Markers owed after a skew fault, until the faulted shot's age reaches
-  // cfg_marker_wait. A lane that showed a marker while the shot was the head
-  // owes nothing: that marker may have been lost to an rx reset, or have paid
-  // a debt with what was the shot's own.
+  // Markers owed by the lanes that showed none for a shot that faulted, or
+  // for an empty entry that its other lanes answered. A lane that showed a
+  // marker owes nothing: that marker may have been lost to an rx reset, or
+  // have paid a debt with what was the entry's own.
   logic [3:0] paying;
+  logic       charge;
 
   assign paying = ready_seen & owed_now;
+  assign charge = fault_now || (head_empty && head_answered && dequeue);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -296,7 +300,7 @@ module lrx_deskew (
       owed_age <= '0;
       shown    <= '0;
     end else begin
-      if (fault_now) begin
+      if (charge) begin
         owed     <= lane_enable & ~(shown | ready_enabled | paying);
         owed_age <= aged[0];
       end else begin
@@ -305,7 +309,7 @@ module lrx_deskew (
           owed_age <= owed_age + 16'd1;
         end
       end
-      if (fault_now || dequeue || !head_valid) begin
+      if (dequeue || !head_valid) begin
         shown <= '0;
       end else begin
         shown <= shown | ready_enabled | paying;

@@ -162,12 +162,15 @@ late marker, which belong to an entry that has already left:
 - After a release, the skew limit of the released shot runs on (closing).
   A marker seen before it ends comes from a lane that was disabled at the
   release, for example one enabled just after it.
-- After a skew fault, every enabled lane that showed no marker while the
-  shot was the head owes one until the shot's age reaches ``MARKER_WAIT``,
-  and the next marker that the lane shows in that time pays the debt. A
-  lane that showed a marker owes nothing, also when that marker was then
-  lost to an rx reset or paid an older debt, because it may have been the
-  shot's own.
+- When a shot leaves by a skew fault, or an empty entry leaves after some
+  lane answered it, every enabled lane that showed no marker while the
+  entry was the head owes one. The next marker that the lane shows pays the
+  debt, if it comes before the entry's age reaches ``MARKER_WAIT`` and
+  before any lane has answered the new head. Once another lane has answered
+  the head, the owing lane's marker is taken as the head's own, and the
+  debt ends. A lane that showed a marker owes nothing, also when that
+  marker was then lost to an rx reset or paid an older debt, because it
+  may have been the entry's own.
 
 Late markers are dropped without a count. On every core cycle the deskew
 control checks the late markers, the head of the queue and the enabled
@@ -183,7 +186,7 @@ lanes that are seen ready. The first row that applies decides the cycle.
      - counter
    * - late marker
      - The deskew control is closing, or a lane that owes a marker is seen
-       ready.
+       ready while no lane has answered the head.
      - ``mark_drop`` to those lanes, whose debts are paid. Other lanes are
        judged by the rows below, except while closing.
      - none
@@ -208,7 +211,8 @@ lanes that are seen ready. The first row that applies decides the cycle.
      - The head is an empty entry, and some enabled lane is seen ready or
        was first seen ready for it 16 cycles ago.
      - ``mark_drop`` to the enabled lanes seen ready. On the 16th cycle the
-       head leaves.
+       head leaves, and every enabled lane that showed no marker for it
+       owes one.
      - ``MARKERS_NO_SHOT``, 1 per lane (not counted before ``cfg_valid``)
    * - untaken edge expired
      - The head is an empty entry, no enabled lane has been seen ready for
@@ -257,8 +261,8 @@ when a shot's markers arrive:
 
 A lane whose marker is lost owes it in vain, but its debt ends before its
 marker of the next shot can come (second bound below), so no later shot is
-lost. A lane more than 16 cycles late for an empty entry answers the next
-shot instead, which is then lost as a skew fault, but no later one.
+lost. A lane more than 16 cycles late for an empty entry owes its marker
+too, and that marker pays the debt.
 
 The pairing holds while the lanes and software keep these bounds, which the
 interface specification (Shot trigger) gives to the user:
@@ -269,15 +273,19 @@ interface specification (Shot trigger) gives to the user:
 
    * - bound
      - what breaks without it
-   * - Some enabled lane shows its marker at most ``MARKER_WAIT`` cycles
-       after the trigger edge.
-     - The shot is retired as missing before its markers come, and they
-       answer the next entry.
+   * - Every enabled lane shows its marker at most ``MARKER_WAIT`` cycles
+       after the trigger edge, also a lane later than the skew limit.
+     - The shot is retired as missing, or the late lane's debt has ended,
+       before the marker comes, and it answers the next entry.
    * - ``MARKER_WAIT`` is shorter than the time from a trigger edge to the
        first marker of the next edge.
      - A shot or empty entry whose markers were lost is still at the head
-       when the next edge's markers come, and they answer it.
-   * - An edge's markers are seen before the edge after next is sampled.
+       when the next edge's markers come, and they answer it. A debt still
+       runs, so the owing lane's next marker can pay it and lose the next
+       shot too.
+   * - Every entry leaves before the edge after next is sampled:
+       ``MARKER_WAIT``, and the time from an edge to its first marker plus
+       16 cycles, are both shorter than two trigger spacings.
      - The queue holds two entries, so a third edge is lost (a taken one
        is counted as an overflow), and its markers answer the edge after
        it.
@@ -287,6 +295,14 @@ interface specification (Shot trigger) gives to the user:
        markers would answer the first edges after it. With markers that
        come sooner after their edge than the next edge, this holds by
        itself.
+
+``MARKER_WAIT`` resets to 0x1000 (29 us), which keeps the bounds for
+triggers at least 4,096 core cycles apart, as records of the longest
+length (4,096 words, 4,588 cycles) have them. For triggers closer than
+that, software must write a smaller value.
+Outside the bounds a marker can answer the wrong entry, and with markers
+that come more than one trigger spacing after their edge, later shots can
+then be shifted by one.
 
 Skew limit
 ~~~~~~~~~~
