@@ -236,12 +236,13 @@ taken is lost without a count.
 A shot is released when every lane enabled in ``LANE_ENABLE`` holds its
 marker. The last lane's marker may be seen up to 16 core cycles after the
 first one's, otherwise the shot is a skew fault and every held marker is
-dropped. Each enabled lane that showed no marker while the shot was the
-oldest entry then owes one, and so does each enabled lane that showed none
-for an edge that was not taken while other lanes did. The next marker that
-the lane shows is dropped as the debt, if it comes before the entry's age
-reaches ``MARKER_WAIT`` and before another lane has shown its marker for
-the next entry. A shot for which no enabled lane has shown a marker
+dropped. Each lane that showed no marker while the shot was the oldest
+entry then owes one until the shot's age reaches ``MARKER_WAIT``, and so
+does a lane that showed none for a released shot (it was disabled) or for
+an edge that was not taken while other lanes did. An owing lane's next
+marker is its debt and is dropped, unless another lane shows its marker for
+the next shot within 16 cycles of it, which makes it that shot's own. A
+shot for which no enabled lane has shown a marker
 ``MARKER_WAIT`` core cycles after it was queued is retired as missing. The
 released lanes record the shot with its code and sequence number, which
 appear in the window headers and the reports.
@@ -259,9 +260,9 @@ The pairing holds while these bounds are kept:
 - ``MARKER_WAIT`` is shorter than the time from a trigger edge to the first
   marker of the next edge, so that a shot or empty entry whose markers were
   lost leaves, and a debt ends, before the next edge's markers come.
-- ``MARKER_WAIT``, and the time from an edge to its first marker plus 16
-  cycles, are both shorter than two trigger spacings, so that every entry
-  leaves before the edge after next is sampled.
+- ``MARKER_WAIT``, and the time from an edge to its last lane's marker
+  plus 16 cycles, are both shorter than two trigger spacings, so that every
+  entry leaves before the edge after next is sampled.
 - After a core reset, no trigger edge is sampled until every marker of the
   edges before the reset has been seen. This holds by itself when markers
   come sooner after their edge than the next edge does.
@@ -595,10 +596,11 @@ Fields
      - 15:0
      - ``CYCLES``
      - 0x1000
-     - Core cycles after a trigger edge within which some enabled lane must
-       show a marker, else the shot is retired as missing. Must be shorter
-       than the time from an edge to the next edge's first marker (Shot
-       trigger).
+     - Core cycles after a trigger edge within which every enabled lane
+       must show its marker. A shot that no lane has answered by then is
+       retired as missing, and a lane's debt ends then. Must be shorter
+       than the time from an edge to the next edge's first marker and than
+       two trigger spacings (Shot trigger).
    * - ``MIN_AMP``
      - 11:0
      - ``AMPLITUDE``
@@ -751,6 +753,10 @@ Where requests meet
      - a marker, and the 16th cycle after the first marker of a shot that
        was released
      - The marker is dropped as a late marker.
+   * - deskew control
+     - a marker of a lane that owes one, and another lane's first marker
+       for the shot at the head
+     - Both are the shot's own, and the debt ends.
    * - lane configuration
      - register write through APB and a release
      - Order free. The record gets the old or the new value of the

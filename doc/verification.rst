@@ -49,7 +49,7 @@ has a limit of its own.
 
 The sign-off command builds the bench with Verilator and runs the twelve
 cases of ``design.json``
-(``signoff run signoff/lrx_top.toml --only bench``). The three pairing
+(``signoff run signoff/lrx_top.toml --only bench``). The four pairing
 cases are run by ``make pairing`` (see Runs). For one run by hand, build
 ``lrx_tb`` from the RTL, the SRAM models of the PDK (with the define
 ``FUNCTIONAL``), its standard cell models (``sg13g2_udp.v`` and
@@ -296,6 +296,16 @@ Runs
        ``IRQ_STATUS.MARKER_NO_SHOT`` and no other deskew event), and shots 0
        to 5 must be released by their own markers with their own codes.
      - marker pairing, empty entries
+   * - ``pairing_late``
+     - ``pairing_arm`` with lane 2's marker of the last edge not taken 30
+       words late. The other lanes' markers of that edge are counted, and
+       16 cycles after the first of them the empty entry leaves with lane 2
+       owing a marker. Lane 2's marker comes about 34 cycles after the
+       first, while shot 0 is the head and before any lane has answered
+       it, so it must pay the debt without a count (``MARKERS_NO_SHOT`` 15,
+       with ``IRQ_STATUS.MARKER_NO_SHOT`` and no other deskew event). Shots
+       0 to 5 must be released by their own markers with their own codes.
+     - marker pairing, debt of an empty entry
    * - ``pairing_fault``
      - Every lane enabled and aligned, except lane 2 30 words late on shot
        2: a skew fault 16 cycles after the other lanes. Lane 2's late marker
@@ -358,6 +368,10 @@ makes its netlist runs and mutants slow. The pairing rows come from one
 run of ``scripts/run_cases.sh pairing_enable pairing_arm pairing_fault skew
 resets_full`` on the same RTL, which builds the same bench and runs the
 cases one after the other (``skew`` and ``resets_full`` pass there too).
+The ``pairing_late`` row comes from a later run of ``scripts/run_cases.sh
+pairing_late pairing_arm pairing_enable pairing_fault skew resets_full`` on
+the deskew control that also leaves debts for empty entries. All six cases
+passed there, and the other rows keep the figures of the earlier run.
 
 .. list-table::
    :header-rows: 1
@@ -438,6 +452,11 @@ cases one after the other (``skew`` and ``resets_full`` pass there too).
      - 2.0 s
      - 96
      - pass
+   * - ``pairing_late``
+     - 205 us
+     - 2.2 s
+     - 96
+     - pass
    * - ``pairing_fault``
      - 254 us
      - 2.6 s
@@ -447,7 +466,8 @@ cases one after the other (``skew`` and ``resets_full`` pass there too).
 Every run but ``lane_clock`` also passes from random register and memory
 contents (``+verilator+rand+reset+2``, seeds 3 and 5) and from all ones
 (``+verilator+rand+reset+1``). These 42 runs were made on the same RTL,
-on the bench that ``scripts/run_cases.sh`` builds. ``lane_clock`` was not
+on the bench that ``scripts/run_cases.sh`` builds. ``pairing_late`` passes
+the same three runs on the bench of its own row. ``lane_clock`` was not
 run from random contents.
 
 In each of these four runs of ``pairing_enable`` the new ``LANE_ENABLE``
@@ -493,6 +513,36 @@ lane 2's late marker is counted without a shot). ``resets_full`` passes
 there, because with ``MARKER_WAIT`` 47 its outcome is the same with debts
 or without.
 
+``pairing_late`` was run in the same way on that control and on the first
+control that paired markers with edges, in which an empty entry left no
+debts. It fails on both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - control
+     - failing line
+     - cause
+   * - before pairing
+     - ``BENCH FAIL report 4040481f13608100 at core cycle 3346 matches no
+       expected report``
+     - The markers of the last edge not taken are taken for shot 0, which
+       faults because lane 2 is late. Lane 2's late marker finds the queue
+       empty and is counted, and each later shot is released by the
+       markers of the shot before it. Lane 1 reports the echo of shot 0
+       with sequence number 1 (``SKEW_FAULTS`` 1, ``MARKERS_NO_SHOT`` 17,
+       ``IRQ_STATUS`` 0x05).
+   * - first pairing rule
+     - ``BENCH FAIL report 008050548768f100 at core cycle 3701 matches no
+       expected report``
+     - Lane 2 owes nothing after the empty entry, so its late marker
+       answers shot 0, which faults. The other lanes' markers of shot 0
+       pay their debts, lane 2's answers shot 1, which faults too, and each
+       later record is one shot off. Lane 0 reports the echo of shot 1 with
+       sequence number 2 (``SKEW_FAULTS`` 2, ``MARKERS_NO_SHOT`` 19,
+       ``IRQ_STATUS`` 0x05).
+
 Weaknesses of the pairing cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -510,8 +560,8 @@ Weaknesses of the pairing cases
 - ``IRQ_STATUS.MARKER_NO_SHOT`` is checked only through an ``IRQ_STATUS``
   read in ``pairing_arm``, not on the ``irq`` pin.
 - No case is built for an empty entry whose markers never come (retired at
-  ``MARKER_WAIT`` without a count), for an empty head that gives way to a
-  third edge, or for a lane more than 16 cycles late for an empty entry.
+  ``MARKER_WAIT`` without a count), or for an empty head that gives way to
+  a third edge.
 - The pairing cases are not among the runs that the sign-off command
   counts at a release, and they are not run on netlists.
 

@@ -251,8 +251,8 @@ class Case:
     WATCHDOG_US = {"workload": 1600, "edges": 400, "burst": 400, "config": 800, "markers": 500,
                    "skew": 400, "backpressure": 2000, "resets": 800, "resets_core": 500,
                    "resets_random": 500, "resets_full": 400,
-                   "pairing_enable": 500, "pairing_arm": 500, "pairing_fault": 500,
-                   "lane_clock": 4000}
+                   "pairing_enable": 500, "pairing_arm": 500, "pairing_late": 500,
+                   "pairing_fault": 500, "lane_clock": 4000}
 
     def __init__(self, name, seed, ppm=(0, 0, 0, 0), words=4000, sigma=2.0, gaps=0.0,
                  lead=LEAD_WORDS):
@@ -1487,11 +1487,12 @@ def case_pairing_enable():
     case.finish(drain_cycles=PAIRING_DRAIN, tail=deskew_events)
 
 
-def case_pairing_arm():
+def pairing_untaken_edges(name, late=(0, 0, 0, 0)):
     """CODE_NEXT written with the laser running: the markers of the edges that
     were not taken are dropped and counted, and the first shot taken is
-    released by its own markers."""
-    case = Case("pairing_arm", seed=24, words=3700, lead=PAIRING_LEAD)
+    released by its own markers. `late` delays the markers of the last edge
+    not taken, in words."""
+    case = Case(name, seed=24, words=3700, lead=PAIRING_LEAD)
     codes = [balanced_code(case.rng) for _ in range(8)]
     # the laser's own code on the shots that are not taken
     laser_code = balanced_code(case.rng)
@@ -1508,10 +1509,14 @@ def case_pairing_arm():
     writes = config.writes()
     for number in range(4):
         program.step(f"edge {number} is not taken")
-        shot, positions = case.shot(pairing_word(number))
+        skew = late if number == 3 else (0, 0, 0, 0)
+        shot, positions = case.shot(pairing_word(number), skew=skew)
         assert shot is None
         pairing_echo(case, number, positions, laser_code)
-        case.markers_without_shot(positions)
+        # A lane later than the skew limit (16 core cycles) owes the empty
+        # entry its marker, which then pays the debt without a count.
+        in_time = {lane: word for lane, word in positions.items() if skew[lane] * RX_NS <= 16 * CORE_NS}
+        case.markers_without_shot(in_time)
         if number == 0:
             case.load_templates(codes, 0)
         elif number < 3:
@@ -1533,6 +1538,17 @@ def case_pairing_arm():
                      comment="markers without a shot, no other deskew event")
 
     case.finish(drain_cycles=PAIRING_DRAIN, tail=deskew_events)
+
+
+def case_pairing_arm():
+    pairing_untaken_edges("pairing_arm")
+
+
+def case_pairing_late():
+    """pairing_arm with lane 2 30 words late for the last edge not taken. Its
+    marker comes after the empty entry has left, while shot 0 is the head,
+    and pays the lane's debt, so shot 0 is still released by its own markers."""
+    pairing_untaken_edges("pairing_late", late=(0, 0, 30, 0))
 
 
 def case_pairing_fault():
@@ -1637,6 +1653,7 @@ CASES = {
     "resets_full": case_resets_full,
     "pairing_enable": case_pairing_enable,
     "pairing_arm": case_pairing_arm,
+    "pairing_late": case_pairing_late,
     "pairing_fault": case_pairing_fault,
     "lane_clock": case_lane_clock,
 }

@@ -2,9 +2,10 @@
 // with its sequence number and pulse code and any other edge as an empty
 // entry, and releases all enabled lanes on one cycle once each holds its
 // marker for the shot at the head. A shot whose lanes are not all ready within
-// SKEW_LIMIT cycles of the first is a skew fault, and each lane that missed it
-// owes one marker, which is dropped when it comes. Markers of an empty entry
-// or of an empty queue are dropped and counted once per lane.
+// SKEW_LIMIT cycles of the first is a skew fault. Each lane that showed no
+// marker for an entry that has left owes one, which is dropped when it comes
+// on its own. Markers of an empty entry or of an empty queue are dropped and
+// counted once per lane.
 module lrx_deskew (
   input  logic        clk,
   input  logic        rst_n,
@@ -108,6 +109,7 @@ module lrx_deskew (
   logic        closing;
   logic [3:0]  owed;
   logic [3:0]  owed_now;
+  logic [3:0]  owed_late;
   logic [15:0] owed_age;
   logic        owed_expired;
   logic [3:0]  shown;
@@ -125,14 +127,15 @@ module lrx_deskew (
   logic       head_empty;
   logic       head_settled;
 
-  // A marker seen while its lane owes one, or in the rest of the skew limit
-  // after a release, belongs to the entry that has left, not to the head.
-  // A debt ends when the entry's age reaches cfg_marker_wait, or once another
-  // lane has answered the new head, whose own marker the owing lane then shows.
+  // A marker seen in the rest of the skew limit after a release belongs to
+  // the released shot. An owing lane's marker is its debt when it comes with
+  // no head or before an empty head is answered. At a shot it is held like
+  // any other, and the skew limit tells the debt from the shot's own marker.
   assign owed_expired   = owed_age >= marker_wait;
-  assign owed_now       = (owed_expired || head_answered) ? 4'd0 : owed;
+  assign owed_now       = owed_expired ? 4'd0 : owed;
+  assign owed_late      = (head_shot || (head_empty && head_answered)) ? 4'd0 : owed_now;
   assign ready_seen     = mark_ready & ~blanked;
-  assign ready_late     = ready_seen & (closing ? 4'hF : owed_now);
+  assign ready_late     = ready_seen & (closing ? 4'hF : owed_late);
   assign ready_enabled  = ready_seen & ~ready_late & lane_enable;
   assign ready_disabled = ready_seen & ~ready_late & ~lane_enable;
   assign any_ready      = (ready_enabled != 4'd0);
@@ -144,6 +147,7 @@ module lrx_deskew (
 
   // head outcome
   logic release_now;
+  logic settle_now;
   logic fault_now;
   logic missing_now;
   logic empty_done;
@@ -153,11 +157,16 @@ module lrx_deskew (
   logic dequeue;
   logic enqueue;
   logic overflow;
+  logic [3:0] release_lanes;
+  logic [3:0] drop_lanes;
 
   // A shot is retired only once its code has arrived, so template reads
   // always return to the oldest entry still waiting for one.
   assign release_now   = head_settled && all_ready;
-  assign fault_now     = head_settled && !all_ready && head_answered && skew_count == SKEW_LIMIT;
+  assign settle_now    = head_settled && !all_ready && head_answered && skew_count == SKEW_LIMIT
+                      && ((shown | ready_enabled) & lane_enable & ~owed_now) == 4'd0;
+  assign fault_now     = head_settled && !all_ready && head_answered && skew_count == SKEW_LIMIT
+                      && !settle_now;
   assign missing_now   = head_settled && !any_ready && !head_answered && entry_age[0] >= marker_wait;
   assign empty_done    = head_empty && !closing && head_answered && skew_count == SKEW_LIMIT;
   assign empty_expired = head_empty && !closing && !any_ready && !head_answered && entry_age[0] >= marker_wait;
@@ -271,7 +280,7 @@ module lrx_deskew (
       head_answered <= 1'b0;
       closing       <= 1'b1;
       skew_count    <= skew_count + 5'd1;
-    end else if (dequeue || !head_valid) begin
+    end else if (dequeue || settle_now || !head_valid) begin
       head_answered <= 1'b0;
       skew_count    <= '0;
     end else if (head_answered) begin
@@ -284,15 +293,13 @@ module lrx_deskew (
     end
   end
 
-  // Markers owed by the lanes that showed none for a shot that faulted, or
-  // for an empty entry that its other lanes answered. A lane that showed a
-  // marker owes nothing: that marker may have been lost to an rx reset, or
-  // have paid a debt with what was the entry's own.
-  logic [3:0] paying;
-  logic       charge;
+  // Markers owed by the lanes that showed none for an entry that has left
+  // after some lane answered it, until the entry's age reaches
+  // cfg_marker_wait. A shot answered only by owing lanes for the skew limit
+  // keeps its place, and their markers pay the debts (settle).
+  logic charge;
 
-  assign paying = ready_seen & owed_now;
-  assign charge = fault_now || (head_empty && head_answered && dequeue);
+  assign charge = release_now || fault_now || (head_empty && head_answered && dequeue);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -301,18 +308,18 @@ module lrx_deskew (
       shown    <= '0;
     end else begin
       if (charge) begin
-        owed     <= lane_enable & ~(shown | ready_enabled | paying);
+        owed     <= ~(shown | ready_seen);
         owed_age <= aged[0];
       end else begin
-        owed <= owed_now & ~paying;
+        owed <= owed_now & ~(release_lanes | drop_lanes);
         if (owed_age != 16'hFFFF) begin
           owed_age <= owed_age + 16'd1;
         end
       end
-      if (dequeue || !head_valid) begin
+      if (dequeue || settle_now || !head_valid) begin
         shown <= '0;
-      end else begin
-        shown <= shown | ready_enabled | paying;
+      end else if (!closing) begin
+        shown <= shown | ready_enabled | ready_disabled;
       end
     end
   end
@@ -322,11 +329,9 @@ module lrx_deskew (
   assign tpl_addr = code_next;
 
   // lane outputs
-  logic [3:0] release_lanes;
-  logic [3:0] drop_lanes;
-
   assign release_lanes = release_now ? lane_enable : 4'd0;
-  assign drop_lanes    = ready_late | ready_disabled | ((fault_now || no_shot_now) ? ready_enabled : 4'd0);
+  assign drop_lanes    = ready_late | ready_disabled
+                       | ((fault_now || settle_now || no_shot_now) ? ready_enabled : 4'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -162,15 +162,17 @@ late marker, which belong to an entry that has already left:
 - After a release, the skew limit of the released shot runs on (closing).
   A marker seen before it ends comes from a lane that was disabled at the
   release, for example one enabled just after it.
-- When a shot leaves by a skew fault, or an empty entry leaves after some
-  lane answered it, every enabled lane that showed no marker while the
-  entry was the head owes one. The next marker that the lane shows pays the
-  debt, if it comes before the entry's age reaches ``MARKER_WAIT`` and
-  before any lane has answered the new head. Once another lane has answered
-  the head, the owing lane's marker is taken as the head's own, and the
-  debt ends. A lane that showed a marker owes nothing, also when that
-  marker was then lost to an rx reset or paid an older debt, because it
-  may have been the entry's own.
+- When an entry leaves after some lane answered it (a release, a skew
+  fault, or an empty entry's 16 cycles), every lane that showed no marker
+  while it was the head owes one, until the entry's age reaches
+  ``MARKER_WAIT``. An owing lane's marker that comes with no entry queued,
+  or before an empty head is answered, pays the debt at once. At a shot it
+  is held like any other marker. If another lane shows its marker for the
+  shot within the skew limit, the owing lane's marker is taken as the
+  shot's own and the debt ends. If the skew limit runs out with only owing
+  lanes seen, their markers pay the debts and the shot keeps its place
+  (settle). A lane that showed a marker owes nothing, also when that marker
+  was then lost to an rx reset.
 
 Late markers are dropped without a count. On every core cycle the deskew
 control checks the late markers, the head of the queue and the enabled
@@ -186,7 +188,8 @@ lanes that are seen ready. The first row that applies decides the cycle.
      - counter
    * - late marker
      - The deskew control is closing, or a lane that owes a marker is seen
-       ready while no lane has answered the head.
+       ready while no entry is queued or before an empty head is
+       answered.
      - ``mark_drop`` to those lanes, whose debts are paid. Other lanes are
        judged by the rows below, except while closing.
      - none
@@ -194,7 +197,14 @@ lanes that are seen ready. The first row that applies decides the cycle.
      - The head is a shot, its code has arrived and every enabled lane is
        seen ready.
      - ``mark_release`` to every enabled lane, the head leaves and closing
-       runs to the end of the skew limit.
+       runs to the end of the skew limit. A disabled lane that showed no
+       marker owes one.
+     - none
+   * - settle
+     - The head is a shot, its code has arrived, its first marker was seen
+       16 cycles ago, and every lane that showed a marker for it owes one.
+     - ``mark_drop`` to the lanes seen ready, whose debts are paid. The
+       head stays and waits for its markers again.
      - none
    * - skew fault
      - The head is a shot, its code has arrived, some enabled lane was
@@ -252,17 +262,20 @@ when a shot's markers arrive:
   that shot comes 9 cycles after the release. It is dropped while closing,
   and lane 3 joins from the next shot.
 - Lane 2 comes 30 words late, and the shot is a skew fault 16 cycles after
-  the other lanes. Lane 2 then owes a marker, and its late marker pays,
-  so the next shot is released by its own markers.
+  the other lanes. Lane 2 then owes a marker. Its late marker comes while
+  the next shot is the head, is held, and settles the debt when the skew
+  limit runs out with no other lane, so the next shot is released by its
+  own markers.
 - Software writes ``CODE_NEXT`` with the laser running. The markers of the
   last edge before it come 134 cycles after the first taken edge, find that
   edge's empty entry at the head, and are dropped and counted. The first
   shot is released by its own markers.
 
 A lane whose marker is lost owes it in vain, but its debt ends before its
-marker of the next shot can come (second bound below), so no later shot is
-lost. A lane more than 16 cycles late for an empty entry owes its marker
-too, and that marker pays the debt.
+marker of the next shot can come (second bound below), and if it has not
+ended, that marker comes with the other lanes' and is the shot's own. A
+lane more than 16 cycles late for an empty entry, or for two shots in a
+row, owes its marker each time, and each late marker pays its debt.
 
 The pairing holds while the lanes and software keep these bounds, which the
 interface specification (Shot trigger) gives to the user:
@@ -284,8 +297,9 @@ interface specification (Shot trigger) gives to the user:
        runs, so the owing lane's next marker can pay it and lose the next
        shot too.
    * - Every entry leaves before the edge after next is sampled:
-       ``MARKER_WAIT``, and the time from an edge to its first marker plus
-       16 cycles, are both shorter than two trigger spacings.
+       ``MARKER_WAIT``, and the time from an edge to its last lane's
+       marker plus 16 cycles, are both shorter than two trigger
+       spacings.
      - The queue holds two entries, so a third edge is lost (a taken one
        is counted as an overflow), and its markers answer the edge after
        it.
