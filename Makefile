@@ -418,7 +418,7 @@ ci-function: cases pairing
 
 # The deskew control's pairing cases. design.json's bench has the twelve runs that the sign-off command
 # allows, so these run on a bench built here, and as an extra bench for coverage and mutants.
-PAIRING_CASES := pairing_enable pairing_arm pairing_late pairing_fault
+PAIRING_CASES := pairing_enable pairing_arm pairing_late pairing_fault pairing_twice pairing_enable_late
 .PHONY: pairing
 pairing:
 	scripts/run_cases.sh $(PAIRING_CASES)

@@ -240,9 +240,10 @@ dropped. Each lane that showed no marker while the shot was the oldest
 entry then owes one until the shot's age reaches ``MARKER_WAIT``, and so
 does a lane that showed none for a released shot (it was disabled) or for
 an edge that was not taken while other lanes did. An owing lane's next
-marker is its debt and is dropped, unless another lane shows its marker for
-the next shot within 16 cycles of it, which makes it that shot's own. A
-shot for which no enabled lane has shown a marker
+marker is its debt and is dropped, unless a lane that owes nothing shows
+its marker for the next shot within the 16 cycles of that shot, which
+makes it that shot's own. A shot whose enabled lanes all owe is not
+released by their markers alone. A shot for which no enabled lane has shown a marker
 ``MARKER_WAIT`` core cycles after it was queued is retired as missing. The
 released lanes record the shot with its code and sequence number, which
 appear in the window headers and the reports.
@@ -263,6 +264,9 @@ The pairing holds while these bounds are kept:
 - ``MARKER_WAIT``, and the time from an edge to its last lane's marker
   plus 16 cycles, are both shorter than two trigger spacings, so that every
   entry leaves before the edge after next is sampled.
+- A lane's markers are at least 160 words apart, a late one too (Lane
+  partition ports), so that an owing lane's late marker cannot come with
+  the next shot's markers.
 - After a core reset, no trigger edge is sampled until every marker of the
   edges before the reset has been seen. This holds by itself when markers
   come sooner after their edge than the next edge does.

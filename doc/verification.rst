@@ -49,7 +49,7 @@ has a limit of its own.
 
 The sign-off command builds the bench with Verilator and runs the twelve
 cases of ``design.json``
-(``signoff run signoff/lrx_top.toml --only bench``). The four pairing
+(``signoff run signoff/lrx_top.toml --only bench``). The six pairing
 cases are run by ``make pairing`` (see Runs). For one run by hand, build
 ``lrx_tb`` from the RTL, the SRAM models of the PDK (with the define
 ``FUNCTIONAL``), its standard cell models (``sg13g2_udp.v`` and
@@ -317,6 +317,24 @@ Runs
        value against the other, so a record that took the next shot's code
        reports nothing.
      - marker pairing, debts
+   * - ``pairing_twice``
+     - ``pairing_fault`` with lane 2 30 words late on shots 2 and 3. Both
+       are skew faults. Each late marker of lane 2 comes while the next shot
+       is the head, is held with no other lane for 16 cycles and must pay
+       the debt without a count (settle), so shots 4 to 9 must be released
+       by their own markers (``SKEW_FAULTS`` 2, ``MARKERS_NO_SHOT`` 0,
+       ``IRQ_STATUS`` showing the skew fault alone).
+     - marker pairing, settle
+   * - ``pairing_enable_late``
+     - ``LANE_ENABLE`` 0x7, and lane 3 34 words late on shot 2, which is
+       released on lanes 0 to 2. ``LANE_ENABLE`` 0xF is written so that the
+       shadow changes after the skew limit of that release has run out and
+       before lane 3's late marker is seen (27 cycles after lane 0's marker,
+       in a gap from 17 to 39). Lane 3 owes the released shot its marker,
+       which must pay the debt at shot 3 without a count, and shots 3 to 8
+       must be released on all four lanes with their own sequence numbers
+       and codes, with no deskew event in ``IRQ_STATUS``.
+     - marker pairing, debt of a disabled lane
 
 The pairing cases share one set-up. The lane clocks run at 125 MHz with no
 drift, records are 260 words with no word captured before a candidate
@@ -365,13 +383,13 @@ on the RTL in ``rtl/`` with the SRAM models of the PDK (``FUNCTIONAL``). The
 check took 39 s for runs that took 79 s in all, so they ran side by side and
 their wall times include that load. The command notes that more than 40 s
 makes its netlist runs and mutants slow. The pairing rows come from one
-run of ``scripts/run_cases.sh pairing_enable pairing_arm pairing_fault skew
-resets_full`` on the same RTL, which builds the same bench and runs the
-cases one after the other (``skew`` and ``resets_full`` pass there too).
-The ``pairing_late`` row comes from a later run of ``scripts/run_cases.sh
-pairing_late pairing_arm pairing_enable pairing_fault skew resets_full`` on
-the deskew control that also leaves debts for empty entries. All six cases
-passed there, and the other rows keep the figures of the earlier run.
+run of ``scripts/run_cases.sh pairing_twice pairing_enable_late
+pairing_enable pairing_arm pairing_late pairing_fault skew resets_full
+resets markers`` on the deskew control with settle, which builds the same
+bench and runs the cases one after the other. All ten cases passed there.
+The simulated times and report counts of ``skew``, ``resets_full``,
+``resets`` and ``markers``, and of the four older pairing cases, were the
+same as in the earlier runs, so only the pairing rows' wall times changed.
 
 .. list-table::
    :header-rows: 1
@@ -444,30 +462,41 @@ passed there, and the other rows keep the figures of the earlier run.
      - pass, 966 core cycles for each window offered, 160 an iteration
    * - ``pairing_enable``
      - 261 us
-     - 2.7 s
+     - 1.7 s
      - 132
      - pass, 4 optional reports passed over
    * - ``pairing_arm``
      - 205 us
-     - 2.0 s
+     - 1.4 s
      - 96
      - pass
    * - ``pairing_late``
      - 205 us
-     - 2.2 s
+     - 1.2 s
      - 96
      - pass
    * - ``pairing_fault``
      - 254 us
-     - 2.6 s
+     - 1.9 s
      - 128
+     - pass
+   * - ``pairing_twice``
+     - 254 us
+     - 2.0 s
+     - 107
+     - pass
+   * - ``pairing_enable_late``
+     - 282 us
+     - 1.8 s
+     - 123
      - pass
 
 Every run but ``lane_clock`` also passes from random register and memory
 contents (``+verilator+rand+reset+2``, seeds 3 and 5) and from all ones
 (``+verilator+rand+reset+1``). These 42 runs were made on the same RTL,
 on the bench that ``scripts/run_cases.sh`` builds. ``pairing_late`` passes
-the same three runs on the bench of its own row. ``lane_clock`` was not
+the same three runs on the bench of its own row, and ``pairing_twice`` and
+``pairing_enable_late`` on the bench of theirs. ``lane_clock`` was not
 run from random contents.
 
 In each of these four runs of ``pairing_enable`` the new ``LANE_ENABLE``
@@ -543,6 +572,50 @@ debts. It fails on both.
        sequence number 2 (``SKEW_FAULTS`` 2, ``MARKERS_NO_SHOT`` 19,
        ``IRQ_STATUS`` 0x05).
 
+``pairing_twice`` and ``pairing_enable_late`` were run in the same way on
+the control before pairing and on the control that left debts for empty
+entries but had no settle and charged no debt at a release. Both fail on
+both controls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 36 32
+
+   * - run
+     - control
+     - failing line
+     - cause
+   * - ``pairing_twice``
+     - before pairing
+     - ``BENCH FAIL step 69: expected reports never arrived``
+     - Lane 2's first late marker answers shot 3, which faults. The other
+       lanes' markers of shot 3 answer shot 4, which faults too, and lane
+       2's second late marker is counted without a shot. Each later shot
+       is released by the markers of the shot before it and takes the
+       other code, so each lane counts 2 windows of 8 (``SKEW_FAULTS`` 3,
+       ``MARKERS_NO_SHOT`` 5).
+   * - ``pairing_twice``
+     - debts of empty entries
+     - ``BENCH FAIL step 69: expected reports never arrived``
+     - Lane 2's first late marker pays its debt and counts as shown for
+       shot 3, so lane 2 owes nothing after shot 3 faults. Its second late
+       marker answers shot 4, which faults, and the later shots are one off
+       as above (``SKEW_FAULTS`` 4, ``MARKERS_NO_SHOT`` 4).
+   * - ``pairing_enable_late``
+     - before pairing
+     - ``BENCH FAIL report c10040d09508a0c0 at core cycle 7460 matches no
+       expected report``
+     - Lane 3's late marker of shot 2 answers shot 3, which faults, and
+       every later shot is released by the markers of the shot before it.
+   * - ``pairing_enable_late``
+     - debts of empty entries
+     - ``BENCH FAIL report c140480f91486100 at core cycle 7459 matches no
+       expected report``
+     - Lane 3 owes nothing after the release, so its late marker answers
+       shot 3, which faults. The other lanes' markers of shot 3 then pay
+       the debts that the fault left, and every later shot is released by
+       the markers of the shot before it.
+
 Weaknesses of the pairing cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -552,6 +625,21 @@ Weaknesses of the pairing cases
   RTL, but only the late one fails on the earlier control. If the latencies
   move by a pclk cycle, the write can land before the markers, and the
   case may stop failing there.
+- The write of ``pairing_enable_late`` (340 ns after lane 0 reaches 20
+  words before its marker) was placed on the bench in the same way. Its
+  shadow changes 27 cycles after lane 0's marker is seen, with about 10
+  cycles to spare on either side. By the specification, a write before
+  the release makes shot 2 a skew fault, so the run fails, and a write
+  after lane 3's marker gives the same outcome, so the earlier controls
+  pass too. Neither was run.
+- No case places a late marker in the last 16 cycles before its debt ends
+  at ``MARKER_WAIT``, and no case writes ``LANE_ENABLE`` so that only owing
+  lanes are left enabled. On a bench of the deskew control alone, with
+  random stimulus inside the pairing bounds, each misaligned every later
+  shot on the control before the current one, which then got held debts
+  and its rule that a release needs a lane that owes nothing. The current
+  control passed that bench on 18,000 stimuli, half of them with
+  ``LANE_ENABLE`` writes. That bench is not part of the repository.
 - ``MARKER_WAIT`` 47 in ``resets_full`` sits in a window of 11 cycles
   (42 to 52) measured on the bench. A shift of the deskew latencies by
   more than 5 cycles moves it out of the window. The run then fails, with

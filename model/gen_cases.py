@@ -252,7 +252,8 @@ class Case:
                    "skew": 400, "backpressure": 2000, "resets": 800, "resets_core": 500,
                    "resets_random": 500, "resets_full": 400,
                    "pairing_enable": 500, "pairing_arm": 500, "pairing_late": 500,
-                   "pairing_fault": 500, "lane_clock": 4000}
+                   "pairing_fault": 500, "pairing_twice": 500,
+                   "pairing_enable_late": 500, "lane_clock": 4000}
 
     def __init__(self, name, seed, ppm=(0, 0, 0, 0), words=4000, sigma=2.0, gaps=0.0,
                  lead=LEAD_WORDS):
@@ -1584,6 +1585,74 @@ def case_pairing_fault():
     case.finish(drain_cycles=PAIRING_DRAIN, tail=deskew_events)
 
 
+def case_pairing_twice():
+    """pairing_fault with lane 2 30 words late on two shots in a row. Both are
+    skew faults, each late marker pays its lane's debt at the next shot
+    without a count, and every later shot is released by its own markers."""
+    case = Case("pairing_twice", seed=26, words=3700, lead=PAIRING_LEAD)
+    code = balanced_code(case.rng)
+    codes = [code if number % 2 == 0 else code ^ 0xFFFF for number in range(16)]
+    own = min(peak_correlation(code, code), peak_correlation(code ^ 0xFFFF, code ^ 0xFFFF))
+    other = max(peak_correlation(code, code ^ 0xFFFF), peak_correlation(code ^ 0xFFFF, code))
+    assert own - other > 120, "the code and its inverse are too alike"
+    config = pairing_config(0xF)
+    for item in config.lanes:
+        item.thr_offset = (own + other) // 2
+    case.setup(config, codes)
+    program = case.program
+    for number in range(2):
+        pairing_shot(case, number)
+
+    for number in (2, 3):
+        program.step(f"lane 2 30 words late on shot {number}: a skew fault")
+        pairing_shot(case, number, (0, 0, 30, 0), release=False)
+        case.counts["skew_faults"] += 1
+    for number in range(4, 10):
+        pairing_shot(case, number)
+
+    def deskew_events():
+        program.read(top.IRQ_STATUS, 0x01, 0x0F, comment="skew faults, no other deskew event")
+
+    case.finish(drain_cycles=PAIRING_DRAIN, tail=deskew_events)
+
+
+def case_pairing_enable_late():
+    """Lane 3 disabled and 34 words late on a shot that is released without it,
+    and enabled after the release's skew limit has run out but before its late
+    marker comes. The lane owes the released shot that marker, which pays the
+    debt at the next shot, and every later shot is released on all lanes."""
+    case = Case("pairing_enable_late", seed=27, words=3400, lead=PAIRING_LEAD)
+    codes = [balanced_code(case.rng) for _ in range(16)]
+    case.setup(pairing_config(0x7), codes)
+    program = case.program
+    for number in range(2):
+        pairing_shot(case, number)
+
+    late = (0, 0, 0, 34)
+    shot, positions = pairing_shot(case, 2, late)
+    enabled = case.config.copy()
+    enabled.lane_enable = 0xF
+    case.config = enabled
+    # The skew limit of the release runs out 16 cycles after lane 0's
+    # marker is seen, and lane 3's is seen 40 cycles after it. With this
+    # case's clock phases, a write that starts 340 ns after the PHY reaches
+    # 20 words before lane 0's marker changes the shadow 27 cycles after
+    # lane 0's marker is seen, near the middle of that gap (measured on the
+    # bench). A write after lane 3's marker gives the same outcome, but the
+    # earlier deskew controls then pass too.
+    program.step("LANE_ENABLE 0xF after the release of shot 2, before lane 3's late marker")
+    program.wait_word(0, positions[0] - 20)
+    program.delay(340.0)
+    program.write(top.LANE_ENABLE, 0xF)
+    for number in range(3, 9):
+        pairing_shot(case, number)
+
+    def deskew_events():
+        program.read(top.IRQ_STATUS, 0x00, 0x0F, comment="no deskew event")
+
+    case.finish(drain_cycles=PAIRING_DRAIN, tail=deskew_events)
+
+
 def case_lane_clock():
     """Lane clocks 0 to 200 ppm slow at random phases, 8 words of skew on most
     shots, and windows a little faster than the fitter takes them."""
@@ -1655,6 +1724,8 @@ CASES = {
     "pairing_arm": case_pairing_arm,
     "pairing_late": case_pairing_late,
     "pairing_fault": case_pairing_fault,
+    "pairing_twice": case_pairing_twice,
+    "pairing_enable_late": case_pairing_enable_late,
     "lane_clock": case_lane_clock,
 }
 

@@ -110,6 +110,8 @@ module lrx_deskew (
   logic [3:0]  owed;
   logic [3:0]  owed_now;
   logic [3:0]  owed_late;
+  logic [3:0]  owed_held;
+  logic [3:0]  debt_lanes;
   logic [15:0] owed_age;
   logic        owed_expired;
   logic [3:0]  shown;
@@ -134,6 +136,7 @@ module lrx_deskew (
   assign owed_expired   = owed_age >= marker_wait;
   assign owed_now       = owed_expired ? 4'd0 : owed;
   assign owed_late      = (head_shot || (head_empty && head_answered)) ? 4'd0 : owed_now;
+  assign debt_lanes     = owed_now | owed_held;
   assign ready_seen     = mark_ready & ~blanked;
   assign ready_late     = ready_seen & (closing ? 4'hF : owed_late);
   assign ready_enabled  = ready_seen & ~ready_late & lane_enable;
@@ -162,10 +165,12 @@ module lrx_deskew (
 
   // A shot is retired only once its code has arrived, so template reads
   // always return to the oldest entry still waiting for one.
-  assign release_now   = head_settled && all_ready;
-  assign settle_now    = head_settled && !all_ready && head_answered && skew_count == SKEW_LIMIT
-                      && ((shown | ready_enabled) & lane_enable & ~owed_now) == 4'd0;
-  assign fault_now     = head_settled && !all_ready && head_answered && skew_count == SKEW_LIMIT
+  // A release needs one lane that owes nothing, because markers of owing
+  // lanes alone may all be debts.
+  assign release_now   = head_settled && all_ready && (ready_enabled & ~debt_lanes) != 4'd0;
+  assign settle_now    = head_settled && head_answered && skew_count == SKEW_LIMIT
+                      && ((shown | ready_enabled) & lane_enable & ~debt_lanes) == 4'd0;
+  assign fault_now     = head_settled && !release_now && head_answered && skew_count == SKEW_LIMIT
                       && !settle_now;
   assign missing_now   = head_settled && !any_ready && !head_answered && entry_age[0] >= marker_wait;
   assign empty_done    = head_empty && !closing && head_answered && skew_count == SKEW_LIMIT;
@@ -301,6 +306,18 @@ module lrx_deskew (
 
   assign charge = release_now || fault_now || (head_empty && head_answered && dequeue);
 
+  // An owing lane's marker held at a shot stays a debt, also if the debt's
+  // time runs out while it waits for the skew limit.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owed_held <= '0;
+    end else if (dequeue || settle_now || !head_shot) begin
+      owed_held <= '0;
+    end else begin
+      owed_held <= owed_held | (ready_enabled & owed_now);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       owed     <= '0;
@@ -319,7 +336,7 @@ module lrx_deskew (
       if (dequeue || settle_now || !head_valid) begin
         shown <= '0;
       end else if (!closing) begin
-        shown <= shown | ready_enabled | ready_disabled;
+        shown <= shown | ((ready_enabled | ready_disabled) & ~owed_now);
       end
     end
   end

@@ -39,7 +39,8 @@ top = "lrx_tb"
 files = ["tb/lrx_tb_clock.sv", "tb/lrx_tb_phy.sv", "tb/lrx_tb_apb.sv", "tb/lrx_tb_monitor.sv", "tb/lrx_tb.sv"]
 timescale = "1ns/1ps"
 defines = ["FUNCTIONAL"]
-plusargs = ["+test=pairing_enable", "+test=pairing_arm", "+test=pairing_late", "+test=pairing_fault"]
+plusargs = ["+test=pairing_enable", "+test=pairing_arm", "+test=pairing_late", "+test=pairing_fault", "+test=pairing_twice",
+            "+test=pairing_enable_late"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"

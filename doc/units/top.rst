@@ -167,11 +167,14 @@ late marker, which belong to an entry that has already left:
   while it was the head owes one, until the entry's age reaches
   ``MARKER_WAIT``. An owing lane's marker that comes with no entry queued,
   or before an empty head is answered, pays the debt at once. At a shot it
-  is held like any other marker. If another lane shows its marker for the
-  shot within the skew limit, the owing lane's marker is taken as the
-  shot's own and the debt ends. If the skew limit runs out with only owing
-  lanes seen, their markers pay the debts and the shot keeps its place
-  (settle). A lane that showed a marker owes nothing, also when that marker
+  is held like any other marker, and it stays a debt while it is held,
+  even if the entry's age reaches ``MARKER_WAIT`` meanwhile. If a lane that
+  owes nothing shows its marker for the shot within the skew limit, the
+  owing lane's marker is taken as the shot's own and the debt ends. If the
+  skew limit runs out with only owing lanes seen, their markers pay the
+  debts and the shot keeps its place (settle), and a shot whose enabled
+  lanes all owe is never released by their markers alone. A lane that
+  showed a marker that paid no debt owes nothing, also when that marker
   was then lost to an rx reset.
 
 Late markers are dropped without a count. On every core cycle the deskew
@@ -194,15 +197,16 @@ lanes that are seen ready. The first row that applies decides the cycle.
        judged by the rows below, except while closing.
      - none
    * - release
-     - The head is a shot, its code has arrived and every enabled lane is
-       seen ready.
+     - The head is a shot, its code has arrived, every enabled lane is seen
+       ready, and at least one of them owes no marker.
      - ``mark_release`` to every enabled lane, the head leaves and closing
        runs to the end of the skew limit. A disabled lane that showed no
        marker owes one.
      - none
    * - settle
      - The head is a shot, its code has arrived, its first marker was seen
-       16 cycles ago, and every lane that showed a marker for it owes one.
+       16 cycles ago, and every lane that showed a marker for it owed one
+       when it was first seen.
      - ``mark_drop`` to the lanes seen ready, whose debts are paid. The
        head stays and waits for its markers again.
      - none
@@ -210,7 +214,7 @@ lanes that are seen ready. The first row that applies decides the cycle.
      - The head is a shot, its code has arrived, some enabled lane was
        first seen ready 16 cycles ago, and not every enabled lane is ready.
      - ``mark_drop`` to every enabled lane seen ready, the head leaves and
-       every enabled lane that showed no marker for it owes one.
+       every lane that showed no marker for it owes one.
      - ``SKEW_FAULTS``
    * - missing marker
      - The head is a shot, its code has arrived, no enabled lane has been
@@ -221,8 +225,8 @@ lanes that are seen ready. The first row that applies decides the cycle.
      - The head is an empty entry, and some enabled lane is seen ready or
        was first seen ready for it 16 cycles ago.
      - ``mark_drop`` to the enabled lanes seen ready. On the 16th cycle the
-       head leaves, and every enabled lane that showed no marker for it
-       owes one.
+       head leaves, and every lane that showed no marker for it owes
+       one.
      - ``MARKERS_NO_SHOT``, 1 per lane (not counted before ``cfg_valid``)
    * - untaken edge expired
      - The head is an empty entry, no enabled lane has been seen ready for
@@ -303,6 +307,10 @@ interface specification (Shot trigger) gives to the user:
      - The queue holds two entries, so a third edge is lost (a taken one
        is counted as an overflow), and its markers answer the edge after
        it.
+   * - A lane's markers are at least 160 words apart, a late one too
+       (see the lane control section, Elastic buffer).
+     - An owing lane's late marker can come with the next shot's markers
+       and be taken as that shot's own.
    * - After a core reset, no edge is sampled until the markers of every
        edge before the reset have been seen.
      - The deskew control does not see edges during the reset, so their
