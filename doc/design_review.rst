@@ -217,8 +217,13 @@ with clock gates in the lane as its one RTL change. Release 1.4 measures
 power at the operating point and reworks the clock network for it (Q1 to
 Q7), with no RTL change. Release 1.5 meets the power goal by keeping the
 lanes' delay lines in place (S1 to S7), with the threshold and capture as
-its RTL change. None changes the
-architecture, and each is kept here with the case that called for it.
+its RTL change. Release 1.6 mends the deskew control's pairing of markers
+with shots and the channels between the lanes (T1 to T3). The pairing rule
+refines the plan's deskew control without changing its interfaces, and it
+was reviewed in the same way as the plan, by working concrete cases
+through it on a bench of the deskew control alone (T2). None of the others
+changes the architecture, and each is kept here with the case that called
+for it.
 
 .. list-table::
    :header-rows: 1
@@ -596,3 +601,53 @@ architecture, and each is kept here with the case that called for it.
        drivers are buffered below the repair's setup margin; a setup
        repair that stops in rebuffering goes on by sizing.
      - sign-off's ``electrical`` and ``slack`` on lane-26
+   * - T1
+     - Markers come 470 cycles after their trigger edges and edges 336
+       cycles apart, so the next shot is queued whenever a shot's markers
+       arrive. Lane 3 enabled 3 cycles after a release without it, lane 2
+       30 words late, or the markers of an edge that was not taken before
+       ``CODE_NEXT`` was written with the laser running, were taken for the
+       next shot, and every later shot carried the next trigger's sequence
+       number and code, with one counter step as the only trace.
+     - high
+     - Markers are paired with edges in order. An edge that is not taken
+       queues an empty entry whose markers are dropped and counted, the
+       skew limit runs on to its end after a release (closing), and a lane
+       that showed no marker for a shot that faulted owes one until the
+       shot's age reaches ``MARKER_WAIT``. The bounds that software keeps
+       are in the specification.
+     - ``make pairing`` (``pairing_enable``, ``pairing_arm``,
+       ``pairing_fault``, each failing on the earlier deskew control);
+       bench runs ``skew`` and ``resets_full``
+   * - T2
+     - Worked case by case on a bench of the deskew control alone, the
+       rule's first forms still shifted every later shot within the
+       bounds: a lane 34 cycles late for an empty entry; a lane late beyond
+       the skew limit on two shots in a row, because a marker that paid a
+       debt counted as shown; a lane enabled after closing with its late
+       marker still to come; a debt that ran out while its marker was held;
+       and ``LANE_ENABLE`` leaving only owing lanes, whose debts released
+       the next shot. A marker lost at the reset value of ``MARKER_WAIT``
+       cost the next shot too. The bounds asked only some lane's marker
+       within ``MARKER_WAIT`` and left out an entry that stays past the
+       edge after next.
+     - high
+     - Debts follow every entry that leaves after being answered, disabled
+       lanes included. An owing lane's marker at a shot is held, stays a
+       debt while held, and pays only if no lane that owes nothing comes
+       within the skew limit (settle); a release needs a lane that owes
+       nothing; a marker that paid a debt is not shown. The bounds ask
+       every lane's marker within ``MARKER_WAIT``, every entry gone before
+       the edge after next, and 160 words between a lane's markers, and
+       the reset value's range is given.
+     - ``make pairing`` (``pairing_late``, ``pairing_twice``,
+       ``pairing_enable_late``), each failing on the earlier forms
+   * - T3
+     - The channels between the stacked lanes were 30.24 um (eight rows)
+       against the specification's 30 um, and the floorplan check
+       accepted up to 30.5 um, so it printed "channels at most 30 um".
+     - medium
+     - Seven rows (26.46 um), with the 11.34 um given to the strip below
+       the lowest lane, so the outline and utilization stay. The check's
+       limit is 30.0 um, and it fails on release 1.5's floorplan.
+     - ``make check-floorplan`` (in CI); top-31

@@ -192,10 +192,11 @@ routed top's own cells were 613,400 um2 against 565,100 um2 at placement,
 because the clock trees and the repairs add about 9% at both levels.
 
 The height is the lane column: four lanes of 695.52 um and three channels of
-30.24 um (eight rows) make 2,872.8 um, with 7.56 um at the north and south
-edges and a strip of 86.94 um (23 rows) below the lowest lane, or
-2,974.86 um. The width is a strip of 20.16 um at the west edge for the top's
-port buffers, the lane (1,412.16 um), a channel of 30.24 um and the top
+26.46 um (seven rows, within the specification's 30 um) make 2,861.46 um,
+with 7.56 um at the north and south edges and a strip of 98.28 um (26 rows)
+below the lowest lane, or 2,974.86 um. The width is a strip of 20.16 um at
+the west edge for the top's port buffers, the lane (1,412.16 um), a strip
+of 30.24 um of the top's own rows along the lanes' east edges, and the top
 column of 824.64 um, or 2,287.20 um. The floorplan script rounds the width
 up to whole sites of 0.48 um, and in floating point that sum comes to just
 over 4,765 sites, so the die is one site wider. The die area is therefore

@@ -17,3 +17,19 @@ levels every item passes.
 Not checked by the script: routing layers of wires (nothing is routed yet, so
 only the flow's settings and the pins are held to the layer limits), and the
 Gray bus spread, which is measured on the routed layout.
+
+Channels between the lanes
+--------------------------
+
+Until release 1.6 the check let a channel of up to 30.5 um pass while it
+printed "channels at most 30 um", so the top's channels of 30.24 um (eight
+rows) passed against the specification's 30 um. Its limit is now exactly
+30.0 um. Run on a top floorplanned with release 1.5's floorplan script
+(the top as synthesized at commit 42159a3, the lane abstract of lane-26, stage
+``2_floorplan``), it fails on that item::
+
+    FAIL  macros: lanes                4 lanes, west, N, in order, channels at most 30 um {u_lane1:channel 30.240000000000236} {u_lane2:channel 30.24000000000001} {u_lane3:channel 30.24000000000001}
+
+The chain items fail there too, because the chains are stitched only after
+global placement. With the channels of seven rows (26.46 um) the item
+passes on the placed top (top-31).

@@ -96,7 +96,7 @@ doc/floorplan.rst (Spare cells), and the ECO use in doc/integration.rst
 
 The RTL was frozen at commit `f1e3f7b`, with the outline that follows from
 the routed areas of the first pass at 52% utilization and about 1.3:1
-(doc/floorplan.rst, Top, Outline). Nine changes came after the freeze,
+(doc/floorplan.rst, Top, Outline). Ten changes came after the freeze,
 each with its reason in the review table (doc/design_review.rst, later
 changes) and its record in `runs/`:
 
@@ -132,10 +132,47 @@ changes) and its record in `runs/`:
   `tb/lrx_capture_history.tcl`, `tb/lrx_threshold_lines.tcl` and
   `tb/lrx_capture_unit.tcl` prove each buffer equal to the shift line that
   it replaces and each unit equal to release 1.4's.
+- Release 1.6 pairs the deskew control's markers with trigger edges in
+  order (review table T1, T2), so that a stray marker no longer shifts
+  later shots; the pairing cases of `make pairing` failed on the deskew
+  control before it.
 
 The proofs run in `make proofs` (outside CI, since they read older
 commits from the repository's history), and each was seen to fail on a
 deliberately wrong copy.
+
+## What changed in release 1.6, and why
+
+Two faults needed the layout again, and release 1.6 mends both and adds
+nothing else (review table T1 to T3):
+
+- The deskew control gave every marker of an enabled lane to the head of
+  its shot queue. With markers that come more than one trigger spacing
+  after their edge, the next shot is always queued when a shot's markers
+  arrive, so one stray marker (a lane enabled just after a release, a lane
+  late beyond the skew limit, or the markers of an edge that was not taken
+  when software armed the code pointer with the laser running) was taken
+  for the next shot, and every later shot carried the next trigger's
+  number and code with only one counter step to show it. The deskew
+  control now pairs markers with edges in order: an edge that is not taken
+  queues an empty entry whose markers are dropped and counted, the skew
+  limit runs on to its end after a release, and a lane that showed no
+  marker for an entry that faulted or that its other lanes answered owes
+  one until the entry's age reaches `MARKER_WAIT`; an owing lane's marker
+  at a shot is held, and pays the debt only if no lane that owes nothing
+  comes within the skew limit. The specification (top control, Outcomes;
+  interface, Shot trigger) states the rule, what each dropped marker
+  counts in and the bounds that software keeps. Three review rounds worked
+  cases through the rule on a bench of the deskew control alone, and its
+  first two forms still shifted later shots in some of them (review table
+  T2). Six pairing cases (`make pairing`) each failed on the deskew
+  control before the rule; `skew` and `resets_full` were regenerated with
+  their lane streams unchanged.
+- The channels between the stacked lanes were 30.24 um (eight rows), over
+  the specification's 30 um, and the floorplan check let up to 30.5 um
+  pass. They are now seven rows (26.46 um), the 11.34 um going to the strip
+  below the lowest lane, so the outline and utilization stay; the check's
+  limit is exactly 30.0 um, and it failed on release 1.5's floorplan.
 
 ## What changed in release 1.5, and why
 
@@ -254,7 +291,7 @@ and added the stricter antenna check (review table R1 to R8,
 
 Closed: the specification and interface (`doc/`), the bit-exact reference
 model (`model/`), the RTL at full size, the top-level testbench with twelve
-runs that all pass (the lane-clock run among them), coverage and mutants at
+runs and six pairing cases that all pass (the lane-clock run among them), coverage and mutants at
 both levels (in CI), the constraints of both modes at both levels, the flow
 from RTL to GDS at both levels with ECO rounds on each corner's own
 parasitics, spare cells clocked on their leaves, the hand-off views
@@ -372,11 +409,12 @@ KLayout, Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage of both levels, then the flow of both levels through placement with the floorplan check and `signoff run --early` of both levels |
+| `make ci` | the test command: the pairing cases, lock, design, bench, mutants and coverage of both levels, then the flow of both levels through placement with the floorplan check and `signoff run --early` of both levels |
 | `make` | the flow of both levels from RTL to GDS, and the hand-off views (52 to 59 minutes from a clean clone with FLOW_THREADS=4 and ROUTE_THREADS=8, in releases 1.2 to 1.4) |
 | `make views` | the hand-off views in `build/views/LEVEL/`: GDS, abstract LEF (the top's with the keep-out open), final netlist, and at each corner the Liberty, the extracted SPEF (C_UNIT 1.12, 1 and 0.88) and the SDC of both modes (`LEVEL_CORNER.MODE.sdc`, written by OpenSTA, reading no other file) |
 | `make views-check` | reads every hand-off view back with OpenROAD, OpenSTA and KLayout (`check_setup` on every SDC, a 400 um block placed in the keep-out of a scratch parent), and writes `build/views/MANIFEST.txt` |
 | `make antenna-strict` | a stricter copy of the PDK's antenna deck, made at run time, on the top's GDS, with the worst ratios on nets into and out of the lanes (about 18 minutes; outside CI) |
+| `make pairing` | the deskew control's six pairing cases on a bench built by `scripts/run_cases.sh` (about 2 minutes; in `make ci`, because `design.json` holds the twelve bench runs that the sign-off command allows) |
 | `make cases` | generates the lane-clock run's cases (about 10 MB, not committed); `make ci` and `make signoff` run it first |
 | `make picture`, `make picture-fitter` | the layout pictures in `doc/` from the routed databases |
 | `make signoff` | the sign-off command on both levels, then the project's own checks (20 minutes after `make`); a release passes `SIGNOFF_FLAGS=--release` |
