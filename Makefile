@@ -412,7 +412,7 @@ proofs:
 		|| { tail -20 build/formal_capture_unit.log; exit 1; }
 	@echo "proofs: 14 passed"
 
-ci-function: cases pairing
+ci-function: cases pairing deskew-random
 	signoff run signoff/lrx_lane.toml --only lock,design,bench,mutants,coverage --out build/ci/lrx_lane
 	signoff run signoff/lrx_top.toml --only lock,design,bench,mutants,coverage --out build/ci/lrx_top
 
@@ -422,6 +422,12 @@ PAIRING_CASES := pairing_enable pairing_arm pairing_late pairing_fault pairing_t
 .PHONY: pairing
 pairing:
 	scripts/run_cases.sh $(PAIRING_CASES)
+
+# The deskew control alone on random stimulus inside the pairing bounds, 2,000 seeds without LANE_ENABLE
+# writes and 2,000 with them.
+.PHONY: deskew-random
+deskew-random:
+	python3 scripts/deskew_random.py --seeds 1-2000 --enable-seeds 5001-7000 --jobs $(FLOW_THREADS)
 
 # The README's layout pictures, from the routed databases of both levels.
 KIT_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -616,6 +616,167 @@ both controls.
        the debts that the fault left, and every later shot is released by
        the markers of the shot before it.
 
+Deskew control on random stimulus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pairing case places one event on the full bench. To cover the pairing
+rule more widely, ``make deskew-random`` runs the deskew control alone on
+random stimulus inside the pairing bounds. It is part of ``make ci``.
+
+``tb/lrx_deskew_tb.sv`` holds ``lrx_deskew`` and models what it meets at
+its ports. Each lane holds one marker at a time, taken from a list of
+cycles, and sees a release or drop through the register stages of the
+design: the lane port on the way out, the lane's input register, its
+``mark_ready`` register and the lane port on the way back. The code and
+sequence number reach the lane's input register directly, as in the
+design, and the template store returns the code three cycles after its
+read. ``cfg_valid`` stays 1, and the core reset is released once at the
+start. The bench reads one stimulus file (``+in=FILE``), prints every
+release with the edge that the lane's marker came from, and ends with a
+``SUMMARY`` line that holds its own counts and the four deskew counters.
+
+``scripts/deskew_random.py`` draws the stimulus for each seed, builds the
+bench once with Verilator in ``build/deskew_random/``, runs the seeds in
+``FLOW_THREADS`` jobs (4 by default) and prints one line for each failing
+seed. It keeps the stimulus and log of a failing seed in
+``build/deskew_random/runs/``. A run that exits with an error, has no
+``SUMMARY`` line or prints a line that the script does not know fails, and
+so does a bench that does not build. ``--rtl`` names another file for the
+deskew control.
+
+Every run must meet these checks:
+
+- Each release carries the sequence number and code of the edge that the
+  released marker came from. The bench numbers the edges with its own copy
+  of the two trigger registers and takes an edge as taken when
+  ``code_armed`` is 1.
+- No release or drop reaches a lane that holds no marker.
+- At the end, every marker has been shown and then released or dropped.
+- The bench saw every edge of the stimulus, and every edge after the
+  ``CODE_NEXT`` write was taken.
+- ``QUEUE_OVERFLOWS`` stays 0.
+
+Without ``LANE_ENABLE`` writes the script also checks each edge's outcome
+by the deskew outcomes of the top control's specification. A shot whose
+four markers all come in time is released on all four lanes. A shot with a
+late or lost marker is a skew fault, one with all four lost is retired as
+missing, and neither is released. ``SKEW_FAULTS`` and ``MISSING_MARKERS``
+must equal those counts, and ``MARKERS_NO_SHOT`` must equal the number of
+markers that came in time for edges not taken. With writes only the checks
+above are made, because the outcome then depends on where each write meets
+the markers, which the script does not model.
+
+The draw keeps the pairing bounds with at least 3 cycles to spare:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - quantity
+     - drawn as
+   * - trigger edges
+     - 14, 190 to 900 cycles apart, high for 2 cycles
+   * - ``CODE_NEXT`` write
+     - after 0 to 3 edges, at least 4 cycles from any edge, to a random
+       address
+   * - marker delay
+     - a lead of 20 cycles to two spacings less 40, each lane's own offset
+       of 0 to 9, and 0 to 2 more on each edge
+   * - ``MARKER_WAIT``
+     - at least 4 above the lanes' last marker in time, at least 3 below
+       the next edge's first marker and below two spacings
+   * - late lane
+     - on an edge with a chance of 0, 15 or 30% for the seed, one lane 25
+       cycles or more after the first of the others, inside
+       ``MARKER_WAIT``, with its marker plus 16 cycles below two spacings,
+       and 160 words (180 cycles) or more before that lane's next marker
+   * - lost markers
+     - on an edge with a chance of 0, 10 or 20% for the seed, each lane
+       lost with a chance of one half, at least one
+   * - ``LANE_ENABLE`` writes
+     - 1 to 4, at random cycles and to random values, in the runs with
+       writes
+
+``make deskew-random`` runs seeds 1 to 2,000 without writes and 5,001 to
+7,000 with them. Its run on the current RTL passed every seed and took 23 s,
+build included, with 4 jobs on 4 cores. One run of seeds 1 to 20,000
+without writes and 20,001 to 40,000 with them also passed (96 s with 8
+jobs).
+
+The same seeds were run with ``--rtl`` on the two deskew controls before
+this one, each from ``rtl/lrx_deskew.sv`` of its commit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - deskew control
+     - failing seeds without writes
+     - failing seeds with writes
+   * - current (held debts)
+     - 0 of 2,000
+     - 0 of 2,000
+   * - with settle (``00a0e2e``)
+     - 249 of 2,000
+     - 143 of 2,000
+   * - debts of empty entries (``4cc0e6d``)
+     - 110 of 2,000
+     - 46 of 2,000
+
+The failures are misaligned releases, shots that are not released, and
+wrong ``SKEW_FAULTS``, ``MARKERS_NO_SHOT`` and ``MISSING_MARKERS``. On the
+control with settle, every failing seed without writes, and 140 of the 143
+with writes, has a late marker in the last 16 cycles before its debt ends
+(357 and 367 of the 2,000 seeds of each kind have one). On the control with
+debts of empty entries, 55 of the 110 and 23 of the 46 have one. The other
+failures were not sorted by cause.
+
+Each check of the bench and of the script was also seen to fail on seeds 1
+to 200 and 5,001 to 5,200, with one change made to a copy of the current
+control, or to one stimulus:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - change
+     - failing seeds
+     - failed check
+   * - bit 0 of ``shot_code`` inverted
+     - 400 of 400
+     - misaligned releases
+   * - ``mark_drop`` to every lane at a skew fault
+     - 297 of 400
+     - release or drop without a marker
+   * - lane 3 never dropped
+     - 386 of 400
+     - markers not shown or still held
+   * - an overflow counted at every taken edge
+     - 400 of 400
+     - ``QUEUE_OVERFLOWS``
+   * - ``MISSING_MARKERS`` never counted
+     - 17 of 400
+     - ``MISSING_MARKERS``
+   * - seed 3's edge 5 moved to the cycle after edge 4
+     - 1 of 1
+     - edges seen (13 of 14)
+
+The release of each edge and the three other counters failed on the
+earlier controls.
+
+The test leaves out these parts of the pairing rule:
+
+- The lanes are modelled at the handshake only, without their elastic
+  buffers, clocks or drift.
+- No core or rx reset comes after the start, so the fifth pairing bound
+  and a marker lost to an rx reset are not exercised.
+- ``cfg_valid`` is never 0, and ``MARKER_WAIT`` is not written during a
+  run.
+- Triggers are at most 900 cycles apart, so ``MARKER_WAIT`` at its reset
+  value is not drawn.
+- The outcome of a ``LANE_ENABLE`` write is judged on alignment only.
+- No stimulus leaves the bounds, so a third queued edge is never drawn.
+
 Weaknesses of the pairing cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -632,14 +793,15 @@ Weaknesses of the pairing cases
   the release makes shot 2 a skew fault, so the run fails, and a write
   after lane 3's marker gives the same outcome, so the earlier controls
   pass too. Neither was run.
-- No case places a late marker in the last 16 cycles before its debt ends
-  at ``MARKER_WAIT``, and no case writes ``LANE_ENABLE`` so that only owing
-  lanes are left enabled. On a bench of the deskew control alone, with
-  random stimulus inside the pairing bounds, each misaligned every later
-  shot on the control before the current one, which then got held debts
-  and its rule that a release needs a lane that owes nothing. The current
-  control passed that bench on 18,000 stimuli, half of them with
-  ``LANE_ENABLE`` writes. That bench is not part of the repository.
+- No pairing case places a late marker in the last 16 cycles before its
+  debt ends at ``MARKER_WAIT``, and none writes ``LANE_ENABLE`` so that
+  only owing lanes are left enabled. Both are left to ``make
+  deskew-random`` (Deskew control on random stimulus, above), which runs
+  the deskew control alone and judges its runs with ``LANE_ENABLE`` writes
+  on alignment only. Every seed without writes that failed that test on
+  the control before the current one has such a late marker. That control
+  then got held debts and its rule that a release needs a lane that owes
+  nothing.
 - ``MARKER_WAIT`` 47 in ``resets_full`` sits in a window of 11 cycles
   (42 to 52) measured on the bench. A shift of the deskew latencies by
   more than 5 cycles moves it out of the window. The run then fails, with

@@ -409,13 +409,14 @@ KLayout, Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the pairing cases, lock, design, bench, mutants and coverage of both levels, then the flow of both levels through placement with the floorplan check and `signoff run --early` of both levels |
+| `make ci` | the test command: the pairing cases and the deskew control's random bench, lock, design, bench, mutants and coverage of both levels, then the flow of both levels through placement with the floorplan check and `signoff run --early` of both levels |
 | `make` | the flow of both levels from RTL to GDS, and the hand-off views (52 to 59 minutes from a clean clone with FLOW_THREADS=4 and ROUTE_THREADS=8, in releases 1.2 to 1.4) |
 | `make views` | the hand-off views in `build/views/LEVEL/`: GDS, abstract LEF (the top's with the keep-out open), final netlist, and at each corner the Liberty, the extracted SPEF (C_UNIT 1.12, 1 and 0.88) and the SDC of both modes (`LEVEL_CORNER.MODE.sdc`, written by OpenSTA, reading no other file) |
 | `make views-check` | reads every hand-off view back with OpenROAD, OpenSTA and KLayout (`check_setup` on every SDC, a 400 um block placed in the keep-out of a scratch parent), and writes `build/views/MANIFEST.txt` |
 | `make antenna-strict` | a stricter copy of the PDK's antenna deck, made at run time, on the top's GDS, with the worst ratios on nets into and out of the lanes (about 18 minutes; outside CI) |
 | `make pairing` | the deskew control's six pairing cases on a bench built by `scripts/run_cases.sh` (about 2 minutes; in `make ci`, because `design.json` holds the twelve bench runs that the sign-off command allows) |
 | `make cases` | generates the lane-clock run's cases (about 10 MB, not committed); `make ci` and `make signoff` run it first |
+| `make deskew-random` | the deskew control alone on 4,000 random stimuli inside the pairing bounds, half of them with `LANE_ENABLE` writes (23 s with 4 jobs on 4 cores; part of `make ci`) |
 | `make picture`, `make picture-fitter` | the layout pictures in `doc/` from the routed databases |
 | `make signoff` | the sign-off command on both levels, then the project's own checks (20 minutes after `make`); a release passes `SIGNOFF_FLAGS=--release` |
 | `make checks` | the project's own checks alone (scan shift, four-state, Gray spread, flat timing, clock tree, utilization, spare cells and revision tie pairs) |
@@ -433,13 +434,13 @@ KLayout, Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the top-level testbench and the Yosys proofs |
+| `tb/` | the top-level testbench, the testbench of the deskew control alone and the Yosys proofs |
 | `model/` | the reference model and the case generator |
 | `tests/cases/` | generated stimulus and expected reports |
 | `constraints/` | SDC of both levels in the modes `func` and `shift` |
 | `flow/` | the Tcl flow, shared procedures in `flow/lib/` and one folder a level |
 | `signoff/` | sign-off configurations and the locked limits; a pending list when anything is open |
 | `views/` | the committed abstract LEF and Liberty views of both levels, which sign-off compares with the rebuilt ones |
-| `scripts/` | the project's own checks, the power breakdown and the leakage count |
+| `scripts/` | the project's own checks, the pairing and random deskew runs, the power breakdown and the leakage count |
 | `doc/` | specification, interface, floorplan, verification, review, integration |
 | `runs/` | the runs table and the records of runs that decided something |
