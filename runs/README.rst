@@ -109,6 +109,13 @@ top-30t    release 1.4's top around lane-26, last ECO round as before        pow
            (-0.045 ns, not kept)
 top-30     top-30t with weak drivers of size 2 buffered in the last ECO      release_1_5.rst
            round, the release build
+top-31a    the first pairing rule and channels of seven rows; global route   release_1_6.rst
+           crashed removing rebuffer chains, then -0.152 ns; stopped
+top-31b    the pairing rule with debts of empty entries; global route        release_1_6.rst
+           -0.173 ns; stopped for the next change of the rule
+top-31c    the pairing rule with settle; global route -0.191 ns; stopped     release_1_6.rst
+           for the next change of the rule
+top-31     the pairing rule with held debts, the release build               release_1_6.rst
 =========  ================================================================  ==============================
 
 The Gray bus report and the clock-tree report, as ``make checks`` wrote

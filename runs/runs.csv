@@ -334,3 +334,22 @@ top-30,lrx_top,6_3_eco_1,-0.298,-4.563,0.057,0,0,620853
 top-30,lrx_top,6_3_eco_2,-0.045,-0.082,0.052,0,0,620919
 top-30,lrx_top,6_3_eco,0.152,0.000,0.052,0,0,621022
 top-30,lrx_top,final,0.152,0.000,0.052,0,0,621022
+top-31a,lrx_top,4_place,-2.187,-303.865,-0.583,,,592405
+top-31a,lrx_top,5_cts,-0.052,-0.136,0.032,,,610143
+top-31a,lrx_top,6_1_groute,-0.152,-1.306,0.096,0,,621864
+top-31b,lrx_top,4_place,-1.316,-131.614,-0.554,,,593234
+top-31b,lrx_top,5_cts,-0.092,-0.098,0.034,,,612866
+top-31b,lrx_top,6_1_groute,-0.173,-3.144,0.101,0,,623136
+top-31c,lrx_top,4_place,-2.249,-196.661,-0.553,,,592726
+top-31c,lrx_top,5_cts,-0.024,-0.046,0.031,,,612717
+top-31c,lrx_top,6_1_groute,-0.191,-1.642,0.073,0,,622815
+top-31,lrx_top,2_floorplan,-31.684,-37750.128,-0.712,,,548230
+top-31,lrx_top,4_place,-2.003,-301.397,-0.561,,,593419
+top-31,lrx_top,5_cts,-0.429,-0.547,0.033,,,613541
+top-31,lrx_top,5_2_shift,5.529,0.000,0.033,,,613541
+top-31,lrx_top,6_1_groute,-0.422,-1.336,0.100,0,,623548
+top-31,lrx_top,6_2_route,0.206,0.000,-0.013,0,0,623885
+top-31,lrx_top,6_3_eco_1,0.107,0.000,0.046,0,0,624237
+top-31,lrx_top,6_3_eco_2,0.177,0.000,0.055,0,0,624308
+top-31,lrx_top,6_3_eco,0.177,0.000,0.055,0,0,624315
+top-31,lrx_top,final,0.177,0.000,0.055,0,0,624315
