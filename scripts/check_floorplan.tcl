@@ -204,10 +204,12 @@ proc check_chains {} {
             set broken 0
             foreach flop $chain successor [lrange $chain 1 end] {
                 set name [$flop getName]
-                if {[string match *$sync_first_stage* $name]} {
-                    set partner [string map [list $sync_first_stage $sync_second_stage] $name]
-                    if {$successor eq "" || [$successor getName] ne $partner} {
-                        incr broken
+                foreach first_stage $sync_first_stage second_stage $sync_second_stage {
+                    if {[string first $first_stage $name] >= 0} {
+                        set partner [string map [list $first_stage $second_stage] $name]
+                        if {$successor eq "" || [$successor getName] ne $partner} {
+                            incr broken
+                        }
                     }
                 }
             }

@@ -62,8 +62,9 @@ proc clock_root {flop} {
 }
 
 # Splits each clock domain into its chains by height and runs a serpentine through each band.
-# A synchronizer's first stage is stitched right ahead of its second stage, so it drives nothing else.
-proc stitch_chains {chains first_stage second_stage} {
+# A synchronizer's first stage is stitched right ahead of its second stage, so it drives nothing else. The
+# stages are given as lists of name parts, one pair for each kind of synchronizer.
+proc stitch_chains {chains first_stages second_stages} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set stripe [expr {15 * $units}]
@@ -84,26 +85,36 @@ proc stitch_chains {chains first_stage second_stage} {
         }
         set second [dict create]
         foreach flop [dict get $domains $clock] {
-            if {[string match *$second_stage* [$flop getName]]} {
-                dict set second [$flop getName] $flop
+            foreach second_stage $second_stages {
+                if {[string first $second_stage [$flop getName]] >= 0} {
+                    dict set second [$flop getName] $flop
+                }
             }
         }
         set units_list {}
         foreach flop [dict get $domains $clock] {
             set name [$flop getName]
-            if {[dict exists $second $name]} {
-                set partner [string map [list $second_stage $first_stage] $name]
-                if {[$block findInst $partner] ne "NULL"} {
-                    continue
+            set paired 0
+            foreach first_stage $first_stages second_stage $second_stages {
+                if {[string first $second_stage $name] >= 0} {
+                    set partner [string map [list $second_stage $first_stage] $name]
+                    if {[$block findInst $partner] ne "NULL"} {
+                        set paired 1
+                    }
                 }
             }
+            if {$paired} {
+                continue
+            }
             set members [list $flop]
-            if {[string match *$first_stage* $name]} {
-                set partner [string map [list $first_stage $second_stage] $name]
-                if {![dict exists $second $partner]} {
-                    error "$name has no second stage $partner on $clock"
+            foreach first_stage $first_stages second_stage $second_stages {
+                if {[string first $first_stage $name] >= 0} {
+                    set partner [string map [list $first_stage $second_stage] $name]
+                    if {![dict exists $second $partner]} {
+                        error "$name has no second stage $partner on $clock"
+                    }
+                    lappend members [dict get $second $partner]
                 }
-                lappend members [dict get $second $partner]
             }
             lassign [$flop getLocation] x y
             lappend units_list [list $x $y $members]

@@ -21,8 +21,10 @@ set scan_chains {
 set gray_groups {}
 
 # Synchronizer stages by instance name, so that a first stage is always stitched right ahead of its second.
-set sync_first_stage sync_stage1
-set sync_second_stage sync_stage2
+# The reset synchronizers' stages are paired too: top-31's chain 3 ended on the core reset's first stage,
+# which the crossing check fails.
+set sync_first_stage [list sync_stage1 {reset_stage_reg\[0\]}]
+set sync_second_stage [list sync_stage2 {reset_stage_reg\[1\]}]
 
 # placement
 set place_density 0.55
