@@ -218,7 +218,7 @@ power at the operating point and reworks the clock network for it (Q1 to
 Q7), with no RTL change. Release 1.5 meets the power goal by keeping the
 lanes' delay lines in place (S1 to S7), with the threshold and capture as
 its RTL change. Release 1.6 mends the deskew control's pairing of markers
-with shots and the channels between the lanes (T1 to T3). The pairing rule
+with shots and the channels between the lanes, and its build found a fault of the scan stitching (T1 to T4). The pairing rule
 refines the plan's deskew control without changing its interfaces, and it
 was reviewed in the same way as the plan, by working concrete cases
 through it on a bench of the deskew control alone (T2). None of the others
@@ -650,4 +650,14 @@ for it.
      - Seven rows (26.46 um), with the 11.34 um given to the strip below
        the lowest lane, so the outline and utilization stay. The check's
        limit is 30.0 um, and it fails on release 1.5's floorplan.
-     - ``make check-floorplan`` (in CI); top-31
+     - ``make check-floorplan`` (in CI); top-31, top-32
+   * - T4
+     - The scan stitching kept only the ``lrx_sync`` synchronizers' first
+       stages ahead of their second, so a chain could end on a reset
+       synchronizer's first stage. In top-31, with the deskew control's new
+       registers, chain 3 ended on the core reset's first stage, and
+       sign-off's crossing check failed it.
+     - medium
+     - The reset synchronizers' stages are paired in the stitching as
+       well, and the floorplan check asks the same of them.
+     - sign-off's ``crossings`` on top-32; ``make check-floorplan``

@@ -115,7 +115,10 @@ top-31b    the pairing rule with debts of empty entries; global route        rel
            -0.173 ns; stopped for the next change of the rule
 top-31c    the pairing rule with settle; global route -0.191 ns; stopped     release_1_6.rst
            for the next change of the rule
-top-31     the pairing rule with held debts, the release build               release_1_6.rst
+top-31     the pairing rule with held debts; sign-off failed its crossing    release_1_6.rst
+           check on a scan chain that ended on a reset synchronizer
+top-32     top-31 with the reset synchronizers' stages kept together in      release_1_6.rst
+           the chains, the release build
 =========  ================================================================  ==============================
 
 The Gray bus report and the clock-tree report, as ``make checks`` wrote

@@ -32,4 +32,17 @@ rows) passed against the specification's 30 um. Its limit is now exactly
 
 The chain items fail there too, because the chains are stitched only after
 global placement. With the channels of seven rows (26.46 um) the item
-passes on the placed top (top-31).
+passes on the placed tops (top-31, top-32).
+
+Reset synchronizers in the chains
+---------------------------------
+
+From top-32 the chain item also asks each reset synchronizer's first stage
+(``reset_stage_reg[0]``) to be followed by its second, as the stitching
+now does. On a copy of top-32's placed database with the ``presetn``
+synchronizer's two stages swapped in chain 4, so that the first stage
+feeds ``u_apb_regs.irq_enable_q[5]``, it fails that item::
+
+    FAIL  scan: chain 4                304 flops on pclk 1 synchronizer first stages not followed by their second stage
+
+On top-32 itself every chain item passes.

@@ -353,3 +353,13 @@ top-31,lrx_top,6_3_eco_1,0.107,0.000,0.046,0,0,624237
 top-31,lrx_top,6_3_eco_2,0.177,0.000,0.055,0,0,624308
 top-31,lrx_top,6_3_eco,0.177,0.000,0.055,0,0,624315
 top-31,lrx_top,final,0.177,0.000,0.055,0,0,624315
+top-32,lrx_top,2_floorplan,-31.684,-37750.128,-0.712,,,548230
+top-32,lrx_top,4_place,-2.003,-301.409,-0.561,,,593419
+top-32,lrx_top,5_cts,-0.429,-0.547,0.033,,,613545
+top-32,lrx_top,5_2_shift,5.529,0.000,0.033,,,613545
+top-32,lrx_top,6_1_groute,-0.427,-2.031,0.101,0,,623604
+top-32,lrx_top,6_2_route,0.116,0.000,-0.042,0,0,623865
+top-32,lrx_top,6_3_eco_1,-0.009,-0.009,0.050,0,0,624319
+top-32,lrx_top,6_3_eco_2,0.270,0.000,0.059,0,0,624359
+top-32,lrx_top,6_3_eco,0.270,0.000,0.059,0,0,624359
+top-32,lrx_top,final,0.270,0.000,0.059,0,0,624359

@@ -63,6 +63,7 @@ each lane counted at its own run's figure.
 | cells, top alone | about 14,000 | 24,838 synthesized | over the estimate (fitter) |
 | cells, all levels | about 78,000 placed | 87,114 synthesized (the top and four lanes); 117,630 standard cells placed (32,570 in the top, 21,265 in each lane; buffers, clock cells, ties, taps and antenna diodes in, fill and decap out), of which 1,215 are spare cells (351 in the top, 216 in each lane) | over the estimate (fitter) |
 | utilization | 52% | 51.96%, spare cells included (own script `utilization`, routed levels) | met |
+| channels between partitions | 30 um at most | 26.46 um (seven rows) between the stacked lanes; the 30.24 um strip between the lane column and the top column is the top's own rows, not a channel between partitions (own script `check_floorplan`, limit 30.0 um) | met |
 | outline | about 1.3:1 | die area 2,287.68 x 2,974.86 um (1.30:1), 6.806 mm2, also the LEF's `SIZE` | met |
 | global route, top | within 5% of the period (-0.36 ns) | -0.295 ns (top-30) | met |
 
@@ -144,7 +145,7 @@ deliberately wrong copy.
 ## What changed in release 1.6, and why
 
 Two faults needed the layout again, and release 1.6 mends both and adds
-nothing else (review table T1 to T3):
+nothing else (review table T1 to T4):
 
 - The deskew control gave every marker of an enabled lane to the head of
   its shot queue. With markers that come more than one trigger spacing
@@ -173,6 +174,13 @@ nothing else (review table T1 to T3):
   pass. They are now seven rows (26.46 um), the 11.34 um going to the strip
   below the lowest lane, so the outline and utilization stay; the check's
   limit is exactly 30.0 um, and it failed on release 1.5's floorplan.
+- Two flow faults that the new top showed are fixed at their causes: the
+  global-route stage crashed the router while it removed rebuffer chains
+  on routed estimates (it now removes them on placement estimates, since
+  every net is routed again after), and the scan stitching let a chain
+  end on a reset synchronizer's first stage, which sign-off's crossing
+  check failed (those stages are now paired as the other synchronizers'
+  are).
 
 ## What changed in release 1.5, and why
 
@@ -327,6 +335,29 @@ Known weaknesses:
 - The capture history holds other stale words than release 1.4's between a
   core reset and word 0 of the next record; only the window SRAM's data
   pins see them, with its write enable low (doc/verification.rst).
+- The deskew control pairs markers correctly only inside the bounds that
+  the specification gives software (interface, Shot trigger): every
+  lane's marker within `MARKER_WAIT`, `MARKER_WAIT` below the time to the
+  next shot's markers and two trigger spacings, 160 words between a
+  lane's markers, and no trigger edge after a core reset until the
+  earlier shots' markers are in. Outside them a marker can answer the
+  wrong entry, and with markers more than one trigger spacing behind
+  their edge later shots can be shifted by one. The reset value of
+  `MARKER_WAIT` keeps the bounds only for triggers at least 4,096 core
+  cycles apart.
+- The rule took three forms before no case worked on the deskew control
+  alone, nor 40,000 random stimuli inside the bounds, shifted a shot
+  (review table T2); the random bench models the lanes at their
+  handshake only, without elastic buffers, clocks or resets.
+- The pairing cases run on `make pairing`, outside the twelve bench runs
+  that the sign-off command counts at a release, and not on netlists.
+  `pairing_enable`'s write was placed by hand on this case's clock
+  phases, so only its late outcome is exercised.
+- The skew budget (top control, Skew limit) counts 200 ppm of drift
+  between lanes. With each lane clock allowed 200 ppm off 125 MHz either
+  way, two lanes can be 400 ppm apart, 1.64 words over a 4,096-word
+  record, which the budget's 4 cycles of margin take but its table does
+  not show.
 - `scripts/flat_views.tcl` and `scripts/fitter_picture.tcl` still set one
   wire estimate for every corner.
 - The top is about 10,000 cells over its estimate because of the fitter.
