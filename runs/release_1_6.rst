@@ -88,7 +88,7 @@ runs that count::
     signoff run signoff/lrx_lane.toml --release     # at 3c1e2ac: SIGNOFF PASS, 30 passed, record included (11 min)
     signoff run signoff/lrx_top.toml --record       # at 885481e: 30 passed, goals failed (23 min)
     make checks                                     # 7 passed
-    make views-check antenna-strict leakage picture power-workload
+    make views-check antenna-strict leakage picture power-workload   # block 119.45 mW on workload
 
 The lane's database is release 1.5's, so its recorded figures held. The
 top's run failed one item::

@@ -81,6 +81,7 @@ from sign-off's power check (`lane_clock`) or `make power-workload`
 | 1.3 | 122.79 mW | 194.03 mW | lane-23, top-25 |
 | 1.4 | 117.77 mW | 187.44 mW | lane-24, top-27 |
 | 1.5 | 119.46 mW | 169.83 mW | lane-26, top-30 |
+| 1.6 | 119.45 mW | 169.83 mW | lane-26, top-32 |
 
 ## Metal fixes
 
