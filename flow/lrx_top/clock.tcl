@@ -421,7 +421,7 @@ puts "latest top sinks: [lrange $ranked end-2 end]"
 # The lanes' registers sit at each lane's clock pin plus the clock-tree path that the routed lane's slow view
 # gives, and the top's sinks where the estimates put them. Buffers between the tap and the root, or between
 # the tap and the lanes' branches, move the middle of the two ranges together, and the stage stops if they
-# then spread more than the margin under the specification's 0.8 ns that doc/floorplan.rst derives.
+# then spread more than the margin under the specification's 0.8 ns that Floorplan and clocking (Clocking) derives.
 set spread_margin 0.63
 set stage_delay 0.1
 set lane_view $flow_root/build/flow/lrx_lane/routed/lrx_lane_slow.lib

@@ -8,8 +8,9 @@ proc dbu {microns} {
 
 # Outline: a 20 um strip for the port buffers, the lane column, a 30 um gap for the clock trunk and the top
 # column, with a strip below the lowest lane. Column and strip are sized from the routed areas so that
-# utilization comes to 52% at about 1.3:1 (doc/floorplan.rst). Heights are whole rows (3.78 um) and widths
-# whole sites (0.48 um). The channels between the lanes are seven rows, inside the 30 um limit.
+# utilization comes to 52% at about 1.3:1 (Floorplan and clocking, Top, Outline). Heights are whole rows
+# (3.78 um) and widths whole sites (0.48 um). The channels between the lanes are seven rows, inside the
+# 30 um limit.
 set lane_master [[ord::get_db] findMaster lrx_lane]
 set lane_width [expr {[$lane_master getWidth] / double($units)}]
 set lane_height [expr {[$lane_master getHeight] / double($units)}]
@@ -22,7 +23,10 @@ set south 98.28
 set top_width [expr {$strip + $lane_width + $channel + $column}]
 set top_height [expr {4 * $lane_height + 3 * $lane_channel + 2 * $margin + $south}]
 set top_width [expr {ceil($top_width / 0.48) * 0.48}]
-set top_height [expr {ceil($top_height / 3.78) * 3.78}]
+# The height is a sum of whole rows, and in floating point it can come out a hair above them: the tolerance
+# keeps ceil from adding a row. The width keeps the one extra site that its sum rounds to (Floorplan and
+# clocking, Top, Outline).
+set top_height [expr {ceil($top_height / 3.78 - 1e-6) * 3.78}]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $top_width $top_height] \
     -core_area [list 0.96 3.78 [expr {$top_width - 0.96}] [expr {$top_height - 3.78}]]
 
