@@ -570,7 +570,7 @@ for it.
        0.15 ns kept.
      - medium
      - Every top's prediction stands beside its routed flat figure in
-       ``doc/floorplan.rst``, and the margin is 0.63 ns from the largest
+       the floorplan and clocking document (Clocking), and the margin is 0.63 ns from the largest
        measured move.
      - ``make checks`` (``clock_tree``) on each routed top
    * - S5

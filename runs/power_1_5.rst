@@ -318,7 +318,7 @@ off the write path.
 
 Each module is proved equal to a model of the release's shift line, and
 each unit, with that model in place of the new module, equal to release
-1.4's unit (``make proofs``, ``doc/verification.rst``). The bench, coverage
+1.4's unit (``make proofs``, verification document). The bench, coverage
 and mutants pass at the lane, and every mutant drawn in the new code under
 three draws was caught or proved equivalent.
 
@@ -445,5 +445,5 @@ top-30   lane-26     2             0.496 ns   0.641 ns    0.145 ns
 =======  ==========  ============  =========  ==========  ============
 
 Top-29 moved more than the 0.15 ns that the margin kept, so the margin is
-derived again in ``doc/floorplan.rst`` (0.63 ns). Top-28 is the gated top
+derived again in the floorplan and clocking document (0.63 ns). Top-28 is the gated top
 of release 1.4.

@@ -46,7 +46,7 @@ flat on the tree databases). It is now bounded to 20 ns at the top and on the
 flat path, and to 8 ns in the lane, the lane's limit for a delay bound.
 
 The top outline was recomputed from the routed areas of lane-15 and top-10
-for 52% (doc/floorplan.rst, Top, Outline) and is 2,287.20 by 2,974.86 um.
+for 52% (floorplan and clocking, Top, Outline) and is 2,287.20 by 2,974.86 um.
 
 The lane's ``rtl`` item
 -----------------------

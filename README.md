@@ -95,15 +95,15 @@ scan chains; `make spares` lists each one with its place and ties. The
 `ID` register's revision field (bits 7 to 0 of 0x1FC, 0 at this release)
 comes from eight pairs of tie cells placed side by side, so changing a bit
 moves one wire on Metal1 and Metal2. The sizing and spacing are derived in
-doc/floorplan.rst (Spare cells), and the ECO use in doc/integration.rst
-(Metal fixes).
+the floorplan and clocking document (Spare cells), and the ECO use in the
+integration notes (Metal fixes).
 
 ## RTL freeze and the changes after it
 
 The RTL was frozen at commit `f1e3f7b`, with the outline that follows from
 the routed areas of the first pass at 52% utilization and about 1.3:1
-(doc/floorplan.rst, Top, Outline). Ten changes came after the freeze,
-each with its reason in the review table (doc/design_review.rst, later
+(floorplan and clocking, Top, Outline). Ten changes came after the freeze,
+each with its reason in the review table (design review, later
 changes) and its record in `runs/`:
 
 - `MARKERS_NO_SHOT` counts each lane marker that is dropped with no shot
@@ -221,7 +221,7 @@ outputs changed on about 6%, 23.5 mW and 8.6 mW of the block.
   estimates for the nets that it changes.
 - The tree stage's margin for the core clock's spread across the hierarchy
   is 0.63 ns, derived again from the tops' predicted and routed figures
-  (doc/floorplan.rst).
+  (floorplan and clocking, Clocking).
 
 ## What changed in release 1.4, and why
 
@@ -343,11 +343,12 @@ Known weaknesses:
   clock spread over 0.898 ns across the hierarchy, and routing moved a
   gated top's spread by twice what the tree stage's allowance keeps.
 - Extra mutant draws on the lane (seeds 2 and 3) left survivors outside the
-  new code that have no test yet (doc/verification.rst); the default draw's
+  new code that have no test yet (verification, Mutants); the default draw's
   survivors are as in release 1.4.
 - The capture history holds other stale words than release 1.4's between a
   core reset and word 0 of the next record; only the window SRAM's data
-  pins see them, with its write enable low (doc/verification.rst).
+  pins see them, with its write enable low (verification, Equivalence of
+  the pointer buffers).
 - The deskew control pairs markers correctly only inside the bounds that
   the specification gives software (interface, Shot trigger): every
   lane's marker within `MARKER_WAIT`, `MARKER_WAIT` below the time to the
