@@ -118,7 +118,9 @@ top-31c    the pairing rule with settle; global route -0.191 ns; stopped     rel
 top-31     the pairing rule with held debts; sign-off failed its crossing    release_1_6.rst
            check on a scan chain that ended on a reset synchronizer
 top-32     top-31 with the reset synchronizers' stages kept together in      release_1_6.rst
-           the chains, the release build
+           the chains; its die one row too high (sign-off's goals failed)
+top-33     top-32 with the floorplan's height rounded to whole rows with a   release_1_6.rst
+           tolerance (787 rows), the release build
 =========  ================================================================  ==============================
 
 The Gray bus report and the clock-tree report, as ``make checks`` wrote

@@ -363,3 +363,13 @@ top-32,lrx_top,6_3_eco_1,-0.009,-0.009,0.050,0,0,624319
 top-32,lrx_top,6_3_eco_2,0.270,0.000,0.059,0,0,624359
 top-32,lrx_top,6_3_eco,0.270,0.000,0.059,0,0,624359
 top-32,lrx_top,final,0.270,0.000,0.059,0,0,624359
+top-33,lrx_top,2_floorplan,-31.684,-37750.128,-0.712,,,548230
+top-33,lrx_top,4_place,-2.136,-264.816,-0.572,,,593067
+top-33,lrx_top,5_cts,-0.678,-16.002,0.029,,,613518
+top-33,lrx_top,5_2_shift,5.509,0.000,0.029,,,613518
+top-33,lrx_top,6_1_groute,-0.413,-0.982,0.024,0,,622515
+top-33,lrx_top,6_2_route,-0.236,-0.426,-0.010,0,0,622782
+top-33,lrx_top,6_3_eco_1,0.021,0.000,0.051,0,0,623159
+top-33,lrx_top,6_3_eco_2,0.214,0.000,0.051,0,0,623196
+top-33,lrx_top,6_3_eco,0.214,0.000,0.051,0,0,623243
+top-33,lrx_top,final,0.214,0.000,0.051,0,0,623243
