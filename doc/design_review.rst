@@ -649,8 +649,12 @@ for it.
      - medium
      - Seven rows (26.46 um), with the 11.34 um given to the strip below
        the lowest lane, so the outline and utilization stay. The check's
-       limit is 30.0 um, and it fails on release 1.5's floorplan.
-     - ``make check-floorplan`` (in CI); top-31, top-32
+       limit is 30.0 um, and it fails on release 1.5's floorplan. The
+       floorplan rounds the outline's height to whole rows with a
+       tolerance, because in floating point the sum of exactly 787 rows
+       rounded up to 788, over the outline's area, in top-31 and top-32.
+     - ``make check-floorplan`` (in CI); sign-off's die-area goal on
+       top-33
    * - T4
      - The scan stitching kept only the ``lrx_sync`` synchronizers' first
        stages ahead of their second, so a chain could end on a reset

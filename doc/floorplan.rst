@@ -412,11 +412,15 @@ top-27   lane-24                     0.454 ns     0.587 ns  0.133 ns
 top-28   lane-24 (45 top gates)      0.553 ns     0.898 ns  0.345 ns
 top-29   lane-25                     0.491 ns     0.660 ns  0.169 ns
 top-30   lane-26                     0.496 ns     0.641 ns  0.145 ns
+top-32   lane-26                     0.497 ns     0.606 ns  0.109 ns
+top-33   lane-26                     0.497 ns     0.679 ns  0.182 ns
 =======  ==========================  ===========  ========  ==========
 
 Routing moved the ungated tops' spread by up to 0.169 ns, more than the
 0.15 ns kept, so the allowance is now 0.17 ns and the margin 0.63 ns, the
-margin with which top-30 was built (two stages ahead of its root). The
+margin with which top-30 was built (two stages ahead of its root).
+Top-33, one stage ahead of its root, moved by 0.182 ns, 12 ps over that
+allowance, and its 0.679 ns still leaves 0.121 ns below the limit. The
 gated top-28, whose own registers spread over 0.53 ns at the tree stage and
 0.74 ns after routing, moved by twice that, so a top with clock gates needs
 its allowance derived again from runs of its own before the margin can

@@ -10,26 +10,24 @@ fitter resolves up to four Gaussian echoes in each window and sends one
 64-bit report per echo on a valid/ready stream. The lane partition
 `lrx_lane` is hardened once and placed four times in the top `lrx_top`.
 
-![Routed top (run top-32): four lanes on the west edge, the fitter and the top's logic in the east column, the report FIFO's two SRAMs and the template SRAM, the keep-out at the northeast corner; the top's spare-cell clusters are marked in red](doc/layout_top.png)
+![Routed top (run top-33): four lanes on the west edge, the fitter and the top's logic in the east column, the report FIFO's two SRAMs and the template SRAM, the keep-out at the northeast corner; the top's spare-cell clusters are marked in red](doc/layout_top.png)
 
 Release 1.6 mends two faults and adds nothing else. The deskew control
 pairs each lane's markers with trigger edges in order, so that a marker
 whose shot has left, or whose edge was not taken, can no longer shift
 every later shot by one; and the channels between the stacked lanes are
-seven rows (26.46 um), within the specification's 30 um. The lane is
-unchanged (lane-26), and the top was laid out again (top-32). The lane
-reads **SIGNOFF PASS** with `--release`; the top passes every sign-off
-check but one goal, the die area, which is 0.06% over its limit because
-the floorplan's height was rounded up one row too many. That item stands
-in `signoff/pending`, so release 1.6 is not signed off at the top. Every
-one of the project's own checks passes (`make checks`, 7 of 7). The routed
-lane is in [doc/layout_lane.png](doc/layout_lane.png).
+seven rows (26.46 um), within the specification's 30 um, with the outline
+of the RTL freeze kept. The lane is unchanged (lane-26), and the top was
+laid out again (top-33). Both levels read **SIGNOFF PASS** with
+`--release`, and every one of the project's own checks passes (`make
+checks`, 7 of 7). The routed lane is in
+[doc/layout_lane.png](doc/layout_lane.png).
 
 ## Targets and results
 
-All figures come from the sign-off runs of lane-26 and top-32 (in a clean
-clone built from commit `3c1e2ac`, with its views committed at `885481e`:
-`signoff run` with `--release` for the lane and with `--record` for the top)
+All figures come from the sign-off runs of lane-26 and top-33 (in a clean
+clone built from commit `5210337`, with its views committed at `f7e253a`
+and its record at `2a8ac56`: `signoff run` with `--release` at both levels)
 and the project's own checks on them (`make checks`, `make views-check`,
 `make antenna-strict`, `make leakage`); the record is
 [runs/release_1_6.rst](runs/release_1_6.rst), and the runs are listed in
@@ -44,32 +42,32 @@ each lane counted at its own run's figure.
 | target | limit | result | status |
 |---|---|---|---|
 | core_clk, lane | 140 MHz | setup +0.278 ns, hold +0.052 ns (fast corner), lane-26 | met |
-| core_clk, top | 140 MHz | setup +0.225 ns, hold +0.059 ns (fast corner), top-32 | met |
-| core_clk, flat across the hierarchy | 140 MHz | setup +0.238 ns, hold +0.052 ns, worst of func and shift at the slow and fast corners (own script `flat_timing`) | met |
-| shift mode, 25 MHz | both levels | setup +0.918 ns (lane-26), +5.57 ns (top-32) | met |
-| clock slew at registers | 150 ps (typical); 135 ps kept in the lane | 116.6 ps (lane-26), 116.7 ps (top-32), spare flip-flops on their leaves | met |
+| core_clk, top | 140 MHz | setup +0.214 ns, hold +0.051 ns (fast corner), top-33 | met |
+| core_clk, flat across the hierarchy | 140 MHz | setup +0.164 ns, hold +0.051 ns, worst of func and shift at the slow and fast corners (own script `flat_timing`) | met |
+| shift mode, 25 MHz | both levels | setup +0.918 ns (lane-26), +5.55 ns (top-33) | met |
+| clock slew at registers | 150 ps (typical); 135 ps kept in the lane | 116.6 ps (lane-26), 122.8 ps (top-33), spare flip-flops on their leaves | met |
 | slew, capacitance, fanout | Liberty limits | clean at both levels | met |
-| core skew | 0.6 ns in a partition, 0.8 ns across the hierarchy | core insertion at most 3.771 ns, skew 0.404 ns in a lane and 0.606 ns across the hierarchy; rx insertion 1.730 ns, skew 0.334 ns; worst of both corners (own script `clock_tree`, report in [runs/clock_tree_report.txt](runs/clock_tree_report.txt)) | met |
-| Gray bus spread | 1.0 ns | 0.790 ns worst of 24 bus measurements, datapath 1.018 ns (own script `gray_spread`, report in [runs/gray_spread_report.txt](runs/gray_spread_report.txt)) | met |
-| static IR drop | 1.5% a level | 0.072% (lane-26), 0.219% (top-32), at the power below | met |
-| DRC, LVS, antennas, routing | clean | clean at both levels; the stricter antenna deck on the top's GDS finds no net above the ratio of 200 (`make antenna-strict`) | met |
-| power, block (goal) | at most 178.5 mW on `lane_clock` | 169.83 mW (release 1.5: 169.83 mW) | met |
+| core skew | 0.6 ns in a partition, 0.8 ns across the hierarchy | core insertion at most 3.793 ns, skew 0.404 ns in a lane and 0.679 ns across the hierarchy; rx insertion 1.730 ns, skew 0.334 ns; worst of both corners (own script `clock_tree`, report in [runs/clock_tree_report.txt](runs/clock_tree_report.txt)) | met |
+| Gray bus spread | 1.0 ns | 0.792 ns worst of 24 bus measurements, datapath 1.018 ns (own script `gray_spread`, report in [runs/gray_spread_report.txt](runs/gray_spread_report.txt)) | met |
+| static IR drop | 1.5% a level | 0.072% (lane-26), 0.272% (top-33), at the power below | met |
+| DRC, LVS, antennas, routing | clean | clean at both levels; the stricter antenna deck on the top's GDS finds one net at a ratio of 200.2 against 200, within the 10% that it lets stand (`make antenna-strict`, see weaknesses) | met |
+| power, block (goal) | at most 178.5 mW on `lane_clock` | 169.94 mW (release 1.5: 169.83 mW) | met |
 | power, lane | | 29.96 mW: clock network 8.15, registers 16.90, logic 4.69, SRAMs 0.22 (release 1.5: the same lane) | |
-| power, top's own cells | | 50.01 mW: clock network 14.09, registers 31.52, logic 4.40 (release 1.5: 50.01 mW) | |
+| power, top's own cells | | 50.12 mW: clock network 14.18, registers 31.52, logic 4.42 (release 1.5: 50.01 mW) | |
 | power, block on both runs | | see the table below | |
 | leakage, block | | 0.173 mW slow, 0.037 mW typical, 0.081 mW fast (`make leakage`) | |
-| hold buffers | lane within 10% of release 1.2's 673 | 796 in a lane (12,997 um2; release 1.4: 587), 275 in the top (release 1.5: 277) | **not met** (see weaknesses) |
+| hold buffers | lane within 10% of release 1.2's 673 | 796 in a lane (12,997 um2; release 1.4: 587), 215 in the top (release 1.5: 277) | **not met** (see weaknesses) |
 | fit throughput | at most 965 cycles a fit | 960 (bench `workload`) | met |
 | EM iteration | at most 160 cycles | 160 (bench `workload`) | met |
 | lane-clock run: no slip, loss or misaligned shot | clean | clean over 1,025 shots, lanes 0 to 200 ppm apart, 41 words of drift (bench `lane_clock`, [runs/lane_clock_run.rst](runs/lane_clock_run.rst)) | met |
 | cells, lane | about 16,000 | 15,569 synthesized (threshold window 128, the largest accepted; release 1.4: 14,180) | under the estimate |
 | cells, top alone | about 14,000 | 24,999 synthesized | over the estimate (fitter) |
-| cells, all levels | about 78,000 placed | 87,275 synthesized (the top and four lanes); 117,839 standard cells placed (32,779 in the top, 21,265 in each lane; buffers, clock cells, ties, taps and antenna diodes in, fill and decap out), of which 1,215 are spare cells (351 in the top, 216 in each lane) | over the estimate (fitter) |
-| utilization | 52% | 51.94%, spare cells included (own script `utilization`, routed levels) | met |
+| cells, all levels | about 78,000 placed | 87,275 synthesized (the top and four lanes); 117,778 standard cells placed (32,718 in the top, 21,265 in each lane; buffers, clock cells, ties, taps and antenna diodes in, fill and decap out), of which 1,215 are spare cells (351 in the top, 216 in each lane) | over the estimate (fitter) |
+| utilization | 52% | 51.99%, spare cells included (own script `utilization`, routed levels) | met |
 | channels between partitions | 30 um at most | 26.46 um (seven rows) between the stacked lanes; the 30.24 um strip between the lane column and the top column is the top's own rows, not a channel between partitions (own script `check_floorplan`, limit 30.0 um) | met |
-| outline | about 1.3:1 | die area 2,287.68 x 2,978.64 um (1.30:1), also the LEF's `SIZE` | met |
-| die area (outline of the RTL freeze) | at most 6,810,000 um2 | 6,814,175 um2 (top-32): the floorplan's height rounded up one row too many (3.78 um), see what is open | **not met** |
-| global route, top | within 5% of the period (-0.36 ns) | -0.427 ns (top-32), on the `rpt_ready` input into the report FIFO's `wr_ready`; +0.116 ns after routing and +0.225 ns at sign-off | **not met** |
+| outline | about 1.3:1 | die area 2,287.68 x 2,974.86 um (1.30:1), also the LEF's `SIZE` | met |
+| die area (outline of the RTL freeze) | at most 6,810,000 um2 | 6,805,528 um2 (top-33) | met |
+| global route, top | within 5% of the period (-0.36 ns) | -0.413 ns (top-33), on the fitter's multiplier operand `m1_a` (the report FIFO's `wr_ready` -0.34 ns); -0.236 ns after routing and +0.214 ns after the ECO rounds and at sign-off | **not met** |
 
 The block's power on both of the bench's runs, at the typical corner, each
 from sign-off's power check (`lane_clock`) or `make power-workload`
@@ -81,7 +79,7 @@ from sign-off's power check (`lane_clock`) or `make power-workload`
 | 1.3 | 122.79 mW | 194.03 mW | lane-23, top-25 |
 | 1.4 | 117.77 mW | 187.44 mW | lane-24, top-27 |
 | 1.5 | 119.46 mW | 169.83 mW | lane-26, top-30 |
-| 1.6 | 119.45 mW | 169.83 mW | lane-26, top-32 |
+| 1.6 | 119.56 mW | 169.94 mW | lane-26, top-33 |
 
 ## Metal fixes
 
@@ -179,13 +177,15 @@ nothing else (review table T1 to T4):
   pass. They are now seven rows (26.46 um), the 11.34 um going to the strip
   below the lowest lane, so the outline and utilization stay; the check's
   limit is exactly 30.0 um, and it failed on release 1.5's floorplan.
-- Two flow faults that the new top showed are fixed at their causes: the
+- Three flow faults that the new top showed are fixed at their causes: the
   global-route stage crashed the router while it removed rebuffer chains
   on routed estimates (it now removes them on placement estimates, since
-  every net is routed again after), and the scan stitching let a chain
-  end on a reset synchronizer's first stage, which sign-off's crossing
-  check failed (those stages are now paired as the other synchronizers'
-  are).
+  every net is routed again after), the scan stitching let a chain end on
+  a reset synchronizer's first stage, which sign-off's crossing check
+  failed (those stages are now paired as the other synchronizers' are),
+  and the floorplan rounded the outline's height of exactly 787 rows up to
+  788 in floating point, which put top-32's die area 0.06% over the
+  outline's (the rounding now has a tolerance).
 
 ## What changed in release 1.5, and why
 
@@ -310,19 +310,14 @@ CI), the constraints of both modes at both levels, the flow from RTL to GDS
 at both levels with ECO rounds on each corner's own parasitics, spare cells
 clocked on their leaves, the hand-off views (`make views`, read back by
 `make views-check`), power and IR drop at the operating point with the
-power goal met, channels of seven rows between the lanes, and every own
-check. The lane passes sign-off with `--release`.
+power goal met, channels of seven rows between the lanes inside the
+outline of the RTL freeze, and every own check. Both levels pass sign-off
+with `--release`, and nothing stands in a pending list.
 
-Open: the top's die area, 6,814,175 um2 against the outline's 6,810,000
-(`signoff/pending`). The floorplan script sums the height from the lanes,
-the channels and the strips to 2,974.86 um and rounds it up to whole rows,
-and in floating point the sum came out a hair above 787 rows, so the die
-took one row more (3.78 um) than release 1.5's. The rounding needs a small
-tolerance, and the top must then be laid out and signed off again; that was
-not done in this release. The top's sign-off ran with `--record` only
-(Release 1.6, below), and its global route read -0.427 ns, over the flow's
-own criterion of -0.36 ns, on the `rpt_ready` input into the report FIFO's
-`wr_ready`, which routing and the ECO rounds took to +0.225 ns.
+Open: the top's global route read -0.413 ns in top-33, over the flow's own
+criterion of -0.36 ns, on the fitter's multiplier operand `m1_a` and the
+report FIFO's `wr_ready` (-0.34 ns). Routing left -0.236 ns, and the ECO
+rounds took the top to +0.214 ns, which sign-off reads too.
 
 Known weaknesses:
 
@@ -331,12 +326,19 @@ Known weaknesses:
   them, 177 are the threshold's pointer-buffer entries (44 on the shift
   lines before) and 177 the elastic buffer's entries (69 before), whose
   placement moved with the new netlist.
-- The Gray buses' spread is 0.790 ns against 1.0 ns (release 1.4:
-  0.588 ns), and the core clock's spread across the hierarchy 0.606 ns
+- The Gray buses' spread is 0.792 ns against 1.0 ns (release 1.4:
+  0.588 ns), and the core clock's spread across the hierarchy 0.679 ns
   against 0.8 ns (0.587 ns), with the Gray regions taken up by
-  legalization and delay stages ahead of the top's root.
-- Utilization is 51.94% against 52%, with the pointer buffers' multiplexers
+  legalization and delay stages ahead of the top's root. In top-33 routing
+  moved the core clock's spread 0.182 ns from the tree stage's
+  prediction, 12 ps more than the 0.17 ns that the stage allows for
+  (floorplan and clocking, Clocking).
+- Utilization is 51.99% against 52%, with the pointer buffers' multiplexers
   and gates in the lanes.
+- The stricter antenna deck finds one net of the top at a ratio of 200.2
+  against the deck's 200 (`u_apb_regs.cfg_thr_offset[55]`, 197.8 of it on
+  Metal2, into a scan input), which the check lets stand up to 220 and
+  sign-off's own antenna check passes.
 - The correlator's word history (about 10 mW of the block at full rate)
   and the lanes' word pipelines still move every register on each word.
 - The top has no clock gates; with them (top-28, release 1.4) the core
@@ -383,17 +385,21 @@ Release 1.6 is the commit tagged `v1.6`. It was built with `make` in a
 clean clone with the locked limits beside it, on a machine shared with
 other runs. The top's RTL changed three times while it was built, as each
 review round of the pairing rule found a case that still shifted shots, and
-two flow faults were fixed on the way (the router's crash in the
-global-route stage, and a scan chain that ended on a reset synchronizer's
-first stage, which sign-off's crossing check failed in top-31); each fix
-was committed and pulled into the clone, and the stages that read it were
-run again. The lane gave lane-26's database again (same SHA-256). The lane
-read SIGNOFF PASS with `signoff run signoff/lrx_lane.toml --release` (30
-passed, `record` included). The top's run with `--record` passed 30 checks
-and failed only its die-area goal (6,814,175 um2 against 6,810,000), which
-now stands in `signoff/pending`; with an item open, no `--release` run of
-the top was made. Own checks 7 passed, `make views-check` and `make
-antenna-strict` passed; the record is [runs/release_1_6.rst](runs/release_1_6.rst).
+three flow faults were fixed on the way (the router's crash in the
+global-route stage, a scan chain that ended on a reset synchronizer's first
+stage, which sign-off's crossing check failed in top-31, and the outline's
+height rounded up one row too many, which failed top-32's die-area goal);
+each fix was committed and pulled into the clone, and the stages that read
+it were run again. The lane gave lane-26's database again (same SHA-256),
+and the top was laid out from its floorplan as top-33. With top-33's
+figures recorded by `signoff run signoff/lrx_top.toml --record` (30
+passed; its goals item failed only because the pending row for the die
+area had nothing left to excuse, and the row was removed), the lane read
+SIGNOFF PASS with `signoff run signoff/lrx_lane.toml --release` (30
+passed, `record` included) and the top SIGNOFF PASS with `signoff run
+signoff/lrx_top.toml --release` (32 passed, `record` included). Own checks
+7 passed, and `make views-check` and `make antenna-strict` passed; the
+record is [runs/release_1_6.rst](runs/release_1_6.rst).
 
 ## Release 1.5
 
