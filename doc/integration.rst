@@ -7,18 +7,17 @@ and a 400 um keep-out at its northeast corner. Its die area in the final
 database is 2,287.68 um by 2,974.86 um, and the LEF abstract's ``SIZE`` and
 the GDS top cell have the same extent, with every pin inside it. These notes
 give what the parent must meet. The figures come from the routed
-runs lane-26 (``lrx_lane``) and top-30 (``lrx_top``), queried from their final
+runs lane-26 (``lrx_lane``) and top-33 (``lrx_top``), queried from their final
 databases and timed flat with sign-off's parasitics, unless a line says
 otherwise. The ports and registers are specified in the interface
 specification, and the floorplan is derived in the floorplan and clocking
 document.
 
 From one commit the lane reads SIGNOFF PASS (lane-26) and the top SIGNOFF
-PASS (top-30), the power goal met (see Power), with
-the PDK's standard-cell Liberty (revision 0.1.4), and the project's own
-checks pass, flat timing of both levels at every mode and corner among them
-(setup +0.152 ns, hold +0.026 ns). The remaining notes
-for the parent are listed at the end.
+PASS (top-33), the power goal met (see Power), with the PDK's standard-cell
+Liberty (revision 0.1.4), and the project's own checks pass, flat timing of
+both levels at every mode and corner among them (setup +0.164 ns, hold
++0.051 ns). The remaining notes for the parent are listed at the end.
 
 Views
 -----
@@ -47,7 +46,7 @@ The views of the lane are included so that the parent can time across the
 hierarchy, which the top's own Liberty view cannot show. Read the lane's
 netlist and the SPEF of each corner under each ``u_laneN``. Every Liberty
 view is written in a session of its own from its own corner's SPEF. The
-views of lane-26 and top-30 were read back by ``make views-check``, which
+views of lane-26 and top-33 were read back by ``make views-check``, which
 passed; their manifest is committed as ``views/MANIFEST.txt``, and the LEF
 and Liberty views themselves under ``views/LEVEL/``.
 
@@ -59,7 +58,7 @@ clock trees built, one session for each mode and corner, and OpenSTA's
 ``write_sdc`` writes it out with the register nearest the mean at that corner
 as the ``-reference_pin`` of each budget. Read the SDC of the corner that you
 time, together with that corner's SPEF. The register differs from corner to
-corner, but at the top the one chosen at either corner arrives within 6 ps
+corner, but at the top the one chosen at either corner arrives within 7 ps
 of the mean at the other. A clock with no register of the level's own
 (``rx_clkN`` at the top) has no reference pin, and its budgets count from the
 clock pin. The SDCs read no other file, and their clocks are propagated.
@@ -70,7 +69,7 @@ constraints (``source``, ``set``, ``if`` and the like) or names the sign-off
 command's folder, on any warning while it is read, and on anything that
 ``check_setup -verbose`` prints. It also fails on a spare flip-flop whose
 clock pin carries anything but ``core_clk`` (see Metal fixes). For lane-26
-and top-30 every one of the twelve SDCs read back clean.
+and top-33 every one of the twelve SDCs read back clean.
 
 Pins
 ----
@@ -85,8 +84,8 @@ west     Metal3   176    lane N's ``rx_rst_nN``, ``rx_validN``,
                          ``rx_markerN``, ``rx_dataN[0:19]``, ``rx_clkN``,
                          ``rx_dataN[20:39]``, north to south at a pitch of
                          3.36 um, lane 0 northmost. Lane 0 spans y = 2,547.3
-                         to 2,691.8 um, lane 1 1,821.5 to 1,966.0, lane 2
-                         1,095.8 to 1,240.3, lane 3 370.0 to 514.5.
+                         to 2,691.8 um, lane 1 1,825.3 to 1,969.8, lane 2
+                         1,103.3 to 1,247.8, lane 3 381.4 to 525.8.
 north    Metal2   87     ``core_clk``, ``core_rst_n``, ``shot_trig``,
                          ``pclk``, ``presetn`` and the APB port, x = 1,472.6
                          to 1,637.8 um at a pitch of 1.92 um
@@ -115,25 +114,27 @@ flip-flops and SRAMs, late arrivals. The limits are the specification's.
 =========================  ======  ==================  ==================  ======
 clock and sinks            period  slow, 1.08 V 125 C  fast, 1.32 V -40 C  limit
 =========================  ======  ==================  ==================  ======
-core_clk, lane flip-flops  7.1428  3.21 to 3.86 ns     1.38 to 1.64 ns     5.1 ns
-core_clk, top flip-flops           3.27 to 3.81 ns     1.40 to 1.61 ns
-core_clk, top SRAMs                3.53 to 3.76 ns     1.50 to 1.57 ns
-core_clk, all levels               skew 0.641 ns       skew 0.256 ns       0.8 ns
+core_clk, lane flip-flops  7.1428  3.19 to 3.79 ns     1.37 to 1.61 ns     5.1 ns
+core_clk, top flip-flops           3.12 to 3.56 ns     1.34 to 1.52 ns
+core_clk, top SRAMs                3.43 to 3.45 ns     1.45 to 1.46 ns
+core_clk, all levels               skew 0.679 ns       skew 0.274 ns       0.8 ns
 rx_clkN                    8.0     1.40 to 1.73 ns     0.60 to 0.72 ns     4.6 ns
-pclk                       20.0    0.63 ns (mean)      not measured
+pclk                       20.0    0.62 ns (mean)      not measured
 =========================  ======  ==================  ==================  ======
 
 The skew within a lane is 0.404 ns at the slow corner (limit 0.6 ns) and
-within each ``rx_clkN`` tree 0.334 ns (limit 0.5 ns). The core tree is
-1.245 ns inside its insertion limit and 0.159 ns inside its skew limit across
-the hierarchy at the slow corner. The top's registers are held back by two
-buffers between the clock tap and the top's root, a count that the top's
-tree stage derives from the lane's view, so that they fall inside the
-lanes' range. The pclk figure is the mean at the top's tree stage. The parent's tree must deliver ``core_clk`` to
-the one pin, so any skew that it adds is outside the block and counts against
-the parent's own budget. Port timing counts from the mean arrival at the
-registers, which for ``core_clk`` lie between 3.27 and 3.81 ns at the slow
-corner in top-30.
+within each ``rx_clkN`` tree 0.334 ns (limit 0.5 ns). The core tree is 1.307
+ns inside its insertion limit and 0.121 ns inside its skew limit across the
+hierarchy at the slow corner. The top's registers are held back by one buffer
+between the clock tap and the top's root, a count that the top's tree stage
+derives from the lane's view, so that they fall inside the lanes' range. In
+top-33 the earliest of them still arrives 0.074 ns before the earliest lane
+register at the slow corner (0.028 ns at the fast corner). The pclk figure is
+the mean at the top's tree stage. The parent's tree must deliver ``core_clk``
+to the one pin, so any skew that it adds is outside the block and counts
+against the parent's own budget. Port timing counts from the mean arrival at
+the registers, which for ``core_clk`` lie between 3.12 and 3.56 ns at the slow
+corner in top-33.
 
 Port budgets
 ------------
@@ -192,7 +193,7 @@ TopMetal1.
 
 The block's operating point is all four lanes at full rate. On the
 testbench's ``lane_clock`` run at the typical corner (1.20 V, 25 C),
-sign-off's power run gives the block 169.83 mW: 50.01 mW in the top's own
+sign-off's power run gives the block 169.94 mW: 50.12 mW in the top's own
 cells and 29.96 mW in each of the four lanes. The run streams 1,025 shots
 of 200 words into every lane, with the four lane clocks 0 to 200 ppm under
 125 MHz, random phases, up to 8 words of skew and the fitter kept busy,
@@ -204,13 +205,13 @@ is not counted.
 level               clock network  registers  logic  total
 ==================  =============  =========  =====  ======
 lane (each)         8.15           16.90      4.69   29.96
-top, own cells      14.17          31.35      4.49   50.01
-block               46.77          98.94      23.24  169.83
+top, own cells      14.18          31.52      4.42   50.12
+block               46.78          99.12      23.17  169.94
 ==================  =============  =========  =====  ======
 
 The figures are in mW, and the eleven SRAMs add 0.88 mW. With the lanes
 nearly idle, on the ``workload`` run, in which each lane receives a word in
-about 2.6% of its rx cycles, the block draws 119.46 mW, of which 17.39 mW
+about 2.6% of its rx cycles, the block draws 119.56 mW, of which 17.39 mW
 in each lane. The kit's SRAM Liberty gives the SRAMs no leakage. Leakage
 of the standard cells, from the routed databases (``make leakage``), in
 mW:
@@ -224,9 +225,14 @@ block               0.1727       0.0370         0.0806
 ==================  ===========  =============  ===========
 
 The static IR drop limit of 3% a rail is shared as 1.5% in the lane and 1.5%
-at the top. Sign-off measured 0.072% in lane-26 and 0.180% in top-30 at the
-operating point above, with the supply applied at every TopMetal2 strap. The parent must therefore connect
-every strap of both nets, and its own drop adds to these.
+at the top. Sign-off measured 0.072% in lane-26 and 0.272% in top-33 at the
+operating point above, with the supply applied at every TopMetal2 pin
+shape. The parent must therefore connect every strap of both nets, and its
+own drop adds to these. Three of those shapes are not straps at an edge.
+They lie in the channels between the lanes (VDD at y = 1,526 um, VSS at
+y = 810 and 2,262 um) and stop 0.96 um (VDD) and 13.46 um (VSS) short of
+the west edge, under the LEF's obstruction, so the parent cannot reach them, and the top's figure
+counts them as supplies that it does not have.
 
 The LEF obstructs Metal1 to TopMetal2 over the whole outline except the
 keep-out, so the parent routes nothing over the block and joins the straps
@@ -254,7 +260,7 @@ sensor block, whose LEF is written at run time, is placed on the square with
 its pin at the middle under Metal4. The check fails if the two outlines
 overlap, if any pin or obstruction of the block lies in the square, or if the
 sensor's net does not route globally without overflow. With the LEF of
-top-30 all three pass. With top-20's LEF, which obstructed the whole
+top-33 all three pass. With top-20's LEF, which obstructed the whole
 outline, the outlines overlapped over 160,000 um2, each of the seven metal
 layers had an obstruction in the square, and global routing ended with an
 overflow of 44. OpenROAD's ``check_placement`` also runs there, but it
@@ -276,19 +282,19 @@ pin            at 1
 
 Both pins are 0 in the functional mode. There are 25 chains, each within one
 clock domain and one level, so no lockup latch is needed. Their lengths were
-traced and shifted on the routed databases of lane-26 and top-30, with the
+traced and shifted on the routed databases of lane-26 and top-33, with the
 spare flip-flops off the chains.
 
 ==================  ============  ====================================
 chains              clock         length (flip-flops)
 ==================  ============  ====================================
-0 to 3              ``core_clk``  1,259, 1,259, 1,259, 1,260 (top)
+0 to 3              ``core_clk``  1,267, 1,267, 1,267, 1,267 (top)
 4                   ``pclk``      304 (top)
-5N+5 to 5N+7        ``core_clk``  1,182, 1,182, 1,182 (lane N)
+5N+5 to 5N+7        ``core_clk``  1,200, 1,200, 1,201 (lane N)
 5N+8, 5N+9          ``rx_clkN``   697, 697 (lane N)
 ==================  ============  ====================================
 
-In all, 25,101 flip-flops are on the chains. No test patterns are delivered.
+In all, 25,352 flip-flops are on the chains. No test patterns are delivered.
 
 Metal fixes
 -----------
@@ -338,8 +344,9 @@ their nets are kept through every stage, so the change needs no new cell.
 Open items
 ----------
 
-- Timed flat across both levels (lane-26 and top-30) with the PDK's
+- Timed flat across both levels (lane-26 and top-33) with the PDK's
   standard-cell Liberty (revision 0.1.4), every mode and corner meets:
-  setup by 0.152 ns at the slow corner in the functional mode, hold by
-  0.026 ns. Both levels' own sign-off reads the same Liberty.
-- The IR drop figures assume the supply at every TopMetal2 strap (see Power).
+  setup by 0.164 ns at the slow corner in the functional mode, hold by
+  0.051 ns. Both levels' own sign-off reads the same Liberty.
+- The IR drop figures assume the supply at every TopMetal2 pin shape,
+  three of which the parent cannot reach (see Power).

@@ -335,6 +335,11 @@ Known weaknesses:
   (floorplan and clocking, Clocking).
 - Utilization is 51.99% against 52%, with the pointer buffers' multiplexers
   and gates in the lanes.
+- Sign-off's IR drop applies the supply at every TopMetal2 pin shape of
+  the top, and three of them lie in the channels between the lanes, short
+  of the west edge and under the LEF's obstruction, where the parent
+  cannot reach them (integration notes, Power). The top's 0.272% counts
+  them as supplies.
 - The stricter antenna deck finds one net of the top at a ratio of 200.2
   against the deck's 200 (`u_apb_regs.cfg_thr_offset[55]`, 197.8 of it on
   Metal2, into a scan input), which the check lets stand up to 220 and
