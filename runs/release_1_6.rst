@@ -113,6 +113,8 @@ runs that count::
     signoff run signoff/lrx_top.toml --release --out build/signoff_release/lrx_top
                                                     # at 2a8ac56: SIGNOFF PASS, 32 passed, record included
     make checks                                     # 7 passed
+    make signoff SIGNOFF_FLAGS=--release            # at 0c2a042: lrx_lane SIGNOFF PASS (30 passed),
+                                                    # lrx_top SIGNOFF PASS (32 passed), own checks 7 passed
     make views-check antenna-strict leakage picture power-workload   # block 119.56 mW on workload
 
 The lane's database is release 1.5's, so its recorded figures held.
@@ -142,7 +144,12 @@ record, because the commit that removed the row had left the new
 (``excepted_endpoints: 2916, recorded as 2922``). With the file committed
 (``2a8ac56``) the top read SIGNOFF PASS; that run wrote into a folder of
 its own so that the own checks, which read sign-off's folder, could run
-beside it on the earlier run's extraction of the same database.
+beside it on the earlier run's extraction of the same database. Once the
+documents were brought up to top-33, ``make signoff
+SIGNOFF_FLAGS=--release`` ran both levels and the own checks again in the
+clone at ``0c2a042``, whose make inputs are those of the tagged commit,
+and every one passed with the same figures. ``.ci/run`` passed on that
+commit in a clean clone with an empty home folder (3 passed, 31 min).
 
 Figures
 -------

@@ -27,7 +27,8 @@ checks`, 7 of 7). The routed lane is in
 
 All figures come from the sign-off runs of lane-26 and top-33 (in a clean
 clone built from commit `5210337`, with its views committed at `f7e253a`
-and its record at `2a8ac56`: `signoff run` with `--release` at both levels)
+and its record at `2a8ac56`: `make signoff SIGNOFF_FLAGS=--release` at
+`0c2a042`)
 and the project's own checks on them (`make checks`, `make views-check`,
 `make antenna-strict`, `make leakage`); the record is
 [runs/release_1_6.rst](runs/release_1_6.rst), and the runs are listed in
@@ -399,11 +400,11 @@ it were run again. The lane gave lane-26's database again (same SHA-256),
 and the top was laid out from its floorplan as top-33. With top-33's
 figures recorded by `signoff run signoff/lrx_top.toml --record` (30
 passed; its goals item failed only because the pending row for the die
-area had nothing left to excuse, and the row was removed), the lane read
-SIGNOFF PASS with `signoff run signoff/lrx_lane.toml --release` (30
-passed, `record` included) and the top SIGNOFF PASS with `signoff run
-signoff/lrx_top.toml --release` (32 passed, `record` included). Own checks
-7 passed, and `make views-check` and `make antenna-strict` passed; the
+area had nothing left to excuse, and the row was removed), `make signoff
+SIGNOFF_FLAGS=--release` at `0c2a042`, whose make inputs are those of
+the tagged commit, read lrx_lane SIGNOFF PASS (30 passed) and lrx_top
+SIGNOFF PASS (32 passed), `record` included at both levels, and own
+checks 7 passed. `make views-check` and `make antenna-strict` passed; the
 record is [runs/release_1_6.rst](runs/release_1_6.rst).
 
 ## Release 1.5
