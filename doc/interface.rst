@@ -183,8 +183,8 @@ asserted.
        assertion until at most 3 pclk cycles after the core leaves reset,
        ``IRQ_STATUS.CORE_RESET`` is set, and every core register access
        ends with ``pslverr``. When the pclk copy is released, the register
-       file is sent again (``STATUS.SYNC_BUSY``). Trigger edges are ignored
-       until that has finished and ``CODE_NEXT`` has been written.
+       file is sent again (``STATUS.SYNC_BUSY``). Trigger edges are not
+       taken until that has finished and ``CODE_NEXT`` has been written.
    * - ``presetn``
      - The pclk registers and the pclk copy of the configuration return to
        their reset values, and a transfer in progress is abandoned. The
@@ -250,9 +250,11 @@ appear in the window headers and the reports.
 
 The 16 cycles run from the first lane seen ready while it is enabled, also
 if that lane is disabled afterwards, and then its marker is dropped at
-once. After a release they run to their end, and a marker seen until then
-is the released shot's, from a lane that was disabled at the release. It is
-dropped, and the lane takes part from the next shot.
+once. If no lane still enabled has shown a marker when they end, the shot
+keeps its place and waits for its markers again. After a release they run
+to their end, and a marker seen until then is the released shot's, from a
+lane that was disabled at the release. It is dropped, and the lane takes
+part from the next shot.
 
 The pairing holds while these bounds are kept:
 
@@ -589,7 +591,7 @@ Fields
      - ``ARMED``
      - 0
      - Set by any write to ``CODE_NEXT``, cleared by a core reset. Trigger
-       edges are ignored while it is 0. Read only.
+       edges are not taken while it is 0. Read only.
    * - ``LANE_ENABLE``
      - 3:0
      - ``ENABLE``

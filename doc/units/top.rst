@@ -102,7 +102,7 @@ number and code that software expects from the trigger count.
      - 0
      - a ``CODE_NEXT`` write (set)
 
-After a core reset, triggers are therefore ignored until software writes
+After a core reset, triggers are therefore not taken until software writes
 ``CODE_NEXT``. Without this, a core reset alone would restart the pointer
 at 0 while software still expected the old sequence of codes, and every
 later shot would be correlated with the wrong code without any counter
@@ -205,10 +205,11 @@ lanes that are seen ready. The first row that applies decides the cycle.
      - none
    * - settle
      - The head is a shot, its code has arrived, its first marker was seen
-       16 cycles ago, and every lane that showed a marker for it owed one
-       when it was first seen.
+       16 cycles ago, and no lane enabled on this cycle has shown a marker
+       for it that paid no debt.
      - ``mark_drop`` to the lanes seen ready, whose debts are paid. The
-       head stays and waits for its markers again.
+       head stays and waits for its markers again, as if none had been
+       seen.
      - none
    * - skew fault
      - The head is a shot, its code has arrived, some enabled lane was
@@ -331,8 +332,10 @@ Skew limit
 
 The limit of 16 core cycles is measured from the first lane seen ready
 while it is enabled. It keeps running if that lane is disabled afterwards,
-and the lane's marker is then dropped at once, as any disabled lane's. The
-legal spread of the lanes' ``mark_ready`` edges is the sum of:
+and the lane's marker is then dropped at once, as any disabled lane's. If
+no lane still enabled has shown a marker when the limit ends, the shot
+settles and waits for its markers again. The legal spread of the lanes'
+``mark_ready`` edges is the sum of:
 
 .. list-table:: Skew budget
    :header-rows: 1
