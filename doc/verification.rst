@@ -196,8 +196,16 @@ Runs
        words in mid-record, so every elastic buffer takes up about 20 words
        more than its steady state of about 10. That still fits in 32
        entries, so no lane may slip and the reports must not change. Last,
-       the core clock is slowed to 100 MHz for a shot on flat samples, and
-       every lane must count slips.
+       the core clock is slowed to 100 MHz on flat samples, and every lane
+       must count slips. Before that, lane 0's PHY runs alone up to its
+       marker on those samples and stops until its buffer is empty. A shot
+       is triggered, the core clock slowed to 50 MHz, and lane 0 sends its
+       marker and the words behind it up to the 35th valid one. With no
+       other lane's marker, lane 0 holds its marker until the skew fault,
+       so its buffer takes 32 of those words, and ``LANE0_SLIPS`` must read
+       exactly 3 and ``SKEW_FAULTS`` 1. (The bench gave 3 with the core
+       clock at 14, 20, 30 and 45 ns there.) At 100 MHz a second shot then
+       meets the markers of lanes 1 to 3 alone.
      - skew limit, slips
    * - ``backpressure``
      - The report stream held off until ``REPORT_LEVEL`` reads 256 and the
@@ -390,6 +398,10 @@ bench and runs the cases one after the other. All ten cases passed there.
 The simulated times and report counts of ``skew``, ``resets_full``,
 ``resets`` and ``markers``, and of the four older pairing cases, were the
 same as in the earlier runs, so only the pairing rows' wall times changed.
+The ``skew`` row comes from a later run of the same bench check, after
+the step with an exact slip count was added to that case (the check took
+38 s for runs that took 71 s in all); the other eleven runs gave the same
+simulated times and report counts there.
 
 .. list-table::
    :header-rows: 1
@@ -426,10 +438,10 @@ same as in the earlier runs, so only the pairing rows' wall times changed.
      - 106
      - pass
    * - ``skew``
-     - 239 us
-     - 3.6 s
+     - 244 us
+     - 3.2 s
      - 89
-     - pass
+     - pass, 3 slips counted in lane 0
    * - ``backpressure``
      - 862 us
      - 11.6 s
@@ -859,6 +871,17 @@ takes the previous one's shot number. An even number of such pushes would
 cancel, which is why each swept reset is followed by its own checked
 record.
 
+The elastic buffer's slip count must give one ``stat_slip`` pulse per
+slip, which ``skew`` checks as an exact count of 3 before its 100 MHz step. A
+slip count whose Gray code is formed with a left shift instead of a right
+shift (``n ^ (n << 1)``, which is still one-to-one on 4 bits) still lets
+the core side settle, but on a code that is 2 counts further on for each
+of the first seven slips, so the core side pulses twice per slip there.
+Run on that change in ``rtl/lrx_elastic.sv`` (a copy of the RTL, on the
+bench of ``scripts/run_cases.sh``), ``skew`` fails with ``LANE0_SLIPS`` at
+6 instead of 3, and every other check of that run passes, since those ask
+for no slip, for some slips or for a range of 1 to 32.
+
 At the top, the first stage of the pclk copy of the core reset, left
 without its reset, is caught by the last steps of ``resets_random``. That
 stage then holds the core's state from before ``presetn`` ends, so the copy
@@ -930,9 +953,10 @@ of the RTL given for each, so no run can catch them.
        4 (lane, control)
      - Rewriting the entry that the write pointer is about to fill changes
        nothing, except in a full buffer, where that entry also holds the
-       oldest unread word. Buffers are full only in the 100 MHz part of
-       ``skew``, on flat samples, and which words slip there depends on
-       the crossing.
+       oldest unread word. Buffers are full only in the last two steps of
+       ``skew``, on flat samples: behind lane 0's held marker, whose
+       words are discarded after the skew fault, and at 100 MHz, where
+       which words slip depends on the crossing.
    * - the record's code loaded on every cycle instead of at the release
        (lane, control)
      - The copy for the correlator is taken when word 0 is sent, at most 18

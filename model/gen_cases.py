@@ -990,10 +990,48 @@ def case_skew():
         case.streams[lane].flatten(marker - 20, marker + 2 * record)
     case.pause(word - 60)
 
+    # Every slip must count exactly once. Lane 0 runs alone up to its marker
+    # of the last shot and stops there until its buffer is empty. The shot is
+    # triggered, the core clock slowed to 50 MHz, and lane 0 sends its marker
+    # and the words behind it up to the 35th valid one. With no other lane's
+    # marker, lane 0 holds its marker until the skew fault 16 core cycles
+    # after it is seen. At 50 MHz the marker reaches the buffer's head within
+    # about 12 words and the hold lasts past the 35th word. Once the head
+    # holds the marker the buffer takes 32 words, so exactly 3 slip. No lane
+    # has slipped before (the counters read 0 above), so the slip count
+    # starts from 0.
+    markers = [case.lane_word(lane, word, Case.LEAD_WORDS) for lane in range(4)]
+    behind = [index for index in range(markers[0] + 1, len(case.streams[0]))
+              if case.streams[0].valid[index]]
+    stop = behind[34] + 1
+
     def slips():
+        program.step("lane 0 alone: 35 words behind its held marker, 3 slips")
+        program.phy_start(0x1)
+        program.wait_word(0, markers[0])
+        program.phy_stop(0x1)
+        program.wait(CORE, 50)
+        program.trigger()
+        program.wait(CORE, 10)
+        program.clock(CORE, 20.0, 0.0)
+        program.phy_start(0x1)
+        program.wait_word(0, stop)
+        program.phy_stop(0x1)
+        program.wait(CORE, 40)
+        program.clock(CORE, None, 0.0)
+        program.wait(CORE, 100)
+        program.read(top.lane_counter(0, "slips"), 3, 0xFFFF, comment="lane 0 slips")
+        program.read(top.SKEW_FAULTS, 1, 0xFFFF, comment="skew faults")
+        # the other lanes' debts to that shot end at MARKER_WAIT
+        program.wait(CORE, case.config.marker_wait)
+
         program.step("core clock at 100 MHz: every lane slips")
         program.clock(CORE, 10.0, 0.0)
-        case.shot(word)
+        for lane in range(4):
+            case.streams[lane].markers[markers[lane]] = True
+            case.streams[lane].valid[markers[lane]] = True
+        program.phy_start()
+        program.trigger()
         program.wait_word(0, word + 2 * record)
         for lane in range(4):
             program.read(top.lane_counter(lane, "slips"), 0, 0xFFFF, flags=NONZERO)

@@ -23,6 +23,11 @@ laid out again (top-33). Both levels read **SIGNOFF PASS** with
 checks`, 7 of 7). The routed lane is in
 [doc/layout_lane.png](doc/layout_lane.png).
 
+Since the release, the bench's `skew` run also checks that lane 0 counts
+exactly the 3 words that slip behind its held marker (verification,
+Runs); this changes a test program and its generator, not the RTL, the layout or any
+figure below.
+
 ## Targets and results
 
 All figures come from the sign-off runs of lane-26 and top-33 (in a clean
