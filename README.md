@@ -25,8 +25,8 @@ checks`, 7 of 7). The routed lane is in
 
 Since the release, the bench's `skew` run also checks that lane 0 counts
 exactly the 3 words that slip behind its held marker (verification,
-Runs); this changes a test program and its generator, not the RTL, the layout or any
-figure below.
+Runs); this changes a test program and its generator, not the RTL, the
+layout or any figure below.
 
 ## Targets and results
 
